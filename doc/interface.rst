@@ -1,0 +1,302 @@
+Eindhoven-ICE interface
+=======================
+
+Eindhoven-ICE takes the post-FFT resource elements of a 32-receiver uplink
+carrier (273 PRBs, 30 kHz) on a 144-bit valid/ready stream. For every slot it
+forms the 32 x 32 Hermitian covariance of each of eight subbands, averages it
+over slots and finds its dominant eigenpair by power iteration. It sends one
+report per subband on a 64-bit valid/ready stream after every slot. This page
+gives what you see at the ports, fully enough to verify the block from it. The
+reference model in ``model/`` computes the same results bit for bit.
+
+The block runs on one clock, ``clk``, at 1,474.56 MHz. Every port is sampled or
+driven on the rising edge of ``clk``.
+
+Ports
+-----
+
+========== ===== ===== ==========================================================
+Port       Dir   Width Function
+========== ===== ===== ==========================================================
+clk        in    1     Clock
+rst_n      in    1     Reset, active low, synchronous to clk
+smp_valid  in    1     Sample stream: beat offered
+smp_ready  out   1     Sample stream: beat accepted when valid and ready are high
+smp_kind   in    2     Beat kind (see below)
+smp_data   in    144   Beat contents
+rpt_valid  out   1     Report stream: beat offered
+rpt_ready  in    1     Report stream: beat taken when valid and ready are high
+rpt_data   out   64    Report beat
+rpt_last   out   1     High on the last beat of each subband's report
+scan_en    in    1     Scan shift enable, also the test enable of every clock gate
+scan_in    in    16    Scan chain inputs
+scan_out   out   16    Scan chain outputs (low in the RTL, stitched in the layout)
+========== ===== ===== ==========================================================
+
+A transfer takes place in every cycle in which both valid and ready are high.
+While ``rpt_valid`` is high and ``rpt_ready`` is low, ``rpt_data`` and
+``rpt_last`` hold their values. ``smp_ready`` does not depend on ``smp_valid``
+in the same cycle.
+
+Sample stream
+-------------
+
+``smp_kind`` selects the meaning of a beat.
+
+==== ===================== ===========================================================
+Kind Name                  Meaning
+==== ===================== ===========================================================
+0    Data beat             Eight receivers of one element
+1    PRB header            Exponents and position of the PRB that follows
+2    Configuration beat    New subband map, forgetting exponent and iteration count
+3    Reserved              Dropped and counted as an error
+==== ===================== ===========================================================
+
+A PRB is one header followed by 24 data beats. The data beats carry six
+elements (every other subcarrier of the PRB) of four beats each. Beat ``b`` of
+an element (``b`` = 0 to 3) carries receivers 8b to 8b+7.
+
+Data beat
+~~~~~~~~~
+
+Receiver ``8b + r`` of beat ``b`` occupies bits ``[18r+17:18r]``. Its I mantissa
+is in the low nine bits ``[18r+8:18r]`` and its Q mantissa in ``[18r+17:18r+9]``,
+both two's complement.
+
+PRB header
+~~~~~~~~~~
+
+============= ===========================================================
+Bits          Field
+============= ===========================================================
+[4r+3:4r]     Exponent of receiver r (r = 0 to 31), unsigned, 0 to 15
+[136:128]     PRB index, unsigned
+[140:137]     Symbol number, not used by the block
+[141]         Last PRB of the slot
+[143:142]     Reserved, ignored
+============= ===========================================================
+
+The value of a sample is its mantissa times ``2^e``, where ``e`` is the
+receiver's exponent in the PRB's header.
+
+Subband of a PRB
+~~~~~~~~~~~~~~~~
+
+A PRB with index ``p`` belongs to the highest subband ``s`` (0 to 7) whose start
+PRB is at most ``p``. If no start is at most ``p``, it belongs to subband 0.
+Start PRBs need not be sorted. Two equal starts leave the lower subband empty.
+
+Configuration beat
+~~~~~~~~~~~~~~~~~~
+
+============= ===========================================================
+Bits          Field
+============= ===========================================================
+[9s+8:9s]     Start PRB of subband s (s = 0 to 7), unsigned
+[75:72]       Forgetting exponent k, 0 to 15
+[79:76]       Iteration count, 1 to 8
+[143:80]      Reserved, ignored
+============= ===========================================================
+
+After reset the configuration is: starts 0, 34, 68, 102, 136, 170, 204 and 238,
+k = 4 and 8 iterations. A configuration beat is accepted only between PRBs. It
+is held as the pending configuration and takes effect at the start of the next
+slot, that is, once the post-slot sequence of the current slot has ended. The
+current slot, including its post-slot sequence, keeps the configuration that
+was in effect when it started. A later configuration beat replaces an earlier
+pending one.
+
+Slots
+~~~~~
+
+A slot ends with the last data beat of the PRB whose header has the last-PRB
+flag set. The block then runs the post-slot sequence. ``smp_ready`` is low
+from the cycle after that data beat until the sequence has released the tiles'
+sample files, which is before or while the last reports are sent.
+
+Malformed input
+~~~~~~~~~~~~~~~
+
+Every case below adds one to the error count, which saturates at 65,535 and is
+cleared only by reset. It appears in every report header.
+
+============================================ ==========================================================
+Case                                         Outcome
+============================================ ==========================================================
+Data beat while no PRB is open               Dropped. This covers a 25th or later data beat of a PRB
+Header while a PRB is open (short PRB)       The open PRB is completed with zero-valued data beats,
+                                             then the header is accepted. ``smp_ready`` is low while
+                                             the zero beats are inserted. If the open PRB had the
+                                             last-PRB flag, its slot ends first
+Configuration beat while a PRB is open       Dropped. The PRB continues
+Configuration beat with iteration count 0,
+or above 8                                   Dropped
+Reserved kind                                Dropped, wherever it comes
+============================================ ==========================================================
+
+A short PRB is therefore the same as a PRB whose missing samples are zero.
+
+Processing
+----------
+
+Covariance
+~~~~~~~~~~
+
+For every element, each of the 528 upper-triangle entries ``(i, j)``, ``i <= j``,
+takes the exact product ``x_i conj(x_j)`` of the two 9-bit mantissas. Its real
+part is ``I_i I_j + Q_i Q_j`` and its imaginary part ``Q_i I_j - I_i Q_j``.
+
+The six products of a PRB add up to the per-PRB sum, 24 bits per part.
+
+Fold
+~~~~
+
+Every per-PRB sum ``a`` (each part separately) is aligned to the slot scale with
+the fixed alignment ``F = 15``::
+
+    t = e_i + e_j - F
+    aligned = sat32(a << t)              if t >= 0
+    aligned = sat32(rne(a, -t))          if t < 0
+
+``rne(x, n)`` divides ``x`` by ``2^n`` and rounds half to even, and ``sat32``
+clamps to the signed 32-bit range. The aligned value is added to the subband's
+slot sum with ``sat32(slot + aligned)``. The first PRB of a subband in a slot
+writes the aligned value alone. ``F = 15`` is the smallest alignment at which
+exponents up to 7 cannot saturate a slot sum over 3,822 PRBs (273 PRBs in 14
+symbols).
+
+Each subband keeps the peak slot-sum magnitude of the slot: the largest
+``|part|`` over every value that was written into its slot sums during the
+slot, as an unsigned 32-bit number.
+
+Averaging
+~~~~~~~~~
+
+After the slot, each subband that received at least one PRB is updated. Its
+averaged matrix ``R`` holds 16-bit signed parts and one 5-bit exponent ``E``
+per subband, so that the entry's value at slot scale is ``R * 2^E``.
+
+The new exponent is::
+
+    P = max(slot peak, peak of R as last written)
+    E' = max(0, bitlen(P) - 15)
+
+where ``bitlen(0) = 0`` and the peak of R as last written is the largest
+``|part| << E`` that the subband's last update wrote (0 after reset). With the
+subband's slot sum ``S`` (32 bits), every part becomes::
+
+    R' = sat16(rne(S, E'))                                   first update since reset
+    R' = sat16(rne(S + (2^k - 1) * (R << E), k + E'))        otherwise
+
+This is ``R + 2^-k (S - R)`` with a single rounding. A subband that received no
+PRB in the slot keeps ``R``, ``E`` and its peak.
+
+Power iteration
+~~~~~~~~~~~~~~~
+
+The eigenvector works in the sample format: 9-bit signed I and Q per receiver.
+The start vector ``v_0`` is the vector that the subband stored in the previous
+slot. If the subband has none (after reset), ``v_0`` is the all-ones vector at
+full scale, 255 + 0j in every entry.
+
+Iteration ``n`` (``n`` = 1 to the iteration count N) forms ``y = R v_(n-1)``
+exactly, with ``R_ji = conj(R_ij)``, and normalizes it::
+
+    peak = largest |part| over the 32 entries of y
+    sh   = bitlen(peak) - 8
+    v_n  = sat9(rne(y, sh))   for sh > 0,   y << -sh   otherwise
+
+If every part of ``y`` is zero, ``v_n`` is the all-ones vector at full scale. A
+zero vector is never stored. After iteration N, the block stores ``v_N`` as the
+subband's next start vector.
+
+Results
+~~~~~~~
+
+From the last iteration's input ``v = v_(N-1)`` and output ``y``:
+
+============== ============================================================================
+Result         Definition
+============== ============================================================================
+eigenvalue     ``rne(num / den)``, with ``num = sum(I_v I_y + Q_v Q_y)`` and
+               ``den = sum(I_v^2 + Q_v^2)``. It is 0 when ``num <= 0`` or ``den = 0``,
+               and saturates at ``2^32 - 1``
+trace          Sum of the real parts of the 32 diagonal entries of R, signed
+noise floor    ``rne((trace - eigenvalue) / 31)``, 0 when ``trace <= eigenvalue``
+eigenvector    ``y`` normalized to 10 bits with ``sh10 = bitlen(peak) - 9``, as above
+               with ``sat10``. Zero when ``y`` is zero
+============== ============================================================================
+
+``rne(num / den)`` rounds the exact quotient half to even. The eigenvalue,
+trace and noise floor are in units of R, so their value at slot scale is
+``2^E`` times larger.
+
+A subband that has never been updated since reset, and received no PRB in this
+slot, runs no iteration. Its report has the no-history flag and zero values.
+
+Report stream
+-------------
+
+After every slot the block sends eight reports, subband 0 first. A report is
+14 beats, and ``rpt_last`` is high on its last beat.
+
+======= =========== ==========================================================
+Beat    Bits        Field
+======= =========== ==========================================================
+0       [2:0]       Subband
+0       [3]         No PRB in this slot: R was kept, not updated
+0       [4]         No history: no iteration ran and every value is zero
+0       [5]         Fallback: some iteration had y = 0 and used the all-ones vector
+0       [10:6]      Exponent E after this slot's update
+0       [14:11]     Iterations run
+0       [31:16]     Error count
+0       [47:32]     Slot number, 0 for the first slot after reset, wrapping
+1       [31:0]      Eigenvalue, unsigned
+1       [63:32]     Trace, signed
+2       [31:0]      Noise floor, unsigned
+2       [39:32]     sh10, signed
+3 to 13 [20q+19:20q] Eigenvector entry 3(beat - 3) + q, q = 0 to 2: I in [9:0], Q in [19:10]
+======= =========== ==========================================================
+
+Every other bit is zero. Beat 13 holds entries 30 and 31.
+
+Throughput and latency
+----------------------
+
+At ``MACS = 2`` the block takes one element every 22 cycles in steady state.
+The sample stream therefore accepts a PRB (25 beats) every 132 cycles while
+the sample files stay full. The last report of a slot leaves at most 7,372
+cycles (5 us) after the slot's last data beat was accepted, with ``rpt_ready``
+high. The cycle tables of the post-slot sequence are in ``doc/plan.rst``.
+
+Reset
+-----
+
+Reset clears every control register, the configuration (to its defaults), the
+error count, the slot number and the averaging history of every subband. It
+does not clear the SRAMs, and no SRAM word is read before this slot, or an
+update since reset, has written it. ``smp_ready`` and ``rpt_valid`` are low
+while ``rst_n`` is low and in the cycle after it rises. A report that was being
+sent when reset came is cut off. A PRB that was open is lost.
+
+Where requests meet
+-------------------
+
+============================================ ==========================================================
+Requests                                     Outcome
+============================================ ==========================================================
+Configuration beat during a slot             Pending until the post-slot sequence ends
+Configuration beat during the post-slot      Not possible: ``smp_ready`` is low
+sequence
+``rpt_ready`` held low                       The report buffer holds one report. Once it is full, the
+                                             post-slot sequence waits before handing on the next
+                                             subband's results, and ``smp_ready`` stays low until
+                                             the sequence has ended
+Reset in a slot or in the post-slot sequence All state but the SRAM contents is lost, see Reset
+Malformed PRB or reserved kind               See Malformed input
+============================================ ==========================================================
+
+Inside the block, slot and averaged bank accesses, the accumulator file's ports
+and the sample file's banks are each used by one unit at a time, in the order
+that ``doc/plan.rst`` gives. The RTL asserts that no SRAM is asked for two
+accesses in one cycle.
