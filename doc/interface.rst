@@ -100,11 +100,10 @@ Bits          Field
 
 After reset the configuration is: starts 0, 34, 68, 102, 136, 170, 204 and 238,
 k = 4 and 8 iterations. A configuration beat is accepted only between PRBs. It
-is held as the pending configuration and takes effect at the start of the next
-slot, that is, once the post-slot sequence of the current slot has ended. The
-current slot, including its post-slot sequence, keeps the configuration that
-was in effect when it started. A later configuration beat replaces an earlier
-pending one.
+is held as the pending configuration and becomes active with the first header
+of the next slot. A slot, including its post-slot sequence, keeps the
+configuration that was active at its first header. A later configuration beat
+replaces an earlier pending one.
 
 Slots
 ~~~~~
@@ -285,7 +284,7 @@ Where requests meet
 ============================================ ==========================================================
 Requests                                     Outcome
 ============================================ ==========================================================
-Configuration beat during a slot             Pending until the post-slot sequence ends
+Configuration beat during a slot             Pending until the first header of the next slot
 Configuration beat during the post-slot      Not possible: ``smp_ready`` is low
 sequence
 ``rpt_ready`` held low                       The report buffer holds one report. Once it is full, the
