@@ -1,0 +1,522 @@
+// Eindhoven-ICE top level
+
+module ice_top
+  import ice_pkg::*;
+#(
+  parameter int MACS = 2
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         smp_valid,
+  output logic         smp_ready,
+  input  logic [1:0]   smp_kind,
+  input  logic [143:0] smp_data,
+  output logic         rpt_valid,
+  input  logic         rpt_ready,
+  output logic [63:0]  rpt_data,
+  output logic         rpt_last,
+  input  logic         scan_en,
+  // The scan chains are stitched in the layout.
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [15:0]  scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [15:0]  scan_out
+);
+
+  localparam int BAYS = TILES / 2;
+
+  // configuration
+  logic                     config_write;
+  logic [79:0]              config_data;
+  logic                     config_malformed;
+  logic                     config_activate;
+  logic [SUBBANDS-1:0][8:0] start_prb;
+  logic [3:0]               forget;
+  logic [3:0]               iterations;
+  logic [15:0]              error_count;
+
+  // unpacker beats
+  logic                     unpack_valid;
+  logic                     unpack_kind;
+  logic                     unpack_bank;
+  logic [1:0]               unpack_beat;
+  logic [143:0]             unpack_data;
+  logic                     unpack_first;
+  logic                     unpack_last;
+  logic                     unpack_slot_end;
+
+  // beats at the centre
+  logic                     centre_valid;
+  logic                     centre_kind;
+  logic                     centre_bank;
+  logic [1:0]               centre_beat;
+  logic [2:0]               centre_subband;
+  logic                     centre_first;
+  logic                     centre_last;
+  logic                     centre_slot_end;
+  logic [15:0]              centre_error_count;
+  logic [3:0]               centre_iterations;
+  logic [3:0]               centre_forget;
+
+  // releases
+  logic                     seq_bank_release;
+  logic                     seq_release_bank;
+  logic                     seq_header_release;
+  logic                     seq_slot_release;
+  logic                     west_bank_release;
+  logic                     west_release_bank;
+  logic                     west_header_release;
+  logic                     west_slot_release;
+
+  // commands
+  logic                     cmd_valid;
+  logic [2:0]               cmd_op;
+  logic                     cmd_bank;
+  logic [2:0]               cmd_subband;
+  logic [1:0]               cmd_flags;
+  logic [4:0]               cmd_exp_old;
+  logic [4:0]               cmd_exp_new;
+  logic [3:0]               cmd_k;
+  logic                     cmd_done;
+
+  // bay registers
+  logic [BAYS-1:0]          bay_valid;
+  logic [BAYS-1:0]          bay_kind;
+  logic [BAYS-1:0]          bay_bank;
+  logic [BAYS-1:0][1:0]     bay_beat;
+  logic [BAYS-1:0][143:0]   bay_data;
+  logic [BAYS-1:0]          bay_cmd_valid;
+  logic [BAYS-1:0][2:0]     bay_cmd_op;
+  logic [BAYS-1:0]          bay_cmd_bank;
+  logic [BAYS-1:0][2:0]     bay_cmd_subband;
+  logic [BAYS-1:0][1:0]     bay_cmd_flags;
+  logic [BAYS-1:0][4:0]     bay_cmd_exp_old;
+  logic [BAYS-1:0][4:0]     bay_cmd_exp_new;
+  logic [BAYS-1:0][3:0]     bay_cmd_k;
+
+  // tile outputs
+  logic [TILES-1:0]         tile_done;
+  logic [TILES-1:0]         part_valid;
+  logic [TILES-1:0]         part_max;
+  logic [TILES-1:0][4:0]    part_tag;
+  logic [TILES-1:0][63:0]   part_data;
+
+  // reduction
+  logic                     red_valid;
+  logic                     red_max;
+  logic [4:0]               red_tag;
+  logic [63:0]              red_value;
+
+  // normalizer
+  logic                     norm_load_start;
+  logic                     norm_ones_start;
+  logic                     norm_iterate_start;
+  logic                     norm_iterate_last;
+  logic                     norm_target_bank;
+  logic                     norm_rows_done;
+  logic                     norm_vector_first;
+  logic                     norm_busy;
+  logic                     vector_valid;
+  logic                     vector_bank;
+  logic [1:0]               vector_beat;
+  logic [143:0]             vector_data;
+  logic                     result_valid;
+  logic                     result_release;
+  logic [RECEIVERS-1:0][19:0] eigenvector;
+  logic [7:0]               sh10;
+  logic                     fallback;
+  logic [47:0]              numerator;
+  logic [23:0]              denominator;
+  logic [31:0]              trace;
+
+  // hand-off and divider
+  logic                     handoff;
+  logic                     handoff_active;
+  logic [2:0]               handoff_subband;
+  logic                     handoff_no_prb;
+  logic [4:0]               handoff_exponent;
+  logic [3:0]               handoff_iterations;
+  logic [15:0]              handoff_error_count;
+  logic [15:0]              handoff_slot_number;
+  logic                     divider_busy;
+  logic                     divider_done;
+  logic                     divider_take;
+  logic [31:0]              eigenvalue;
+  logic [31:0]              noise_floor;
+  logic [31:0]              divider_trace;
+  logic [45:0]              meta;
+  logic [45:0]              meta_out;
+
+  assign scan_out = 16'd0;
+
+  // west end
+  ice_config config_registers (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .write      (config_write),
+    .data       (config_data),
+    .malformed  (config_malformed),
+    .activate   (config_activate),
+    .start_prb  (start_prb),
+    .forget     (forget),
+    .iterations (iterations)
+  );
+
+  ice_unpack unpacker (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .smp_valid        (smp_valid),
+    .smp_ready        (smp_ready),
+    .smp_kind         (smp_kind),
+    .smp_data         (smp_data),
+    .config_write     (config_write),
+    .config_data      (config_data),
+    .config_malformed (config_malformed),
+    .config_activate  (config_activate),
+    .start_prb        (start_prb),
+    .bank_release     (west_bank_release),
+    .release_bank     (west_release_bank),
+    .header_release   (west_header_release),
+    .slot_release     (west_slot_release),
+    .out_valid        (unpack_valid),
+    .out_kind         (unpack_kind),
+    .out_bank         (unpack_bank),
+    .out_beat         (unpack_beat),
+    .out_data         (unpack_data),
+    .out_first        (unpack_first),
+    .out_last         (unpack_last),
+    .out_slot_end     (unpack_slot_end),
+    .error_count      (error_count)
+  );
+
+  // spine
+  ice_broadcast #(
+    .BAYS (BAYS)
+  ) spine (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .in_valid            (unpack_valid),
+    .in_kind             (unpack_kind),
+    .in_bank             (unpack_bank),
+    .in_beat             (unpack_beat),
+    .in_data             (unpack_data),
+    .in_first            (unpack_first),
+    .in_last             (unpack_last),
+    .in_slot_end         (unpack_slot_end),
+    .centre_valid        (centre_valid),
+    .centre_kind         (centre_kind),
+    .centre_bank         (centre_bank),
+    .centre_beat         (centre_beat),
+    .centre_subband      (centre_subband),
+    .centre_first        (centre_first),
+    .centre_last         (centre_last),
+    .centre_slot_end     (centre_slot_end),
+    .vector_valid        (vector_valid),
+    .vector_bank         (vector_bank),
+    .vector_beat         (vector_beat),
+    .vector_data         (vector_data),
+    .cmd_valid           (cmd_valid),
+    .cmd_op              (cmd_op),
+    .cmd_bank            (cmd_bank),
+    .cmd_subband         (cmd_subband),
+    .cmd_flags           (cmd_flags),
+    .cmd_exp_old         (cmd_exp_old),
+    .cmd_exp_new         (cmd_exp_new),
+    .cmd_k               (cmd_k),
+    .bay_valid           (bay_valid),
+    .bay_kind            (bay_kind),
+    .bay_bank            (bay_bank),
+    .bay_beat            (bay_beat),
+    .bay_data            (bay_data),
+    .bay_cmd_valid       (bay_cmd_valid),
+    .bay_cmd_op          (bay_cmd_op),
+    .bay_cmd_bank        (bay_cmd_bank),
+    .bay_cmd_subband     (bay_cmd_subband),
+    .bay_cmd_flags       (bay_cmd_flags),
+    .bay_cmd_exp_old     (bay_cmd_exp_old),
+    .bay_cmd_exp_new     (bay_cmd_exp_new),
+    .bay_cmd_k           (bay_cmd_k),
+    .seq_bank_release    (seq_bank_release),
+    .seq_release_bank    (seq_release_bank),
+    .seq_header_release  (seq_header_release),
+    .seq_slot_release    (seq_slot_release),
+    .west_bank_release   (west_bank_release),
+    .west_release_bank   (west_release_bank),
+    .west_header_release (west_header_release),
+    .west_slot_release   (west_slot_release),
+    .west_error_count    (error_count),
+    .west_iterations     (iterations),
+    .west_forget         (forget),
+    .centre_error_count  (centre_error_count),
+    .centre_iterations   (centre_iterations),
+    .centre_forget       (centre_forget)
+  );
+
+  // tiles and their banks, tile t in bay t mod 6
+  for (genvar t = 0; t < TILES; t++) begin : tile_bay
+    localparam int BAY = t % BAYS;
+
+    logic         slot_ce;
+    logic         slot_we;
+    logic [7:0]   slot_addr;
+    logic [127:0] slot_wdata;
+    logic [127:0] slot_rdata;
+    logic         avg_ce;
+    logic         avg_we;
+    logic [7:0]   avg_addr;
+    logic [63:0]  avg_wdata;
+    logic [63:0]  avg_rdata;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [3:0]   tile_scan_out;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    ice_tile #(
+      .MACS (MACS)
+    ) tile (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .tile_index  (4'(t)),
+      .scan_en     (scan_en),
+      .scan_in     (4'd0),
+      .scan_out    (tile_scan_out),
+      .bcast_valid (bay_valid[BAY]),
+      .bcast_kind  (bay_kind[BAY]),
+      .bcast_bank  (bay_bank[BAY]),
+      .bcast_beat  (bay_beat[BAY]),
+      .bcast_data  (bay_data[BAY]),
+      .cmd_valid   (bay_cmd_valid[BAY]),
+      .cmd_op      (bay_cmd_op[BAY]),
+      .cmd_bank    (bay_cmd_bank[BAY]),
+      .cmd_subband (bay_cmd_subband[BAY]),
+      .cmd_flags   (bay_cmd_flags[BAY]),
+      .cmd_exp_old (bay_cmd_exp_old[BAY]),
+      .cmd_exp_new (bay_cmd_exp_new[BAY]),
+      .cmd_k       (bay_cmd_k[BAY]),
+      .cmd_done    (tile_done[t]),
+      .part_valid  (part_valid[t]),
+      .part_max    (part_max[t]),
+      .part_tag    (part_tag[t]),
+      .part_data   (part_data[t]),
+      .slot_ce     (slot_ce),
+      .slot_we     (slot_we),
+      .slot_addr   (slot_addr),
+      .slot_wdata  (slot_wdata),
+      .slot_rdata  (slot_rdata),
+      .avg_ce      (avg_ce),
+      .avg_we      (avg_we),
+      .avg_addr    (avg_addr),
+      .avg_wdata   (avg_wdata),
+      .avg_rdata   (avg_rdata)
+    );
+
+    ice_slot_sram slot_bank (
+      .clk   (clk),
+      .ce    (slot_ce),
+      .we    (slot_we),
+      .addr  (slot_addr),
+      .wdata (slot_wdata),
+      .rdata (slot_rdata)
+    );
+
+    ice_avg_sram averaged_bank (
+      .clk   (clk),
+      .ce    (avg_ce),
+      .we    (avg_we),
+      .addr  (avg_addr),
+      .wdata (avg_wdata),
+      .rdata (avg_rdata)
+    );
+  end
+
+  // centre
+  ice_reduce #(
+    .BAYS (BAYS)
+  ) reduction (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .part_valid (part_valid),
+    .part_max   (part_max),
+    .part_tag   (part_tag),
+    .part_data  (part_data),
+    .tile_done  (tile_done),
+    .out_valid  (red_valid),
+    .out_max    (red_max),
+    .out_tag    (red_tag),
+    .out_value  (red_value),
+    .done       (cmd_done)
+  );
+
+  ice_sequencer #(
+    .MACS (MACS)
+  ) sequencer (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .obs_valid           (centre_valid),
+    .obs_kind            (centre_kind),
+    .obs_bank            (centre_bank),
+    .obs_beat            (centre_beat),
+    .obs_subband         (centre_subband),
+    .obs_first           (centre_first),
+    .obs_last            (centre_last),
+    .obs_slot_end        (centre_slot_end),
+    .cfg_iterations      (centre_iterations),
+    .cfg_forget          (centre_forget),
+    .error_count         (centre_error_count),
+    .bank_release        (seq_bank_release),
+    .release_bank        (seq_release_bank),
+    .header_release      (seq_header_release),
+    .slot_release        (seq_slot_release),
+    .cmd_valid           (cmd_valid),
+    .cmd_op              (cmd_op),
+    .cmd_bank            (cmd_bank),
+    .cmd_subband         (cmd_subband),
+    .cmd_flags           (cmd_flags),
+    .cmd_exp_old         (cmd_exp_old),
+    .cmd_exp_new         (cmd_exp_new),
+    .cmd_k               (cmd_k),
+    .cmd_done            (cmd_done),
+    .red_valid           (red_valid),
+    .red_max             (red_max),
+    .red_tag             (red_tag[2:0]),
+    .red_value           (red_value[31:0]),
+    .norm_load_start     (norm_load_start),
+    .norm_ones_start     (norm_ones_start),
+    .norm_iterate_start  (norm_iterate_start),
+    .norm_iterate_last   (norm_iterate_last),
+    .norm_target_bank    (norm_target_bank),
+    .norm_rows_done      (norm_rows_done),
+    .norm_vector_first   (norm_vector_first),
+    .norm_busy           (norm_busy),
+    .norm_result_valid   (result_valid),
+    .norm_result_release (result_release),
+    .handoff             (handoff),
+    .handoff_active      (handoff_active),
+    .handoff_subband     (handoff_subband),
+    .handoff_no_prb      (handoff_no_prb),
+    .handoff_exponent    (handoff_exponent),
+    .handoff_iterations  (handoff_iterations),
+    .handoff_error_count (handoff_error_count),
+    .handoff_slot_number (handoff_slot_number),
+    .divider_busy        (divider_busy)
+  );
+
+  ice_normalize normalizer (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .red_valid      (red_valid),
+    .red_max        (red_max),
+    .red_tag        (red_tag),
+    .red_value      (red_value),
+    .load_start     (norm_load_start),
+    .ones_start     (norm_ones_start),
+    .iterate_start  (norm_iterate_start),
+    .iterate_last   (norm_iterate_last),
+    .target_bank    (norm_target_bank),
+    .result_release (result_release),
+    .rows_done      (norm_rows_done),
+    .vector_first   (norm_vector_first),
+    .busy           (norm_busy),
+    .beat_valid     (vector_valid),
+    .beat_bank      (vector_bank),
+    .beat_index     (vector_beat),
+    .beat_data      (vector_data),
+    .result_valid   (result_valid),
+    .eigenvector    (eigenvector),
+    .sh10           (sh10),
+    .fallback       (fallback),
+    .numerator      (numerator),
+    .denominator    (denominator),
+    .trace          (trace)
+  );
+
+  assign meta = {handoff_no_prb, handoff_subband, handoff_exponent, handoff_iterations, handoff_error_count, handoff_slot_number, handoff_active};
+
+  ice_divide #(
+    .META_BITS (46)
+  ) divider (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .start       (handoff),
+    .active      (handoff_active),
+    .numerator   (numerator),
+    .denominator (denominator),
+    .trace       (trace),
+    .meta_in     (meta),
+    .busy        (divider_busy),
+    .done        (divider_done),
+    .accept      (divider_take),
+    .eigenvalue  (eigenvalue),
+    .noise_floor (noise_floor),
+    .trace_out   (divider_trace),
+    .meta_out    (meta_out)
+  );
+
+  // east end
+  ice_report report_packer (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .result_done (divider_done),
+    .result_take (divider_take),
+    .eigenvalue  (eigenvalue),
+    .noise_floor (noise_floor),
+    .trace       (divider_trace),
+    .subband     (meta_out[44:42]),
+    .no_prb      (meta_out[45]),
+    .no_history  (!meta_out[0]),
+    .exponent    (meta_out[41:37]),
+    .iterations  (meta_out[36:33]),
+    .error_count (meta_out[32:17]),
+    .slot_number (meta_out[16:1]),
+    .eigenvector (eigenvector),
+    .sh10        (sh10),
+    .fallback    (fallback),
+    .vector_take (result_release),
+    .rpt_valid   (rpt_valid),
+    .rpt_ready   (rpt_ready),
+    .rpt_data    (rpt_data),
+    .rpt_last    (rpt_last)
+  );
+
+`ifndef SYNTHESIS
+  // Check the power-iteration turnaround: from the last partial row sum in
+  // tile 0's output register to the last vector write in the sample files.
+  localparam int TURNAROUND_LIMIT = 12;
+
+  int unsigned cycle_count;
+  int unsigned rows_seen;
+  int unsigned last_row_cycle;
+  bit          turnaround_open;
+
+  always @(posedge clk) begin
+    cycle_count <= cycle_count + 1;
+    if (!rst_n) begin
+      rows_seen <= 0;
+      last_row_cycle <= 0;
+      turnaround_open <= 1'b0;
+    end else begin
+      if (bay_cmd_valid[0] && bay_cmd_op[0] == OP_ITERATE) begin
+        rows_seen <= 0;
+      end else if (part_valid[0] && !part_max[0]) begin
+        rows_seen <= rows_seen + 1;
+        if (rows_seen == RECEIVERS - 1) begin
+          last_row_cycle <= cycle_count;
+          turnaround_open <= 1'b1;
+        end
+      end
+      if (turnaround_open && bay_valid[0] && bay_kind[0] == BCAST_WRITE && bay_beat[0] == 2'd3) begin
+        turnaround_open <= 1'b0;
+        assert (cycle_count + 2 - last_row_cycle <= TURNAROUND_LIMIT)
+          else $error("top: turnaround of %0d cycles", cycle_count + 2 - last_row_cycle);
+      end
+    end
+  end
+
+  // check that the tiles run in lockstep
+  always @(posedge clk) begin
+    if (rst_n && (tile_done != '0 && tile_done != '1 || part_valid != '0 && part_valid != '1)) begin
+      $error("top: tiles out of lockstep");
+    end
+  end
+`endif
+
+endmodule
