@@ -1,0 +1,101 @@
+# Eindhoven-ICE build
+
+all: synth
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+PLATFORM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SRAM_LIBS := $(PLATFORM_LIB)/fakeram_256x128.lib $(PLATFORM_LIB)/fakeram_256x64.lib
+
+# Sources, as the design files list them
+TILE_DESIGN ?= designs/ice_tile.json
+TOP_DESIGN ?= designs/ice_top.json
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+TILE_RTL := $(call design_files,$(TILE_DESIGN))
+TOP_RTL := $(call design_files,$(TOP_DESIGN))
+
+TILE_SDC := flow/constraints/ice_tile_func.sdc
+TOP_SDC := flow/constraints/ice_top_func.sdc
+
+# Content stamps: a stage reruns when the hash of its inputs changes, whatever their dates
+define content_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $@ changed"; fi
+endef
+
+FORCE:
+
+# Synthesis of the tile
+TILE_SYNTH_INPUTS = $(TILE_RTL) $(TILE_SDC) $(TILE_DESIGN) $(SYNTH_SCRIPT) tools/tools.mk
+
+build/ice_tile/synth/inputs.sha256: FORCE
+	$(call content_stamp,$(TILE_SYNTH_INPUTS))
+
+build/ice_tile/synth/synth.v: build/ice_tile/synth/inputs.sha256
+	@echo "synthesizing ice_tile"
+	rm -rf $(@D)/stages
+	$(call synthesize,ice_tile,$(@D),$(TILE_SDC),$(TILE_RTL),,)
+	cp $(TILE_SDC) $(@D)/synth.sdc
+	@grep -h "FLOW-040" $(@D)/synth.log
+
+# Synthesis of the top, with the tile as a black box, timed by the tile's slow view once the layout has written it
+TILE_VIEW_LIB := build/ice_tile/pnr/views/ice_tile_slow.lib
+TOP_MACRO_LIBS = $(SRAM_LIBS) $(wildcard $(TILE_VIEW_LIB))
+TOP_SYNTH_INPUTS = $(TOP_RTL) $(TOP_SDC) $(TOP_DESIGN) $(SYNTH_SCRIPT) tools/tools.mk $(wildcard $(TILE_VIEW_LIB))
+
+build/ice_top/synth/inputs.sha256: FORCE
+	$(call content_stamp,$(TOP_SYNTH_INPUTS))
+
+build/ice_top/synth/synth.v: build/ice_top/synth/inputs.sha256
+	@echo "synthesizing ice_top"
+	rm -rf $(@D)/stages
+	$(call synthesize,ice_top,$(@D),$(TOP_SDC),$(TOP_RTL),ice_tile,$(TOP_MACRO_LIBS))
+	cp $(TOP_SDC) $(@D)/synth.sdc
+	@grep -h "FLOW-040" $(@D)/synth.log
+
+synth-tile: build/ice_tile/synth/synth.v
+synth-top: build/ice_top/synth/synth.v
+synth: synth-tile synth-top
+
+# Place and route, from its own include, which starts from the netlists above
+-include flow/pnr.mk
+ifdef pnr_dir
+$(call pnr_dir,ice_tile)/stamps/import: build/ice_tile/synth/synth.v
+$(call pnr_dir,ice_top)/stamps/import: build/ice_top/synth/synth.v
+endif
+
+# Constraint checks before routing, on the placed DEF where there is one, else on the netlist
+PLACED_DEF_ice_tile ?= build/ice_tile/pnr/placed.def
+PLACED_DEF_ice_top ?= build/ice_top/pnr/placed.def
+early_input = $(or $(wildcard $(PLACED_DEF_$(1))),build/$(1)/synth/synth.v)
+
+early-tile: $(call early_input,ice_tile)
+	signoff run signoff/ice_tile.toml --early $<
+
+early-top: $(call early_input,ice_top)
+	signoff run signoff/ice_top.toml --early $<
+
+early: early-tile early-top
+
+# Testbench on the RTL, as CI runs it
+bench:
+	signoff run signoff/ice_top.toml --only lock,design,bench
+
+# Vt mix of the synthesized netlists, and of the final ones where they exist
+FINAL_NETLISTS ?=
+check-vt: build/ice_tile/synth/synth.v build/ice_top/synth/synth.v
+	python3 scripts/slvt_share.py $^ $(wildcard $(FINAL_NETLISTS))
+
+# Full sign-off, tile before top; the layout targets come from flow/pnr.mk
+SIGNOFF_PREREQUISITES ?=
+signoff: $(SIGNOFF_PREREQUISITES) check-vt
+	signoff run signoff/ice_tile.toml
+	signoff run signoff/ice_top.toml
+
+clean-synth:
+	rm -rf build/ice_tile/synth build/ice_top/synth
+
+.PHONY: all FORCE synth synth-tile synth-top early early-tile early-top bench check-vt signoff clean-synth

@@ -1,0 +1,122 @@
+Timing constraints
+==================
+
+Eindhoven-ICE runs on one clock, ``clk``, in two modes. The same constraints
+serve synthesis, the layout and sign-off, which read them from
+``flow/constraints/``. There is one file for each level and mode, and each file
+is laid out by clock, then by interface. Times are in ps and loads in fF, the
+units of the ASAP7 libraries.
+
+============================ ============ ================ ==========
+File                         Level        Mode             ``scan_en``
+============================ ============ ================ ==========
+``ice_top_func.sdc``         ``ice_top``  functional       0
+``ice_top_shift.sdc``        ``ice_top``  scan shift       1
+``ice_tile_func.sdc``        ``ice_tile`` functional       0
+``ice_tile_shift.sdc``       ``ice_tile`` scan shift       1
+============================ ============ ================ ==========
+
+Clock and modes
+---------------
+
+In functional mode ``clk`` runs at 1,474.56 MHz (period 678.168 ps), twelve
+times the 122.88 MHz sample rate. In scan shift it runs at 200 MHz (5,000 ps).
+Both modes use a setup uncertainty of 20 ps and a hold uncertainty of 8 ps.
+Every cell and net is derated by 5% early and late. The SRAMs
+(``fakeram_256x128`` and ``fakeram_256x64``) have a typical view only, so
+their cells get 10% instead, and every figure that rests on them is an
+estimate.
+
+``scan_en`` is the only case analysis. It is held at 0 in functional mode and
+at 1 in shift, which also holds every clock gate's test enable. The reset
+``rst_n`` is synchronous to ``clk`` and is timed like any other input.
+
+Every input is driven by a ``BUFx4_ASAP7_75t_L``. The top's outputs carry 5 fF
+and the tile's 10 fF, which is about 50 um of wire and one pin in the bay.
+
+Port budgets
+------------
+
+Every port delay counts from the mean clock arrival at the level's own
+registers. The SDC gets it from ``at_mean_arrival clk``, which the sign-off
+command provides in ``/opt/signoff/sdc.tcl``. It gives only ``-clock clk``
+until the clock tree is built, and adds the reference register after it.
+
+The top's budgets are the specification's figures:
+
+=============================== ========= ========= ========== ==========
+Ports                           Input max Input min Output max Output min
+=============================== ========= ========= ========== ==========
+``smp_*`` (sample stream)       300       0         300        0
+``rpt_*`` (report stream)       270       0         270        0
+``rst_n``, ``scan_*``           300       0         270        0
+every port, shift mode          2,000     0         2,000      0
+=============================== ========= ========= ========== ==========
+
+The shift budgets are 40% of the 5,000 ps period.
+
+Tile budgets
+------------
+
+Every tile pin is registered inside the tile, with no logic between the pin
+and its flip-flop. A budget therefore splits one register-to-register path
+between the top and the tile. The figures below are for the slow corner (SS,
+0.63 V, 100 C) with ideal clocks, before the 5% derate:
+
+* a ``DFFHQNx1`` takes 60 to 70 ps from clock to output and needs about 28 ps
+  of setup;
+* one buffer stage that drives a pin 40 to 50 um away takes 30 to 40 ps, of
+  which the wire itself is under 10 ps;
+* the SRAMs read in 218 ps after the clock and need 50 ps of setup and 50 ps
+  of hold on every input, which is 240 ps, 55 ps and 55 ps with their 10%
+  derate.
+
+You can check each row below by adding up its path. The "top" column is the
+part that lies outside the tile, and the budget leaves the rest of the
+658 ps (the period less the setup uncertainty) to the tile.
+
+================================ ===================================================== ====== ====== =======
+Interface                        Path outside the tile                                 Top    Budget Tile
+================================ ===================================================== ====== ====== =======
+``bcast_*``, ``cmd_*`` inputs,   bay register (65), buffers to both tiles of the       140    300    358
+``rst_n``, ``tile_index``,       bay (70), derate
+``scan_*`` inputs
+``part_*``, ``cmd_done``,        wire to the bay adder (35), 32-bit add and maximum    260    350    308
+``scan_out``                     (200), setup (28)
+``slot_*``, ``avg_*`` requests   wire and buffer to the SRAM pin (40), SRAM setup (55)  95     200    458
+``slot_rdata``, ``avg_rdata``    SRAM read (240), wire to the tile pin (40), derate    285    360    298
+================================ ===================================================== ====== ====== =======
+
+The tile's own side of each path is a register and at most a buffer and a
+wire to its pin, about 100 ps, so the tile keeps at least 200 ps in hand on
+every interface. The top keeps 75 to 160 ps, which covers the skew between
+its bay registers, the SRAM clock pins and the tile's registers.
+
+Two minimum delays are not zero:
+
+* Bank requests have an output minimum of -55 ps, the SRAM hold time with its
+  derate. The tile must hold its request pins that long after the clock edge,
+  plus the 8 ps hold uncertainty. Its hold buffers are placed once in the
+  tile and serve all twelve copies, so the top needs none in front of the
+  SRAMs.
+* Bank read data has an input minimum of 150 ps. The SRAM output cannot
+  change before 196 ps (218 ps less 10%), and 46 ps are left for clock skew
+  between the SRAM and the tile.
+
+In shift mode every tile port has 2,000 ps, as at the top, and the bank
+requests keep their -55 ps minimum because the SRAMs are clocked in shift
+as well.
+
+The tile's budgets stand in its sign-off configuration. They are not locked,
+so a change there and in ``ice_tile_func.sdc`` must go together.
+
+Exceptions
+----------
+
+There are no false paths, multicycle paths or delay limits. The only
+exceptions are the two case analyses on ``scan_en``. If you must add one, put
+its reason in a comment right above it, and give a proof or a testbench
+assertion for any exception inside the one clock.
+
+Synthesis reads the functional file of its level and leaves the shift mode
+to the layout and to sign-off.
