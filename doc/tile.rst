@@ -7,7 +7,8 @@ copies run in lockstep. A copy differs from the others only by its
 ``tile_index`` input, which selects its 44 entries of the covariance from a
 generated table (``rtl/ice_tile_schedule.sv``, written by
 ``scripts/gen_schedule.py``). Every tile port is registered inside the tile,
-with no logic between the pin and its flip-flop.
+with no logic between the pin and its flip-flop. The one exception is
+``scan_en``, which drives the test enable of the clock gates directly.
 
 Ports
 -----
@@ -103,19 +104,78 @@ Code  Name     Action
                Ends with ``cmd_done``
 ===== ======== ============================================================================
 
-The top issues a command only when the tile can take it. The numbers it relies
-on are constants in ``rtl/ice_pkg.sv``:
+The tile takes commands and beats from the first cycle in which ``rst_n`` is
+high. DRAIN at ``MACS = 1`` has nothing to fold, since the last element of a
+PRB folds all its words, and it only waits until the fold is idle.
 
-======================= =====================================================================
-Constant                Meaning
-======================= =====================================================================
-ELEMENT_CYCLES          Earliest spacing of ELEMENT commands: 528 / (12 MACS)
-ELEMENT_BANK_FREE       A kind-0 beat for the bank of an ELEMENT may reach the tile's pins
-                        this many cycles after the command did
-ITERATE_AFTER_WRITE     An ITERATE may reach the pins this many cycles after the last kind-0
-                        beat of its bank
-======================= =====================================================================
+Partial values
+--------------
+
+Each value is at the pins for one cycle with ``part_valid`` high.
+
+========================= ======== ======== ===================================================
+Source                    part_max part_tag part_data
+========================= ======== ======== ===================================================
+ITERATE row sum           0        row      real part [31:0], imaginary part [63:32], signed
+LOAD vector word          1        0 to 8   averaged bank word 176 + 9s + tag
+LOAD partial trace        0        16       [31:0] signed, [63:32] zero
+PEAKS                     1        subband  [31:0] unsigned, [63:32] zero
+========================= ======== ======== ===================================================
+
+ITERATE sends the row sums of rows 0 to 31 in order at ``MACS = 1``, one every
+three cycles. At ``MACS = 2`` row r leaves in cycle 3r and row r + 16 in the
+cycle after it, counted from the first value. The sums of all twelve tiles
+leave in the same cycles, so the top can add them as they come.
+
+Timing
+------
+
+The top issues a command only when the tile can take it. The numbers it relies
+on are constants and functions of MACS in ``rtl/ice_pkg.sv``. A delay counts
+from the cycle in which a command or beat is at the tile's pins to the cycle in
+which the result is at its pins.
+
+======================= ====== ====== ==============================================================
+Constant                MACS 2 MACS 1 Meaning
+======================= ====== ====== ==============================================================
+element_cycles          22     44     Earliest spacing of ELEMENT commands: 528 / (12 MACS)
+element_bank_free       25     47     A kind-0 beat for the bank of an ELEMENT may reach the pins
+                                      this many cycles after the command did
+ELEMENT_AFTER_WRITE     -2     -2     An ELEMENT may reach the pins this many cycles after the last
+                                      kind-0 beat of its bank, that is, up to two cycles before it
+iterate_after_write     -2     -2     The same for an ITERATE
+HEADER_AFTER_FIRST      2      2      A kind-1 beat may reach the pins from this many cycles after
+                                      the first ELEMENT of the PRB before, and no later than the first
+                                      ELEMENT of its own PRB
+ITERATE_FIRST_PART      11     11     ITERATE to the sum of row 0
+iterate_last_part       57     104    ITERATE to the last row sum
+PEAKS_FIRST_PART        5      5      PEAKS to the value of subband 0, the others follow in order
+LOAD_FIRST_WORD         28     28     LOAD to vector word 0, the others follow in order
+LOAD_DONE               28     28     LOAD without the vector to its trace and ``cmd_done``
+LOAD_VECTOR_DONE        37     37     LOAD with the vector to its trace and ``cmd_done``
+UPDATE_DONE             56     56     UPDATE to ``cmd_done``
+SAVE_DONE               13     13     SAVE to ``cmd_done``
+drain_done              37     16     DRAIN to ``cmd_done`` at most, when it follows the last
+                                      ELEMENT by element_cycles
+======================= ====== ====== ==============================================================
+
+The tile starts an element only in every other cycle of its own count, which
+keeps every slot bank read of the fold in cycles of one parity and every write
+in the others. An element may therefore start one cycle after its command, and
+element_bank_free allows for that.
+
+Rules for the top
+-----------------
 
 UPDATE may run while an ITERATE runs. Every other pair of DRAIN, UPDATE, LOAD,
 SAVE, ELEMENT and ITERATE runs one after the other: the top waits for
-``cmd_done`` or for the last partial value before it issues the next.
+``cmd_done`` or for the last partial value before it issues the next. After
+the last ELEMENT of a slot the next command is DRAIN, at least element_cycles
+later. PEAKS ends with its eighth value.
+
+A PRB has six elements, so no ELEMENT has both flags set. The exponents of an
+UPDATE come from 32-bit peaks and are at most 17. Kind-0 beats for the other
+bank may reach the tile while a LOAD with the vector runs, so the top can send
+the last vector of one subband while the next subband loads. The RTL asserts
+these rules, and that the slot bank and the averaged bank are never asked for
+two accesses in one cycle.

@@ -271,7 +271,7 @@ module ice_fold #(
   logic [4:0]  exp_new_q;
   logic        first_q;
   logic [5:0]  round_shift_q;
-  logic [5:0]  weight_shift_q;
+  logic [3:0]  k_q;
   logic        update_read;
   logic [7:0]  update_address;
 
@@ -307,7 +307,7 @@ module ice_fold #(
       exp_new_q <= update_exp_new;
       first_q <= update_first;
       round_shift_q <= update_first ? 6'(update_exp_new) : 6'(update_exp_new) + 6'(update_k);
-      weight_shift_q <= 6'(update_exp_old) + 6'(update_k);
+      k_q <= update_first ? 4'd0 : update_k;
     end
   end
 
@@ -342,7 +342,7 @@ module ice_fold #(
 
   logic [1:0][33:0] scaled_r_q;
   logic [1:0][31:0] slot_sum_q;
-  logic [1:0][15:0] average_r_q;
+  logic [1:0][30:0] weighted_r_q;
   logic [1:0][48:0] weighted_q;
   logic [1:0][34:0] difference_q;
   logic [1:0][49:0] total_q;
@@ -353,7 +353,7 @@ module ice_fold #(
   logic [1:0][15:0] average_q;
   logic [31:0]      even_average_q;
 
-  // stage 1: R << E beside S and R
+  // stage 1: R << E and R << k beside S
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
       logic [15:0] r;
@@ -361,16 +361,16 @@ module ice_fold #(
       if (first_q) begin
         r = '0;
       end
-      average_r_q[p] <= r;
+      weighted_r_q[p] <= 31'($signed(r)) << k_q;
       scaled_r_q[p] <= 34'($signed(r)) << exp_old_q;
       slot_sum_q[p] <= slot_rdata_q[64 * entry_odd + 32 * p +: 32];
     end
   end
 
-  // stage 2: R << (E + k) beside S - (R << E)
+  // stage 2: (R << k) << E beside S - (R << E)
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
-      weighted_q[p] <= 49'($signed(average_r_q[p])) << weight_shift_q;
+      weighted_q[p] <= 49'($signed(weighted_r_q[p])) << exp_old_q;
       difference_q[p] <= 35'($signed(slot_sum_q[p])) - 35'($signed(scaled_r_q[p]));
     end
   end

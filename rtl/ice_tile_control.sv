@@ -348,8 +348,10 @@ module ice_tile_control
   end
 
   // stage 5: accumulate into the entry, or into the row sum after its first product
-  assign mac_add_acc = stage_q[5].valid && !stage_q[5].power && !stage_q[5].first;
-  assign mac_add_sum = stage_q[5].valid && stage_q[5].power && stage_q[5].slot != 2'd0;
+  always_ff @(posedge clk) begin
+    mac_add_acc <= stage_q[4].valid && !stage_q[4].power && !stage_q[4].first;
+    mac_add_sum <= stage_q[4].valid && stage_q[4].power && stage_q[4].slot != 2'd0;
+  end
 
   // Decide fold words one stage ahead and register them. A read goes out one
   // cycle before its word, odd words come from the accumulator reads and even
