@@ -78,6 +78,23 @@ through one gate, so its buffer tree takes most of what is left. Registering
 ``rpt_ready`` at the port, or the layout buffering it first, avoids a miss
 there.
 
+Choice of MACS
+--------------
+
+MACS is set to 1. The sizing rule takes the value in the range 1 to 2 that
+comes nearest the planned 25,000 cells a tile and 30,000 at the top. At
+MACS = 1 the tile is within 2% of its plan (25,453 cells) and the top 26% over
+(37,849); at MACS = 2 they are 25% and 28% over. The top's own logic hardly
+depends on MACS, so its excess stays whichever value is taken, and it is
+reported here rather than padded or cut.
+
+MACS = 1 has two consequences that stand as open items. The element time is
+44 cycles, so the locked goal of 22 cycles per element is missed, and the
+block carries half the elements of the full carrier at the planned rate. The
+post-slot sequence also becomes the long one, so the report deadline of
+7,372 cycles has to be met with 88-cycle iterations (first RTL: 7,913 cycles
+at MACS = 1, 4,883 at MACS = 2).
+
 Vt mix
 ------
 

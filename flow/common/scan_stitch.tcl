@@ -1,0 +1,48 @@
+# Scan chain stitching
+
+source [file join [file dirname [info script]] scan_cells.tcl]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+set scan_ins [port_bits $block scan_in]
+set scan_outs [port_bits $block scan_out]
+set chains [llength $scan_ins]
+if {$chains == 0 || $chains != [llength $scan_outs]} {
+  utl::error FLW 911 "scan stitch: $chains scan inputs against [llength $scan_outs] scan outputs"
+}
+
+# Collect the scan flops, and hand each chain a slice of them from west to east
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lappend flops [list [lindex [centre $inst] 0] $inst]
+  }
+}
+set flops [lmap entry [lsort -integer -index 0 $flops] {lindex $entry 1}]
+set count [llength $flops]
+if {$count < $chains} {
+  utl::error FLW 912 "scan stitch: $count scan flops for $chains chains"
+}
+
+# Give the west slice to the chain whose ports lie furthest west
+set order [lsort -integer -index 0 [lmap bterm $scan_ins index [lsearch -all $scan_ins *] {list [pin_x $bterm] $index}]]
+set band_height [expr {int(2.16 * $dbu)}]
+set lengths {}
+for {set slice 0} {$slice < $chains} {incr slice} {
+  set chain [lindex $order $slice 1]
+  set first [expr {$slice * $count / $chains}]
+  set last [expr {($slice + 1) * $count / $chains - 1}]
+  set members [lrange $flops $first $last]
+
+  # Run up the west half and back down the east half, so that both ends face the pins
+  set half [expr {[llength $members] / 2}]
+  set path [concat [snake [lrange $members 0 [expr {$half - 1}]] $band_height 1] \
+                   [snake [lrange $members $half end] $band_height 0]]
+
+  # Wire scan_in, then each QN to the next SI, then the last QN to scan_out
+  set elements [lmap flop $path {list $flop SI QN}]
+  connect_chain $block [port_net $block [lindex $scan_ins $chain]] $elements [lindex $scan_outs $chain]
+  lappend lengths [llength $path]
+}
+utl::report "scan stitch: $chains chains of [join $lengths {, }] flops"

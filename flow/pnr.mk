@@ -1,0 +1,162 @@
+# Place and route of ice_tile and ice_top
+
+PNR_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+include $(PNR_ROOT)/tools/pnr_tools.mk
+
+PNR_BUILD ?= $(PNR_ROOT)/build
+PNR_CORES ?= 8
+PNR_CPUS ?= 0-7
+PNR_LEVELS := ice_tile ice_top
+
+# Netlists and constraints from synthesis
+PNR_NETLIST_ice_tile ?= $(PNR_BUILD)/ice_tile/synth/synth.v
+PNR_NETLIST_ice_top ?= $(PNR_BUILD)/ice_top/synth/synth.v
+PNR_SDC_ice_tile ?= $(PNR_ROOT)/flow/constraints/ice_tile_func.sdc
+PNR_SDC_ice_top ?= $(PNR_ROOT)/flow/constraints/ice_top_func.sdc
+
+# The platform sets DONT_USE_CELLS itself, so the flow gets it on the command line.
+# DFFHQx4 has no scan twin.
+PNR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+pnr_dir = $(PNR_BUILD)/$(1)/pnr
+pnr_results = $(PNR_BUILD)/$(1)/pnr/results/asap7/$(1)/base
+
+# Run stock flow targets for one level: $(call pnr_flow,LEVEL,TARGETS)
+pnr_flow = taskset -c $(PNR_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(PNR_ROOT)/flow/$(1)/config.mk \
+	WORK_HOME=$(call pnr_dir,$(1)) \
+	OPENROAD_EXE=$(PNR_OPENROAD_EXE) \
+	NUM_CORES=$(PNR_CORES) \
+	DONT_USE_CELLS='$(PNR_DONT_USE)' \
+	SYNTH_NETLIST_FILES=$(PNR_NETLIST_$(1)) \
+	SDC_FILE=$(PNR_SDC_$(1)) \
+	ICE_BUILD=$(PNR_BUILD) \
+	$(2)
+
+# Write a stage's DEF beside its database: $(call pnr_def,LEVEL,STAGE,DEF)
+pnr_def = ODB_FILE=$(call pnr_results,$(1))/$(2).odb DEF_FILE=$(3) \
+	$(call pnr_flow,$(1),run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=$(2)_def)
+
+# Content stamp: rewritten only when the hash of the listed files changes, so a
+# stage reruns on a change of content and never on a date alone
+define pnr_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: $@"; fi
+endef
+
+PNR_HOOKS := $(addprefix $(PNR_ROOT)/flow/common/,scan_cells.tcl scan_swap.tcl scan_stitch.tcl post_place.tcl post_cts.tcl)
+PNR_COMMON := $(PNR_HOOKS) $(PNR_ROOT)/tools/pnr_tools.mk
+
+# Tile views for the top, written from the placed tile for now
+PNR_VIEWS := $(call pnr_dir,ice_tile)/views
+PNR_TILE_VIEWS := $(PNR_VIEWS)/ice_tile.lef $(PNR_VIEWS)/ice_tile_slow.lib $(PNR_VIEWS)/ice_tile_fast.lib
+
+# Inputs of each stage beyond the stage before
+pnr_import_inputs = $(PNR_NETLIST_$(1)) $(PNR_SDC_$(1)) $(PNR_COMMON) $(PNR_ROOT)/flow/$(1)/config.mk
+pnr_floorplan_inputs = $(call pnr_results,$(1))/1_synth.odb $(wildcard $(PNR_ROOT)/flow/$(1)/*.tcl) \
+	$(PNR_COMMON) $(PNR_ROOT)/flow/$(1)/config.mk $(if $(filter ice_top,$(1)),$(PNR_TILE_VIEWS))
+pnr_place_inputs = $(call pnr_results,$(1))/2_floorplan.odb $(PNR_COMMON) $(PNR_ROOT)/flow/$(1)/config.mk
+
+# Stages of one level: netlist import, floorplan with grid and scan flops, placement with chains.
+# The import drops parameter values on instances, which the netlist reader refuses; the
+# hardened tile keeps its defaults.
+define pnr_level
+$(call pnr_dir,$(1))/stamps/import: FORCE
+	$$(call pnr_stamp,$(call pnr_import_inputs,$(1)))
+
+$(call pnr_results,$(1))/1_synth.odb: $(call pnr_dir,$(1))/stamps/import
+	@echo "$(1): reading the netlist"
+	mkdir -p $(call pnr_results,$(1))
+	sed -E 's/ #\(\.[A-Za-z_]+\([^()]*\)(, *\.[A-Za-z_]+\([^()]*\))*\) / /' $(PNR_NETLIST_$(1)) \
+	  > $(call pnr_results,$(1))/1_2_yosys.v
+	cp $(PNR_SDC_$(1)) $(call pnr_results,$(1))/1_2_yosys.sdc
+	$(call pnr_flow,$(1),do-1_synth)
+
+$(call pnr_dir,$(1))/stamps/floorplan: $(call pnr_results,$(1))/1_synth.odb $(if $(filter ice_top,$(1)),$(PNR_TILE_VIEWS)) FORCE
+	$$(call pnr_stamp,$(call pnr_floorplan_inputs,$(1)))
+
+$(call pnr_results,$(1))/2_floorplan.odb: $(call pnr_dir,$(1))/stamps/floorplan
+	@echo "$(1): floorplan, pins, macros, grid and scan flops"
+	$(call pnr_flow,$(1),do-floorplan)
+	$(call pnr_def,$(1),2_floorplan,$(call pnr_dir,$(1))/floorplan.def)
+
+$(call pnr_dir,$(1))/stamps/place: $(call pnr_results,$(1))/2_floorplan.odb FORCE
+	$$(call pnr_stamp,$(call pnr_place_inputs,$(1)))
+
+$(call pnr_results,$(1))/3_place.odb: $(call pnr_dir,$(1))/stamps/place
+	@echo "$(1): placement and scan chains"
+	$(call pnr_flow,$(1),do-place)
+	$(call pnr_def,$(1),3_place,$(call pnr_dir,$(1))/placed.def)
+
+$(call pnr_dir,$(1))/place_timing.rpt: $(call pnr_results,$(1))/3_place.odb $(PNR_ROOT)/flow/common/report_place.tcl
+	$(call pnr_flow,$(1),run RUN_SCRIPT=$(PNR_ROOT)/flow/common/report_place.tcl RUN_LOG_NAME_STEM=3_place_timing)
+	cp $(call pnr_dir,$(1))/reports/asap7/$(1)/base/3_place_timing.rpt $$@
+
+$(1)-floorplan: $(call pnr_results,$(1))/2_floorplan.odb
+$(1)-place: $(call pnr_results,$(1))/3_place.odb $(call pnr_dir,$(1))/place_timing.rpt
+$(call pnr_dir,$(1))/placed.def $(call pnr_dir,$(1))/floorplan.def: $(call pnr_results,$(1))/3_place.odb
+
+.PHONY: $(1)-floorplan $(1)-place
+endef
+
+$(foreach level,$(PNR_LEVELS),$(eval $(call pnr_level,$(level))))
+
+# Tile views, one session a corner, from constraints without the driving cells,
+# since those would count into every arc of the model
+$(PNR_TILE_VIEWS) &: $(call pnr_results,ice_tile)/3_place.odb
+	@echo "ice_tile: abstract and timing views"
+	mkdir -p $(PNR_VIEWS)
+	sed '/set_driving_cell/d' $(call pnr_results,ice_tile)/3_place.sdc > $(call pnr_results,ice_tile)/3_place_views.sdc
+	for corner in slow fast; do \
+	  VIEWS_DIR=$(PNR_VIEWS) $(call pnr_flow,ice_tile,run CORNERS=$$corner \
+	    RUN_SCRIPT=$(PNR_ROOT)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner) || exit 1; \
+	done
+
+ice_tile-views: $(PNR_TILE_VIEWS)
+
+# Pictures of the placed layouts
+PNR_IMAGES := $(PNR_ROOT)/doc/images/ice_tile_placed.png $(PNR_ROOT)/doc/images/ice_top_placed.png
+PNR_PLATFORM := $(FLOW_HOME)/platforms/asap7
+PNR_LEFS := $(PNR_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(PNR_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PNR_PLATFORM)/lef/fakeram_256x128.lef $(PNR_PLATFORM)/lef/fakeram_256x64.lef
+
+$(PNR_ROOT)/doc/images/%_placed.png: $(PNR_BUILD)/%/pnr/placed.def $(PNR_ROOT)/flow/common/layout_image.tcl
+	mkdir -p $(@D)
+	IMAGE_LEFS="$(PNR_LEFS) $(if $(filter ice_top,$*),$(PNR_VIEWS)/ice_tile.lef)" IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_WIDTH=$(if $(filter ice_top,$*),800,440) \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(PNR_ROOT)/flow/common/layout_image.tcl
+
+pnr-images: $(PNR_IMAGES)
+
+# Floorplan and scan checks on the placed layouts
+pnr-check-tile: $(call pnr_dir,ice_tile)/placed.def
+	python3 $(PNR_ROOT)/scripts/check_floorplan.py --config $(PNR_ROOT)/flow/ice_tile/config.mk \
+	  --limits $(PNR_ROOT)/signoff/ice_tile.limits.toml --lef $(PNR_LEFS) -- $<
+	python3 $(PNR_ROOT)/scripts/tile_utilization.py --lef $(PNR_LEFS) -- $<
+	python3 $(PNR_ROOT)/scripts/read_nets.py --lef $(PNR_LEFS) -- $<
+
+pnr-check-top: $(call pnr_dir,ice_top)/placed.def
+	python3 $(PNR_ROOT)/scripts/check_floorplan.py --config $(PNR_ROOT)/flow/ice_top/config.mk \
+	  --limits $(PNR_ROOT)/signoff/ice_top.limits.toml --lef $(PNR_LEFS) $(PNR_VIEWS)/ice_tile.lef -- $<
+
+pnr-check: pnr-check-tile pnr-check-top
+
+# Each check must refuse a layout that breaks its targets, by a FAIL line and not by a crash
+PNR_BAD_CASE := $(PNR_ROOT)/tests/cases/floorplan_bad.def
+pnr_expect_fail = $(1) > $(2).log 2>&1; status=$$?; cat $(2).log; \
+	test $$status -eq 1 && grep -q FAIL $(2).log || { echo "$(2) passed a bad layout"; exit 1; }
+
+pnr-check-cases:
+	@echo "checks on $(notdir $(PNR_BAD_CASE)), each expected to fail"
+	@mkdir -p $(PNR_BUILD)/pnr_checks
+	$(call pnr_expect_fail,python3 $(PNR_ROOT)/scripts/check_floorplan.py --config $(PNR_ROOT)/flow/ice_tile/config.mk \
+	  --limits $(PNR_ROOT)/signoff/ice_tile.limits.toml --lef $(PNR_LEFS) -- $(PNR_BAD_CASE),$(PNR_BUILD)/pnr_checks/check_floorplan)
+	$(call pnr_expect_fail,python3 $(PNR_ROOT)/scripts/tile_utilization.py --lef $(PNR_LEFS) -- $(PNR_BAD_CASE),$(PNR_BUILD)/pnr_checks/tile_utilization)
+	$(call pnr_expect_fail,python3 $(PNR_ROOT)/scripts/read_nets.py --lef $(PNR_LEFS) -- $(PNR_BAD_CASE),$(PNR_BUILD)/pnr_checks/read_nets)
+	@echo "every check refused the bad layout"
+
+pnr: ice_tile-place ice_top-place pnr-check pnr-images
+
+.PHONY: ice_tile-views pnr-images pnr-check pnr-check-tile pnr-check-top pnr-check-cases pnr FORCE
+FORCE:
