@@ -150,30 +150,58 @@ The six products of a PRB add up to the per-PRB sum, 24 bits per part.
 Fold
 ~~~~
 
-Every per-PRB sum ``a`` (each part separately) is aligned to the slot scale with
-the fixed alignment ``F = 15``::
+Each subband adds its per-PRB sums into 32-bit slot sums at an alignment ``F``
+that it sets anew for every PRB. PRB ``p`` takes::
 
-    t = e_i + e_j - F
+    F_p = min(15, max(F_run, 2 e_max + 1))
+
+where ``e_max`` is the largest of the 32 exponents in the PRB's header and
+``F_run`` is the alignment of the subband's previous PRB in this slot (0 before
+its first PRB). The alignment therefore rises within a slot and never falls,
+and it lies between 1 and 15. Every per-PRB sum ``a`` (each part separately) is
+aligned with::
+
+    t = e_i + e_j - F_p
     aligned = sat32(a << t)              if t >= 0
     aligned = sat32(rne(a, -t))          if t < 0
 
-``rne(x, n)`` divides ``x`` by ``2^n`` and rounds half to even, and ``sat32``
-clamps to the signed 32-bit range. The aligned value is added to the subband's
-slot sum with ``sat32(slot + aligned)``. The first PRB of a subband in a slot
-writes the aligned value alone. ``F = 15`` is the smallest alignment at which
-exponents up to 7 cannot saturate a slot sum over 3,822 PRBs (273 PRBs in 14
-symbols).
+``rne(x, n)`` divides ``x`` by ``2^n`` and rounds half to even, with
+``rne(x, 0) = x``, and ``sat32`` clamps to the signed 32-bit range.
 
-Each subband keeps the peak slot-sum magnitude of the slot: the largest
-``|part|`` over every value that was written into its slot sums during the
-slot, as an unsigned 32-bit number.
+The first PRB of a subband in a slot writes the aligned value alone. A later
+PRB first brings the old slot sum to its own alignment and then adds::
+
+    slot = sat32(rne(old, F_p - F_old) + aligned)
+
+where ``F_old`` is the alignment at which the old value was written. Every PRB
+writes all 528 entries of its subband, so at the end of the slot they all
+stand at the subband's final alignment ``F_s``.
+
+A slot-sum value ``v`` written at alignment ``F`` stands for ``v * 2^(F - 1)``
+on the reference scale. One unit of the reference scale is two units of the
+product of two mantissas times ``2^(e_i + e_j)``, that is, twice the product of
+two sample values.
+
+The slot sums cannot saturate while every exponent is at most 7. A part of a
+per-PRB sum is at most 6 x 2 x 256^2 = 786,432, so a PRB whose exponents are at
+most ``e_max`` contributes at most 786,432 x 2^(2 e_max) in product units. At
+any alignment of ``2 e_max + 1`` or more it adds at most 393,216 to a slot sum.
+Rounding never takes a value past an integer bound, and a rising alignment
+only makes the old values smaller. A subband can hold all 3,822 PRBs of a slot
+(273 PRBs in 14 symbols), and 3,822 x 393,216 = 1,502,871,552 is below 2^31.
+An exponent of 8 or more would need an alignment above 15. The alignment is
+then clamped at 15, and the slot sums may saturate.
+
+Each subband keeps its slot peak, the largest ``|v| << (F - 1)`` over every
+value ``v`` written into its slot sums during the slot, where ``F`` is the
+alignment of that write. It is an unsigned number below 2^46.
 
 Averaging
 ~~~~~~~~~
 
 After the slot, each subband that received at least one PRB is updated. Its
 averaged matrix ``R`` holds 16-bit signed parts and one 5-bit exponent ``E``
-per subband, so that the entry's value at slot scale is ``R * 2^E``.
+per subband, so that an entry's value on the reference scale is ``R * 2^E``.
 
 The new exponent is::
 
@@ -181,23 +209,21 @@ The new exponent is::
     E' = max(0, bitlen(P) - 15)
 
 where ``bitlen(0) = 0`` and the peak of R as last written is the largest
-``|part| << E`` that the subband's last update wrote (0 after reset). With the
-subband's slot sum ``S`` (32 bits), every part becomes::
+``|part| << E`` that the subband's last update wrote (0 after reset). Neither
+peak can exceed 2^45, the peak of a saturated slot sum at ``F = 15``, so ``E'``
+is at most 31 and fits the 5-bit field. With the subband's slot sum ``S`` (32
+bits) at its final alignment ``F_s``, every part becomes::
 
-    R' = sat16(rne(S, E'))                                   first update since reset
-    R' = sat16(rne(S + (2^k - 1) * (R << E), k + E'))        otherwise
+    R' = sat16(rne(S << (F_s - 1), E'))                                 first update since reset
+    R' = sat16(rne((S << (F_s - 1)) + (2^k - 1) * (R << E), k + E'))    otherwise
 
-This is ``R + 2^-k (S - R)`` with a single rounding. A subband that received no
-PRB in the slot keeps ``R``, ``E`` and its peak.
+This is ``R + 2^-k (S - R)`` on the reference scale with a single rounding. A
+subband that received no PRB in the slot keeps ``R``, ``E`` and its peak.
 
 Power iteration
 ~~~~~~~~~~~~~~~
 
 The eigenvector works in the sample format: 9-bit signed I and Q per receiver.
-The start vector ``v_0`` is the vector that the subband stored in the previous
-slot. If the subband has none (after reset), ``v_0`` is the all-ones vector at
-full scale, 255 + 0j in every entry.
-
 Iteration ``n`` (``n`` = 1 to the iteration count N) forms ``y = R v_(n-1)``
 exactly, with ``R_ji = conj(R_ij)``, and normalizes it::
 
@@ -205,9 +231,34 @@ exactly, with ``R_ji = conj(R_ij)``, and normalizes it::
     sh   = bitlen(peak) - 8
     v_n  = sat9(rne(y, sh))   for sh > 0,   y << -sh   otherwise
 
-If every part of ``y`` is zero, ``v_n`` is the all-ones vector at full scale. A
-zero vector is never stored. After iteration N, the block stores ``v_N`` as the
-subband's next start vector.
+After iteration N, the block stores ``v_N`` as the subband's next start vector.
+
+The start vector is dithered, so that the iteration can leave a stale
+eigenvector. The dither comes from a 16-bit Galois LFSR ``s``, which reset sets
+to 0xACE1. One draw is::
+
+    b = s & 1
+    s = s >> 1
+    s = s ^ 0xB400            if b = 1
+    d = (s & 63) - 32
+
+so ``d`` is taken from the new state and lies between -32 and 31. A vector
+takes 64 draws, for entries 0 to 31 in order, I before Q in each entry.
+
+=============================== =============================================
+Case                            Each part of ``v_0``
+=============================== =============================================
+Subband has a stored vector     ``sat9(stored + d)``, about 1/8 of full scale
+No stored vector (after reset)  ``8 d``, -256 to 248
+=============================== =============================================
+
+If every part of ``y`` is zero, the iteration falls back to ``v_n = 8 d`` from
+64 new draws. A zero vector is never stored.
+
+The subbands draw in the post-slot sequence, subband 0 first. A subband that
+iterates draws its start vector and then one vector for each fallback, in
+iteration order. A subband that runs no iteration draws nothing. The generator
+keeps running from slot to slot, and only reset sets it back to 0xACE1.
 
 Results
 ~~~~~~~
@@ -227,8 +278,10 @@ eigenvector    ``y`` normalized to 10 bits with ``sh10 = bitlen(peak) - 9``, as 
 ============== ============================================================================
 
 ``rne(num / den)`` rounds the exact quotient half to even. The eigenvalue,
-trace and noise floor are in units of R, so their value at slot scale is
-``2^E`` times larger.
+trace and noise floor are in units of R. A value ``X`` in these units stands
+for ``X * 2^E`` on the reference scale, that is, ``X * 2^(E + 1)`` products of
+mantissas times ``2^(e_i + e_j)``, where ``E`` is the exponent in the report's
+header.
 
 A subband that has never been updated since reset, and received no PRB in this
 slot, runs no iteration. Its report has the no-history flag and zero values.
@@ -239,23 +292,23 @@ Report stream
 After every slot the block sends eight reports, subband 0 first. A report is
 14 beats, and ``rpt_last`` is high on its last beat.
 
-======= =========== ==========================================================
-Beat    Bits        Field
-======= =========== ==========================================================
-0       [2:0]       Subband
-0       [3]         No PRB in this slot: R was kept, not updated
-0       [4]         No history: no iteration ran and every value is zero
-0       [5]         Fallback: some iteration had y = 0 and used the all-ones vector
-0       [10:6]      Exponent E after this slot's update
-0       [14:11]     Iterations run
-0       [31:16]     Error count
-0       [47:32]     Slot number, 0 for the first slot after reset, wrapping
-1       [31:0]      Eigenvalue, unsigned
-1       [63:32]     Trace, signed
-2       [31:0]      Noise floor, unsigned
-2       [39:32]     sh10, signed
+======= ============ ==========================================================
+Beat    Bits         Field
+======= ============ ==========================================================
+0       [2:0]        Subband
+0       [3]          No PRB in this slot: R was kept, not updated
+0       [4]          No history: no iteration ran and every value is zero
+0       [5]          Fallback: some iteration had y = 0 and used a fallback vector
+0       [10:6]       Exponent E after this slot's update, the scale of the results
+0       [14:11]      Iterations run
+0       [31:16]      Error count
+0       [47:32]      Slot number, 0 for the first slot after reset, wrapping
+1       [31:0]       Eigenvalue, unsigned
+1       [63:32]      Trace, signed
+2       [31:0]       Noise floor, unsigned
+2       [39:32]      sh10, signed
 3 to 13 [20q+19:20q] Eigenvector entry 3(beat - 3) + q, q = 0 to 2: I in [9:0], Q in [19:10]
-======= =========== ==========================================================
+======= ============ ==========================================================
 
 Every other bit is zero. Beat 13 holds entries 30 and 31.
 
@@ -272,9 +325,9 @@ Reset
 -----
 
 Reset clears every control register, the configuration (to its defaults), the
-error count, the slot number and the averaging history of every subband. It
-does not clear the SRAMs, and no SRAM word is read before this slot, or an
-update since reset, has written it. ``smp_ready`` and ``rpt_valid`` are low
+error count, the slot number and the averaging history of every subband, and
+it sets the dither generator to 0xACE1. It does not clear the SRAMs, and no
+SRAM word is read before this slot, or an update since reset, has written it. ``smp_ready`` and ``rpt_valid`` are low
 while ``rst_n`` is low and in the cycle after it rises. A report that was being
 sent when reset came is cut off. A PRB that was open is lost.
 

@@ -95,12 +95,15 @@ Power mode
 
 The accumulator file holds the subband's 44 averaged entries and the sample
 file the vector ``v``. An entry ``(i, j)`` gives ``R_ij v_j`` to row ``i`` and
-``conj(R_ij) v_i`` to row ``j``. The schedule gives every row a window of three
-cycles, the same in every tile, and the generated entry table gives no tile
-more than three products in any row. At MACS = 2 lane 0 takes rows 0 to 15 and
-lane 1 rows 16 to 31, so an iteration takes 48 product cycles (96 at MACS = 1).
-At the end of its window each lane sends its row sum, so the top can add the
-twelve tiles' values for a row without a buffer in the tile.
+``conj(R_ij) v_i`` to row ``j``. The rows form eight groups of four, and the
+schedule gives every group a window of 11 cycles, the same in every tile. The
+528 entries give 1,024 products, and the generated entry table spreads them so
+that every tile has exactly 44 entries and at most 11 products in any group,
+so a tile without diagonal entries has exactly 11 in each. At MACS = 2 lane 0
+takes groups 0 to 3 and lane 1 groups 4 to 7, so an iteration takes 44 product
+cycles (88 at MACS = 1). Each lane keeps four row sums and sends them, one a
+cycle, at the end of the group's window, so the top can add the twelve tiles'
+values for a row as they come.
 
 Top
 ---

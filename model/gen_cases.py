@@ -111,6 +111,19 @@ def signal_elements(rng, channel, amplitude=120, noise=12):
     return elements
 
 
+def noise_elements(rng, rms):
+    def draw():
+        return max(-256, min(255, round(rng.gauss(0, rms))))
+    return [[(draw(), draw()) for _ in range(model.RECEIVERS)] for _ in range(model.ELEMENTS)]
+
+
+def reference_power(elements, exponents):
+    # trace of the PRB's covariance on the reference scale, two products a unit
+    power = sum((i_part * i_part + q_part * q_part) << (2 * exponents[r])
+                for samples in elements for r, (i_part, q_part) in enumerate(samples))
+    return power / 2
+
+
 def zero_elements():
     return [[(0, 0)] * model.RECEIVERS for _ in range(model.ELEMENTS)]
 
@@ -148,14 +161,23 @@ def prb_in(subband, offset=0, starts=DEFAULT_STARTS):
 def case_workload(rng):
     stimulus = Stimulus(rng)
     prbs = [(number * 273) // 36 for number in range(36)]
+
+    # cap each PRB's exponents at random, so the alignment rises within a slot
+    rises = 0
     for _ in range(2):
+        alignments = {}
         for number, prb in enumerate(prbs):
-            stimulus.prb(prb, random_exponents(rng), random_elements(rng),
-                         last=number == len(prbs) - 1)
+            exponents = random_exponents(rng, 0, rng.randint(0, 7))
+            stimulus.prb(prb, exponents, random_elements(rng), last=number == len(prbs) - 1)
+            subband = model.subband_of(prb, DEFAULT_STARTS)
+            previous = alignments.get(subband, 0)
+            alignments[subband] = model.prb_alignment(exponents, previous)
+            rises += 0 < previous < alignments[subband]
 
     def check(slots, averages):
         for reports in slots:
             assert not any(report.no_prb for report in reports), "a subband is empty"
+        assert rises >= 8, f"the alignment rises only {rises} times"
     return stimulus, check
 
 
@@ -173,7 +195,8 @@ def case_backpressure(rng):
     def check(slots, averages):
         for reports in slots:
             assert not any(report.no_prb for report in reports), "a subband is empty"
-        assert max(report.exponent for report in slots[0]) >= 17, "no saturated slot sum"
+        saturated = model.new_exponent(((1 << 31) - 1) << (model.ALIGN_LIMIT - 1), 0)
+        assert max(report.exponent for report in slots[0]) >= saturated, "no saturated slot sum"
     return stimulus, check
 
 
@@ -321,8 +344,17 @@ def case_exponent_fall(rng):
         stimulus.prb(prb_in(subband, number), [7] * model.RECEIVERS,
                      signed_elements(rng, 224, 255), last=number == 5)
 
-    # weak slots
+    # weak slots, with a 20 LSB rms carrier alone in subband 2
+    expected = []
     for _ in range(4):
+        power = 0
+        for number in range(4):
+            elements = noise_elements(rng, 20)
+            power += reference_power(elements, [0] * model.RECEIVERS)
+            stimulus.prb(prb_in(2, number), [0] * model.RECEIVERS, elements)
+
+        # follow the first update, then the average at k = 1
+        expected.append(power if not expected else expected[-1] + (power - expected[-1]) / 2)
         for number in range(6):
             subband = 0 if number < 4 else 5
             stimulus.prb(prb_in(subband, number), [0] * model.RECEIVERS,
@@ -332,6 +364,14 @@ def case_exponent_fall(rng):
         for subband in (0, 5):
             exponents = [reports[subband].exponent for reports in slots]
             assert exponents[-1] < exponents[0], f"exponent of subband {subband} stays"
+
+        # the weak carrier's trace on the reference scale
+        assert slots[0][2].no_history, "subband 2 in the strong slot"
+        for reports, power in zip(slots[1:], expected):
+            report = reports[2]
+            trace = report.trace << report.exponent
+            assert abs(trace - power) <= power / 100, f"weak trace {trace}, expected {power}"
+            assert report.noise_floor > 0, "weak noise floor"
     return stimulus, check
 
 
@@ -355,9 +395,14 @@ def case_zero_subband(rng):
     def check(slots, averages):
         for reports in slots[:2]:
             assert reports[2].fallback and reports[2].eigenvalue == 0, "zero subband"
-            assert reports[4].fallback and reports[4].eigenvalue == 0, "cancelling subband"
-            assert reports[4].trace > 0, "cancelling subband"
+            assert not reports[4].fallback and reports[4].eigenvalue > 0, "cancelling subband"
             assert not reports[0].fallback
+
+            # the cancelling subband's eigenvector has v_(r+16) = -v_r
+            vector = reports[4].eigenvector
+            pairs = sum(a[0] * b[0] + a[1] * b[1] for a, b in zip(vector[:16], vector[16:]))
+            energy = sum(i_part * i_part + q_part * q_part for i_part, q_part in vector)
+            assert pairs < -0.45 * energy, "cancelling eigenvector"
         for subband in (2, 4):
             assert not slots[2][subband].fallback and slots[2][subband].eigenvalue > 0, \
                 f"subband {subband} does not recover"

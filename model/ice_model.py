@@ -12,16 +12,21 @@ BEATS_PER_ELEMENT = 4
 RECEIVERS_PER_BEAT = 8
 DATA_BEATS = ELEMENTS * BEATS_PER_ELEMENT
 
-ALIGN_F = 15
+ALIGN_LIMIT = 15
 PRB_SUM_BITS = 24
 SAMPLE_BITS = 9
 VECTOR_BITS = 10
-FULL_SCALE = 255
 NOISE_DIVISOR = RECEIVERS - 1
 EIGENVALUE_LIMIT = (1 << 32) - 1
 ERROR_LIMIT = 0xFFFF
 SLOT_NUMBER_BITS = 16
 REPORT_BEATS = 14
+
+DITHER_SEED = 0xACE1
+DITHER_TAPS = 0xB400
+DITHER_MASK = 63
+DITHER_OFFSET = 32
+DITHER_GAIN = 8
 
 KIND_DATA = 0
 KIND_HEADER = 1
@@ -40,7 +45,6 @@ REPORT_CUTTABLE = 1
 # upper-triangle entries (i, j), i <= j, in row order
 ENTRIES = tuple((i, j) for i in range(RECEIVERS) for j in range(i, RECEIVERS))
 ENTRY_INDEX = {entry: number for number, entry in enumerate(ENTRIES)}
-ALL_ONES = tuple((FULL_SCALE, 0) for _ in range(RECEIVERS))
 
 
 # number formats
@@ -195,8 +199,12 @@ def elements_of(beats):
 
 # fold
 
-def align(value, exponent_i, exponent_j):
-    t = exponent_i + exponent_j - ALIGN_F
+def prb_alignment(exponents, previous):
+    return min(ALIGN_LIMIT, max(previous, 2 * max(exponents) + 1))
+
+
+def align(value, exponent_i, exponent_j, alignment):
+    t = exponent_i + exponent_j - alignment
     if t >= 0:
         return sat32(value << t)
     return sat32(rne(value, -t))
@@ -206,6 +214,7 @@ def align(value, exponent_i, exponent_j):
 class SubbandState:
     slot_sum: list = field(default_factory=lambda: [(0, 0)] * len(ENTRIES))
     written: bool = False
+    alignment: int = 0
     slot_peak: int = 0
     average: list = field(default_factory=lambda: [(0, 0)] * len(ENTRIES))
     exponent: int = 0
@@ -215,17 +224,22 @@ class SubbandState:
 
 
 def fold(state, sums, exponents):
+    alignment = prb_alignment(exponents, state.alignment)
+    rise = alignment - state.alignment
     for number, (i, j) in enumerate(ENTRIES):
-        aligned = tuple(align(part, exponents[i], exponents[j]) for part in sums[number])
+        aligned = tuple(align(part, exponents[i], exponents[j], alignment)
+                        for part in sums[number])
 
-        # write the first PRB of the slot alone, add the later ones
+        # write the first PRB of the slot alone, rescale and add the later ones
         if state.written:
             old = state.slot_sum[number]
-            aligned = (sat32(old[0] + aligned[0]), sat32(old[1] + aligned[1]))
+            aligned = tuple(sat32(rne(old_part, rise) + part)
+                            for old_part, part in zip(old, aligned))
         state.slot_sum[number] = aligned
 
-        # track the peak over every written value
-        state.slot_peak = max(state.slot_peak, abs(aligned[0]), abs(aligned[1]))
+        # track the peak on the reference scale
+        state.slot_peak = max(state.slot_peak, part_peak([aligned]) << (alignment - 1))
+    state.alignment = alignment
     state.written = True
 
 
@@ -236,22 +250,53 @@ def new_exponent(slot_peak, r_peak):
     return max(0, bitlen(peak) - 15)
 
 
-def average_part(slot, average, exponent, exponent_new, k, first):
+def average_part(slot, alignment, average, exponent, exponent_new, k, first):
+    reference = slot << (alignment - 1)
     if first:
-        return sat16(rne(slot, exponent_new))
-    return sat16(rne(slot + ((1 << k) - 1) * (average << exponent), k + exponent_new))
+        return sat16(rne(reference, exponent_new))
+    return sat16(rne(reference + ((1 << k) - 1) * (average << exponent), k + exponent_new))
 
 
 def averaging_update(state, k):
     exponent_new = new_exponent(state.slot_peak, state.r_peak)
     first = not state.history
     state.average = [
-        tuple(average_part(s, r, state.exponent, exponent_new, k, first)
+        tuple(average_part(s, state.alignment, r, state.exponent, exponent_new, k, first)
               for s, r in zip(slot, average))
         for slot, average in zip(state.slot_sum, state.average)]
     state.exponent = exponent_new
     state.r_peak = part_peak(state.average) << exponent_new
     state.history = True
+
+
+# dither
+
+class Dither:
+    def __init__(self, state=DITHER_SEED):
+        self.state = state
+
+    def draw(self):
+        low = self.state & 1
+        self.state >>= 1
+        if low:
+            self.state ^= DITHER_TAPS
+        return (self.state & DITHER_MASK) - DITHER_OFFSET
+
+    def offsets(self):
+        # I before Q, so the two draws stay in this order
+        return tuple((self.draw(), self.draw()) for _ in range(RECEIVERS))
+
+
+def fallback_vector(dither):
+    return tuple((DITHER_GAIN * i_part, DITHER_GAIN * q_part)
+                 for i_part, q_part in dither.offsets())
+
+
+def start_vector(stored, dither):
+    if stored is None:
+        return fallback_vector(dither)
+    return tuple((sat9(i_part + i_offset), sat9(q_part + q_offset))
+                 for (i_part, q_part), (i_offset, q_offset) in zip(stored, dither.offsets()))
 
 
 # power iteration
@@ -291,16 +336,16 @@ def is_zero(y):
     return all(re == 0 and im == 0 for re, im in y)
 
 
-def power_iteration(matrix, start, iterations):
+def power_iteration(matrix, start, iterations, dither):
     vector = start
     fallback = False
     for _ in range(iterations):
         previous = vector
         y = multiply(matrix, previous)
 
-        # replace a zero result by the all-ones vector, never store zero
+        # replace a zero result by a dither vector, never store zero
         if is_zero(y):
-            vector = ALL_ONES
+            vector = fallback_vector(dither)
             fallback = True
         else:
             vector, _ = normalize(y, SAMPLE_BITS)
@@ -392,6 +437,7 @@ class IceModel:
         self.header = None
         self.beats = []
         self.subbands = [SubbandState() for _ in range(SUBBANDS)]
+        self.dither = Dither()
         self.reports = []
 
     def count_error(self):
@@ -467,6 +513,7 @@ class IceModel:
         # start the next slot clean
         for state in self.subbands:
             state.written = False
+            state.alignment = 0
             state.slot_peak = 0
         self.slot_number = (self.slot_number + 1) % (1 << SLOT_NUMBER_BITS)
         self.in_slot = False
@@ -485,11 +532,11 @@ class IceModel:
         if not state.history:
             return report
 
-        # iterate from the stored vector, or from all-ones after reset
-        start = state.vector if state.vector is not None else ALL_ONES
+        # draw the start vector, then any fallbacks, in subband order
+        start = start_vector(state.vector, self.dither)
         matrix = hermitian_matrix(state.average)
         v, y, state.vector, report.fallback = power_iteration(
-            matrix, start, configuration.iterations)
+            matrix, start, configuration.iterations, self.dither)
         report.iterations = configuration.iterations
 
         # results of the last iteration

@@ -11,9 +11,10 @@ module ice_cmac (
   input  logic [17:0] sample_b,
   input  logic [47:0] acc_read,
 
-  // accumulation, two cycles after the products leave the first stage
-  input  logic        add_acc,
-  input  logic        add_sum,
+  // accumulation, two cycles after the products leave the first stage, with a
+  // copy of each select for every half of a part
+  input  logic [3:0]  add_acc,
+  input  logic [3:0]  add_sum,
 
   output logic [47:0] acc_q,
   output logic [53:0] sum_q
@@ -30,8 +31,12 @@ module ice_cmac (
 
   logic [15:0]      a_re_q;
   logic [15:0]      a_im_q;
-  booth_t           b_re_q;
-  booth_t           b_im_q;
+  booth_t [1:0]     b_re_q;
+  booth_t [1:0]     b_im_q;
+  logic [W-1:0]     add_acc_bits;
+  logic [W-1:0]     add_sum_bits;
+  logic [W-1:0]     add_acc_im_bits;
+  logic [W-1:0]     add_sum_im_bits;
   logic [11:0][W-1:0] re_rows;
   logic [11:0][W-1:0] im_rows;
   logic [5:0][W-1:0] re_rows_q;
@@ -113,7 +118,8 @@ module ice_cmac (
     return csa(level2[0], level2[1], level2[2]);
   endfunction
 
-  // select the operands and encode B
+  // Select the operands and encode B. Each digit register is doubled, one copy
+  // for the real rows and one for the imaginary rows, to halve its load.
   always_ff @(posedge clk) begin
     if (power) begin
       a_re_q <= acc_read[15:0];
@@ -122,22 +128,22 @@ module ice_cmac (
       a_re_q <= 16'($signed(sample_a[8:0]));
       a_im_q <= 16'($signed(sample_a[17:9]));
     end
-    b_re_q <= booth(sample_b[8:0], 1'b0, conj_a);
-    b_im_q <= booth(sample_b[17:9], ~(conj_a ^ conj_b), conj_b);
+    b_re_q <= {2{booth(sample_b[8:0], 1'b0, conj_a)}};
+    b_im_q <= {2{booth(sample_b[17:9], ~(conj_a ^ conj_b), conj_b)}};
   end
 
   // form the partial products
   always_comb begin
     for (int k = 0; k < 5; k++) begin
-      re_rows[k] = partial(a_re_q, b_re_q.one[k], b_re_q.two[k], b_re_q.neg_re[k], k);
-      re_rows[5 + k] = partial(a_im_q, b_im_q.one[k], b_im_q.two[k], b_im_q.neg_re[k], k);
-      im_rows[k] = partial(a_re_q, b_im_q.one[k], b_im_q.two[k], b_im_q.neg_im[k], k);
-      im_rows[5 + k] = partial(a_im_q, b_re_q.one[k], b_re_q.two[k], b_re_q.neg_im[k], k);
+      re_rows[k] = partial(a_re_q, b_re_q[0].one[k], b_re_q[0].two[k], b_re_q[0].neg_re[k], k);
+      re_rows[5 + k] = partial(a_im_q, b_im_q[0].one[k], b_im_q[0].two[k], b_im_q[0].neg_re[k], k);
+      im_rows[k] = partial(a_re_q, b_im_q[1].one[k], b_im_q[1].two[k], b_im_q[1].neg_im[k], k);
+      im_rows[5 + k] = partial(a_im_q, b_re_q[1].one[k], b_re_q[1].two[k], b_re_q[1].neg_im[k], k);
     end
-    re_rows[10] = correction(b_re_q.neg_re);
-    re_rows[11] = correction(b_im_q.neg_re);
-    im_rows[10] = correction(b_im_q.neg_im);
-    im_rows[11] = correction(b_re_q.neg_im);
+    re_rows[10] = correction(b_re_q[0].neg_re);
+    re_rows[11] = correction(b_im_q[0].neg_re);
+    im_rows[10] = correction(b_im_q[1].neg_im);
+    im_rows[11] = correction(b_re_q[1].neg_im);
   end
 
   // compress them to six rows
@@ -153,9 +159,20 @@ module ice_cmac (
     acc_q <= acc_read;
   end
 
+  // spread the select copies over the halves of each part
+  always_comb begin
+    for (int b = 0; b < W; b++) begin
+      add_acc_bits[b] = add_acc[b < W / 2 ? 0 : 1];
+      add_sum_bits[b] = add_sum[b < W / 2 ? 0 : 1];
+      add_acc_im_bits[b] = add_acc[b < W / 2 ? 2 : 3];
+      add_sum_im_bits[b] = add_sum[b < W / 2 ? 2 : 3];
+    end
+  end
+
   // add the product to the entry or to the row sum
-  assign third_re = ({W{add_acc}} & W'($signed(acc_q[23:0]))) | ({W{add_sum}} & sum_q[W-1:0]);
-  assign third_im = ({W{add_acc}} & W'($signed(acc_q[47:24]))) | ({W{add_sum}} & sum_q[2 * W - 1:W]);
+  assign third_re = (add_acc_bits & W'($signed(acc_q[23:0]))) | (add_sum_bits & sum_q[W-1:0]);
+  assign third_im = (add_acc_im_bits & W'($signed(acc_q[47:24]))) |
+                    (add_sum_im_bits & sum_q[2 * W - 1:W]);
   assign re_last = csa(re_pair_q[0], re_pair_q[1], third_re);
   assign im_last = csa(im_pair_q[0], im_pair_q[1], third_im);
   assign sum_re = re_last[0] + re_last[1];

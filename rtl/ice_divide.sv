@@ -24,8 +24,7 @@ module ice_divide #(
   output logic [META_BITS-1:0]  meta_out
 );
 
-  localparam int EIGEN_STEPS = 48;
-  localparam int NOISE_STEPS = 32;
+  localparam int STEPS = 16;
   localparam logic [23:0] NOISE_DIVISOR = 24'd31;
 
   typedef enum logic [2:0] {
@@ -39,29 +38,60 @@ module ice_divide #(
   } state_t;
 
   state_t       state;
-  logic [5:0]   count;
-  logic [47:0]  dividend;
-  logic [24:0]  remainder;
+  logic [3:0]   count;
+  logic [31:0]  dividend;
+  logic [23:0]  remainder;
   logic [23:0]  divisor;
-  logic [24:0]  shifted;
-  logic         fits;
-  logic [25:0]  twice;
+  logic [25:0]  triple;
+  logic [25:0]  widened;
+  // A difference that is not negative is below the divisor, so its bits 25:24 are zero.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [26:0]  less_one;
+  logic [26:0]  less_two;
+  logic [26:0]  less_three;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [1:0]   digit;
+  logic [23:0]  remainder_next;
+  logic [24:0]  twice;
   logic         round_up;
-  logic [48:0]  rounded;
+  logic [32:0]  rounded;
   logic [33:0]  excess;
   logic         eigen_skip;
+  logic         eigen_saturates;
 
-  // one quotient bit a cycle
+  // two quotient bits a cycle
   always_comb begin
-    shifted = {remainder[23:0], dividend[47]};
-    fits = shifted >= {1'b0, divisor};
+    widened = {remainder, dividend[31:30]};
+    less_one = {1'b0, widened} - {3'b0, divisor};
+    less_two = {1'b0, widened} - {2'b0, divisor, 1'b0};
+    less_three = {1'b0, widened} - {1'b0, triple};
+    if (!less_three[26]) begin
+      digit = 2'd3;
+      remainder_next = less_three[23:0];
+    end else if (!less_two[26]) begin
+      digit = 2'd2;
+      remainder_next = less_two[23:0];
+    end else if (!less_one[26]) begin
+      digit = 2'd1;
+      remainder_next = less_one[23:0];
+    end else begin
+      digit = 2'd0;
+      remainder_next = widened[23:0];
+    end
+  end
+
+  // round the quotient half to even
+  always_comb begin
     twice = {remainder, 1'b0};
-    round_up = twice > {2'b0, divisor} || (twice == {2'b0, divisor} && dividend[0]);
-    rounded = {1'b0, dividend} + 49'(round_up);
+    round_up = twice > {1'b0, divisor} || (twice == {1'b0, divisor} && dividend[0]);
+    rounded = {1'b0, dividend} + 33'(round_up);
     excess = $signed({{2{trace_out[31]}}, trace_out}) - $signed({2'b0, eigenvalue});
   end
 
+  // The quotient of a non-saturating eigenvalue fits 32 bits, so the top 16
+  // numerator bits start as the remainder.
   assign eigen_skip = !active || numerator[47] || numerator == 48'd0 || denominator == 24'd0;
+  assign eigen_saturates = {8'd0, numerator[47:32]} >= denominator;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -70,11 +100,11 @@ module ice_divide #(
       case (state)
         IDLE: begin
           if (start) begin
-            state <= eigen_skip ? NOISE_SETUP : EIGEN;
+            state <= eigen_skip || eigen_saturates ? NOISE_SETUP : EIGEN;
           end
         end
         EIGEN: begin
-          if (count == 6'd1) begin
+          if (count == 4'd0) begin
             state <= EIGEN_ROUND;
           end
         end
@@ -85,7 +115,7 @@ module ice_divide #(
           state <= $signed(excess) > 0 ? NOISE : DONE;
         end
         NOISE: begin
-          if (count == 6'd1) begin
+          if (count == 4'd0) begin
             state <= NOISE_ROUND;
           end
         end
@@ -111,28 +141,30 @@ module ice_divide #(
   always_ff @(posedge clk) begin
     case (state)
       IDLE: begin
-        count <= 6'(EIGEN_STEPS);
-        dividend <= numerator;
-        remainder <= 25'd0;
+        count <= 4'(STEPS - 1);
+        dividend <= numerator[31:0];
+        remainder <= {8'd0, numerator[47:32]};
         divisor <= denominator;
-        eigenvalue <= 32'd0;
+        triple <= 26'(denominator) + {1'b0, denominator, 1'b0};
+        eigenvalue <= !eigen_skip && eigen_saturates ? 32'hffffffff : 32'd0;
         noise_floor <= 32'd0;
         trace_out <= active ? trace : 32'd0;
         meta_out <= meta_in;
       end
       EIGEN, NOISE: begin
-        count <= count - 6'd1;
-        dividend <= {dividend[46:0], fits};
-        remainder <= fits ? shifted - {1'b0, divisor} : shifted;
+        count <= count - 4'd1;
+        dividend <= {dividend[29:0], digit};
+        remainder <= remainder_next;
       end
       EIGEN_ROUND: begin
-        eigenvalue <= rounded[48:32] != 17'd0 ? 32'hffffffff : rounded[31:0];
+        eigenvalue <= rounded[32] ? 32'hffffffff : rounded[31:0];
       end
       NOISE_SETUP: begin
-        count <= 6'(NOISE_STEPS);
-        dividend <= {excess[31:0], 16'd0};
-        remainder <= 25'd0;
+        count <= 4'(STEPS - 1);
+        dividend <= excess[31:0];
+        remainder <= 24'd0;
         divisor <= NOISE_DIVISOR;
+        triple <= 26'(3 * NOISE_DIVISOR);
       end
       NOISE_ROUND: begin
         noise_floor <= rounded[31:0];

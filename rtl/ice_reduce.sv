@@ -13,20 +13,21 @@ module ice_reduce
   input  logic [2*BAYS-1:0]          part_max,
   input  logic [2*BAYS-1:0][4:0]     part_tag,
   input  logic [2*BAYS-1:0][63:0]    part_data,
-  input  logic [2*BAYS-1:0]          tile_done,
 
   // reduced value, three cycles after the tiles
   output logic                       out_valid,
   output logic                       out_max,
   output logic [4:0]                 out_tag,
-  output logic [63:0]                out_value,
-
-  // command completion, one cycle after the tiles
-  output logic                       done
+  output logic [63:0]                out_value
 );
 
   // Take control from a tile next to the centre. The tiles run in lockstep.
   localparam int CONTROL_TILE = BAYS / 2 - 1;
+
+  // Reduce peaks and vector words by OR over their low bits instead of by
+  // maximum. The OR has the bit length of the maximum, which is all that the
+  // exponent needs, and the vector words are the same in every tile.
+  localparam int PEAK_BITS = 46;
 
   logic                   bay_valid;
   logic                   bay_max;
@@ -42,10 +43,8 @@ module ice_reduce
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bay_valid <= 1'b0;
-      done <= 1'b0;
     end else begin
       bay_valid <= part_valid[CONTROL_TILE];
-      done <= tile_done[CONTROL_TILE];
     end
   end
 
@@ -54,11 +53,11 @@ module ice_reduce
     bay_tag <= part_tag[CONTROL_TILE];
     for (int b = 0; b < BAYS; b++) begin
       if (part_max[CONTROL_TILE]) begin
-        bay_value[b][31:0] <= part_data[b][31:0] > part_data[b + BAYS][31:0] ? part_data[b][31:0] : part_data[b + BAYS][31:0];
-        bay_value[b][63:32] <= part_data[b][63:32];
+        bay_value[b][PEAK_BITS-1:0] <= part_data[b][PEAK_BITS-1:0] | part_data[b + BAYS][PEAK_BITS-1:0];
+        bay_value[b][63:PEAK_BITS] <= part_data[b][63:PEAK_BITS];
       end else begin
-        bay_value[b][31:0] <= part_data[b][31:0] + part_data[b + BAYS][31:0];
-        bay_value[b][63:32] <= part_data[b][63:32] + part_data[b + BAYS][63:32];
+        bay_value[b][31:0] <= add2(part_data[b][30:0], part_data[b + BAYS][30:0]);
+        bay_value[b][63:32] <= add2(part_data[b][62:32], part_data[b + BAYS][62:32]);
       end
     end
   end
@@ -77,11 +76,11 @@ module ice_reduce
     pair_tag <= bay_tag;
     for (int p = 0; p < 3; p++) begin
       if (bay_max) begin
-        pair_value[p][31:0] <= bay_value[2*p][31:0] > bay_value[2*p+1][31:0] ? bay_value[2*p][31:0] : bay_value[2*p+1][31:0];
-        pair_value[p][63:32] <= bay_value[2*p][63:32];
+        pair_value[p][PEAK_BITS-1:0] <= bay_value[2*p][PEAK_BITS-1:0] | bay_value[2*p+1][PEAK_BITS-1:0];
+        pair_value[p][63:PEAK_BITS] <= bay_value[2*p][63:PEAK_BITS];
       end else begin
-        pair_value[p][31:0] <= bay_value[2*p][31:0] + bay_value[2*p+1][31:0];
-        pair_value[p][63:32] <= bay_value[2*p][63:32] + bay_value[2*p+1][63:32];
+        pair_value[p][31:0] <= add2(bay_value[2*p][30:0], bay_value[2*p+1][30:0]);
+        pair_value[p][63:32] <= add2(bay_value[2*p][62:32], bay_value[2*p+1][62:32]);
       end
     end
   end
@@ -99,27 +98,26 @@ module ice_reduce
     out_max <= pair_max;
     out_tag <= pair_tag;
     if (pair_max) begin
-      out_value[31:0] <= maximum3(pair_value[0][31:0], pair_value[1][31:0], pair_value[2][31:0]);
-      out_value[63:32] <= pair_value[0][63:32];
+      out_value[PEAK_BITS-1:0] <= pair_value[0][PEAK_BITS-1:0] | pair_value[1][PEAK_BITS-1:0] | pair_value[2][PEAK_BITS-1:0];
+      out_value[63:PEAK_BITS] <= pair_value[0][63:PEAK_BITS];
     end else begin
-      out_value[31:0] <= pair_value[0][31:0] + pair_value[1][31:0] + pair_value[2][31:0];
-      out_value[63:32] <= pair_value[0][63:32] + pair_value[1][63:32] + pair_value[2][63:32];
+      out_value[31:0] <= add3(pair_value[0][30:0], pair_value[1][30:0], pair_value[2][30:0]);
+      out_value[63:32] <= add3(pair_value[0][62:32], pair_value[1][62:32], pair_value[2][62:32]);
     end
   end
 
-  function automatic logic [31:0] maximum3(input logic [31:0] a, input logic [31:0] b, input logic [31:0] c);
-    logic a_over_b;
-    logic a_over_c;
-    logic b_over_c;
-    a_over_b = a >= b;
-    a_over_c = a >= c;
-    b_over_c = b >= c;
-    if (a_over_b && a_over_c) begin
-      return a;
-    end else if (!a_over_b && b_over_c) begin
-      return b;
-    end
-    return c;
+  // Add in 31 bits and extend the sign. A part of a row sum, or of any share
+  // of it, is at most the sum of its products' magnitudes, 32 x 2^24 = 2^29.
+  function automatic logic [31:0] add2(input logic [30:0] a, input logic [30:0] b);
+    logic [30:0] sum;
+    sum = a + b;
+    return {sum[30], sum};
+  endfunction
+
+  function automatic logic [31:0] add3(input logic [30:0] a, input logic [30:0] b, input logic [30:0] c);
+    logic [30:0] sum;
+    sum = a + b + c;
+    return {sum[30], sum};
   endfunction
 
 endmodule

@@ -6,7 +6,7 @@ module ice_report
   input  logic                        clk,
   input  logic                        rst_n,
 
-  // divider results and the fields of the subband
+  // divider results and the fields of the subband, held until released
   input  logic                        result_done,
   output logic                        result_take,
   input  logic [31:0]                 eigenvalue,
@@ -20,7 +20,7 @@ module ice_report
   input  logic [15:0]                 error_count,
   input  logic [15:0]                 slot_number,
 
-  // normalizer results of an iterated subband
+  // normalizer results of an iterated subband, held until released
   input  logic [RECEIVERS-1:0][19:0]  eigenvector,
   input  logic [7:0]                  sh10,
   input  logic                        fallback,
@@ -35,56 +35,70 @@ module ice_report
 
   localparam int BEATS = 14;
 
-  logic [BEATS-1:0][63:0] words;
-  logic [3:0]             remaining;
-  logic                   advance;
-  logic                   iterated;
-  logic [BEATS-1:0][63:0] fresh;
+  logic        sending;
+  logic [3:0]  beat;
+  logic        advance;
+  logic        load;
+  logic        iterated;
+  logic [63:0] word;
 
   // Let rpt_ready enable the output register directly. The handshake
   // needs it in the same cycle.
   assign advance = !rpt_valid || rpt_ready;
-  assign result_take = result_done && remaining == 4'd0;
+  assign load = sending && advance;
   assign iterated = !no_history;
+
+  // Release the sources once the last beat is in the output register. The
+  // divider and the normalizer hold them until then.
+  assign result_take = load && beat == 4'(BEATS - 1);
   assign vector_take = result_take && iterated;
 
-  // lay out the fourteen beats
+  // pick the fields of the next beat
   always_comb begin
-    fresh = '0;
-    fresh[0][2:0] = subband;
-    fresh[0][3] = no_prb;
-    fresh[0][4] = no_history;
-    fresh[0][5] = iterated && fallback;
-    fresh[0][10:6] = exponent;
-    fresh[0][14:11] = iterations;
-    fresh[0][31:16] = error_count;
-    fresh[0][47:32] = slot_number;
-    fresh[1][31:0] = eigenvalue;
-    fresh[1][63:32] = trace;
-    fresh[2][31:0] = noise_floor;
-    fresh[2][39:32] = iterated ? sh10 : 8'd0;
-    for (int e = 0; e < RECEIVERS; e++) begin
-      fresh[3 + e / 3][20 * (e % 3) +: 20] = iterated ? eigenvector[e] : 20'd0;
-    end
+    word = '0;
+    case (beat)
+      4'd0: begin
+        word[2:0] = subband;
+        word[3] = no_prb;
+        word[4] = no_history;
+        word[5] = iterated && fallback;
+        word[10:6] = exponent;
+        word[14:11] = iterations;
+        word[31:16] = error_count;
+        word[47:32] = slot_number;
+      end
+      4'd1: begin
+        word[31:0] = eigenvalue;
+        word[63:32] = trace;
+      end
+      4'd2: begin
+        word[31:0] = noise_floor;
+        word[39:32] = iterated ? sh10 : 8'd0;
+      end
+      default: begin
+        for (int b = 3; b < BEATS; b++) begin
+          for (int q = 0; q < 3; q++) begin
+            if (3 * (b - 3) + q < RECEIVERS && beat == 4'(b) && iterated) begin
+              word[20*q +: 20] = eigenvector[3 * (b - 3) + q];
+            end
+          end
+        end
+      end
+    endcase
   end
 
-  // hold the report and shift a beat out at each transfer
+  // step through the beats of one report
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      remaining <= 4'd0;
-    end else if (result_take) begin
-      remaining <= 4'(BEATS);
-    end else if (advance && remaining != 4'd0) begin
-      remaining <= remaining - 4'd1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (result_take) begin
-      words <= fresh;
-    end else if (advance && remaining != 4'd0) begin
-      for (int b = 0; b < BEATS - 1; b++) begin
-        words[b] <= words[b + 1];
+      sending <= 1'b0;
+      beat <= 4'd0;
+    end else if (!sending) begin
+      sending <= result_done;
+      beat <= 4'd0;
+    end else if (advance) begin
+      beat <= beat + 4'd1;
+      if (beat == 4'(BEATS - 1)) begin
+        sending <= 1'b0;
       end
     end
   end
@@ -92,22 +106,16 @@ module ice_report
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rpt_valid <= 1'b0;
-    end else if (advance) begin
-      rpt_valid <= remaining != 4'd0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (advance && remaining != 4'd0) begin
-      rpt_data <= words[0];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
       rpt_last <= 1'b0;
     end else if (advance) begin
-      rpt_last <= remaining == 4'd1;
+      rpt_valid <= sending;
+      rpt_last <= sending && beat == 4'(BEATS - 1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      rpt_data <= word;
     end
   end
 

@@ -8,7 +8,7 @@ module ice_sample_rf #(
 
   // group writes, bit 4 * bank + group
   input  logic [7:0]                  write_group,
-  input  logic [1:0][143:0]           write_data,
+  input  logic [143:0]                write_data,
 
   // entry reads, index 32 * bank + entry
   input  logic [READ_PORTS-1:0]       read_enable,
@@ -39,7 +39,7 @@ module ice_sample_rf #(
     );
 
     always_ff @(posedge group_clk) begin
-      group_entries <= write_data[g / 4];
+      group_entries <= write_data;
     end
 
     assign entries[8 * g +: 8] = group_entries;

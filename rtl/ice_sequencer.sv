@@ -3,7 +3,9 @@
 module ice_sequencer
   import ice_pkg::*;
 #(
-  parameter int MACS = 2
+  /* verilator lint_off VARHIDDEN */
+  parameter int MACS = ice_pkg::MACS
+  /* verilator lint_on VARHIDDEN */
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
@@ -38,23 +40,22 @@ module ice_sequencer
   output logic [4:0]                cmd_exp_old,
   output logic [4:0]                cmd_exp_new,
   output logic [3:0]                cmd_k,
-  input  logic                      cmd_done,
 
   // reduced peaks
   input  logic                      red_valid,
   input  logic                      red_max,
   input  logic [2:0]                red_tag,
-  input  logic [31:0]               red_value,
+  input  logic [45:0]               red_value,
 
   // normalizer
   output logic                      norm_load_start,
-  output logic                      norm_ones_start,
+  output logic                      norm_start_request,
+  output logic                      norm_start_stored,
   output logic                      norm_iterate_start,
   output logic                      norm_iterate_last,
   output logic                      norm_target_bank,
-  input  logic                      norm_rows_done,
   input  logic                      norm_vector_first,
-  input  logic                      norm_busy,
+  input  logic                      norm_vector_start,
   input  logic                      norm_result_valid,
   input  logic                      norm_result_release,
 
@@ -96,22 +97,25 @@ module ice_sequencer
   localparam int SAVE_AFTER_WRITE = 2;
   localparam int SAVE_LEAD = VECTOR_PATH + VECTOR_BEATS - 1 + SAVE_AFTER_WRITE - COMMAND_PATH;
 
-  typedef enum logic [3:0] {
+  // A command may reach the pins in the cycle after the previous one has
+  // ended there, or after the spacing that the tile allows, so each wait
+  // counts the decisions from one to the next.
+  localparam int DRAIN_WAIT = drain_done(MACS);
+  localparam int PEAKS_WAIT = PEAKS_FIRST_PART + SUBBANDS - 1;
+  localparam int UPDATE_WAIT = UPDATE_DONE;
+  localparam int LOAD_WAIT = LOAD_DONE;
+  localparam int LOAD_VECTOR_WAIT = LOAD_VECTOR_DONE;
+  localparam int LOAD_ITERATE_WAIT = LOAD_ITERATE_SPACING - 1;
+  localparam int LOAD_VECTOR_ITERATE_WAIT = LOAD_VECTOR_ITERATE_SPACING - 1;
+  localparam int SAVE_WAIT = SAVE_DONE;
+  localparam int ITERATE_LOAD_WAIT = iterate_load_spacing(MACS) - 1;
+
+  typedef enum logic [2:0] {
     SAMPLE,
     DRAIN_READY,
-    DRAIN_WAIT,
-    PEAKS_WAIT,
+    PEAKS_READY,
     SUB_BEGIN,
-    LOAD_WAIT,
-    LOADED,
-    ONES_WAIT,
     ITER_READY,
-    ITER_RUN,
-    TAIL,
-    AHEAD_WAIT,
-    SAVE_READY,
-    SAVE_WAIT,
-    SUB_NEXT,
     FINISH
   } state_t;
 
@@ -119,11 +123,28 @@ module ice_sequencer
   logic [2:0]               subband;
   logic [3:0]               iteration;
   logic                     iterate_bank;
+  logic                     save_pending;
+  logic [2:0]               save_subband;
   logic                     save_bank;
-  logic                     ahead_loaded;
-  logic                     update_busy;
-  logic [3:0]               peak_count;
   logic [15:0]              slot_number;
+
+  // command timing
+  logic [6:0]               channel_wait;
+  logic                     channel_iterate;
+  logic [6:0]               update_wait;
+  logic [6:0]               bank_wait;
+  logic                     issuing;
+  logic                     issue_drain;
+  logic                     issue_peaks;
+  logic                     issue_load;
+  logic                     save_go;
+  logic                     issue_iterate;
+  logic [2:0]               cmd_op_next;
+  logic                     update_go;
+  logic [2:0]               update_target;
+  logic                     update_any;
+  logic [2:0]               load_target;
+  logic                     load_any;
 
   // per subband
   logic [SUBBANDS-1:0]      prb_seen;
@@ -131,8 +152,10 @@ module ice_sequencer
   logic [SUBBANDS-1:0]      vector_stored;
   logic [SUBBANDS-1:0]      active;
   logic [SUBBANDS-1:0]      update_needed;
+  logic [SUBBANDS-1:0]      peak_seen;
   logic [SUBBANDS-1:0][4:0] exponent;
   logic [SUBBANDS-1:0][4:0] exponent_new;
+  logic                     peaks_open;
 
   // elements waiting in the sample banks
   logic [1:0]               element_ready;
@@ -146,24 +169,27 @@ module ice_sequencer
   logic [1:0][5:0]          release_timer;
 
   // vector beats from the normalizer
-  logic                     vector_started;
+  logic                     expect_start;
+  logic                     vector_match;
+  logic                     vector_seen;
   logic [3:0]               vector_age;
   logic                     iterate_vector_ready;
+  logic                     save_seen;
+  logic [3:0]               save_age;
   logic                     save_vector_ready;
 
   // hand-off
   logic [3:0]               handoff_next;
   logic                     result_claimed;
-  logic                     handing;
 
   logic                     element_go;
-  logic                     next_active;
-  logic [2:0]               next_subband;
   logic                     last_iteration;
+  logic                     channel_free;
+  logic                     bank_idle;
 
-  assign next_subband = subband + 3'd1;
-  assign next_active = subband != 3'd7 && active[next_subband];
   assign last_iteration = iteration == cfg_iterations;
+  assign channel_free = channel_wait == 7'd0;
+  assign bank_idle = update_wait == 7'd0 && bank_wait == 7'd0;
 
   // note the elements that the unpacker has completed
   always_ff @(posedge clk) begin
@@ -230,30 +256,136 @@ module ice_sequencer
     end
   end
 
-  // track the normalizer's vector beats
+  // Track the normalizer's vectors. After a LOAD the next ITERATE waits for
+  // the start vector, and the turnaround before it only frees the SAVE.
+  assign vector_match = norm_vector_first && norm_vector_start == expect_start;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      vector_started <= 1'b0;
+      vector_seen <= 1'b0;
       vector_age <= 4'd0;
+      save_seen <= 1'b0;
+      save_age <= 4'd0;
     end else begin
-      if (norm_iterate_start || norm_ones_start) begin
-        vector_started <= 1'b0;
-      end else if (norm_vector_first) begin
-        vector_started <= 1'b1;
+      if (norm_iterate_start || norm_load_start) begin
+        vector_seen <= 1'b0;
+      end else if (vector_match) begin
+        vector_seen <= 1'b1;
         vector_age <= 4'd1;
       end else if (vector_age != 4'hf) begin
         vector_age <= vector_age + 4'd1;
+      end
+      if (issue_iterate && last_iteration) begin
+        save_seen <= 1'b0;
+      end else if (norm_vector_first && !norm_vector_start && save_pending && !save_seen) begin
+        save_seen <= 1'b1;
+        save_age <= 4'd1;
+      end else if (save_age != 4'hf) begin
+        save_age <= save_age + 4'd1;
       end
     end
   end
 
   if (ITERATE_LEAD == 0) begin : iterate_at_first_beat
-    assign iterate_vector_ready = vector_started || norm_vector_first;
+    assign iterate_vector_ready = vector_seen || vector_match;
   end else begin : iterate_after_first_beat
-    assign iterate_vector_ready = vector_started && vector_age >= 4'(ITERATE_LEAD);
+    assign iterate_vector_ready = vector_seen && vector_age >= 4'(ITERATE_LEAD);
   end
 
-  assign save_vector_ready = vector_started && vector_age >= 4'(SAVE_LEAD);
+  assign save_vector_ready = save_seen && save_age >= 4'(SAVE_LEAD);
+
+  // Pick the next update: the lowest subband that still needs one. It runs
+  // beside the iterations, and a later subband's update only starts where it
+  // cannot delay the next LOAD.
+  always_comb begin
+    update_any = 1'b0;
+    update_target = 3'd0;
+    for (int s = SUBBANDS - 1; s >= 0; s--) begin
+      if (update_needed[s]) begin
+        update_any = 1'b1;
+        update_target = 3'(s);
+      end
+    end
+    load_any = 1'b0;
+    load_target = 3'd0;
+    for (int s = SUBBANDS - 1; s >= 0; s--) begin
+      if (active[s] && (3'(s) > subband || state == SUB_BEGIN && 3'(s) == subband)) begin
+        load_any = 1'b1;
+        load_target = 3'(s);
+      end
+    end
+  end
+
+  assign update_go = state inside {SUB_BEGIN, ITER_READY} && !issuing && !save_pending && bank_idle
+                     && update_any && peak_seen[update_target] && (channel_free || channel_iterate)
+                     && (load_any && update_target == load_target || channel_wait > 7'(UPDATE_WAIT)
+                         || state == ITER_READY && !last_iteration);
+
+  // choose the next sequential command
+  assign issue_drain = state == DRAIN_READY && element_gap >= 6'(ELEMENT_SPACING);
+  assign issue_peaks = state == PEAKS_READY && channel_free;
+  assign issue_load = state == SUB_BEGIN && active[subband] && !update_needed[subband] && channel_free && bank_idle;
+  assign issue_iterate = state == ITER_READY && channel_free && iterate_vector_ready
+                         && !(last_iteration && (norm_result_valid || save_pending));
+  assign issuing = element_go || issue_drain || issue_peaks || issue_load || issue_iterate;
+
+  // SAVE runs beside the next subband's ITERATE, once its vector is in and
+  // the averaged bank is free, and takes the bank before any UPDATE.
+  assign save_go = save_pending && save_vector_ready && bank_idle && !issuing;
+
+  always_comb begin
+    cmd_op_next = OP_ELEMENT;
+    if (issue_drain) begin
+      cmd_op_next = OP_DRAIN;
+    end else if (issue_peaks) begin
+      cmd_op_next = OP_PEAKS;
+    end else if (issue_load) begin
+      cmd_op_next = OP_LOAD;
+    end else if (issue_iterate) begin
+      cmd_op_next = OP_ITERATE;
+    end
+  end
+
+  // Count down the command waits. The wait after an ITERATE is that of the
+  // LOAD, because the next ITERATE waits for a vector beyond it, and the one
+  // after a LOAD is that of the ITERATE, the only command that follows it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      channel_wait <= 7'd0;
+      update_wait <= 7'd0;
+      bank_wait <= 7'd0;
+    end else begin
+      if (issuing) begin
+        case (cmd_op_next)
+          OP_DRAIN: channel_wait <= 7'(DRAIN_WAIT);
+          OP_PEAKS: channel_wait <= 7'(PEAKS_WAIT);
+          OP_LOAD: channel_wait <= vector_stored[subband] ? 7'(LOAD_VECTOR_ITERATE_WAIT) : 7'(LOAD_ITERATE_WAIT);
+          OP_ITERATE: channel_wait <= 7'(ITERATE_LOAD_WAIT);
+          default: channel_wait <= 7'd0;
+        endcase
+      end else if (!channel_free) begin
+        channel_wait <= channel_wait - 7'd1;
+      end
+      if (issue_load) begin
+        bank_wait <= vector_stored[subband] ? 7'(LOAD_VECTOR_WAIT) : 7'(LOAD_WAIT);
+      end else if (save_go) begin
+        bank_wait <= 7'(SAVE_WAIT);
+      end else if (bank_wait != 7'd0) begin
+        bank_wait <= bank_wait - 7'd1;
+      end
+      if (update_go) begin
+        update_wait <= 7'(UPDATE_WAIT);
+      end else if (update_wait != 7'd0) begin
+        update_wait <= update_wait - 7'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issuing) begin
+      channel_iterate <= cmd_op_next == OP_ITERATE;
+    end
+  end
 
   // run the slot
   always_ff @(posedge clk) begin
@@ -261,35 +393,40 @@ module ice_sequencer
       state <= SAMPLE;
       subband <= 3'd0;
       iteration <= 4'd0;
+      iterate_bank <= 1'b0;
+      save_pending <= 1'b0;
       issue_bank <= 1'b0;
       element_gap <= 6'h3f;
-      ahead_loaded <= 1'b0;
-      update_busy <= 1'b0;
-      peak_count <= 4'd0;
       slot_number <= 16'd0;
       history <= '0;
       vector_stored <= '0;
       active <= '0;
       update_needed <= '0;
       exponent <= '0;
+      expect_start <= 1'b0;
       cmd_valid <= 1'b0;
       header_release <= 1'b0;
       slot_release <= 1'b0;
       norm_load_start <= 1'b0;
-      norm_ones_start <= 1'b0;
+      norm_start_request <= 1'b0;
       norm_iterate_start <= 1'b0;
     end else begin
       cmd_valid <= 1'b0;
       header_release <= 1'b0;
       slot_release <= 1'b0;
       norm_load_start <= 1'b0;
-      norm_ones_start <= 1'b0;
+      norm_start_request <= 1'b0;
       norm_iterate_start <= 1'b0;
       if (element_gap != 6'h3f) begin
         element_gap <= element_gap + 6'd1;
       end
-      if (cmd_done && update_busy) begin
-        update_busy <= 1'b0;
+      if (update_go) begin
+        start_update(update_target);
+      end
+      if (save_go) begin
+        issue(OP_SAVE, save_bank, save_subband, 2'b00);
+        vector_stored[save_subband] <= 1'b1;
+        save_pending <= 1'b0;
       end
 
       case (state)
@@ -306,136 +443,69 @@ module ice_sequencer
           end
         end
         DRAIN_READY: begin
-          if (element_gap >= 6'(ELEMENT_SPACING)) begin
+          if (issue_drain) begin
             issue(OP_DRAIN, 1'b0, 3'd0, 2'b00);
-            state <= DRAIN_WAIT;
+            state <= PEAKS_READY;
           end
         end
-        DRAIN_WAIT: begin
-          if (cmd_done) begin
+        PEAKS_READY: begin
+          if (issue_peaks) begin
             issue(OP_PEAKS, 1'b0, 3'd0, 2'b00);
-            peak_count <= 4'd0;
-            state <= PEAKS_WAIT;
-          end
-        end
-        PEAKS_WAIT: begin
-          if (red_valid && red_max) begin
-            peak_count <= peak_count + 4'd1;
-            if (peak_count == 4'(SUBBANDS - 1)) begin
-              active <= prb_seen | history;
-              update_needed <= prb_seen;
-              subband <= 3'd0;
-              state <= SUB_BEGIN;
-            end
+            active <= prb_seen | history;
+            update_needed <= prb_seen;
+            subband <= 3'd0;
+            state <= SUB_BEGIN;
           end
         end
 
-        // update and load a subband
+        // load a subband once its update has run
         SUB_BEGIN: begin
           if (!active[subband]) begin
-            state <= SUB_NEXT;
-          end else if (!update_busy && update_needed[subband]) begin
-            start_update(subband);
-          end else if (!update_busy) begin
+            if (subband == 3'd7) begin
+              state <= FINISH;
+            end else begin
+              subband <= subband + 3'd1;
+            end
+          end else if (issue_load) begin
             issue(OP_LOAD, 1'b0, subband, {1'b0, vector_stored[subband]});
             norm_load_start <= 1'b1;
-            iterate_bank <= 1'b0;
-            state <= LOAD_WAIT;
-          end
-        end
-        LOAD_WAIT: begin
-          if (cmd_done && !update_busy) begin
-            state <= LOADED;
-          end
-        end
-        LOADED: begin
-          iteration <= 4'd1;
-          if (vector_stored[subband]) begin
+            norm_start_request <= 1'b1;
+            norm_start_stored <= vector_stored[subband];
+            norm_target_bank <= save_pending ? !save_bank : 1'b0;
+            iterate_bank <= save_pending ? !save_bank : 1'b0;
+            expect_start <= 1'b1;
+            iteration <= 4'd1;
             state <= ITER_READY;
-          end else if (!norm_busy) begin
-            norm_ones_start <= 1'b1;
-            norm_target_bank <= iterate_bank;
-            state <= ONES_WAIT;
           end
-        end
-        ONES_WAIT: begin
-          state <= ITER_READY;
         end
 
         // iterate with the normalizer turning each result around
         ITER_READY: begin
-          if ((vector_stored[subband] && iteration == 4'd1 ? !norm_busy : iterate_vector_ready)
-              && !(last_iteration && norm_result_valid)) begin
+          if (issue_iterate) begin
             issue(OP_ITERATE, iterate_bank, subband, 2'b00);
             norm_iterate_start <= 1'b1;
             norm_iterate_last <= last_iteration;
             norm_target_bank <= !iterate_bank;
-            state <= ITER_RUN;
-          end
-        end
-        ITER_RUN: begin
-          if (norm_rows_done) begin
             iterate_bank <= !iterate_bank;
+            expect_start <= 1'b0;
+            iteration <= iteration + 4'd1;
             if (last_iteration) begin
+              save_pending <= 1'b1;
+              save_subband <= subband;
               save_bank <= !iterate_bank;
-              state <= TAIL;
-            end else begin
-              iteration <= iteration + 4'd1;
-              state <= ITER_READY;
-            end
-          end else if (!update_busy && next_active && update_needed[next_subband]) begin
-            start_update(next_subband);
-          end
-        end
-
-        // load the next subband behind the last turnaround, then save
-        TAIL: begin
-          if (!next_active) begin
-            state <= SAVE_READY;
-          end else if (!update_busy && update_needed[next_subband]) begin
-            start_update(next_subband);
-          end else if (!update_busy) begin
-            issue(OP_LOAD, !save_bank, next_subband, {1'b0, vector_stored[next_subband]});
-            norm_load_start <= 1'b1;
-            state <= AHEAD_WAIT;
-          end
-        end
-        AHEAD_WAIT: begin
-          if (cmd_done && !update_busy) begin
-            ahead_loaded <= 1'b1;
-            state <= SAVE_READY;
-          end
-        end
-        SAVE_READY: begin
-          if (save_vector_ready && !update_busy) begin
-            issue(OP_SAVE, save_bank, subband, 2'b00);
-            state <= SAVE_WAIT;
-          end
-        end
-        SAVE_WAIT: begin
-          if (cmd_done && !update_busy) begin
-            vector_stored[subband] <= 1'b1;
-            state <= SUB_NEXT;
-          end
-        end
-        SUB_NEXT: begin
-          if (subband == 3'd7) begin
-            state <= FINISH;
-          end else begin
-            subband <= next_subband;
-            if (ahead_loaded) begin
-              ahead_loaded <= 1'b0;
-              iterate_bank <= !save_bank;
-              state <= LOADED;
-            end else begin
-              state <= SUB_BEGIN;
+              if (subband == 3'd7) begin
+                state <= FINISH;
+              end else begin
+                subband <= subband + 3'd1;
+                state <= SUB_BEGIN;
+              end
             end
           end
         end
 
         // end the slot once every subband has been handed on
         FINISH: begin
-          if (handoff_next == 4'd8 && !handing) begin
+          if (handoff_next == 4'd8 && !save_pending && channel_free && bank_idle) begin
             slot_release <= 1'b1;
             slot_number <= slot_number + 16'd1;
             state <= SAMPLE;
@@ -450,26 +520,41 @@ module ice_sequencer
 
   // record the exponents from the peaks
   always_ff @(posedge clk) begin
-    if (state == PEAKS_WAIT && red_valid && red_max) begin
+    if (!rst_n) begin
+      peaks_open <= 1'b0;
+      peak_seen <= '0;
+    end else begin
+      if (issue_peaks) begin
+        peaks_open <= 1'b1;
+        peak_seen <= '0;
+      end else if (peaks_open && red_valid && red_max) begin
+        peak_seen[red_tag] <= 1'b1;
+        if (red_tag == 3'(SUBBANDS - 1)) begin
+          peaks_open <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (peaks_open && red_valid && red_max) begin
       exponent_new[red_tag] <= exponent_of(red_value);
     end
   end
 
-  // hand each subband's results to the divider in order
+  // Hand each subband's results to the divider in order. The divider
+  // latches the fields in the cycle of the hand-off.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       handoff_next <= 4'd8;
       result_claimed <= 1'b0;
-      handoff <= 1'b0;
     end else begin
-      handoff <= 1'b0;
-      if (state == PEAKS_WAIT && red_valid && red_max && peak_count == 4'(SUBBANDS - 1)) begin
+      if (issue_peaks) begin
         handoff_next <= 4'd0;
-      end else if (handing) begin
+      end else if (handoff) begin
         handoff_next <= handoff_next + 4'd1;
-        handoff <= 1'b1;
       end
-      if (handing && active[handoff_next[2:0]]) begin
+      if (handoff && handoff_active) begin
         result_claimed <= 1'b1;
       end else if (norm_result_release) begin
         result_claimed <= 1'b0;
@@ -478,26 +563,15 @@ module ice_sequencer
   end
 
   always_comb begin
-    handing = 1'b0;
-    if (handoff_next != 4'd8 && !divider_busy && !handoff) begin
-      if (!active[handoff_next[2:0]]) begin
-        handing = 1'b1;
-      end else if (norm_result_valid && !result_claimed) begin
-        handing = 1'b1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (handing) begin
-      handoff_active <= active[handoff_next[2:0]];
-      handoff_subband <= handoff_next[2:0];
-      handoff_no_prb <= !prb_seen[handoff_next[2:0]];
-      handoff_exponent <= exponent[handoff_next[2:0]];
-      handoff_iterations <= active[handoff_next[2:0]] ? cfg_iterations : 4'd0;
-      handoff_error_count <= error_count;
-      handoff_slot_number <= slot_number;
-    end
+    handoff_active = active[handoff_next[2:0]];
+    handoff = handoff_next != 4'd8 && !divider_busy
+              && (!handoff_active || norm_result_valid && !result_claimed);
+    handoff_subband = handoff_next[2:0];
+    handoff_no_prb = !prb_seen[handoff_next[2:0]];
+    handoff_exponent = exponent[handoff_next[2:0]];
+    handoff_iterations = handoff_active ? cfg_iterations : 4'd0;
+    handoff_error_count = error_count;
+    handoff_slot_number = slot_number;
   end
 
   // put one command in the register
@@ -521,16 +595,15 @@ module ice_sequencer
     cmd_exp_old <= exponent[target];
     cmd_exp_new <= exponent_new[target];
     cmd_k <= cfg_forget;
-    update_busy <= 1'b1;
     update_needed[target] <= 1'b0;
     history[target] <= 1'b1;
     exponent[target] <= exponent_new[target];
   endtask
 
-  function automatic logic [4:0] exponent_of(input logic [31:0] peak);
+  function automatic logic [4:0] exponent_of(input logic [45:0] peak);
     logic [5:0] length;
     length = 6'd0;
-    for (int i = 0; i < 32; i++) begin
+    for (int i = 0; i < 46; i++) begin
       if (peak[i]) begin
         length = 6'(i + 1);
       end
@@ -538,21 +611,22 @@ module ice_sequencer
     return length > 6'd15 ? 5'(length - 6'd15) : 5'd0;
   endfunction
 
-`ifndef SYNTHESIS
   // check the path lengths against the tile's header window
-  initial begin
-    if (HEADER_WAIT > 0) begin
-      $error("sequencer: a header could reach the tiles %0d cycles early", HEADER_WAIT);
-    end
+  if (HEADER_WAIT > 0) begin : header_check
+    $fatal(1, "sequencer: a header could reach the tiles %0d cycles early", HEADER_WAIT);
   end
 
+`ifndef SYNTHESIS
   // check the sequencer's own rules
   always @(posedge clk) begin
     if (rst_n && release_armed == 2'b11 && release_timer[0] == 6'd0 && release_timer[1] == 6'd0) begin
       $error("sequencer: both banks released in one cycle");
     end
-    if (rst_n && cmd_done && !update_busy && !(state inside {DRAIN_WAIT, LOAD_WAIT, AHEAD_WAIT, SAVE_WAIT})) begin
-      $error("sequencer: command done with no command outstanding");
+    if (rst_n && update_go && issuing) begin
+      $error("sequencer: UPDATE and another command in one cycle");
+    end
+    if (rst_n && issue_load && update_needed[subband]) begin
+      $error("sequencer: LOAD of subband %0d before its update", subband);
     end
   end
 `endif

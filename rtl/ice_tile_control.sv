@@ -3,7 +3,10 @@
 module ice_tile_control
   import ice_pkg::*;
 #(
-  parameter int MACS = 2
+  // the default is the package constant of the same name
+  /* verilator lint_off VARHIDDEN */
+  parameter int MACS = ice_pkg::MACS
+  /* verilator lint_on VARHIDDEN */
 ) (
   input  logic                     clk,
   input  logic                     rst,
@@ -17,14 +20,15 @@ module ice_tile_control
 
   // schedule table
   output logic [5:0]               schedule_cycle,
-  output logic [4:0]               schedule_window,
-  output logic [1:0]               schedule_slot,
+  output logic [2:0]               schedule_window,
+  output logic [3:0]               schedule_position,
   input  logic [MACS-1:0][4:0]     entry_row,
   input  logic [MACS-1:0][4:0]     entry_column,
   input  logic [MACS-1:0]          product_used,
   input  logic [MACS-1:0][5:0]     product_entry,
   input  logic [MACS-1:0][4:0]     product_vector,
   input  logic [MACS-1:0]          product_conj,
+  input  logic [MACS-1:0][1:0]     product_slot,
   input  logic [43:0]              diagonal,
 
   // sample file reads, port 2l for x_i and port 2l + 1 for x_j or v
@@ -35,14 +39,18 @@ module ice_tile_control
   output logic [MACS-1:0]          acc_read_enable,
   output logic [MACS-1:0][5:0]     acc_read_index,
   output logic [43:0]              acc_write_select,
-  output logic                     acc_write_load,
+  output logic [3:0]               acc_write_load,
 
-  // MAC lanes
+  // MAC lanes, with a copy of each add select for every half of a part
   output logic                     mac_power,
   output logic [MACS-1:0]          mac_conj_a,
   output logic                     mac_conj_b,
-  output logic                     mac_add_acc,
-  output logic                     mac_add_sum,
+  output logic [3:0]               mac_add_acc,
+  output logic [MACS-1:0][3:0]     mac_add_sum,
+
+  // row registers of the lanes
+  output logic [MACS-1:0][3:0]     row_load,
+  output logic [MACS-1:0][3:0]     row_clear,
 
   // fold
   output logic                     header_shift,
@@ -51,14 +59,16 @@ module ice_tile_control
   output logic [MACS-1:0][4:0]     lookup_row,
   output logic [MACS-1:0][4:0]     lookup_column,
   output logic                     fold_read,
-  output logic [7:0]               fold_address,
-  output logic                     fold_word,
+  output logic [7:0]               fold_read_address,
+  output logic                     fold_take,
+  output logic                     fold_second,
   output logic                     fold_from_acc,
-  output logic                     fold_hold,
-  output logic                     fold_write_alone,
+  output logic                     fold_alone,
   output logic [2:0]               fold_subband,
+  output logic                     fold_parity,
   output logic                     fold_first,
   output logic                     fold_last,
+  output logic [7:0]               fold_address,
   input  logic                     fold_busy,
 
   // averaging update
@@ -66,7 +76,6 @@ module ice_tile_control
   input  logic                     update_done,
 
   // peaks
-  output logic                     peak_read,
   output logic [2:0]               peak_subband,
   output logic                     peak_clear,
 
@@ -75,12 +84,9 @@ module ice_tile_control
   output logic                     save_write,
   output logic [7:0]               mover_address,
   output logic                     load_matrix,
-  output logic                     load_vector,
   output logic                     load_trace_add_even,
   output logic                     load_trace_add_odd,
   output logic                     load_trace_clear,
-  output logic [7:0]               load_group,
-  output logic [1:0]               load_offset,
   output logic                     save_word_enable,
   output logic                     save_word_bank,
   output logic [3:0]               save_word_index,
@@ -90,18 +96,27 @@ module ice_tile_control
   output logic                     part_max,
   output logic [4:0]               part_tag,
   output logic [2:0]               part_source,
+  output logic [3:0]               part_row,
   output logic                     cmd_done
 );
 
   localparam int ELEMENT_LAST = element_cycles(MACS) - 1;
-  localparam int ROW_LAST = RECEIVERS / MACS - 1;
+  localparam int WINDOWS = lane_windows(MACS);
+  localparam int POSITION_LAST = WINDOW_CYCLES - 1;
+
+  // At MACS = 2 the last sum of a window leaves in the first cycle of the
+  // next, so the count runs one position into a window without products.
+  localparam int END_WINDOW = MACS == 2 ? WINDOWS : WINDOWS - 1;
+  localparam int END_POSITION = MACS == 2 ? 0 : POSITION_LAST;
 
   // part_source codes
-  localparam logic [2:0] PART_LANE0 = 3'd0;
-  localparam logic [2:0] PART_LANE1 = 3'd1;
-  localparam logic [2:0] PART_WORD  = 3'd2;
-  localparam logic [2:0] PART_TRACE = 3'd3;
-  localparam logic [2:0] PART_PEAK  = 3'd4;
+  localparam logic [2:0] PART_HOLD0 = 3'd0;
+  localparam logic [2:0] PART_SUM0  = 3'd1;
+  localparam logic [2:0] PART_HOLD1 = 3'd2;
+  localparam logic [2:0] PART_SUM1  = 3'd3;
+  localparam logic [2:0] PART_WORD  = 3'd4;
+  localparam logic [2:0] PART_TRACE = 3'd5;
+  localparam logic [2:0] PART_PEAK  = 3'd6;
 
   typedef struct packed {
     logic       valid;
@@ -115,8 +130,15 @@ module ice_tile_control
     logic [2:0] subband;
     logic [7:0] base;
     logic [5:0] count;
-    logic [1:0] slot;
+    logic [3:0] position;
   } stage_t;
+
+  typedef struct packed {
+    logic       used;
+    logic       first;
+    logic       last;
+    logic [1:0] slot;
+  } product_t;
 
   // decode the command
 
@@ -232,7 +254,7 @@ module ice_tile_control
   logic         stage0_end;
 
   assign stage0_end = stage_q[0].power ?
-                      stage_q[0].slot == 2'd2 && stage_q[0].count == 6'(ROW_LAST) :
+                      stage_q[0].count == 6'(END_WINDOW) && stage_q[0].position == 4'(END_POSITION) :
                       stage_q[0].count == 6'(ELEMENT_LAST);
 
   always_ff @(posedge clk) begin
@@ -251,7 +273,7 @@ module ice_tile_control
       stage_q[0].subband <= current_subband;
       stage_q[0].base <= 8'(current_subband) * 8'd22;
       stage_q[0].count <= '0;
-      stage_q[0].slot <= '0;
+      stage_q[0].position <= '0;
     end else if (command_iterate) begin
       stage_q[0].valid <= 1'b1;
       stage_q[0].power <= 1'b1;
@@ -264,15 +286,15 @@ module ice_tile_control
       stage_q[0].subband <= '0;
       stage_q[0].base <= '0;
       stage_q[0].count <= '0;
-      stage_q[0].slot <= '0;
+      stage_q[0].position <= '0;
     end else begin
       if (stage0_end) begin
         stage_q[0].valid <= 1'b0;
       end
-      if (stage_q[0].power && stage_q[0].slot != 2'd2) begin
-        stage_q[0].slot <= stage_q[0].slot + 2'd1;
+      if (stage_q[0].power && stage_q[0].position != 4'(POSITION_LAST)) begin
+        stage_q[0].position <= stage_q[0].position + 4'd1;
       end else begin
-        stage_q[0].slot <= '0;
+        stage_q[0].position <= '0;
         stage_q[0].count <= stage_q[0].count + 6'd1;
       end
     end
@@ -281,18 +303,20 @@ module ice_tile_control
         stage_q[n].valid <= 1'b0;
       end
       stage_q[0].count <= '0;
-      stage_q[0].slot <= '0;
+      stage_q[0].position <= '0;
     end
   end
 
-  // shift the headers in the first cycle of a PRB's first element
-  assign header_shift = stage_q[0].valid && !stage_q[0].power && stage_q[0].first &&
-                        stage_q[0].count == '0;
+  // Shift the headers in the first cycle of a PRB's first element. A register
+  // drives the clock gate's enable, which must settle early in the cycle.
+  always_ff @(posedge clk) begin
+    header_shift <= !rst && launch && launch_first;
+  end
 
   // schedule lookups
   assign schedule_cycle = stage_q[0].count;
-  assign schedule_window = stage_q[0].count[4:0];
-  assign schedule_slot = stage_q[0].slot;
+  assign schedule_window = stage_q[0].count[2:0];
+  assign schedule_position = stage_q[0].position;
 
   // stage 1: select the file reads
 
@@ -301,6 +325,7 @@ module ice_tile_control
   logic [MACS-1:0]      conj1_q;
   logic [MACS-1:0]      conj2_q;
   logic                 power2_q;
+  product_t [5:1][MACS-1:0] product_q;
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < MACS; l++) begin
@@ -318,8 +343,22 @@ module ice_tile_control
       power_read_q[l] <= stage_q[0].valid && stage_q[0].power && product_used[l];
       power_entry_q[l] <= product_entry[l];
       conj1_q[l] <= stage_q[0].power && product_conj[l];
+      product_q[1][l].used <= stage_q[0].valid && stage_q[0].power && product_used[l];
+      product_q[1][l].first <= stage_q[0].position == '0 || !product_q[1][l].used ||
+                               product_slot[l] != product_q[1][l].slot;
+      product_q[1][l].last <= 1'b0;
+      product_q[1][l].slot <= product_slot[l];
       lookup_row[l] <= entry_row[l];
       lookup_column[l] <= entry_column[l];
+
+      // a row's products follow each other, so it ends where the next product's slot differs
+      product_q[2][l] <= product_q[1][l];
+      product_q[2][l].last <= stage_q[1].position == 4'(POSITION_LAST) ||
+                              !(stage_q[0].valid && stage_q[0].power && product_used[l]) ||
+                              product_slot[l] != product_q[1][l].slot;
+    end
+    for (int n = 3; n < 6; n++) begin
+      product_q[n] <= product_q[n - 1];
     end
     lookup_previous <= stage_q[0].first;
   end
@@ -347,96 +386,176 @@ module ice_tile_control
     end
   end
 
-  // stage 5: accumulate into the entry, or into the row sum after its first product
+  // Stage 5: add into the entry, or into the row's running sum after its first
+  // product. Each select is registered four times, once for every half of a
+  // part, since one copy would drive over a hundred adder inputs.
   always_ff @(posedge clk) begin
-    mac_add_acc <= stage_q[4].valid && !stage_q[4].power && !stage_q[4].first;
-    mac_add_sum <= stage_q[4].valid && stage_q[4].power && stage_q[4].slot != 2'd0;
+    mac_add_acc <= {4{stage_q[4].valid && !stage_q[4].power && !stage_q[4].first}};
+    for (int l = 0; l < MACS; l++) begin
+      mac_add_sum[l] <= {4{product_q[4][l].used && !product_q[4][l].first}};
+    end
   end
 
-  // Decide fold words one stage ahead and register them. A read goes out one
-  // cycle before its word, odd words come from the accumulator reads and even
-  // words from the write-back.
+  // send the row sums of a window, and keep each row's sum until then
+
+  logic       send_next;
+  logic       send_lane_next;
+  logic [1:0] send_slot_next;
+  logic [2:0] send_window_next;
+  logic       send_late_next;
+  logic       bypass_next;
+  logic       send_q;
+  logic       send_lane_q;
+  logic [1:0] send_slot_q;
+  logic [4:0] send_tag_q;
+  logic       bypass_q;
+
+  if (MACS == 2) begin : g_send_two
+    // lane 0 at positions 4, 6, 8 and 10, lane 1 one later, its last in the next window
+    always_comb begin
+      send_late_next = stage_q[5].position == '0 && stage_q[5].count != '0;
+      send_next = stage_q[5].valid && stage_q[5].power &&
+                  (send_late_next || (stage_q[5].position >= 4'd4 && stage_q[5].count < 6'(WINDOWS)));
+      if (send_late_next) begin
+        send_lane_next = 1'b1;
+        send_slot_next = 2'd3;
+        send_window_next = 3'(stage_q[5].count - 6'd1);
+      end else begin
+        send_lane_next = stage_q[5].position[0];
+        send_slot_next = 2'((stage_q[5].position - 4'd4) >> 1);
+        send_window_next = stage_q[5].count[2:0];
+      end
+    end
+  end else begin : g_send_one
+    // positions 7 to 10
+    always_comb begin
+      send_late_next = 1'b0;
+      send_next = stage_q[5].valid && stage_q[5].power && stage_q[5].position >= 4'd7;
+      send_lane_next = 1'b0;
+      send_slot_next = 2'(stage_q[5].position - 4'd7);
+      send_window_next = stage_q[5].count[2:0];
+    end
+  end
+
+  // a row that ends at its own send leaves straight from the running sum
+  always_comb begin
+    int lane;
+    lane = MACS == 2 ? int'(send_lane_next) : 0;
+    bypass_next = send_next && !send_late_next && product_q[5][lane].used &&
+                  product_q[5][lane].last && product_q[5][lane].slot == send_slot_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      send_q <= 1'b0;
+      row_load <= '0;
+      row_clear <= '0;
+    end else begin
+      send_q <= send_next;
+      for (int l = 0; l < MACS; l++) begin
+        for (int r = 0; r < 4; r++) begin
+          row_load[l][r] <= product_q[5][l].used && product_q[5][l].last &&
+                            product_q[5][l].slot == 2'(r) &&
+                            !(bypass_next && int'(send_lane_next) == l);
+          row_clear[l][r] <= send_next && int'(send_lane_next) == l && send_slot_next == 2'(r);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    send_lane_q <= send_lane_next;
+    send_slot_q <= send_slot_next;
+    bypass_q <= bypass_next;
+    if (MACS == 2) begin
+      send_tag_q <= {send_lane_next, send_window_next[1:0], send_slot_next};
+    end else begin
+      send_tag_q <= {send_window_next, send_slot_next};
+    end
+  end
+
+  // Decide fold words one stage ahead and register them. A read goes out two
+  // cycles before the word's first entry reaches the fold. Odd words come from
+  // the accumulator reads, even words from the write-back.
   logic       odd_read;
   logic       even_read;
-  logic       odd_word;
-  logic       even_word;
-  logic       hold_word;
-  logic [5:0] odd_count;
-  logic [5:0] even_count;
+  logic       odd_take;
+  logic       even_take;
+  logic       take_second;
+  logic [4:0] odd_word;
+  logic [4:0] even_word;
+  logic [4:0] take_word;
 
   if (MACS == 2) begin : g_words_two
-    assign odd_read = stage_q[3].valid && stage_q[3].fold_odd && stage_q[3].count[0];
-    assign even_read = stage_q[4].valid && stage_q[4].fold_even && !stage_q[4].count[0];
-    assign odd_word = stage_q[4].valid && stage_q[4].fold_odd && stage_q[4].count[0];
-    assign even_word = stage_q[5].valid && stage_q[5].fold_even && !stage_q[5].count[0];
-    assign hold_word = 1'b0;
-    assign odd_count = stage_q[3].count;
-    assign even_count = stage_q[4].count;
+    assign odd_read = stage_q[2].valid && stage_q[2].fold_odd && stage_q[2].count[0];
+    assign even_read = stage_q[3].valid && stage_q[3].fold_even && !stage_q[3].count[0];
+    assign odd_take = stage_q[4].valid && stage_q[4].fold_odd && stage_q[4].count[0];
+    assign even_take = stage_q[5].valid && stage_q[5].fold_even && !stage_q[5].count[0];
+    assign take_second = 1'b0;
+    assign odd_word = stage_q[2].count[4:0];
+    assign even_word = stage_q[3].count[4:0];
+    assign take_word = odd_take ? stage_q[4].count[4:0] : stage_q[5].count[4:0];
   end else begin : g_words_one
     assign odd_read = 1'b0;
-    assign even_read = stage_q[4].valid && stage_q[4].fold_even && stage_q[4].count[0];
-    assign odd_word = 1'b0;
-    assign even_word = stage_q[5].valid && stage_q[5].fold_even && stage_q[5].count[0];
-    assign hold_word = stage_q[5].valid && stage_q[5].fold_even && !stage_q[5].count[0];
-    assign odd_count = '0;
-    assign even_count = {1'b0, stage_q[4].count[5:1]};
+    assign even_read = stage_q[3].valid && stage_q[3].fold_even && !stage_q[3].count[0];
+    assign odd_take = 1'b0;
+    assign even_take = stage_q[5].valid && stage_q[5].fold_even;
+    assign take_second = stage_q[5].count[0];
+    assign odd_word = '0;
+    assign even_word = stage_q[3].count[5:1];
+    assign take_word = stage_q[5].count[5:1];
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       fold_read <= 1'b0;
-      fold_word <= 1'b0;
-      fold_hold <= 1'b0;
+      fold_take <= 1'b0;
     end else begin
       fold_read <= odd_read || even_read;
-      fold_word <= odd_word || even_word;
-      fold_hold <= hold_word;
+      fold_take <= odd_take || even_take;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (odd_read) begin
-      fold_address <= stage_q[3].base + 8'(odd_count);
+    fold_read_address <= odd_read ? stage_q[2].base + 8'(odd_word) : stage_q[3].base + 8'(even_word);
+    fold_second <= take_second;
+    fold_from_acc <= odd_take;
+    fold_alone <= odd_take ? stage_q[4].alone : stage_q[5].alone;
+    fold_subband <= odd_take ? stage_q[4].subband : stage_q[5].subband;
+    fold_parity <= odd_take;
+    fold_address <= (odd_take ? stage_q[4].base : stage_q[5].base) + 8'(take_word);
+    if (MACS == 2) begin
+      fold_first <= take_word == (odd_take ? 5'd1 : 5'd0);
+      fold_last <= take_word == (odd_take ? 5'd21 : 5'd20);
     end else begin
-      fold_address <= stage_q[4].base + 8'(even_count);
-    end
-    fold_from_acc <= odd_word;
-    if (odd_word) begin
-      fold_write_alone <= stage_q[4].alone;
-      fold_subband <= stage_q[4].subband;
-      fold_first <= stage_q[4].count == 6'd1;
-      fold_last <= stage_q[4].count == 6'd21;
-    end else begin
-      fold_write_alone <= stage_q[5].alone;
-      fold_subband <= stage_q[5].subband;
-      fold_first <= stage_q[5].count == (MACS == 2 ? 6'd0 : 6'd1);
-      fold_last <= stage_q[5].count == (MACS == 2 ? 6'd20 : 6'd43);
+      fold_first <= take_word == 5'd0;
+      fold_last <= take_word == 5'd21;
     end
   end
 
   // write the accumulator file from stage 6, or from LOAD as words return
 
-  logic       load_return;
-  logic [4:0] return_index_q;
-  logic [4:0] return_next;
-  logic [2:0] load_q;
+  logic [3:1]      return_q;
+  logic [3:1]      return_vector_q;
+  logic [3:1]      return_last_q;
+  logic [3:1][4:0] return_word_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       acc_write_select <= '0;
-      acc_write_load <= 1'b0;
+      acc_write_load <= '0;
     end else begin
       acc_write_select <= '0;
-      acc_write_load <= 1'b0;
+      acc_write_load <= '0;
       if (stage_q[5].valid && !stage_q[5].power && !stage_q[5].drain) begin
         for (int l = 0; l < MACS; l++) begin
           acc_write_select[MACS * stage_q[5].count + l] <= 1'b1;
         end
       end
-      if (load_q[1] && return_next < 5'd22) begin
-        acc_write_select[2 * return_next] <= 1'b1;
-        acc_write_select[2 * return_next + 1] <= 1'b1;
-        acc_write_load <= 1'b1;
+      if (return_q[2] && !return_vector_q[2]) begin
+        acc_write_select[2 * return_word_q[2]] <= 1'b1;
+        acc_write_select[2 * return_word_q[2] + 1] <= 1'b1;
+        acc_write_load <= '1;
       end
     end
   end
@@ -462,40 +581,55 @@ module ice_tile_control
     end
   end
 
-  // LOAD: read 22 matrix words, then the nine vector words if asked
+  // LOAD: six matrix words, the nine vector words if asked, then the other sixteen.
+  // The vector words then follow the last row sums of an ITERATE that the LOAD
+  // overlaps, while the first matrix words are written once its file reads end.
 
   logic       load_active_q;
   logic [4:0] load_count_q;
-  logic       load_with_vector_q;
-  logic       load_bank_q;
+  logic       load_vector_q;
   logic [7:0] load_base_q;
   logic [7:0] vector_base_q;
-  logic [2:0] load_last_q;
-  logic       load_finish_q;
-  logic       diagonal_even_q;
-  logic       diagonal_odd_q;
+  logic       save_bank_q;
+  logic       load_issue;
+  logic [4:0] load_index;
+  logic       load_with_vector;
+  logic       load_is_vector;
+  logic       load_is_last;
+  logic [4:0] load_word;
 
-  assign load_read = load_active_q;
+  assign load_issue = command_load || load_active_q;
+  assign load_index = command_load ? '0 : load_count_q;
+  assign load_with_vector = command_load ? cmd_flags[0] : load_vector_q;
+  assign load_is_vector = load_with_vector && load_index >= 5'd6 && load_index < 5'd15;
+  assign load_is_last = load_index == (load_with_vector ? 5'd30 : 5'd21);
+
+  always_comb begin
+    if (!load_with_vector || load_index < 5'd6) begin
+      load_word = load_index;
+    end else if (load_is_vector) begin
+      load_word = load_index - 5'd6;
+    end else begin
+      load_word = load_index - 5'd9;
+    end
+  end
+
+  assign load_read = load_issue;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       load_active_q <= 1'b0;
       load_count_q <= '0;
-    end else if (command_load) begin
-      load_active_q <= 1'b1;
-      load_count_q <= '0;
-    end else if (load_active_q) begin
-      load_count_q <= load_count_q + 5'd1;
-      if (load_count_q == (load_with_vector_q ? 5'd30 : 5'd21)) begin
-        load_active_q <= 1'b0;
-      end
+    end else if (load_issue) begin
+      load_active_q <= !load_is_last;
+      load_count_q <= load_index + 5'd1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (command_load || command_save) begin
-      load_with_vector_q <= cmd_flags[0];
-      load_bank_q <= cmd_bank;
+      load_vector_q <= cmd_flags[0];
+      save_bank_q <= cmd_bank;
       load_base_q <= 8'(cmd_subband) * 8'd22;
       vector_base_q <= 8'(VECTOR_BASE) + 8'(cmd_subband) * 8'd9;
     end
@@ -504,84 +638,68 @@ module ice_tile_control
   // words return three cycles after their request
   always_ff @(posedge clk) begin
     if (rst) begin
-      load_q <= '0;
-      load_finish_q <= 1'b0;
+      return_q <= '0;
     end else begin
-      load_q <= {load_q[1:0], load_read};
-      load_finish_q <= load_return && load_last_q[2];
+      return_q <= {return_q[2:1], load_issue};
     end
   end
 
-  // the word that returns next, with its diagonal flags and its group write
-  assign return_next = load_active_q || load_q != '0 ? return_index_q + 5'(load_return) : '0;
-
   always_ff @(posedge clk) begin
-    load_last_q <= {load_last_q[1:0], load_count_q == (load_with_vector_q ? 5'd30 : 5'd21)};
-    return_index_q <= rst ? '0 : return_next;
-    diagonal_even_q <= diagonal[2 * return_next];
-    diagonal_odd_q <= diagonal[2 * return_next + 1];
+    return_vector_q <= {return_vector_q[2:1], load_is_vector};
+    return_last_q <= {return_last_q[2:1], load_is_last};
+    return_word_q <= {return_word_q[2:1], load_word};
   end
 
   always_ff @(posedge clk) begin
-    logic [4:0] word;
-    logic [1:0] group;
-    word = return_next - 5'd22;
-    group = word[2:1] - 2'd1;
     if (rst) begin
       load_matrix <= 1'b0;
-      load_vector <= 1'b0;
-      load_group <= '0;
     end else begin
-      load_matrix <= load_q[1] && return_next < 5'd22;
-      load_vector <= load_q[1] && return_next >= 5'd22;
-      load_group <= '0;
-      if (load_q[1] && return_next >= 5'd22 && word[0] == 1'b0 && word != 5'd0) begin
-        load_group[{load_bank_q, group}] <= 1'b1;
-      end
+      load_matrix <= return_q[2] && !return_vector_q[2];
     end
-    load_offset <= group;
   end
 
-  assign load_return = load_q[2];
+  // the diagonal flags of the word that returns next
+  logic diagonal_even_q;
+  logic diagonal_odd_q;
+
+  always_ff @(posedge clk) begin
+    diagonal_even_q <= diagonal[6'(2 * return_word_q[2])];
+    diagonal_odd_q <= diagonal[6'(2 * return_word_q[2] + 1)];
+  end
+
   assign load_trace_clear = command_load;
   assign load_trace_add_even = load_matrix && diagonal_even_q;
   assign load_trace_add_odd = load_matrix && diagonal_odd_q;
 
-  // SAVE: write nine vector words
+  // SAVE: read the nine vector words and write them, from the command cycle on
 
   logic       save_active_q;
   logic [3:0] save_count_q;
   logic       save_q;
   logic [3:0] save_index_q;
-  logic       save_finish_q;
+  logic       save_issue;
 
-  assign save_word_enable = save_active_q;
-  assign save_word_bank = load_bank_q;
-  assign save_word_index = save_count_q;
+  assign save_issue = command_save || save_active_q;
+  assign save_word_enable = save_issue;
+  assign save_word_bank = command_save ? cmd_bank : save_bank_q;
+  assign save_word_index = command_save ? '0 : save_count_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       save_active_q <= 1'b0;
       save_count_q <= '0;
       save_q <= 1'b0;
-      save_finish_q <= 1'b0;
     end else begin
-      if (command_save) begin
-        save_active_q <= 1'b1;
-        save_count_q <= '0;
-      end else if (save_active_q) begin
-        save_count_q <= save_count_q + 4'd1;
-        if (save_count_q == 4'd8) begin
-          save_active_q <= 1'b0;
-        end
+      if (save_issue) begin
+        save_active_q <= save_word_index != 4'd8;
+        save_count_q <= save_word_index + 4'd1;
       end
-      save_q <= save_active_q;
-      save_finish_q <= save_q && save_index_q == 4'd8;
+      save_q <= save_issue;
     end
   end
 
   always_ff @(posedge clk) begin
-    save_index_q <= save_count_q;
+    save_index_q <= save_word_index;
   end
 
   assign save_write = save_q;
@@ -589,100 +707,88 @@ module ice_tile_control
   always_comb begin
     if (save_q) begin
       mover_address = vector_base_q + 8'(save_index_q);
-    end else if (load_count_q < 5'd22) begin
-      mover_address = load_base_q + 8'(load_count_q);
+    end else if (command_load) begin
+      mover_address = 8'(cmd_subband) * 8'd22;
+    end else if (load_is_vector) begin
+      mover_address = vector_base_q + 8'(load_word);
     end else begin
-      mover_address = vector_base_q + 8'(load_count_q - 5'd22);
+      mover_address = load_base_q + 8'(load_word);
     end
   end
 
-  // PEAKS: read one subband a cycle, then clear
+  // PEAKS: send one subband a cycle from the command cycle on, then clear
 
   logic       peaks_active_q;
   logic [2:0] peaks_count_q;
-  logic [1:0] peaks_q;
-  logic [2:0] peaks_tag1_q;
-  logic [2:0] peaks_tag2_q;
-  logic       peaks_last_q;
+  logic       peaks_issue;
 
-  assign peak_read = peaks_active_q;
-  assign peak_subband = peaks_count_q;
+  assign peaks_issue = command_peaks || peaks_active_q;
+  assign peak_subband = command_peaks ? '0 : peaks_count_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       peaks_active_q <= 1'b0;
       peaks_count_q <= '0;
-      peaks_q <= '0;
-      peaks_last_q <= 1'b0;
+      peak_clear <= 1'b0;
     end else begin
-      if (command_peaks) begin
-        peaks_active_q <= 1'b1;
-        peaks_count_q <= '0;
-      end else if (peaks_active_q) begin
-        peaks_count_q <= peaks_count_q + 3'd1;
-        if (peaks_count_q == 3'd7) begin
-          peaks_active_q <= 1'b0;
-        end
+      if (peaks_issue) begin
+        peaks_active_q <= peak_subband != 3'd7;
+        peaks_count_q <= peak_subband + 3'd1;
       end
-      peaks_q <= {peaks_q[0], peaks_active_q};
-      peaks_last_q <= peaks_active_q && peaks_count_q == 3'd7;
+      peak_clear <= peaks_issue && peak_subband == 3'd7;
     end
   end
-
-  always_ff @(posedge clk) begin
-    peaks_tag1_q <= peaks_count_q;
-    peaks_tag2_q <= peaks_tag1_q;
-  end
-
-  assign peak_clear = peaks_last_q;
 
   // choose the partial value
-
-  logic       row_done0;
-  logic       row_done1_q;
-  logic [4:0] row1_q;
-
-  assign row_done0 = stage_q[6].valid && stage_q[6].power && stage_q[6].slot == 2'd2;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      row_done1_q <= 1'b0;
-    end else begin
-      row_done1_q <= row_done0 && MACS == 2;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    row1_q <= stage_q[6].count[4:0] + 5'd16;
-  end
 
   always_comb begin
     part_valid = 1'b1;
     part_max = 1'b0;
     part_tag = '0;
-    part_source = PART_LANE0;
-    if (row_done0) begin
-      part_tag = stage_q[6].count[4:0];
-    end else if (row_done1_q) begin
-      part_tag = row1_q;
-      part_source = PART_LANE1;
-    end else if (load_vector) begin
+    part_source = PART_HOLD0;
+    part_row = '0;
+    if (send_q) begin
+      part_tag = send_tag_q;
+      part_row[send_slot_q] = 1'b1;
+      if (send_lane_q) begin
+        part_source = bypass_q ? PART_SUM1 : PART_HOLD1;
+      end else begin
+        part_source = bypass_q ? PART_SUM0 : PART_HOLD0;
+      end
+    end else if (return_q[3] && return_vector_q[3]) begin
       part_max = 1'b1;
-      part_tag = return_index_q - 5'd22;
+      part_tag = return_word_q[3];
       part_source = PART_WORD;
-    end else if (load_finish_q) begin
+    end else if (return_q[3] && return_last_q[3]) begin
       part_tag = 5'd16;
       part_source = PART_TRACE;
-    end else if (peaks_q[1]) begin
+    end else if (peaks_issue) begin
       part_max = 1'b1;
-      part_tag = 5'(peaks_tag2_q);
+      part_tag = 5'(peak_subband);
       part_source = PART_PEAK;
     end else begin
       part_valid = 1'b0;
     end
   end
 
+  // the top keeps commands apart, so no two values meet and no ITERATE cuts into another command
+  assert property (@(posedge clk) disable iff (rst)
+                   32'(send_q) + 32'(return_q[3] && (return_vector_q[3] || return_last_q[3])) +
+                   32'(peaks_issue) <= 1)
+    else $error("two partial values in one cycle");
+
+  assert property (@(posedge clk) disable iff (rst)
+                   !(command_iterate && stage_q[0].valid && !stage0_end))
+    else $error("ITERATE while the lanes are busy");
+
+  // LOAD writes the accumulator file before the reads of an ITERATE or after them, never between
+  assert property (@(posedge clk) disable iff (rst)
+                   !(acc_write_load[0] && stage_q[1].valid && stage_q[1].power &&
+                     stage_q[1].count < 6'(WINDOWS) && stage_q[2].valid && stage_q[2].power))
+    else $error("LOAD writes the accumulator file while ITERATE reads it");
+
   assign cmd_done = (drain_wait_q && !pending_q && !lanes_busy && !fold_busy) ||
-                    update_done || load_finish_q || save_finish_q;
+                    update_done || (return_q[3] && return_last_q[3]) ||
+                    (save_q && save_index_q == 4'd8);
 
 endmodule

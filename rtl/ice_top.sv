@@ -3,7 +3,10 @@
 module ice_top
   import ice_pkg::*;
 #(
-  parameter int MACS = 2
+  // the default is the package constant of the same name
+  /* verilator lint_off VARHIDDEN */
+  parameter int MACS = ice_pkg::MACS
+  /* verilator lint_on VARHIDDEN */
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -24,6 +27,12 @@ module ice_top
 );
 
   localparam int BAYS = TILES / 2;
+
+  // The tile takes MACS from the package, since a hardened block is
+  // instantiated without parameters. The top must use the same value.
+  if (MACS != ice_pkg::MACS) begin : macs_check
+    $fatal(1, "ice_top: MACS = %0d, but the tile is built with %0d", MACS, ice_pkg::MACS);
+  end
 
   // configuration
   logic                     config_write;
@@ -77,7 +86,6 @@ module ice_top
   logic [4:0]               cmd_exp_old;
   logic [4:0]               cmd_exp_new;
   logic [3:0]               cmd_k;
-  logic                     cmd_done;
 
   // bay registers
   logic [BAYS-1:0]          bay_valid;
@@ -94,8 +102,11 @@ module ice_top
   logic [BAYS-1:0][4:0]     bay_cmd_exp_new;
   logic [BAYS-1:0][3:0]     bay_cmd_k;
 
-  // tile outputs
+  // Tile outputs. The sequencer times every command from the package, so
+  // cmd_done is only checked in simulation.
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [TILES-1:0]         tile_done;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [TILES-1:0]         part_valid;
   logic [TILES-1:0]         part_max;
   logic [TILES-1:0][4:0]    part_tag;
@@ -109,13 +120,13 @@ module ice_top
 
   // normalizer
   logic                     norm_load_start;
-  logic                     norm_ones_start;
+  logic                     norm_start_request;
+  logic                     norm_start_stored;
   logic                     norm_iterate_start;
   logic                     norm_iterate_last;
   logic                     norm_target_bank;
-  logic                     norm_rows_done;
   logic                     norm_vector_first;
-  logic                     norm_busy;
+  logic                     norm_vector_start;
   logic                     vector_valid;
   logic                     vector_bank;
   logic [1:0]               vector_beat;
@@ -270,9 +281,7 @@ module ice_top
     logic [3:0]   tile_scan_out;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    ice_tile #(
-      .MACS (MACS)
-    ) tile (
+    ice_tile tile (
       .clk         (clk),
       .rst_n       (rst_n),
       .tile_index  (4'(t)),
@@ -338,12 +347,10 @@ module ice_top
     .part_max   (part_max),
     .part_tag   (part_tag),
     .part_data  (part_data),
-    .tile_done  (tile_done),
     .out_valid  (red_valid),
     .out_max    (red_max),
     .out_tag    (red_tag),
-    .out_value  (red_value),
-    .done       (cmd_done)
+    .out_value  (red_value)
   );
 
   ice_sequencer #(
@@ -374,19 +381,18 @@ module ice_top
     .cmd_exp_old         (cmd_exp_old),
     .cmd_exp_new         (cmd_exp_new),
     .cmd_k               (cmd_k),
-    .cmd_done            (cmd_done),
     .red_valid           (red_valid),
     .red_max             (red_max),
     .red_tag             (red_tag[2:0]),
-    .red_value           (red_value[31:0]),
+    .red_value           (red_value[45:0]),
     .norm_load_start     (norm_load_start),
-    .norm_ones_start     (norm_ones_start),
+    .norm_start_request  (norm_start_request),
+    .norm_start_stored   (norm_start_stored),
     .norm_iterate_start  (norm_iterate_start),
     .norm_iterate_last   (norm_iterate_last),
     .norm_target_bank    (norm_target_bank),
-    .norm_rows_done      (norm_rows_done),
     .norm_vector_first   (norm_vector_first),
-    .norm_busy           (norm_busy),
+    .norm_vector_start   (norm_vector_start),
     .norm_result_valid   (result_valid),
     .norm_result_release (result_release),
     .handoff             (handoff),
@@ -408,14 +414,14 @@ module ice_top
     .red_tag        (red_tag),
     .red_value      (red_value),
     .load_start     (norm_load_start),
-    .ones_start     (norm_ones_start),
+    .start_request  (norm_start_request),
+    .start_stored   (norm_start_stored),
     .iterate_start  (norm_iterate_start),
     .iterate_last   (norm_iterate_last),
     .target_bank    (norm_target_bank),
     .result_release (result_release),
-    .rows_done      (norm_rows_done),
     .vector_first   (norm_vector_first),
-    .busy           (norm_busy),
+    .vector_start   (norm_vector_start),
     .beat_valid     (vector_valid),
     .beat_bank      (vector_bank),
     .beat_index     (vector_beat),
@@ -478,12 +484,21 @@ module ice_top
   );
 
 `ifndef SYNTHESIS
+  // Repeat the MACS check at run time, because a simulator build may take the
+  // elaboration check as a warning.
+  initial begin
+    if (MACS != ice_pkg::MACS) begin
+      $fatal(1, "ice_top: MACS = %0d, but the tile is built with %0d", MACS, ice_pkg::MACS);
+    end
+  end
+
   // Check the power-iteration turnaround: from the last partial row sum in
   // tile 0's output register to the last vector write in the sample files.
   localparam int TURNAROUND_LIMIT = 12;
 
   int unsigned cycle_count;
   int unsigned rows_seen;
+  bit          trace_now;
   int unsigned last_row_cycle;
   bit          turnaround_open;
 
@@ -496,7 +511,7 @@ module ice_top
     end else begin
       if (bay_cmd_valid[0] && bay_cmd_op[0] == OP_ITERATE) begin
         rows_seen <= 0;
-      end else if (part_valid[0] && !part_max[0]) begin
+      end else if (part_valid[0] && !part_max[0] && !trace_now) begin
         rows_seen <= rows_seen + 1;
         if (rows_seen == RECEIVERS - 1) begin
           last_row_cycle <= cycle_count;
@@ -510,6 +525,99 @@ module ice_top
       end
     end
   end
+
+  // Check the tile's answers, and the beats after a SAVE, against the
+  // package, because the sequencer times its commands from it and never
+  // waits for the tile.
+  /* verilator lint_off BLKSEQ */
+  int unsigned iterate_cycle;
+  int unsigned peaks_cycle;
+  int unsigned load_cycle;
+  int unsigned drain_deadline;
+  bit          load_vector;
+  bit          peaks_last;
+  bit          drain_open;
+  bit          save_open;
+  bit          save_bank;
+  int unsigned save_cycle;
+  bit          done_due [int unsigned];
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      done_due.delete();
+      drain_open <= 1'b0;
+      save_open <= 1'b0;
+    end else begin
+      if (bay_cmd_valid[0]) begin
+        case (bay_cmd_op[0])
+          OP_ITERATE: iterate_cycle <= cycle_count;
+          OP_PEAKS: begin
+            peaks_cycle <= cycle_count;
+            peaks_last <= 1'b1;
+          end
+          OP_LOAD: begin
+            peaks_last <= 1'b0;
+            load_cycle <= cycle_count;
+            load_vector <= bay_cmd_flags[0][0];
+            done_due[cycle_count + (bay_cmd_flags[0][0] ? LOAD_VECTOR_DONE : LOAD_DONE)] = 1'b1;
+          end
+          OP_UPDATE: done_due[cycle_count + UPDATE_DONE] = 1'b1;
+          OP_SAVE: begin
+            done_due[cycle_count + SAVE_DONE] = 1'b1;
+            save_open <= 1'b1;
+            save_bank <= bay_cmd_bank[0];
+            save_cycle <= cycle_count;
+          end
+          OP_DRAIN: begin
+            drain_open <= 1'b1;
+            drain_deadline <= cycle_count + drain_done(MACS);
+          end
+          default: begin
+          end
+        endcase
+      end
+      if (tile_done[0]) begin
+        if (done_due.exists(cycle_count)) begin
+          done_due.delete(cycle_count);
+        end else if (drain_open && cycle_count <= drain_deadline) begin
+          drain_open <= 1'b0;
+        end else begin
+          $error("top: unexpected cmd_done");
+        end
+      end
+      if (save_open && bay_valid[0] && bay_kind[0] == BCAST_WRITE && bay_bank[0] == save_bank) begin
+        save_open <= 1'b0;
+        if (cycle_count < save_cycle + SAVE_BANK_FREE) begin
+          $error("top: vector beat %0d cycles after the SAVE of its bank", cycle_count - save_cycle);
+        end
+      end
+      if (done_due.exists(cycle_count) && !tile_done[0]) begin
+        $error("top: cmd_done missing");
+        done_due.delete(cycle_count);
+      end
+      if (drain_open && cycle_count > drain_deadline && !tile_done[0]) begin
+        $error("top: DRAIN later than its bound");
+        drain_open <= 1'b0;
+      end
+      if (part_valid[0] && !part_max[0] && !trace_now && rows_seen == RECEIVERS - 1
+          && cycle_count != iterate_cycle + iterate_last_part(MACS)) begin
+        $error("top: last row sum %0d cycles after ITERATE", cycle_count - iterate_cycle);
+      end
+      if (part_valid[0] && part_max[0] && peaks_last
+          && cycle_count != peaks_cycle + PEAKS_FIRST_PART + int'(part_tag[0])) begin
+        $error("top: peak %0d %0d cycles after PEAKS", part_tag[0], cycle_count - peaks_cycle);
+      end
+      if (part_valid[0] && part_max[0] && !peaks_last && (!load_vector
+          || cycle_count != load_cycle + LOAD_FIRST_WORD + int'(part_tag[0]))) begin
+        $error("top: vector word %0d %0d cycles after LOAD", part_tag[0], cycle_count - load_cycle);
+      end
+    end
+  end
+
+  /* verilator lint_on BLKSEQ */
+
+  // tell the LOAD's trace from a row sum by its cycle
+  assign trace_now = cycle_count == load_cycle + (load_vector ? LOAD_VECTOR_DONE : LOAD_DONE);
 
   // check that the tiles run in lockstep
   always @(posedge clk) begin

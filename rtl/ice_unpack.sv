@@ -38,7 +38,9 @@ module ice_unpack
   output logic [15:0]               error_count
 );
 
-  localparam int DEPTH = 4;
+  // The queue pointers wrap by overflow, so DEPTH is a power of two.
+  localparam int DEPTH = 2;
+  localparam int POINTER_BITS = $clog2(DEPTH);
 
   // port registers
   logic         port_valid;
@@ -49,8 +51,8 @@ module ice_unpack
   // input queue
   logic [1:0]   queue_kind [DEPTH];
   logic [143:0] queue_data [DEPTH];
-  logic [1:0]   write_pointer;
-  logic [1:0]   read_pointer;
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] read_pointer;
   logic [2:0]   queue_count;
   logic [2:0]   queue_count_next;
   logic         push;
@@ -128,15 +130,15 @@ module ice_unpack
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer <= 2'd0;
-      read_pointer <= 2'd0;
+      write_pointer <= '0;
+      read_pointer <= '0;
       queue_count <= 3'd0;
     end else begin
       if (push) begin
-        write_pointer <= write_pointer + 2'd1;
+        write_pointer <= write_pointer + 1'b1;
       end
       if (pop) begin
-        read_pointer <= read_pointer + 2'd1;
+        read_pointer <= read_pointer + 1'b1;
       end
       queue_count <= queue_count_next;
     end
@@ -205,7 +207,7 @@ module ice_unpack
             count_error = config_malformed;
           end
         end
-        default: begin
+        KIND_RESERVED: begin
           pop = 1'b1;
           count_error = 1'b1;
         end

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Weak carrier against the fixed alignment
+# Weak carrier at exponent 0
 
 import os
 import random
@@ -11,12 +11,16 @@ import ice_model as model
 PRBS = 40
 RMS = 20
 SEED = 5
+TOLERANCE = 0.01
+
+
+def noise_part(rng):
+    return max(-256, min(255, round(rng.gauss(0, RMS))))
 
 
 def noise_element(rng):
     # draw one element of 32 receivers, 20 LSB rms on I and Q
-    return [(max(-256, min(255, round(rng.gauss(0, RMS)))), max(-256, min(255, round(rng.gauss(0, RMS)))))
-            for _ in range(model.RECEIVERS)]
+    return [(noise_part(rng), noise_part(rng)) for _ in range(model.RECEIVERS)]
 
 
 def data_beats(element):
@@ -33,30 +37,44 @@ def data_beats(element):
 def main():
     rng = random.Random(SEED)
     block = model.IceModel()
-    unrounded = 0
+    starts = model.DEFAULT_CONFIGURATION.starts
+    unrounded = [0] * model.SUBBANDS
     beats = []
 
-    # send one slot of noise-only PRBs at exponent 0 into subband 0
+    # send one slot of noise-only PRBs at exponent 0 under the default subband map
     print(f"weak carrier: {PRBS} PRBs, exponent 0, {RMS} LSB rms")
     for prb in range(PRBS):
         header = prb << 128
         if prb == PRBS - 1:
             header |= 1 << 141
         block.accept(model.KIND_HEADER, header)
+        subband = model.subband_of(prb, starts)
         for _ in range(6):
             element = noise_element(rng)
-            unrounded += sum(i * i + q * q for i, q in element)
+            unrounded[subband] += sum(i * i + q * q for i, q in element)
             for word in data_beats(element):
                 beats = block.accept(model.KIND_DATA, word) or beats
+    if len(beats) != model.SUBBANDS * model.REPORT_BEATS:
+        print("FAIL: the slot gave no reports")
+        return 1
 
-    # compare the reported trace with the unrounded diagonal sum at slot scale
-    header = beats[0][0]
-    exponent = header >> 6 & 31
-    trace = model.to_signed(beats[1][0] >> 32, 32) << exponent
-    expected = unrounded / 2 ** model.ALIGN_F
-    print(f"unrounded diagonal sum at slot scale {expected:.1f}, reported trace at slot scale {trace}")
-    if trace < expected / 2:
-        print("FAIL: the reported trace is far below the carrier's power")
+    # compare each trace with the unrounded diagonal sum on the reference scale
+    # One unit of the reference scale is two products of sample values.
+    failed = False
+    for subband in range(model.SUBBANDS):
+        if not unrounded[subband]:
+            continue
+        report = beats[model.REPORT_BEATS * subband:model.REPORT_BEATS * (subband + 1)]
+        exponent = report[0][0] >> 6 & 31
+        trace = model.to_signed(report[1][0] >> 32, 32) << exponent
+        noise = (report[2][0] & 0xFFFFFFFF) << exponent
+        expected = unrounded[subband] / 2
+        print(f"subband {subband}: unrounded diagonal sum {expected:.1f}, "
+              f"reported trace {trace}, noise floor {noise}, E {exponent}")
+        if abs(trace - expected) > TOLERANCE * expected or noise == 0:
+            print(f"FAIL: subband {subband} does not show the carrier's power")
+            failed = True
+    if failed:
         return 1
     print("PASS")
     return 0

@@ -1,15 +1,16 @@
 #!/bin/sh
-# Eindhoven-ICE workload at MACS = 1
+# Eindhoven-ICE workload at another MACS
 
 set -eu
 cd "$(dirname "$0")/../.."
+macs=${1:-2}
 design=${ICE_DESIGN:-designs/ice_top.json}
-build=build/tb/macs1
+build=build/tb/macs$macs
 mkdir -p "$build/models"
 
 # list the design's sources
 if [ ! -f "$design" ]; then
-    echo "macs1: $design is missing" >&2
+    echo "macs$macs: $design is missing" >&2
     exit 1
 fi
 sources=$(python3 -c '
@@ -31,7 +32,7 @@ for ram in fakeram_256x128 fakeram_256x64; do
         sed 's/<= *(wd_in) *| *(mem\[addr_in\]) *;/<= wd_in;/' \
             "$FLOW_HOME/platforms/asap7/verilog/$ram.v" > "$build/models/$ram.v"
         if grep -q "| *(mem\[addr_in\])" "$build/models/$ram.v"; then
-            echo "macs1: could not correct the write of $ram" >&2
+            echo "macs$macs: could not correct the write of $ram" >&2
             exit 1
         fi
         models="$models $build/models/$ram.v"
@@ -54,18 +55,18 @@ EOF_MODEL
     models="$models $build/models/icg.sv"
 fi
 
-# build the testbench with MACS = 1
-echo "macs1: building in $build"
+# build the testbench with the other MACS
+echo "macs$macs: building in $build"
 if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-        --top-module ice_tb_macs1 -Mdir "$build/obj" -o sim -j 4 $includes \
-        $sources $models tb/ice_bench.sv tests/macs1/ice_tb_macs1.sv > "$build/build.log" 2>&1; then
+        --top-module ice_tb -DICE_MACS=$macs -Mdir "$build/obj" -o sim -j 4 $includes \
+        $sources $models tb/ice_bench.sv tb/ice_tb.sv > "$build/build.log" 2>&1; then
     tail -20 "$build/build.log"
-    echo "macs1: build failed, see $build/build.log" >&2
+    echo "macs$macs: build failed, see $build/build.log" >&2
     exit 1
 fi
 
 # run the workload case
-echo "macs1: running the workload case"
+echo "macs$macs: running the workload case"
 "$build/obj/sim" +verilator+quiet +test=workload +period_ns=0.678168 > "$build/run.log" 2>&1 || true
 grep -v "^- " "$build/run.log" | grep -v "^FIGURE" || true
 
@@ -73,19 +74,19 @@ grep -v "^- " "$build/run.log" | grep -v "^FIGURE" || true
 deadline=7372
 verdict=$(grep -v "^- \|^FIGURE " "$build/run.log" | tail -n 1)
 if [ "$verdict" != "BENCH PASS" ] || grep -q "BENCH FAIL\|%Error" "$build/run.log"; then
-    echo "macs1: the workload run failed, see $build/run.log" >&2
+    echo "macs$macs: the workload run failed, see $build/run.log" >&2
     exit 1
 fi
 latency=$(sed -n 's/^FIGURE report_latency_cycles \([0-9]*\)$/\1/p' "$build/run.log")
 if [ -z "$latency" ]; then
-    echo "macs1: the run printed no report latency" >&2
+    echo "macs$macs: the run printed no report latency" >&2
     exit 1
 fi
 echo "FIGURE report_latency_cycles $latency"
 
-# The deadline is a goal of MACS = 2, so a miss here is reported but does not fail.
+# check the deadline, which holds at every MACS
 if [ "$latency" -gt "$deadline" ]; then
-    echo "macs1: pass (bit-exact), report latency $latency cycles, $((latency - deadline)) over the $deadline of MACS = 2"
-else
-    echo "macs1: pass (bit-exact), report latency $latency cycles, within the $deadline of MACS = 2"
+    echo "macs$macs: report latency $latency cycles, $((latency - deadline)) over the deadline of $deadline" >&2
+    exit 1
 fi
+echo "macs$macs: pass (bit-exact), report latency $latency cycles against $deadline"
