@@ -38,16 +38,20 @@ Second review
 -------------
 
 A second reading of the plan against the requirements found four more cases.
+Each was written as a directed test and run on the design as it then stood.
 
 ===== ============================================================ ========= ============================================================ =====================================================
-Row   Failing case                                                 Severity  Outcome                                                      Covered by
+Row   Failing case                                                 Severity  Fix                                                          Covered by
 ===== ============================================================ ========= ============================================================ =====================================================
-DR-8  With the fixed alignment F = 15, a weak carrier (exponent 0,   medium    Open. The fixed alignment is kept in this version of the     Not yet covered
-      20 LSB rms) rounds every per-PRB diagonal sum to zero, so               specification.
-      slot sum, trace and noise floor read 0.
-DR-9  The power iteration can stay on a stale eigenvector when the   medium    Open. The start vector is still the stored one or the         Not yet covered
-      interference moves to another receiver, and the all-ones                all-ones vector.
-      fallback fails for a vector that cancels it.
+DR-8  With the fixed alignment F = 15 a weak carrier (exponent 0,    high      Each PRB is aligned at ``2 e_max + 1`` (at most 15), where   ``tests/review/weak_carrier.py`` (failed on the fixed
+      20 LSB rms) rounds every per-PRB diagonal sum to zero, so               ``e_max`` is its largest exponent. The alignment of a        alignment, passes now), run ``exponent_fall`` (a
+      slot sum, trace and noise floor read 0.                                 subband only rises within a slot, older slot words are       weak subband whose trace is checked within 1%),
+                                                                              rescaled on their next fold, and the averages carry the      run ``workload`` (rising alignments)
+                                                                              alignment in their exponent.
+DR-9  After the interference moves from receiver 0 to receiver 1,    medium    Start vectors are the stored vector plus a pseudo-random     Run ``zero_subband`` (a cancelling subband finds its
+      R e0 stays a multiple of e0 and the stored vector never                 vector at about one eighth of full scale, new every slot.    eigenvector), model self-test of the dither
+      moves. Samples of +s and -s on two halves make R times the              The fallback and the first start vector are such a vector
+      all-ones vector zero, and the eigenvalue reads 0.                       at full scale.
 DR-10 A subband that is empty in the first slot after reset would    high      Each subband has a history flag, cleared by reset and set    Run ``empty_subbands``
       read unwritten averaged words.                                          by its first update. While it is clear an update writes
                                                                               R = S, and an empty subband runs no iteration and reports
