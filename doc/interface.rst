@@ -315,11 +315,13 @@ Every other bit is zero. Beat 13 holds entries 30 and 31.
 Throughput and latency
 ----------------------
 
-At ``MACS = 2`` the block takes one element every 22 cycles in steady state.
-The sample stream therefore accepts a PRB (25 beats) every 132 cycles while
+The block takes one element every 528 / (12 MACS) cycles in steady state: 44
+cycles at the default MACS = 1, and 22 at MACS = 2. The sample stream
+therefore accepts a PRB (25 beats) every 264 cycles (132 at MACS = 2) while
 the sample files stay full. The last report of a slot leaves at most 7,372
 cycles (5 us) after the slot's last data beat was accepted, with ``rpt_ready``
-high. The cycle tables of the post-slot sequence are in ``doc/plan.rst``.
+high. The cycle tables of the post-slot sequence are in the plan (Eindhoven-ICE
+plan, section Post-slot sequence).
 
 Reset
 -----
@@ -350,5 +352,5 @@ Malformed PRB or reserved kind               See Malformed input
 
 Inside the block, slot and averaged bank accesses, the accumulator file's ports
 and the sample file's banks are each used by one unit at a time, in the order
-that ``doc/plan.rst`` gives. The RTL asserts that no SRAM is asked for two
+that the plan gives. The RTL asserts that no SRAM is asked for two
 accesses in one cycle.

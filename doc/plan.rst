@@ -8,10 +8,8 @@ its dominant eigenpair by power iteration. Twelve hardened tiles of complex
 multiply-accumulators sit in two rows around a spine of 24 SRAMs and the top's
 own logic. The block is built on ASAP7 and runs at 1,474.56 MHz.
 
-This page is the specification of the implementation: the rates and sizes that
-follow from the requirements, the units, the schedules, the floorplan and the
-clocking. What is seen at the ports is in ``interface.rst``, and the tile's own
-interface in ``tile.rst``.
+What you see at the ports is specified in the Eindhoven-ICE interface, and the
+tile's ports and timing in the Tile interface.
 
 Rates and sizes
 ---------------
@@ -22,15 +20,24 @@ Figure                          Value          Derivation
 Clock                           1,474.56 MHz   12 x 122.88 MHz, period 0.678168 ns
 Slot                            737,280 cycles 0.5 ms at 30 kHz subcarrier spacing
 Elements per slot               22,932         273 PRBs x 6 elements (every other subcarrier) x 14 symbols
-Element time                    22 cycles      528 entries / (12 tiles x MACS), MACS = 2
-Busy share of a slot            68%            22,932 x 22 = 504,504 of 737,280 cycles
-Stream rate in steady state     1 PRB / 132    6 elements of 22 cycles, 25 beats a PRB
+Element time                    44 cycles      528 entries / (12 tiles x MACS), MACS = 1
+Busy share of a full slot       137%           22,932 x 44 = 1,009,008 of 737,280 cycles
+Elements a slot can take        16,756         737,280 / 44, 73% of a full slot
+Stream rate in steady state     1 PRB / 264    6 elements of 44 cycles, 25 beats a PRB
 Report deadline                 7,372 cycles   5 us after the slot's last data beat
 =============================== ============== ===========================================================
 
-MACS, the number of multiply-accumulators in a tile, is a parameter of
-``ice_tile`` and ``ice_top`` with its default set in the RTL. At MACS = 1 the
-element time is 44 cycles, and the block cannot carry the full carrier.
+MACS, the number of multiply-accumulators in a tile, is the constant ``MACS``
+of the RTL package. The macro ``ICE_MACS`` sets it, and it is 1 when the macro
+is not defined. MACS was set to 1 by the sizing rule of the first synthesis,
+which takes the value that comes nearest the planned cell counts (First
+synthesis at MACS = 2, section Choice of MACS).
+
+MACS = 1 cannot carry all 22,932 elements of a full slot. At 44 cycles an
+element a slot takes at most 16,756 of them, and ``smp_ready`` holds the
+stream to that rate. At MACS = 2 the element time is 22 cycles, a full slot keeps the
+multipliers busy for 504,504 cycles (68%), and the stream takes a PRB every
+132 cycles.
 
 Number widths
 -------------
@@ -40,22 +47,37 @@ Quantity                        Width     Bound
 =============================== ========= ==============================================================
 Sample product, per part        19 bits   ``|I I + Q Q| <= 2 x 256^2 = 2^17``
 Per-PRB sum, per part           24 bits   6 products, ``<= 786,432 < 2^20``
+Alignment of a PRB              4 bits    1 to 15
 Slot sum, per part              32 bits   saturating, see the alignment below
-Averaged entry, per part        16 bits   with a 5-bit exponent E per subband, E <= 17
+Peak of a subband               46 bits   on the reference scale, below 2^46
+Averaged entry, per part        16 bits   with a 5-bit exponent E per subband, E <= 31
+Update sum, per part            63 bits   ``(2^15 - 1) x 2^15 x 2^31 + 2^45 < 2^62``
 Power-mode product, per part    26 bits   ``2 x 2^15 x 2^8 = 2^24``
 Row sum, per part               32 bits   32 products, ``<= 2^29``
-Rayleigh numerator              45 bits   ``32 x 2 x 2^8 x 2^29 = 2^43``
-Rayleigh denominator            23 bits   ``32 x 2 x 2^16 = 2^22``
+Rayleigh numerator              48 bits   ``32 x 2 x 2^8 x 2^29 = 2^43``
+Rayleigh denominator            24 bits   ``32 x 2 x 2^16 = 2^22``
 =============================== ========= ==============================================================
 
-The alignment F is the smallest that keeps a slot sum from saturating with
-exponents up to 7 (a 16-bit source in 9-bit mantissas). A subband can hold all
-273 PRBs of 14 symbols, 3,822 per-PRB sums of at most 786,432 x 2^14 at slot
-scale. Their total stays below 2^31 when ``2^F > 3,822 x 786,432 x 2^14 / 2^31
-= 22,934``, so F = 15.
+Each PRB is folded at its own alignment
+``F_p = min(15, max(F_run, 2 e_max + 1))``, where ``e_max`` is the largest
+exponent in its header and ``F_run`` the alignment of the subband's previous
+PRB in the slot. A part of a per-PRB sum is at most 786,432 times
+``2^(2 e_max)`` in product units, so at an alignment of ``2 e_max + 1`` or more
+it adds at most 393,216 to a slot sum. Rounding never takes a value past an
+integer bound, and a rising alignment only makes the older values smaller. A
+subband can hold all 3,822 PRBs of a slot (273 PRBs in 14 symbols), and
+3,822 x 393,216 = 1,502,871,552 is below 2^31. The slot sums therefore cannot
+saturate while every exponent is at most 7. From ``e_max = 8`` on, the
+alignment is clamped at 15 and the slot sums may saturate.
 
-The averaged exponent follows from the 32-bit slot sums. A peak of at most
-2^31 needs ``E = bitlen(P) - 15 <= 17``, which fits the 5-bit field.
+A slot-sum value ``v`` written at alignment ``F`` stands for ``v << (F - 1)``
+on the reference scale. The largest, a saturated sum at F = 15, is
+2^31 x 2^14 = 2^45, so the slot peak stays below 2^46. The peak of R as last
+written, ``max |R'| << E'``, is held in the same 46 bits and clamped at
+2^46 - 1. The new exponent ``E' = max(0, bitlen(P) - 15)`` of the larger peak
+``P`` is therefore at most 31, which fits the 5-bit field. The update forms
+``(S << (F_s - 1)) + (2^k - 1) (R << E)`` exactly before its one rounding, and
+with ``k <= 15``, ``|R| <= 2^15`` and ``E <= 31`` the sum stays below 2^62.
 
 Memories
 --------
@@ -63,17 +85,18 @@ Memories
 Each tile has two SRAMs in its bay at the top. The slot bank (fakeram_256x128)
 holds the current slot's sums, 22 words a subband (176 of 256 words). The
 averaged bank (fakeram_256x64) holds the averaged matrices in words 0 to 175
-and the stored start vectors, 9 words a subband, in words 176 to 247. The word
-layouts are in ``tile.rst``.
+and the stored start vectors, 9 words a subband, in words 176 to 247. The
+alignments and peaks of the slot are registers in the tile, not SRAM words.
+The word layouts are in the Tile interface, section Entries and words.
 
 Tile
 ----
 
-The tile contains the sample file (64 x 18 flip-flops in two banks, four read
-ports), the accumulator file (44 x 48 flip-flops, two read and two write
-ports), MACS complex multipliers, the fold unit, the generated schedule table
-and the control. Every tile port is registered inside the tile. The commands
-and their timing are in ``tile.rst``.
+The tile contains the sample file (64 x 18 flip-flops in two banks, two read
+ports for each multiplier), the accumulator file (44 x 48 flip-flops, one read
+port for each multiplier and two write ports), MACS complex multipliers, the
+fold unit, the generated schedule table and the control. Every tile port is
+registered inside the tile.
 
 Sample mode
 ~~~~~~~~~~~
@@ -84,11 +107,15 @@ read ports, forms ``x_i conj(x_j)`` in three pipeline stages, and adds it to its
 entry's per-PRB sum in the accumulator file. The read selects are registered
 one-hot, so the file read and the operand register share one cycle.
 
-The fold unit aligns each finished per-PRB sum and adds it into its slot word
-by read-modify-write on the single-port slot bank, one word every two cycles.
-At MACS = 2 it takes the even words from the write-back of a PRB's last element
-and the odd words from the accumulator read in the next PRB's first element. A
-drain after the slot's last PRB folds the remaining odd words.
+The fold unit aligns each finished per-PRB sum at its PRB's alignment and adds
+it into its slot word by read-modify-write on the single-port slot bank, one
+word every two cycles. A word written at a lower alignment is first rounded to
+the new one. The tile takes ``e_max`` from each header as it arrives. At
+MACS = 1 the last element of a PRB folds all 22 words, and DRAIN only waits
+for the fold to be idle. At MACS = 2 the fold takes the even words from the
+write-back of a PRB's last element and the odd words from the accumulator
+read in the next PRB's first element, and DRAIN folds the odd words of the
+slot's last PRB.
 
 Power mode
 ~~~~~~~~~~
@@ -99,29 +126,38 @@ file the vector ``v``. An entry ``(i, j)`` gives ``R_ij v_j`` to row ``i`` and
 schedule gives every group a window of 11 cycles, the same in every tile. The
 528 entries give 1,024 products, and the generated entry table spreads them so
 that every tile has exactly 44 entries and at most 11 products in any group,
-so a tile without diagonal entries has exactly 11 in each. At MACS = 2 lane 0
-takes groups 0 to 3 and lane 1 groups 4 to 7, so an iteration takes 44 product
-cycles (88 at MACS = 1). Each lane keeps four row sums and sends them, one a
-cycle, at the end of the group's window, so the top can add the twelve tiles'
-values for a row as they come.
+so a tile without diagonal entries has exactly 11 in each. At MACS = 1 the one
+lane takes the eight groups in turn, 88 product cycles an iteration. At
+MACS = 2 lane 0 takes groups 0 to 3 and lane 1 groups 4 to 7, 44 product
+cycles an iteration. A lane keeps each finished row in one of four row
+registers until it leaves, and the twelve tiles send the same row in the same
+cycle, so the top can add them as they come.
 
 Top
 ---
 
-================ =============== ============================================================
+================ =============== ================================================================
 Unit             Module          Function
-================ =============== ============================================================
+================ =============== ================================================================
 Unpacker         ice_unpack      Stream handshake, PRB framing, malformed input, error count
 Configuration    ice_config      Pending and active configuration
 Broadcast        ice_broadcast   Trunk to the spine centre, one register stage per bay
-Sequencer        ice_sequencer   Element commands and the post-slot sequence
-Reduction        ice_reduce      Bay adders, two-stage 6-input adder, maximum mode
-Normalizer       ice_normalize   Peak, shift, new vector, Rayleigh sums, 10-bit eigenvector
-Divider          ice_divide      Eigenvalue and noise floor, one quotient bit a cycle
-Report packer    ice_report      One report buffer, 14 beats
+Sequencer        ice_sequencer   Element commands, exponents and the post-slot sequence
+Reduction        ice_reduce      Bay adders, two-stage 6-input adder, peaks by bitwise OR
+Normalizer       ice_normalize   Shift, two-stage conversion, dithered start vectors, Rayleigh
+                                 sums, 10-bit eigenvector
+Divider          ice_divide      Eigenvalue and noise floor, two quotient bits a cycle
+Report packer    ice_report      14 beats from the results that the divider and normalizer hold
 SRAM wrappers    ice_slot_sram,  fakeram_256x128 and fakeram_256x64 in each bay
                  ice_avg_sram
-================ =============== ============================================================
+================ =============== ================================================================
+
+The reduction combines the tiles' peaks by a bitwise OR rather than a maximum.
+The OR keeps the bit length of the largest peak, and that is all the exponent
+uses. The stored vector words take the same path, and they are equal in every
+tile. The divider and the normalizer hold a subband's results until the report
+packer has put its last beat in the output register, so the packer keeps no
+copy of its own.
 
 Power-iteration turnaround
 --------------------------
@@ -131,34 +167,131 @@ Step                                           Cycles
 ============================================== ======
 Tile output register to bay adder              1
 Bay sums to the centre, two-stage adder        2
-Peak of the 32 sums and shift choice           1
-Four broadcast beats of 8 entries              4
+Last row stored, shift chosen                  1
+Rounding window and beat register              2
+Three more broadcast beats of 8 entries        3
 Centre to bay register to tile input register  2
 Sample file write                              1
-Total, last partial to last write              11
+Total, last partial to last write              12
 ============================================== ======
 
-The RTL asserts that the turnaround stays within 12 cycles.
+The normalizer gathers the peak of the 32 sums as the rows arrive, so the
+shift is set in the cycle after the last row. The RTL asserts that the
+turnaround stays within 12 cycles, which it meets with no cycle to spare. The
+next ITERATE reaches the tiles 8 cycles after the last row sum, two cycles
+before the last beat, as ``iterate_after_write`` allows. An iteration
+therefore takes ``iterate_last_part + 8`` cycles, 104 at MACS = 1 and 61 at
+MACS = 2.
 
 Post-slot sequence
 ------------------
 
-After the slot's last data beat the sequencer holds ``smp_ready`` low, lets
-the elements in flight finish and drains the fold. The tiles then send their
-peaks, from which the top sets each subband's new exponent. The subbands run in
-turn. Each subband's update runs before its load, and the updates of subbands
-1 to 7 overlap the iterations of the subband before, because the averaged bank
-is free while the multipliers iterate. A subband's load therefore never starts
-before its own update has finished.
+After the slot's last data beat the sequencer holds ``smp_ready`` low, issues
+the last element once the multipliers are free, and then DRAIN. PEAKS sends
+the eight subband peaks, and the sequencer takes each new exponent from its
+reduced peak as it arrives. UPDATE(0) follows. Each subband then runs LOAD,
+its iterations and SAVE in turn:
 
-The cycle tables for MACS = 2 and MACS = 1 are printed by ``model/cycles.py``
-and measured by the testbench (``report_latency_cycles``) and by the MACS = 1
-simulation.
+* LOAD reads the stored vector words, from which the normalizer forms the
+  dithered start vector, and the first ITERATE may follow it after 31 cycles.
+* The updates of subbands 1 to 7 run beside the iterations of subband 0,
+  because the averaged bank is free while the multipliers iterate. A
+  subband's load therefore never starts before its own update has finished.
+* The next subband's LOAD starts ``iterate_load_spacing`` after the last
+  ITERATE, while that iteration's row sums still arrive.
+* The SAVE of a subband follows the next LOAD, beside the new iterations.
+* The results of a subband pass to the divider and the report packer while
+  the next subband iterates.
+
+Only the last subband's divisions and report therefore add to the latency.
+
+The tables below are generated by ``model/cycles.py``, which takes the tile's
+timing and the sequencer's waits from the RTL. They are for the workload case
+of the testbench, in which every subband has PRBs, the iteration count is 8
+and the vectors were stored in the slot before. Cycles count from the acceptance of the slot's last
+data beat, and a command starts in the cycle in which it reaches the tile pins.
+The totals agree to the cycle with ``report_latency_cycles`` of the testbench
+at MACS = 1 (7,003) and of the MACS = 2 simulation (``tests/macs/run.sh 2``,
+4,222). The first slot after reset has no stored vectors and ends at 6,959 and
+4,185 cycles. The one figure taken from the run rather than the RTL is the
+stream's phase at the end of the slot. The last data beat is accepted two
+cycles after the element before it has reached the tile pins, and gaps in the
+stream can move this by a few cycles.
+
+MACS = 1, element time 44 cycles
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================================ ===== ===== ====== ===========================================
+Step                             Start End   Cycles Remark
+================================ ===== ===== ====== ===========================================
+Last data beat to the tile pins      0     7      7 port, queue, framing, broadcast
+Last ELEMENT                        42    86     44 44 after the element before, at -2
+DRAIN                               86   101     15 drain_done, the longest
+PEAKS                              102   111      9 values from 104
+Exponents from the reduced peaks   108   115      7 one a cycle
+UPDATE(0)                          112   165     53
+LOAD(0)                            166   201     35 stored vector
+ITERATE(0), iterations 1 to 7      197   925    728 104 each, the next 8 after the last row sum
+UPDATE(1) to UPDATE(7)             202   579    377 beside ITERATE(0), 54 each
+ITERATE(0), iteration 8            925 1,021     96 to the last row sum at the tile pins
+LOAD(1)                          1,012 1,047     35 stored vector, 9 before the last row sum
+Results and report of subband 0  1,030 1,081     51 beside ITERATE(1)
+ITERATE(1), iterations 1 to 7    1,043 1,771    728 104 each, the next 8 after the last row sum
+SAVE(0)                          1,048 1,059     11 beside ITERATE(1)
+ITERATE(1), iteration 8          1,771 1,867     96 to the last row sum at the tile pins
+Subbands 2 to 6, as subband 1    1,858 6,088  4,230 846 each
+LOAD(7)                          6,088 6,123     35 stored vector, 9 before the last row sum
+ITERATE(7), iterations 1 to 7    6,119 6,847    728 104 each, the next 8 after the last row sum
+SAVE(6)                          6,124 6,135     11 beside ITERATE(7)
+ITERATE(7), iteration 8          6,847 6,943     96 to the last row sum at the tile pins
+Rayleigh sums                    6,943 6,952      9 reduction, products, to the divider
+Eigenvalue division              6,952 6,970     18 16 steps of two bits
+SAVE(7)                          6,955 6,966     11
+Noise-floor division             6,970 6,988     18 16 steps of two bits
+Report beats                     6,988 7,003     15 14 beats from 6,990
+================================ ===== ===== ====== ===========================================
+
+MACS = 2, element time 22 cycles
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================================ ===== ===== ====== ==========================================
+Step                             Start End   Cycles Remark
+================================ ===== ===== ====== ==========================================
+Last data beat to the tile pins      0     7      7 port, queue, framing, broadcast
+Last ELEMENT                        20    42     22 22 after the element before, at -2
+DRAIN                               42    79     37 drain_done, the longest
+PEAKS                               80    89      9 values from 82
+Exponents from the reduced peaks    86    93      7 one a cycle
+UPDATE(0)                           90   143     53
+LOAD(0)                            144   179     35 stored vector
+ITERATE(0), iterations 1 to 7      175   602    427 61 each, the next 8 after the last row sum
+UPDATE(1) to UPDATE(7)             180   557    377 beside ITERATE(0), 54 each
+ITERATE(0), iteration 8            602   655     53 to the last row sum at the tile pins
+LOAD(1)                            645   680     35 stored vector, 10 before the last row sum
+Results and report of subband 0    664   715     51 beside ITERATE(1)
+ITERATE(1), iterations 1 to 7      676 1,103    427 61 each, the next 8 after the last row sum
+SAVE(0)                            681   692     11 beside ITERATE(1)
+ITERATE(1), iteration 8          1,103 1,156     53 to the last row sum at the tile pins
+Subbands 2 to 6, as subband 1    1,146 3,651  2,505 501 each
+LOAD(7)                          3,651 3,686     35 stored vector, 10 before the last row sum
+ITERATE(7), iterations 1 to 7    3,682 4,109    427 61 each, the next 8 after the last row sum
+SAVE(6)                          3,687 3,698     11 beside ITERATE(7)
+ITERATE(7), iteration 8          4,109 4,162     53 to the last row sum at the tile pins
+Rayleigh sums                    4,162 4,171      9 reduction, products, to the divider
+Eigenvalue division              4,171 4,189     18 16 steps of two bits
+SAVE(7)                          4,174 4,185     11
+Noise-floor division             4,189 4,207     18 16 steps of two bits
+Report beats                     4,207 4,222     15 14 beats from 4,209
+================================ ===== ===== ====== ==========================================
+
+The last report leaves 369 cycles before the deadline of 7,372 at MACS = 1,
+and 3,150 cycles before it at MACS = 2. Each subband adds 846 cycles at
+MACS = 1 and 501 at MACS = 2, almost all of them iterations.
 
 Floorplan
 ---------
 
-The outlines are set from the first synthesis (``runs/``). The tile is about a
+The outlines are set from the first synthesis (First synthesis at MACS = 2). The tile is about a
 3:2 rectangle at 72% utilization, with an even number of 0.27 um rows so that
 the mirrored copy keeps the rail order. Every tile pin is on its spine-facing
 long edge, grouped by interface: slot and averaged bank pins over the end that

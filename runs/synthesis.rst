@@ -1,5 +1,5 @@
-First synthesis at MACS = 2
-===========================
+First synthesis
+===============
 
 Both levels were synthesized from the RTL as it first compiled, and again
 after its next changes, with ``make synth-tile`` and ``make synth-top``. The
