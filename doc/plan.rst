@@ -291,7 +291,7 @@ MACS = 1 and 501 at MACS = 2, almost all of them iterations.
 Floorplan
 ---------
 
-The outlines are set from the first synthesis (First synthesis at MACS = 2). The tile is about a
+The outlines are set from the first synthesis (the run record First synthesis). The tile is about a
 3:2 rectangle at 72% utilization, with an even number of 0.27 um rows so that
 the mirrored copy keeps the rail order. Every tile pin is on its spine-facing
 long edge, grouped by interface: slot and averaged bank pins over the end that
