@@ -64,3 +64,24 @@ input_pct = [0, 40]
 output_pct = [0, 40]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
+
+# Coverage: code that MACS = 1 or the tie-offs of the bays leave unreachable
+[[coverage.exclude]]
+module = "ice_tile_control"
+text = ["if (send_lane_q) begin", "part_source = bypass_q ? PART_SUM1 : PART_HOLD1;"]
+reason = "at MACS = 1 the send logic (g_send_one) holds send_lane_next at 0, so the second lane's sources serve MACS = 2 only"
+
+[[coverage.exclude]]
+module = "ice_tile"
+text = ["3'd3: chosen = sum_q[MACS - 1];"]
+reason = "PART_SUM1 comes only from the second lane, which exists at MACS = 2"
+
+[[coverage.exclude]]
+module = "ice_tile_schedule"
+text = ["default: diagonal = 44'h0;"]
+reason = "every bay ties tile_index to 0 to 11, so the codes 12 to 15 never reach the table"
+
+[[coverage.exclude]]
+module = "ice_fold"
+text = ["update_peak = peak[47:46] != '0 ? '1 : peak[45:0];"]
+reason = "the clamp needs E' = 31 with |R'| = 2^15; the top takes E' = bitlen(P) - 15 from the peaks, which bound every |R'| below 2^15 at E' = 31"

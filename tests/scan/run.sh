@@ -1,0 +1,99 @@
+#!/bin/bash
+# Scan shift simulation of ice_tile and ice_top
+
+set -uo pipefail
+cd "$(dirname "$0")/../.."
+build=build/verif/scan
+tile_def=${TILE_DEF:-build/ice_tile/pnr/placed.def}
+top_def=${TOP_DEF:-build/ice_top/pnr/placed.def}
+tile_lef=${TILE_LEF:-build/ice_tile/pnr/views/ice_tile.lef}
+platform=$FLOW_HOME/platforms/asap7
+lefs="$platform/lef/asap7_tech_1x_201209.lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+      $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+      $platform/lef/fakeram_256x128.lef $platform/lef/fakeram_256x64.lef"
+
+if [ -z "${SIMULATOR:-}" ] || [ -z "${SIMULATOR_LIST:-}" ] || [ -z "${SIMULATOR_TOP:-}" ]; then
+    echo "scan: the simulator is not set; run it as make scan" >&2
+    exit 1
+fi
+for input in "$tile_def" "$top_def" "$tile_lef"; do
+    if [ ! -f "$input" ]; then
+        echo "scan: $input is missing; place both levels first" >&2
+        exit 1
+    fi
+done
+mkdir -p "$build/tile" "$build/top" "$build/broken"
+tests/scan/kit_models.sh "$build/models" || exit 1
+
+# write the placed netlists
+echo "scan: netlists from $tile_def and $top_def"
+NETLIST_LEFS="$lefs" NETLIST_DEF=$tile_def NETLIST_OUT=$build/ice_tile.v \
+    openroad -no_splash -exit tests/scan/placed_netlist.tcl > "$build/tile_netlist.log" 2>&1 \
+    || { tail -5 "$build/tile_netlist.log"; exit 1; }
+NETLIST_LEFS="$lefs $tile_lef" NETLIST_DEF=$top_def NETLIST_OUT=$build/ice_top.v \
+    openroad -no_splash -exit tests/scan/placed_netlist.tcl > "$build/top_netlist.log" 2>&1 \
+    || { tail -5 "$build/top_netlist.log"; exit 1; }
+
+# trace the chains through the netlists
+echo "scan: tracing the chains"
+python3 tests/scan/trace_chains.py "$build/ice_tile.v" --out "$build/tile/" || exit 1
+python3 tests/scan/trace_chains.py "$build/ice_top.v" --tile "$build/tile/chains.txt" --tile-chains 3 \
+    --out "$build/top/" || exit 1
+
+# Cut one chain of a copy of the tile: the SI of the middle scan flop is tied low
+middle=$(grep -n "^ SDFH" "$build/ice_tile.v" | awk -F: '{ line[NR] = $1 } END { print line[int(NR / 2)] }')
+awk -v start="$middle" 'NR >= start && !done && /\.SI\(/ { sub(/\.SI\([^)]*\)/, ".SI(1'"'"'b0)"); done = 1 } { print }' \
+    "$build/ice_tile.v" > "$build/broken/ice_tile.v"
+if cmp -s "$build/ice_tile.v" "$build/broken/ice_tile.v"; then
+    echo "scan: could not cut a chain in the copy of the tile" >&2
+    exit 1
+fi
+cp "$build/tile/chains.svh" "$build/tile/dut.svh" "$build/broken/"
+
+# Write a file list: the netlists, the kit's models and the bench
+file_list() {
+    local folder=$1
+    shift
+    {
+        echo "+incdir+$folder"
+        printf '%s\n' "$@"
+        ls "$build"/models/*.v
+        echo tests/scan/scan_bench.sv
+    } > "$folder/files.f"
+}
+file_list "$build/tile" "$build/ice_tile.v"
+file_list "$build/top" "$build/ice_top.v" "$build/ice_tile.v"
+file_list "$build/broken" "$build/broken/ice_tile.v"
+
+passed=0
+failed=0
+
+# Shift through one netlist and compare the verdict with the expected one
+run() {
+    local name=$1 expect=$2
+    echo "scan: shifting through $name"
+    $SIMULATOR $SIMULATOR_LIST "$build/$name/files.f" $SIMULATOR_TOP scan_bench > "$build/$name/run.log" 2>&1
+    local status=$?
+    grep -E "^scan:|SCAN" "$build/$name/run.log" | grep -v "^scan: cycle [1-9]" | sed 's/^/  /'
+    local verdict=fail
+    if [ $status -eq 0 ] && [ "$(grep -E '^SCAN (PASS|FAIL)' "$build/$name/run.log" | tail -1)" = "SCAN PASS" ]; then
+        verdict=pass
+    fi
+    if ! grep -q "SCAN" "$build/$name/run.log"; then
+        grep -v "^warning: ce_in" "$build/$name/run.log" | tail -5 | sed 's/^/  /'
+    fi
+    if [ "$verdict" = "$expect" ]; then
+        echo "scan: $name ${verdict}ed as expected"
+        passed=$((passed + 1))
+    else
+        echo "scan: $name ${verdict}ed, expected to $expect, see $build/$name/run.log"
+        failed=$((failed + 1))
+    fi
+}
+
+run tile pass
+run top pass
+run broken fail
+
+echo "scan: $passed passed, $failed failed"
+[ $failed -eq 0 ]
