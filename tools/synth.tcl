@@ -42,7 +42,8 @@ set_thread_count 4
 
 # Price leakage five times the default, so that SLVT stays well under its 25% share and leaves
 # room for the layout's repairs, which favour it. The default gave 36% on a small MAC datapath.
-set_layout_estimate -figures {leak_price 0.2}
+# Aim at the share of the period that the make include gives the level.
+set_layout_estimate -figures [list leak_price 0.2 aim $::env(SYNTH_AIM)]
 
 # Keep registers as the RTL names them, so that sign-off can pair them
 set_register_policy keep
