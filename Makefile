@@ -41,12 +41,12 @@ build/ice_tile/synth/synth.v: build/ice_tile/synth/inputs.sha256
 	cp $(TILE_SDC) $(@D)/synth.sdc
 	@grep -h "FLOW-040" $(@D)/synth.log
 
-# Synthesis of the top, with the tile as a black box, timed by the tile's slow view once the layout has written it
-TILE_VIEW_LIB := build/ice_tile/pnr/views/ice_tile_slow.lib
-TOP_MACRO_LIBS = $(SRAM_LIBS) $(wildcard $(TILE_VIEW_LIB))
-TOP_SYNTH_INPUTS = $(TOP_RTL) $(TOP_SDC) $(TOP_DESIGN) $(SYNTH_SCRIPT) tools/tools.mk $(wildcard $(TILE_VIEW_LIB))
+# Synthesis of the top, with the tile as a black box timed by the tile's slow view from its layout
+TILE_VIEW_LIB := $(CURDIR)/build/ice_tile/pnr/views/ice_tile_slow.lib
+TOP_MACRO_LIBS = $(SRAM_LIBS) $(TILE_VIEW_LIB)
+TOP_SYNTH_INPUTS = $(TOP_RTL) $(TOP_SDC) $(TOP_DESIGN) $(SYNTH_SCRIPT) tools/tools.mk $(TILE_VIEW_LIB)
 
-build/ice_top/synth/inputs.sha256: FORCE
+build/ice_top/synth/inputs.sha256: $(TILE_VIEW_LIB) FORCE
 	$(call content_stamp,$(TOP_SYNTH_INPUTS))
 
 build/ice_top/synth/synth.v: build/ice_top/synth/inputs.sha256
@@ -70,13 +70,14 @@ endif
 # Constraint checks before routing, on the placed DEF where there is one, else on the netlist
 PLACED_DEF_ice_tile ?= build/ice_tile/pnr/placed.def
 PLACED_DEF_ice_top ?= build/ice_top/pnr/placed.def
+EARLY_CPUS ?= 0-3
 early_input = $(or $(wildcard $(PLACED_DEF_$(1))),build/$(1)/synth/synth.v)
 
 early-tile: $(call early_input,ice_tile)
-	signoff run signoff/ice_tile.toml --early $<
+	taskset -c $(EARLY_CPUS) signoff run signoff/ice_tile.toml --early $< -j 4
 
 early-top: $(call early_input,ice_top)
-	signoff run signoff/ice_top.toml --early $<
+	taskset -c $(EARLY_CPUS) signoff run signoff/ice_top.toml --early $< -j 4
 
 early: early-tile early-top
 
@@ -99,3 +100,68 @@ clean-synth:
 	rm -rf build/ice_tile/synth build/ice_top/synth
 
 .PHONY: all FORCE synth synth-tile synth-top early early-tile early-top bench check-vt signoff clean-synth
+
+# Continuous integration from a clean checkout: every test and check, the levels and the
+# checks side by side. Sign-off and the checks run on cores 0 to 3, synthesis and layout
+# on 4 to 11 (flow/pnr.mk).
+CI_DIR := $(CURDIR)/build/ci
+CI_RESULTS := $(CI_DIR)/results.txt
+CI_CPUS ?= 0-3
+CI_LATE_CPUS ?= 4-11
+ci_check = python3 scripts/own_check.py --results $(CI_RESULTS)
+ci_pinned = taskset -c $(CI_CPUS)
+TILE_DEF := $(call pnr_dir,ice_tile)/placed.def
+TOP_DEF := $(call pnr_dir,ice_top)/placed.def
+
+ci:
+	@mkdir -p $(CI_DIR)
+	@rm -f $(CI_RESULTS)
+	$(MAKE) --no-print-directory -j 6 --output-sync=line ci-model ci-bench ci-tile ci-top ci-cases
+	@python3 scripts/own_check.py --summary $(CI_RESULTS)
+
+ci-model:
+	$(ci_check) --strict model -- python3 model/test_model.py
+
+ci-bench:
+	$(ci_check) --strict bench -- $(ci_pinned) signoff run signoff/ice_top.toml \
+	  --only lock,design,bench,mutants --out build/signoff/ci_bench -j 4
+
+ci-cases:
+	$(ci_check) --strict check_cases -- $(MAKE) --no-print-directory pnr-check-cases
+
+ci-tile: ci-early-tile ci-floorplan-tile ci-read-nets ci-utilization ci-slack-tile
+ci-top: ci-early-top ci-floorplan-top ci-vt ci-slack-top
+
+ci-early-tile: $(TILE_DEF)
+	$(ci_check) --strict early_tile -- $(ci_pinned) signoff run signoff/ice_tile.toml --early $< -j 2
+
+# The top's early check comes after the layout, so it takes the layout's cores
+ci-early-top: $(TOP_DEF)
+	$(ci_check) --strict early_top -- taskset -c $(CI_LATE_CPUS) signoff run signoff/ice_top.toml --early $< -j 6
+
+ci-floorplan-tile: $(TILE_DEF)
+	$(ci_check) floorplan_tile --input $< -- python3 scripts/check_floorplan.py --config flow/ice_tile/config.mk \
+	  --limits signoff/ice_tile.limits.toml --lef $(PNR_LEFS) -- $<
+
+ci-floorplan-top: $(TOP_DEF)
+	$(ci_check) floorplan_top --input $< -- python3 scripts/check_floorplan.py --config flow/ice_top/config.mk \
+	  --limits signoff/ice_top.limits.toml --lef $(PNR_LEFS) $(PNR_VIEWS)/ice_tile.lef -- $<
+
+ci-read-nets: $(TILE_DEF)
+	$(ci_check) read_nets --input $< -- python3 scripts/read_nets.py --lef $(PNR_LEFS) -- $<
+
+ci-utilization: $(TILE_DEF)
+	$(ci_check) tile_utilization --input $< -- python3 scripts/tile_utilization.py --lef $(PNR_LEFS) -- $<
+
+ci-slack-tile: ice_tile-place
+	$(ci_check) place_slack_tile -- python3 scripts/place_slack.py $(call pnr_dir,ice_tile)/place_timing.rpt
+
+ci-slack-top: ice_top-place
+	$(ci_check) place_slack_top -- python3 scripts/place_slack.py $(call pnr_dir,ice_top)/place_timing.rpt
+
+ci-vt: $(TILE_DEF) $(TOP_DEF)
+	$(ci_check) slvt_share $(addprefix --input ,$^) -- python3 scripts/slvt_share.py \
+	  build/ice_tile/synth/synth.v build/ice_top/synth/synth.v $^
+
+.PHONY: ci ci-model ci-bench ci-cases ci-tile ci-top ci-early-tile ci-early-top ci-floorplan-tile \
+	ci-floorplan-top ci-read-nets ci-utilization ci-slack-tile ci-slack-top ci-vt

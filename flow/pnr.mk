@@ -4,15 +4,20 @@ PNR_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 include $(PNR_ROOT)/tools/pnr_tools.mk
 
 PNR_BUILD ?= $(PNR_ROOT)/build
-PNR_CORES ?= 8
-PNR_CPUS ?= 0-7
 PNR_LEVELS := ice_tile ice_top
+
+# Threads and cores of each level, apart so that the levels can run side by side
+PNR_CORES_ice_tile ?= 4
+PNR_CPUS_ice_tile ?= 4-7
+PNR_CORES_ice_top ?= 8
+PNR_CPUS_ice_top ?= 4-11
 
 # Netlists and constraints from synthesis
 PNR_NETLIST_ice_tile ?= $(PNR_BUILD)/ice_tile/synth/synth.v
 PNR_NETLIST_ice_top ?= $(PNR_BUILD)/ice_top/synth/synth.v
-PNR_SDC_ice_tile ?= $(PNR_ROOT)/flow/constraints/ice_tile_func.sdc
-PNR_SDC_ice_top ?= $(PNR_ROOT)/flow/constraints/ice_top_func.sdc
+PNR_SDC_ice_tile ?= $(PNR_ROOT)/flow/constraints/ice_tile_flow.sdc
+PNR_SDC_ice_top ?= $(PNR_ROOT)/flow/constraints/ice_top_flow.sdc
+pnr_sdc_files = $(PNR_SDC_$(1)) $(PNR_ROOT)/flow/constraints/$(1)_func.sdc
 
 # The platform sets DONT_USE_CELLS itself, so the flow gets it on the command line.
 # DFFHQx4 has no scan twin.
@@ -22,11 +27,11 @@ pnr_dir = $(PNR_BUILD)/$(1)/pnr
 pnr_results = $(PNR_BUILD)/$(1)/pnr/results/asap7/$(1)/base
 
 # Run stock flow targets for one level: $(call pnr_flow,LEVEL,TARGETS)
-pnr_flow = taskset -c $(PNR_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+pnr_flow = taskset -c $(PNR_CPUS_$(1)) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PNR_ROOT)/flow/$(1)/config.mk \
 	WORK_HOME=$(call pnr_dir,$(1)) \
 	OPENROAD_EXE=$(PNR_OPENROAD_EXE) \
-	NUM_CORES=$(PNR_CORES) \
+	NUM_CORES=$(PNR_CORES_$(1)) \
 	DONT_USE_CELLS='$(PNR_DONT_USE)' \
 	SYNTH_NETLIST_FILES=$(PNR_NETLIST_$(1)) \
 	SDC_FILE=$(PNR_SDC_$(1)) \
@@ -50,17 +55,19 @@ PNR_COMMON := $(PNR_HOOKS) $(PNR_ROOT)/tools/pnr_tools.mk
 
 # Tile views for the top, written from the placed tile for now
 PNR_VIEWS := $(call pnr_dir,ice_tile)/views
-PNR_TILE_VIEWS := $(PNR_VIEWS)/ice_tile.lef $(PNR_VIEWS)/ice_tile_slow.lib $(PNR_VIEWS)/ice_tile_fast.lib
+PNR_VIEW_CORNERS := slow typical fast
+PNR_TILE_VIEWS := $(PNR_VIEWS)/ice_tile.lef $(foreach corner,$(PNR_VIEW_CORNERS),$(PNR_VIEWS)/ice_tile_$(corner).lib)
 
 # Inputs of each stage beyond the stage before
-pnr_import_inputs = $(PNR_NETLIST_$(1)) $(PNR_SDC_$(1)) $(PNR_COMMON) $(PNR_ROOT)/flow/$(1)/config.mk
-pnr_floorplan_inputs = $(call pnr_results,$(1))/1_synth.odb $(wildcard $(PNR_ROOT)/flow/$(1)/*.tcl) \
+pnr_import_inputs = $(PNR_NETLIST_$(1)) $(call pnr_sdc_files,$(1)) $(PNR_COMMON) $(PNR_ROOT)/flow/$(1)/config.mk
+pnr_floorplan_inputs = $(call pnr_results,$(1))/1_synth.odb $(call pnr_results,$(1))/1_synth.sdc $(wildcard $(PNR_ROOT)/flow/$(1)/*.tcl) \
 	$(PNR_COMMON) $(PNR_ROOT)/flow/$(1)/config.mk $(if $(filter ice_top,$(1)),$(PNR_TILE_VIEWS))
 pnr_place_inputs = $(call pnr_results,$(1))/2_floorplan.odb $(PNR_COMMON) $(PNR_ROOT)/flow/$(1)/config.mk
 
 # Stages of one level: netlist import, floorplan with grid and scan flops, placement with chains.
 # The import drops parameter values on instances, which the netlist reader refuses; the
-# hardened tile keeps its defaults.
+# hardened tile keeps its defaults. The flow's SDC sources the functional one beside it,
+# so the stage reads it where it stands.
 define pnr_level
 $(call pnr_dir,$(1))/stamps/import: FORCE
 	$$(call pnr_stamp,$(call pnr_import_inputs,$(1)))
@@ -70,7 +77,7 @@ $(call pnr_results,$(1))/1_synth.odb: $(call pnr_dir,$(1))/stamps/import
 	mkdir -p $(call pnr_results,$(1))
 	sed -E 's/ #\(\.[A-Za-z_]+\([^()]*\)(, *\.[A-Za-z_]+\([^()]*\))*\) / /' $(PNR_NETLIST_$(1)) \
 	  > $(call pnr_results,$(1))/1_2_yosys.v
-	cp $(PNR_SDC_$(1)) $(call pnr_results,$(1))/1_2_yosys.sdc
+	echo "source $(PNR_SDC_$(1))" > $(call pnr_results,$(1))/1_2_yosys.sdc
 	$(call pnr_flow,$(1),do-1_synth)
 
 $(call pnr_dir,$(1))/stamps/floorplan: $(call pnr_results,$(1))/1_synth.odb $(if $(filter ice_top,$(1)),$(PNR_TILE_VIEWS)) FORCE
@@ -89,26 +96,33 @@ $(call pnr_results,$(1))/3_place.odb: $(call pnr_dir,$(1))/stamps/place
 	$(call pnr_flow,$(1),do-place)
 	$(call pnr_def,$(1),3_place,$(call pnr_dir,$(1))/placed.def)
 
-$(call pnr_dir,$(1))/place_timing.rpt: $(call pnr_results,$(1))/3_place.odb $(PNR_ROOT)/flow/common/report_place.tcl
+$(call pnr_dir,$(1))/place_timing.rpt: $(call pnr_results,$(1))/3_place.odb $(PNR_ROOT)/flow/common/report_place.tcl \
+  $(PNR_ROOT)/scripts/path_summary.py
 	$(call pnr_flow,$(1),run RUN_SCRIPT=$(PNR_ROOT)/flow/common/report_place.tcl RUN_LOG_NAME_STEM=3_place_timing)
-	cp $(call pnr_dir,$(1))/reports/asap7/$(1)/base/3_place_timing.rpt $$@
+	cp $(call pnr_dir,$(1))/reports/asap7/$(1)/base/3_place_timing.rpt $$@.new
+	python3 $(PNR_ROOT)/scripts/path_summary.py $(call pnr_dir,$(1))/reports/asap7/$(1)/base/3_place_paths.json >> $$@.new
+	mv $$@.new $$@
+
+# Run a script of your own in the level's setting, as make $(1)-run RUN_SCRIPT=FILE
+$(1)-run:
+	$(call pnr_flow,$(1),run RUN_SCRIPT=$$(abspath $$(RUN_SCRIPT)) RUN_LOG_NAME_STEM=$$(basename $$(notdir $$(RUN_SCRIPT))))
 
 $(1)-floorplan: $(call pnr_results,$(1))/2_floorplan.odb
 $(1)-place: $(call pnr_results,$(1))/3_place.odb $(call pnr_dir,$(1))/place_timing.rpt
 $(call pnr_dir,$(1))/placed.def $(call pnr_dir,$(1))/floorplan.def: $(call pnr_results,$(1))/3_place.odb
 
-.PHONY: $(1)-floorplan $(1)-place
+.PHONY: $(1)-floorplan $(1)-place $(1)-run
 endef
 
 $(foreach level,$(PNR_LEVELS),$(eval $(call pnr_level,$(level))))
 
 # Tile views, one session a corner, from constraints without the driving cells,
 # since those would count into every arc of the model
-$(PNR_TILE_VIEWS) &: $(call pnr_results,ice_tile)/3_place.odb
+$(PNR_TILE_VIEWS) &: $(call pnr_results,ice_tile)/3_place.odb $(PNR_ROOT)/flow/common/write_views.tcl
 	@echo "ice_tile: abstract and timing views"
 	mkdir -p $(PNR_VIEWS)
 	sed '/set_driving_cell/d' $(call pnr_results,ice_tile)/3_place.sdc > $(call pnr_results,ice_tile)/3_place_views.sdc
-	for corner in slow fast; do \
+	for corner in $(PNR_VIEW_CORNERS); do \
 	  VIEWS_DIR=$(PNR_VIEWS) $(call pnr_flow,ice_tile,run CORNERS=$$corner \
 	    RUN_SCRIPT=$(PNR_ROOT)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner) || exit 1; \
 	done

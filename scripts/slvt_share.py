@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""SLVT share of a netlist's standard cells."""
+"""SLVT share of the standard cells of a netlist or a placed DEF."""
 
 import argparse
 import re
@@ -8,6 +8,7 @@ from collections import Counter
 
 LIMIT_PERCENT = 25.0
 CELL = re.compile(r"^\s*([A-Za-z0-9_]+_ASAP7_75t_(L|R|SL|SRAM))\s+\S", re.MULTILINE)
+COMPONENT = re.compile(r"^\s*-\s+\S+\s+([A-Za-z0-9_]+_ASAP7_75t_(L|R|SL|SRAM))\s", re.MULTILINE)
 FLAVOURS = {"L": "LVT", "R": "RVT", "SL": "SLVT", "SRAM": "SRAM"}
 PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
 
@@ -15,7 +16,8 @@ PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
 def count_flavours(path):
     with open(path, encoding="utf-8") as netlist:
         text = netlist.read()
-    return Counter(FLAVOURS[match.group(2)] for match in CELL.finditer(text)
+    pattern = COMPONENT if path.endswith(".def") else CELL
+    return Counter(FLAVOURS[match.group(2)] for match in pattern.finditer(text)
                    if not match.group(1).startswith(PHYSICAL))
 
 

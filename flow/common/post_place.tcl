@@ -1,8 +1,12 @@
 # Setup repair after placement
 
-# Repair setup with ideal clocks, then legalize. Hold waits for the clock tree.
+# Repair setup with ideal clocks, run the level's own step after repair, then legalize.
+# Hold waits for the clock tree.
 estimate_parasitics -placement
 repair_timing_helper -setup
+if {[info exists ::env(POST_REPAIR_TCL)]} {
+  source $::env(POST_REPAIR_TCL)
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

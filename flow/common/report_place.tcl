@@ -14,5 +14,6 @@ puts $stream [format "total negative slack (slow): %.1f ps" [total_negative_slac
 puts $stream [format "worst hold slack (fast): %.1f ps" [worst_slack -min -corner fast]]
 close $stream
 report_checks -path_delay max -corner slow -group_path_count 10 -fields {fanout} >> $report
-report_checks -path_delay max -corner slow -group_path_count 100 -endpoint_path_count 1 -format json > $paths
+report_checks -path_delay max -corner slow -group_path_count 2000 -endpoint_path_count 1 -unique_paths_to_endpoint \
+  -format json > $paths
 utl::report [exec head -3 $report]

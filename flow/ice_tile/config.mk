@@ -19,11 +19,15 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
+# The typical corner serves only the top's views, one session a corner
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
+
 # Floorplan
 # The outline hook turns these into an outline with an even number of rows.
-# CORE_UTILIZATION counts the cells after the scan swap, with taps. Placement
-# and its setup repair add about one point, which lands the placed tile near 72%.
-export CORE_UTILIZATION = 69.5
+# CORE_UTILIZATION counts the cells after the scan swap, with taps. Placement,
+# its setup repair and the read-net buffers add about 1.8 points, which lands
+# the placed tile near 72%.
+export CORE_UTILIZATION = 70.8
 export CORE_ASPECT_RATIO = 0.6667
 export CORE_MARGIN = 0.54
 export PRE_FLOORPLAN_TCL = $(ICE_FLOW)/ice_tile/outline.tcl
@@ -36,6 +40,20 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
 # Placement
+# Each register file, its read logic and its operand registers go into a region of their
+# own, packed more densely than the rest, so that every read net stays short. The regions
+# stand side by side, in the order given, about a centre given as shares of the core.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(ICE_FLOW)/ice_tile/read_region.tcl
+export READ_REGIONS = u_sample_rf u_acc_rf
+export READ_REGION_CENTRE = 0.5 0.5
+export READ_REGION_DEPTH = 8
+export READ_REGION_DENSITY = 0.90
+export READ_SHARED_WIDTH = 8
+
+# After setup repair, read nets longer than the split length get buffers by place
+export POST_REPAIR_TCL = $(ICE_FLOW)/ice_tile/read_buffers.tcl
+export READ_NET_SPLIT = 34
+export READ_NET_BUFFER = BUFx4f_ASAP7_75t_L
 export PLACE_DENSITY_LB_ADDON = 0.20
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

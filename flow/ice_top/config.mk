@@ -32,6 +32,9 @@ export POST_FLOORPLAN_TCL = $(ICE_FLOW)/common/scan_swap.tcl
 export IO_CONSTRAINTS = $(ICE_FLOW)/ice_top/pins.tcl
 export MACRO_PLACEMENT_TCL = $(ICE_FLOW)/ice_top/macros.tcl
 export POST_MACRO_PLACE_TCL = $(ICE_FLOW)/ice_top/regions.tcl
+export BAY_LOGIC_DEPTH = 24
+export PORT_UNIT_DEPTH = 24
+export BAY_LOGIC_DENSITY = 0.35
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
@@ -46,6 +49,7 @@ export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(ICE_FLOW)/ice_top/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(ICE_FLOW)/common/post_place.tcl
 
 # Clock tree: timing is repaired in the hook, after the constraints are read again
 export SKIP_CTS_REPAIR_TIMING = 1

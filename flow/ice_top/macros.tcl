@@ -55,9 +55,9 @@ foreach tile $tiles index [lsearch -all $tiles *] {
   lassign [size_um [$avg_bank getMaster]] bank_width bank_height
   set west [expr {$x + [lindex $avg_window 1] + $channel_room}]
   if {$north} {
-    place_fixed $avg_bank $west $spine_middle R0
+    place_fixed $avg_bank $west [expr {$spine_middle + $bank_gap / 2}] R0
   } else {
-    place_fixed $avg_bank $west [expr {$spine_middle - $bank_height}] MX
+    place_fixed $avg_bank $west [expr {$spine_middle - $bank_gap / 2 - $bank_height}] MX
   }
 }
 

@@ -16,6 +16,10 @@ set end_margin [expr {12 * $column_grid}]
 # Routing room on each side of a tile's pin group, in its bay channel
 set channel_room 2.0
 
+# Gap between the two stacked averaged banks. Macro placement moves a bank onto the
+# track grid, which made two banks that touched overlap.
+set bank_gap 0.54
+
 # Return the spine height: the tallest bank with room above and below, in whole double rows
 proc spine_height {block bank_room} {
   set tallest 0.0

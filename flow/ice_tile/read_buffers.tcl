@@ -1,0 +1,188 @@
+# ice_tile read-net buffering
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set ::read_limit [expr {int($::env(READ_NET_SPLIT) * $dbu)}]
+
+proc is_storage {master} {
+  return [regexp {^(DFF|SDF|DHL|DLL|ICG)} [$master getName]]
+}
+
+proc iterm_place {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list $x $y]
+}
+
+proc span {points} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+proc centroid {points} {
+  set x 0
+  set y 0
+  foreach point $points {
+    incr x [lindex $point 0]
+    incr y [lindex $point 1]
+  }
+  return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+}
+
+# Put a buffer at a place in database units, driving the given load pins
+proc buffer_loads {loads place} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set pins [lmap iterm $loads {sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+  lassign $place x y
+  set buffer [insert_buffer -buffer_cell $::env(READ_NET_BUFFER) -load_pins $pins \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name read_split -net_name read_split]
+  set inst [$block findInst [get_full_name $buffer]]
+  return [[$inst findITerm Y] getNet]
+}
+
+# Split a net until its driver and loads lie within the limit: halve the loads along the
+# longer side of their box and give each half a buffer at its centre, or, where the loads
+# stand close together, put a buffer half way to them
+proc split_net {net depth} {
+  set driver NULL
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "NULL" || ![llength $loads] || [llength [$net getBTerms]] || $depth > 10} {
+    return 0
+  }
+  set driver_place [iterm_place $driver]
+  set places [lmap iterm $loads {iterm_place $iterm}]
+  if {[span [concat [list $driver_place] $places]] <= $::read_limit} {
+    return 0
+  }
+
+  set new_nets {}
+  if {[llength $loads] == 1 || [span $places] <= $::read_limit * 3 / 4} {
+    lassign $driver_place driver_x driver_y
+    lassign [centroid $places] load_x load_y
+    lappend new_nets [buffer_loads $loads [list [expr {($driver_x + $load_x) / 2}] [expr {($driver_y + $load_y) / 2}]]]
+  } else {
+    set xs [lmap place $places {lindex $place 0}]
+    set ys [lmap place $places {lindex $place 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set keyed [lsort -integer -index 0 [lmap iterm $loads place $places {list [lindex $place $axis] $iterm $place}]]
+    set half [expr {[llength $keyed] / 2}]
+    foreach part [list [lrange $keyed 0 [expr {$half - 1}]] [lrange $keyed $half end]] {
+      if {[llength $part] > 1} {
+        lappend new_nets [buffer_loads [lmap entry $part {lindex $entry 1}] [centroid [lmap entry $part {lindex $entry 2}]]]
+      }
+    }
+    if {![llength $new_nets]} {
+      lassign $driver_place driver_x driver_y
+      set far {}
+      set far_distance -1
+      foreach iterm $loads place $places {
+        set distance [expr {abs([lindex $place 0] - $driver_x) + abs([lindex $place 1] - $driver_y)}]
+        if {$distance > $far_distance} {
+          set far [list $iterm $place]
+          set far_distance $distance
+        }
+      }
+      lassign [lindex $far 1] load_x load_y
+      lappend new_nets [buffer_loads [list [lindex $far 0]] [list [expr {($driver_x + $load_x) / 2}] [expr {($driver_y + $load_y) / 2}]]]
+    }
+  }
+  set count [llength $new_nets]
+  foreach new_net $new_nets {
+    incr count [split_net $new_net [expr {$depth + 1}]]
+  }
+  return [expr {$count + [split_net $net [expr {$depth + 1}]]}]
+}
+
+# Collect the read nets: from the file flops through logic up to the first registers
+set file_pattern {^(u_sample_rf|u_acc_rf)\.}
+set frontier {}
+foreach inst [$block getInsts] {
+  if {[regexp $file_pattern [$inst getName]] && [is_storage [$inst getMaster]]
+      && ![string match ICG* [[$inst getMaster] getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend frontier [$iterm getNet]
+      }
+    }
+  }
+}
+set read_nets [dict create]
+for {set depth 0} {$depth < $::env(READ_REGION_DEPTH) && [llength $frontier]} {incr depth} {
+  set next {}
+  foreach net $frontier {
+    if {[dict exists $read_nets [$net getName]]} {
+      continue
+    }
+    dict set read_nets [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SI" || [is_storage [$load getMaster]]
+          || [[$load getMaster] isBlock]} {
+        continue
+      }
+      foreach output [$load getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend next [$output getNet]
+        }
+      }
+    }
+  }
+  set frontier $next
+}
+
+# Split the long ones and keep setup repair off them. Repair can still join loads again
+# through the cells' own pins, and legalizing moves cells, so the split runs once more
+# behind both. Nets are kept by name, since repair removes some.
+proc split_read_nets {read_nets} {
+  set block [ord::get_db_block]
+  foreach net [$block getNets] {
+    if {[string match read_split* [$net getName]]} {
+      dict set read_nets [$net getName] 1
+    }
+  }
+  set buffers 0
+  set split 0
+  dict for {name value} $read_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set added [split_net $net 0]
+    if {$added} {
+      incr split
+      incr buffers $added
+    }
+  }
+  utl::report [format "read nets: %d of %d over %.0f um split with %d buffers" \
+    $split [dict size $read_nets] $::env(READ_NET_SPLIT) $buffers]
+}
+
+proc hold_read_nets {read_nets value} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[dict exists $read_nets [$net getName]] || [string match read_split* [$net getName]]} {
+      $net setDoNotTouch $value
+    }
+  }
+}
+
+split_read_nets $read_nets
+hold_read_nets $read_nets 1
+estimate_parasitics -placement
+repair_timing_helper -setup
+hold_read_nets $read_nets 0
+detailed_placement
+split_read_nets $read_nets

@@ -1,0 +1,93 @@
+The CI target
+=============
+
+``make ci`` is the project's test command. From a clean checkout with an empty
+``build/`` it runs, side by side where the steps allow:
+
+================================= ============================================== =========
+Step                              Command                                        Cores
+================================= ============================================== =========
+Model self-test                   ``python3 model/test_model.py``                0 to 3
+Lock, design, bench, mutants      ``signoff run signoff/ice_top.toml --only      0 to 3
+                                  lock,design,bench,mutants`` into
+                                  ``build/signoff/ci_bench``
+Bad-input case of the checks      ``make pnr-check-cases``                       0 to 3
+Synthesis and placement, tile     ``ice_tile-place``, then the tile's views      4 to 7
+Synthesis and placement, top      ``ice_top-place``, after the tile's views      4 to 11
+Early checks, tile                ``signoff run signoff/ice_tile.toml --early``  0 to 3
+                                  on the placed DEF
+Early checks, top                 the same for ``ice_top``                       4 to 11
+Floorplan and scan checks         ``scripts/check_floorplan.py``, each level     0 to 3
+Read nets, tile utilization       ``scripts/read_nets.py``,                      0 to 3
+                                  ``scripts/tile_utilization.py``
+SLVT share                        ``scripts/slvt_share.py`` on both netlists and 0 to 3
+                                  both placed DEFs
+================================= ============================================== =========
+
+No more than 12 cores are busy at once: sign-off and the checks share cores 0
+to 3, and synthesis and layout keep to 4 to 11 with their thread counts pinned
+(``flow/pnr.mk``, ``tools/tools.mk``). The top's early check runs after the
+top's layout, so it takes the layout's cores.
+
+Each step runs under ``scripts/own_check.py``, which writes one line of
+``build/ci/results.txt`` and ends the run with the closing line
+(``ci: N passed, N failed``). The rule for the project's own checks is:
+
+* a check that ends with 0 passes;
+* a check that ends with 1 and prints a FAIL line has missed its target. If
+  ``signoff/pending`` has a row whose key is the check's key, without a
+  colon, the miss is reported with the row's reason and CI goes on. Otherwise
+  CI fails;
+* anything else fails CI: another exit code, a traceback, a missing input
+  named by ``--input``, or a command that cannot start. The sign-off runs and
+  the model's self-test run with ``--strict``, so no row can excuse them.
+
+Shown on the bad layout of ``tests/cases``, with the DEF as read_nets's input:
+
+.. code-block:: text
+
+   read_nets: FAIL: longest read net 53.35 um, 1 over 40.0 um
+   own check read_nets: FAILED: missed, and signoff/pending has no row 'read_nets'      (exit 1)
+   own check read_nets: missed, listed in build/scratch/pending_demo: demonstration row  (exit 0)
+   own check read_nets: FAILED: no build/nothing.def                                     (exit 1)
+   own check read_nets: FAILED: exit 1 without a verdict                                 (exit 1)
+
+The last two lines are a missing report and a crash of the check on the same
+missing file. ``scripts/place_slack.py`` holds each level's placed slack to
+-34 ps the same way; on the run before the last it printed
+``place_slack: FAIL: worst setup slack -125.4 ps (total -35044 ps) against at
+least -34 ps``, and CI failed on it until ``signoff/pending`` listed it as
+``place_slack_top``. No own check misses its target now, so no row is needed.
+
+Runs
+----
+
+Both runs started from a clean clone with this flow and ran ``bash .ci/run``
+while other layout, simulation and equivalence jobs kept the machine busy. The
+first had the committed RTL of ``cbd3d03``, the top's early check on cores 0
+to 3 with two jobs, and no slack checks. The second had the working copy of
+the RTL and the flow as it stands:
+
+========================================== =========== ===========
+Step                                       First       Second
+========================================== =========== ===========
+Tile synthesis, placement and views        3.5 min     2.7 min
+Top synthesis and placement                4.5 min     2.4 min
+Early checks, tile (2 jobs, cores 0 to 3)  17 min      10.5 min
+Early checks, top                          13 min      2.8 min
+Design and bench                           2 min       1.5 min
+Mutants                                    31 min      22 min
+Whole run                                  31.5 min    22.2 min
+Load of the machine                        about 19    about 13
+Closing line                               10 passed   12 passed
+========================================== =========== ===========
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1328 s
+   own check bench: passed
+   ci: 12 passed, 0 failed
+
+The mutants set the length of both runs; on an idle machine they take about
+11 minutes, and everything else is done within about 16. The clones stood
+where the sign-off command finds no lock, so the lock check read N/A there.

@@ -1,0 +1,63 @@
+Runs
+====
+
+Every run below reached placement: floorplan, grid, scan flops and chains,
+global and detailed placement, and setup repair with ideal clocks. No run went
+on to the clock tree or routing, so there is no router DRC count yet. The
+columns are:
+
+* WNS and TNS: setup at the slow corner, against the level's layout SDC, with
+  the 5% derates and 20 ps of setup uncertainty.
+* Hold: the worst hold slack at the fast corner, before any hold repair.
+* Overflow: the global placer's last density overflow.
+* Viol.: the cells that ``check_placement`` found illegal.
+* Logic um2 and Util.: the area of the standard cells, the tile's as a share
+  of its core and the top's, with macros, of its die.
+
+Source is the first 12 hex digits of the SHA-256 of the netlist that the run
+placed (``scripts/run_figures.py`` prints a row from a layout folder), or the
+commit whose netlists it placed. The tile's netlist is the same MACS = 1
+netlist in every tile row from the third on.
+
+=================== ===== =================== ======== ========== ======= ======== ======== ========= ======== ==============
+Run                 Level Source              WNS ps   TNS ps     Hold ps Overflow Viol.    Logic um2 Util.    Record
+=================== ===== =================== ======== ========== ======= ======== ======== ========= ======== ==============
+First placement     tile  ``fcbbc9d``, MACS 2 +19.8    0          -10.0   not read not read not read  70.4%    README
+First placement     top   ``fcbbc9d``, MACS 2 -743.4   -662,543   -6.0    not read not read not read  not read README
+Flow SDC, MACS 2    tile  first netlist       +27.4    0          -9.7    not read not read not read  not read
+Read regions 1      tile  ``3db58e401742``    +20.5    0          -11.1   0.098    0        4,734     70.8%    read nets
+Read regions 2      tile  ``3db58e401742``    +32.6    0          -11.1   0.098    0        4,720     70.5%    read nets
+Wires cut to 20 um  tile  ``3db58e401742``    -582.5   -297,854   -11.1   0.098    0        4,970     74.2%    read nets
+Read nets split     tile  ``3db58e401742``    +26.8    0          -11.1   0.098    0        4,751     71.0%    read nets
+Tight port paths    tile  ``3db58e401742``    +1.8     0          -19.9   0.098    0        4,763     72.6%    read nets, top
+No setup repair     top   ``4b200918b925``    -1,391.7 -370,534   -11.2   0.097    0        6,436     77.6%    top placement
+Setup repair        top   ``4b200918b925``    -242.3   -61,728    -13.4   0.097    0        6,059     77.3%    top placement
+Bay-wide regions    top   ``4b200918b925``    -3,019.6 -3,577,073 -11.2   not read 0        not read  not read top placement
+Bay strips          top   ``4b200918b925``    -250.9   -58,019    -8.1    0.087    0        5,925     77.2%    top placement
+Bay squares         top   ``4b200918b925``    -239.8   -36,807    -9.4    0.086    0        5,873     77.2%    top placement
+Aim 90%             top   ``237c81b24d7f``    -258.5   -31,369    -8.0    0.088    0        5,830     77.2%    top placement
+Tile ports tight    top   ``86c21d93c3cb``    -356.0   -46,444    -15.9   not read 0        not read  not read top placement
+Aim 80%             top   ``f45e00da8dba``    -213.3   -37,689    -15.9   0.089    0        5,725     77.0%    top placement
+Port unit logic     top   ``669e97e250f3``    -150.8   -43,811    -15.9   0.096    0        6,726     77.7%    top placement
+Next working copy   top   ``0c5db0adf14a``    -125.4   -35,044    -11.3   0.088    0        6,764     77.7%    top placement
+Carry-save products top   ``053870b00060``    +23.6    0          -15.9   0.095    0        6,736     77.7%    top placement
+CI, clean clone     tile  ``3db58e401742``    +1.8     0          -19.9   0.098    0        4,763     72.6%    CI target
+CI, clean clone     top   ``ce0fd6141503``    +30.3    0          -15.9   0.093    0        6,671     77.6%    CI target
+=================== ===== =================== ======== ========== ======= ======== ======== ========= ======== ==============
+
+Records
+-------
+
+======================= ===========================================================
+Record                  Subject
+======================= ===========================================================
+``synthesis.rst``       First synthesis at MACS = 2 and the choice of MACS
+``tile_placement.rst``  The tile's outline and placement at MACS = 1
+``read_nets.rst``       The tile's register-file read nets
+``scan_ports.rst``      The top's scan ports in functional mode
+``top_placement.rst``   Placed timing of the top at MACS = 1
+``rtl_requests.rst``    Changes asked of the RTL for timing
+``ci.rst``              The CI target, its checks and its time
+``coverage.rst``        Coverage and mutants of the testbench
+``equivalence.rst``     Equivalence of the placed netlists
+======================= ===========================================================

@@ -1,0 +1,136 @@
+Placed timing of the top at MACS = 1
+====================================
+
+The top places its own logic in the spine between the two rows of tiles:
+the stream units and the configuration at the west end, the report packer at
+the east end, each bay's adders and registers in its bay, and the centre units
+(sequencer, reduction, normalizer, divider) where the placer puts them. The
+die follows from the tile: 652.968 x 224.640 um for a tile of 100.440 x
+67.500 um, with a spine of 89.64 um. Slack is read at the slow corner after
+placement and its setup repair, with ideal clocks, scan flops and clock gates
+in, the 5% derates and 20 ps of setup uncertainty, against
+``flow/constraints/ice_top_flow.sdc``. ``make ice_top-place`` writes
+``place_timing.rpt``, whose last part groups the worst 2,000 endpoints by the
+units they run between (``scripts/path_summary.py``).
+
+Steps
+-----
+
+================================================================ ========= =========== ============
+Step                                                             WNS       TNS         RTL
+================================================================ ========= =========== ============
+First placement, MACS = 2                                        -743.4 ps -662,543 ps committed
+First placement of the revised RTL, MACS = 1                     -1,391.7  -370,534    first revision
+Setup repair after placement, which the top had lacked           -242.3    -61,728     first revision
+Bay logic in regions the size of a bay                           -3,019.6  -3,577,073  first revision
+Bay logic in strips at the bay's partial pins                    -250.9    -58,019     first revision
+Bay logic in a small square region at the bay's partial pins     -239.8    -36,807     first revision
+Tile port paths tightened, tile and top synthesized again        -356.0    -46,444     ``e8a8637``
+Synthesis aiming at 80% of the period                            -213.3    -37,689     ``e8a8637``
+Reset and report pipelined in the RTL, port units with the logic -150.8    -43,811     working copy
+in front of their registers
+The same flow on the next working copy                           -125.4    -35,044     working copy
+Normalizer products in carry-save form, divider step registered  +23.6     0           working copy
+================================================================ ========= =========== ============
+
+Each row keeps the changes above it, except the regions the size of a bay
+and the strips, which were dropped at once.
+
+Causes found in the layout
+--------------------------
+
+*No setup repair.* The top's configuration named no hook after detailed
+placement, so the placed top was never repaired for setup, and long wires kept
+the repair of slew alone: 2 ns of buffers on one path of 1,146 um. The top now
+runs ``flow/common/post_place.tcl``, as the tile does.
+
+*Bay logic.* The bay adders and bay registers went wherever the placer liked,
+and a path from a tile's ``part_data`` pin to its bay register ran 327 um.
+``flow/ice_top/regions.tcl`` now collects, for each bay, the logic from its
+tiles' outputs to the next registers and from their inputs back to the
+registers before them, and holds it in a region at the middle of the spine,
+centred on the tiles' partial-sum pins and about 20 um square. A region keeps
+other cells out, so regions the size of a whole bay pushed the centre units
+into the channels between the tile columns (-3 ns).
+
+*Port units.* The netlist names registers only, so the west and east regions
+held registers and left their logic free. The report's word multiplexer then
+stood beside its sources at the centre, and a path from the beat counter ran
+1,026 um to the centre and back. The regions now take in the logic in front of
+their registers as well.
+
+*Tile port paths.* A tile's outputs left it 137 to 205 ps after the clock, so
+the bay adders lost most of their cycle before they started. The tile's layout
+constraints (``flow/constraints/ice_tile_flow.sdc``) now ask its port paths for
+118 ps out and 138 ps in, which moved its port registers to the pins: the
+outputs now leave 65 to 76 ps after the clock. The tile's own budgets, which
+sign-off reads, are unchanged.
+
+*Synthesis aim.* The estimate of synthesis met the clock with up to 54 ps to
+spare, but the placed paths came out 150 to 250 ps slower, and synthesis had
+spent the spare time on area. The top now aims at 80% of the period. On the
+same RTL the worst path went from -356.0 to -213.3 ps, at about the same size
+(29,389 cells against 29,531).
+
+Result
+------
+
+The run before the last had five unit pairs under zero, all logic between
+registers that stood within 26 to 202 um of each other. Wires took 5 to
+43 ps of those paths, so the layout had no more to give, and the changes
+asked of the RTL for them are in the record of those changes:
+
+.. code-block:: text
+
+    slack ps  ends cells bufs     um cell ps wire ps  start unit -> end unit: worst path
+      -125.4   189    17    2     26     689       5  normalizer -> normalizer: normalizer.term_vq[3] -> normalizer.product_q[16]
+      -125.2   125    20    1    102     693      13  reduction -> reduction: reduction.saved_re_carry[18] -> reduction.out_length[1]
+      -111.4   282    20    5    202     634      43  reduction -> normalizer: reduction.out_length[2] -> normalizer.sticky_i[7]
+       -72.6    11    16    2     66     632       5  divider -> divider: divider.trace_out[0] -> divider.state[1]
+
+With those changes in the RTL, the last run (netlist ``053870b00060``,
+32,757 cells) meets the clock after placement:
+
+.. code-block:: text
+
+   worst setup slack (slow): 23.6 ps
+   total negative slack (slow): 0.0 ps
+   worst hold slack (fast): -15.9 ps
+   normalizer.product_carry[25]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)  617.21  593.63   23.58 (MET)
+
+The tile meets it with 1.8 ps, so both levels are inside the -34 ps that this
+stage allows. The CI run that followed, from a clean clone with the next
+working copy of the RTL (netlist ``ce0fd6141503``), placed the top with
+30.3 ps to spare and the tile with the same 1.8 ps. Hold at the fast corner is -15.9 ps before any hold repair,
+which waits for the clock tree. The placed top has 13.0% SLVT cells. The CI
+run on the committed RTL, whose paths missed by more, came to 23.2% against
+the limit of 25%, so the share must be watched once the clock tree's repairs
+come in.
+
+Views and early checks
+----------------------
+
+The tile's layout now writes a typical view beside the slow and fast ones,
+each in a session of its own from the placed tile's SDC without
+``set_driving_cell``. With it the top's sign-off configuration reads a view
+for every corner, and both early checks pass on the placed DEFs:
+
+.. code-block:: text
+
+   SIGNOFF PARTIAL ice_tile (not signed off): 5 passed; not run: design, ...
+   figures: timed_endpoints=29928 exceptions=2 excepted_endpoints=0
+   SIGNOFF PARTIAL ice_top (not signed off): 5 passed; not run: design, ...
+   figures: timed_endpoints=49338 exceptions=2 excepted_endpoints=0
+
+Lock, placement (taps), exceptions, constrained and sdc passed at both
+levels, in 5.2 and 3.2 minutes on four cores.
+
+Not checked
+-----------
+
+The RTL was still being revised while these runs were made, so the last three
+rows come from working copies of ``rtl/`` that were not committed when they
+ran; the bench was not run on the last of them here. Placed
+timing uses ideal clocks and placement wires. The tile's placement of the second ``e8a8637`` row
+served all later top runs; placed again with the same inputs, it gave the
+same views to the byte.
