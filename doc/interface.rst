@@ -329,9 +329,15 @@ Reset
 Reset clears every control register, the configuration (to its defaults), the
 error count, the slot number and the averaging history of every subband, and
 it sets the dither generator to 0xACE1. It does not clear the SRAMs, and no
-SRAM word is read before this slot, or an update since reset, has written it. ``smp_ready`` and ``rpt_valid`` are low
-while ``rst_n`` is low and in the cycle after it rises. A report that was being
-sent when reset came is cut off. A PRB that was open is lost.
+SRAM word is read before this slot, or an update since reset, has written it.
+
+The block registers the reset along the spine, so it reaches the units in
+turn. ``smp_ready`` is low after the first clock edge at which ``rst_n`` is
+low, and stays low for five cycles after ``rst_n`` rises. ``rpt_valid`` is low
+after the third clock edge at which ``rst_n`` is low, and stays low until the
+report packer has left reset, two cycles after ``rst_n`` rises. A reset of one
+cycle or more resets the whole block. A report that was being sent when reset
+came is cut off. A PRB that was open is lost.
 
 Where requests meet
 -------------------

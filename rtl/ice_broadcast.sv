@@ -6,7 +6,13 @@ module ice_broadcast
   parameter int BAYS = 6
 ) (
   input  logic                     clk,
-  input  logic                     rst_n,
+
+  // reset copies of the west end, the trunk, the centre, the two halves and the bays
+  input  logic                     west_reset_n,
+  input  logic                     trunk_reset_n,
+  input  logic                     centre_reset_n,
+  input  logic [1:0]               half_reset_n,
+  input  logic [BAYS-1:0]          bay_reset_n,
 
   // beats from the unpacker at the west end
   input  logic                     in_valid,
@@ -78,6 +84,8 @@ module ice_broadcast
   output logic [3:0]               centre_forget
 );
 
+  localparam int HALF_BAYS = BAYS / 2;
+
   // trunk stage half way along the spine
   logic         trunk_valid;
   logic         trunk_kind;
@@ -95,6 +103,21 @@ module ice_broadcast
   logic [1:0]   merge_beat;
   logic [143:0] merge_data;
 
+  // half stage, one register set for the bays on each side of the centre
+  logic [1:0]          half_valid;
+  logic [1:0]          half_kind;
+  logic [1:0]          half_bank;
+  logic [1:0][1:0]     half_beat;
+  logic [1:0][143:0]   half_data;
+  logic [1:0]          half_cmd_valid;
+  logic [1:0][2:0]     half_cmd_op;
+  logic [1:0]          half_cmd_bank;
+  logic [1:0][2:0]     half_cmd_subband;
+  logic [1:0][1:0]     half_cmd_flags;
+  logic [1:0][4:0]     half_cmd_exp_old;
+  logic [1:0][4:0]     half_cmd_exp_new;
+  logic [1:0][3:0]     half_cmd_k;
+
   logic         return_bank_release;
   logic         return_release_bank;
   logic         return_header_release;
@@ -105,11 +128,17 @@ module ice_broadcast
 
   // carry the unpacker beats to the centre
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!trunk_reset_n) begin
       trunk_valid <= 1'b0;
-      centre_valid <= 1'b0;
     end else begin
       trunk_valid <= in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!centre_reset_n) begin
+      centre_valid <= 1'b0;
+    end else begin
       centre_valid <= trunk_valid;
     end
   end
@@ -150,48 +179,88 @@ module ice_broadcast
     end
   end
 
-  // register each bay
+  // Register beats and commands once more for each half of the spine. The
+  // far bays lie about 300 um from the centre, too far for one cycle, and
+  // the near bays take the same stage so that every tile sees a beat or a
+  // command in the same cycle.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      bay_valid <= '0;
-      bay_cmd_valid <= '0;
-    end else begin
-      for (int b = 0; b < BAYS; b++) begin
-        bay_valid[b] <= merge_valid;
-        bay_cmd_valid[b] <= cmd_valid;
+    for (int h = 0; h < 2; h++) begin
+      if (!half_reset_n[h]) begin
+        half_valid[h] <= 1'b0;
+        half_cmd_valid[h] <= 1'b0;
+      end else begin
+        half_valid[h] <= merge_valid;
+        half_cmd_valid[h] <= cmd_valid;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int h = 0; h < 2; h++) begin
+      half_kind[h] <= merge_kind;
+      half_bank[h] <= merge_bank;
+      half_beat[h] <= merge_beat;
+      half_data[h] <= merge_data;
+      half_cmd_op[h] <= cmd_op;
+      half_cmd_bank[h] <= cmd_bank;
+      half_cmd_subband[h] <= cmd_subband;
+      half_cmd_flags[h] <= cmd_flags;
+      half_cmd_exp_old[h] <= cmd_exp_old;
+      half_cmd_exp_new[h] <= cmd_exp_new;
+      half_cmd_k[h] <= cmd_k;
+    end
+  end
+
+  // register each bay from its half
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BAYS; b++) begin
+      if (!bay_reset_n[b]) begin
+        bay_valid[b] <= 1'b0;
+        bay_cmd_valid[b] <= 1'b0;
+      end else begin
+        bay_valid[b] <= half_valid[b / HALF_BAYS];
+        bay_cmd_valid[b] <= half_cmd_valid[b / HALF_BAYS];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < BAYS; b++) begin
-      bay_kind[b] <= merge_kind;
-      bay_bank[b] <= merge_bank;
-      bay_beat[b] <= merge_beat;
-      bay_data[b] <= merge_data;
-      bay_cmd_op[b] <= cmd_op;
-      bay_cmd_bank[b] <= cmd_bank;
-      bay_cmd_subband[b] <= cmd_subband;
-      bay_cmd_flags[b] <= cmd_flags;
-      bay_cmd_exp_old[b] <= cmd_exp_old;
-      bay_cmd_exp_new[b] <= cmd_exp_new;
-      bay_cmd_k[b] <= cmd_k;
+      bay_kind[b] <= half_kind[b / HALF_BAYS];
+      bay_bank[b] <= half_bank[b / HALF_BAYS];
+      bay_beat[b] <= half_beat[b / HALF_BAYS];
+      bay_data[b] <= half_data[b / HALF_BAYS];
+      bay_cmd_op[b] <= half_cmd_op[b / HALF_BAYS];
+      bay_cmd_bank[b] <= half_cmd_bank[b / HALF_BAYS];
+      bay_cmd_subband[b] <= half_cmd_subband[b / HALF_BAYS];
+      bay_cmd_flags[b] <= half_cmd_flags[b / HALF_BAYS];
+      bay_cmd_exp_old[b] <= half_cmd_exp_old[b / HALF_BAYS];
+      bay_cmd_exp_new[b] <= half_cmd_exp_new[b / HALF_BAYS];
+      bay_cmd_k[b] <= half_cmd_k[b / HALF_BAYS];
     end
   end
 
-  // return the releases to the west end
+  // Return the releases to the west end. Releases that the sequencer sent
+  // just before its own reset may reach the unpacker after the unpacker's
+  // reset. They only free what that reset has already freed.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!trunk_reset_n) begin
       return_bank_release <= 1'b0;
       return_header_release <= 1'b0;
       return_slot_release <= 1'b0;
-      west_bank_release <= 1'b0;
-      west_header_release <= 1'b0;
-      west_slot_release <= 1'b0;
     end else begin
       return_bank_release <= seq_bank_release;
       return_header_release <= seq_header_release;
       return_slot_release <= seq_slot_release;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!west_reset_n) begin
+      west_bank_release <= 1'b0;
+      west_header_release <= 1'b0;
+      west_slot_release <= 1'b0;
+    end else begin
       west_bank_release <= return_bank_release;
       west_header_release <= return_header_release;
       west_slot_release <= return_slot_release;
@@ -205,17 +274,23 @@ module ice_broadcast
 
   // forward the slot settings to the centre
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!trunk_reset_n) begin
       forward_error_count <= 16'd0;
       forward_iterations <= 4'd8;
       forward_forget <= 4'd4;
-      centre_error_count <= 16'd0;
-      centre_iterations <= 4'd8;
-      centre_forget <= 4'd4;
     end else begin
       forward_error_count <= west_error_count;
       forward_iterations <= west_iterations;
       forward_forget <= west_forget;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!centre_reset_n) begin
+      centre_error_count <= 16'd0;
+      centre_iterations <= 4'd8;
+      centre_forget <= 4'd4;
+    end else begin
       centre_error_count <= forward_error_count;
       centre_iterations <= forward_iterations;
       centre_forget <= forward_forget;
@@ -225,7 +300,7 @@ module ice_broadcast
 `ifndef SYNTHESIS
   // check that the normalizer never meets a sample beat
   always @(posedge clk) begin
-    if (rst_n && vector_valid && centre_valid) begin
+    if (centre_reset_n && vector_valid && centre_valid) begin
       $error("broadcast: normalizer beat met a sample beat at the centre");
     end
   end

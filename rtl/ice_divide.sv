@@ -55,7 +55,13 @@ module ice_divide #(
   logic [24:0]  twice;
   logic         round_up;
   logic [32:0]  rounded;
+  // The trace is below 2^31, so bit 32 of the difference is a copy of its sign.
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [33:0]  excess;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [31:0]  excess_low;
+  logic         excess_negative;
+  logic         noise_load;
   logic         eigen_skip;
   logic         eigen_saturates;
 
@@ -112,10 +118,17 @@ module ice_divide #(
           state <= NOISE_SETUP;
         end
         NOISE_SETUP: begin
-          state <= $signed(excess) > 0 ? NOISE : DONE;
+          state <= NOISE;
         end
+
+        // Take the difference from its register in the first cycle, and
+        // leave when the trace does not exceed the eigenvalue.
         NOISE: begin
-          if (count == 4'd0) begin
+          if (noise_load) begin
+            if (excess_negative || excess_low == 32'd0) begin
+              state <= DONE;
+            end
+          end else if (count == 4'd0) begin
             state <= NOISE_ROUND;
           end
         end
@@ -137,6 +150,14 @@ module ice_divide #(
   assign busy = state != IDLE;
   assign done = state == DONE;
 
+  // Register the difference of trace and eigenvalue on its own, a cycle
+  // before the noise division loads it.
+  always_ff @(posedge clk) begin
+    excess_low <= excess[31:0];
+    excess_negative <= excess[33];
+    noise_load <= state == NOISE_SETUP;
+  end
+
   // run the datapath
   always_ff @(posedge clk) begin
     case (state)
@@ -151,17 +172,25 @@ module ice_divide #(
         trace_out <= active ? trace : 32'd0;
         meta_out <= meta_in;
       end
-      EIGEN, NOISE: begin
+      EIGEN: begin
         count <= count - 4'd1;
         dividend <= {dividend[29:0], digit};
         remainder <= remainder_next;
+      end
+      NOISE: begin
+        if (noise_load) begin
+          dividend <= excess_low;
+        end else begin
+          count <= count - 4'd1;
+          dividend <= {dividend[29:0], digit};
+          remainder <= remainder_next;
+        end
       end
       EIGEN_ROUND: begin
         eigenvalue <= rounded[32] ? 32'hffffffff : rounded[31:0];
       end
       NOISE_SETUP: begin
         count <= 4'(STEPS - 1);
-        dividend <= excess[31:0];
         remainder <= 24'd0;
         divisor <= NOISE_DIVISOR;
         triple <= 26'(3 * NOISE_DIVISOR);

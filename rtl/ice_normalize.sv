@@ -6,11 +6,13 @@ module ice_normalize
   input  logic                         clk,
   input  logic                         rst_n,
 
-  // reduced values
+  // reduced values, with the one-hot row and the magnitude of a sum
   input  logic                         red_valid,
   input  logic                         red_max,
   input  logic [4:0]                   red_tag,
   input  logic [63:0]                  red_value,
+  input  logic [RECEIVERS-1:0]         red_select,
+  input  logic [31:0]                  red_magnitude,
 
   // sequencer requests
   input  logic                         load_start,
@@ -25,7 +27,7 @@ module ice_normalize
   output logic                         vector_first,
   output logic                         vector_start,
 
-  // vector beats to the broadcast
+  // vector beats to the broadcast, straight from the rounding
   output logic                         beat_valid,
   output logic                         beat_bank,
   output logic [1:0]                   beat_index,
@@ -50,7 +52,7 @@ module ice_normalize
   localparam int VECTOR_BITS = RECEIVERS * 18;
 
   // cycles from the LOAD request to its values at the reduction output
-  localparam int LOAD_PATH = 4;
+  localparam int LOAD_PATH = 5;
   localparam int WORD_COUNT = LOAD_FIRST_WORD + LOAD_PATH;
   localparam int TRACE_COUNT = LOAD_DONE + LOAD_PATH;
   localparam int VECTOR_TRACE_COUNT = LOAD_VECTOR_DONE + LOAD_PATH;
@@ -59,6 +61,10 @@ module ice_normalize
   localparam int DRAWS = 16;
   localparam logic [15:0] DITHER_SEED = 16'hace1;
   localparam logic [15:0] DITHER_TAPS = 16'hb400;
+
+  // Rayleigh sums, resolved a byte a cycle
+  localparam int NUMERATOR_BYTES = 6;
+  localparam int DENOMINATOR_BYTES = 3;
 
   // row collection
   logic                       collecting;
@@ -74,12 +80,18 @@ module ice_normalize
   logic                       collect_bank;
 
   // row sums in short form, their peak and the shift choice
+  logic                       store_valid;
+  logic [RECEIVERS-1:0]       store_select;
+  logic [31:0]                store_re;
+  logic [31:0]                store_im;
+  logic [4:0]                 store_length_re;
+  logic [4:0]                 store_length_im;
   logic [RECEIVERS-1:0][17:0] y_re;
   logic [RECEIVERS-1:0][17:0] y_im;
   logic [31:0]                peak;
-  logic [31:0]                peak_next;
-  logic [5:0]                 length_next;
-  logic [5:0]                 shift_base;
+  logic [31:0]                peak_now;
+  logic [5:0]                 length_now;
+  logic [5:0]                 base_length;
 
   // vector that the tiles iterate on
   logic [VECTOR_BITS-1:0]     vector;
@@ -98,25 +110,31 @@ module ice_normalize
   logic                       job_active;
   job_t                       job_kind;
   logic [1:0]                 job_beat;
-  logic [7:0][1:0]            lane_beat;
   logic                       job_last;
   logic                       job_bank;
   logic                       job_zero;
   logic                       job_stored;
+  logic [7:0][1:0]            lane_beat;
+  logic [7:0][1:0]            lane_next;
+  logic [7:0][12:0]           lane_re;
+  logic [7:0][12:0]           lane_im;
+  logic [7:0][5:0]            lane_offset_re;
+  logic [7:0][5:0]            lane_offset_im;
+  logic [7:0][5:0]            shift_re;
+  logic [7:0][5:0]            shift_im;
 
-  // stage 1: rounding windows of one beat
+  // stage 1: rounding windows of one beat, and the entries of a dithered beat
   logic                       first_valid;
   job_t                       first_kind;
   logic [1:0]                 first_beat;
-  logic [7:0][1:0]            first_lane;
   logic                       first_bank;
   logic                       first_zero;
-  logic                       first_stored;
   logic                       first_last;
   logic [7:0][10:0]           window_i;
   logic [7:0][10:0]           window_q;
   logic [7:0]                 sticky_i;
   logic [7:0]                 sticky_q;
+  logic [7:0][17:0]           dithered;
 
   // stage 2: beat entries
   logic [7:0][8:0]            narrow_i;
@@ -126,35 +144,37 @@ module ice_normalize
   logic [7:0][17:0]           beat_entries;
   logic                       beat_draws;
   logic                       beat_write;
+  logic                       wide_pending;
 
   // dither
   logic [15:0]                dither;
   logic [15:0]                dither_next;
-  logic [DRAWS-1:0][5:0]      draw;
+  logic [15:0]                dither_ahead;
+  logic [DRAWS-1:0][5:0]      draw_ahead;
 
-  // eigenvalue terms
+  // eigenvalue terms, in carry-save form until the last row is in
   logic                       finishing;
+  logic [8:0]                 entry_i;
+  logic [8:0]                 entry_q;
   logic                       term_valid;
   logic [31:0]                term_re;
   logic [31:0]                term_im;
   logic [8:0]                 term_vi;
   logic [8:0]                 term_vq;
   logic                       product_valid;
-  logic [25:0]                product_i_low;
-  logic [24:0]                product_i_high;
-  logic [25:0]                product_q_low;
-  logic [24:0]                product_q_high;
-  logic [17:0]                product_power;
-  logic                       partial_valid;
-  logic [26:0]                partial_low;
-  logic [25:0]                partial_high;
-  logic [17:0]                partial_power;
-  logic                       sum_valid;
-  logic [42:0]                sum_term;
-  logic [17:0]                sum_power;
-  logic [47:0]                numerator_work;
-  logic [23:0]                denominator_work;
+  logic [47:0]                product_sum;
+  logic [47:0]                product_carry;
+  logic [23:0]                power_sum;
+  logic [23:0]                power_carry;
+  logic [47:0]                numerator_sum;
+  logic [47:0]                numerator_carry;
+  logic [23:0]                denominator_sum;
+  logic [23:0]                denominator_carry;
   logic                       terms_pending;
+  logic [2:0]                 resolve_step;
+  logic                       resolve_go;
+  logic                       numerator_carry_in;
+  logic                       denominator_carry_in;
 
   assign row_in = collecting && red_valid && !red_max && !trace_in;
   assign row_final = row_in && row_count == 6'(RECEIVERS - 1);
@@ -213,34 +233,60 @@ module ice_normalize
   // Store each row sum as its 12 bits from the leading bit down, the length
   // below them and a sticky bit. The shift of the conversion is never less
   // than the length of any row, so no bit that it keeps or rounds is lost.
+  // Find the length in the cycle of the row and shift a cycle later, which
+  // still stores the last row three cycles before its beat is fetched.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      store_valid <= 1'b0;
+    end else begin
+      store_valid <= row_in;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    store_select <= red_select;
+    store_re <= red_value[31:0];
+    store_im <= red_value[63:32];
+    store_length_re <= plain_length(red_value[31:0]);
+    store_length_im <= plain_length(red_value[63:32]);
+  end
+
   always_ff @(posedge clk) begin
     for (int r = 0; r < RECEIVERS; r++) begin
-      if (row_in && red_tag == 5'(r)) begin
-        y_re[r] <= shorten(red_value[31:0]);
-        y_im[r] <= shorten(red_value[63:32]);
+      if (store_valid && store_select[r]) begin
+        y_re[r] <= shorten(store_re, store_length_re);
+        y_im[r] <= shorten(store_im, store_length_im);
       end
     end
   end
 
-  // Choose the shift as the rows arrive, so that the conversion can start
-  // in the cycle after the last row.
+  // Gather the peak as the rows arrive, and keep its bit length from the
+  // last row. The length is used only in a cycle with a row, so the
+  // magnitude is taken without the row's valid.
   always_comb begin
-    peak_next = (row_count == 6'd0 ? 32'd0 : peak) | magnitude(red_value[31:0]) | magnitude(red_value[63:32]);
-    length_next = 6'd0;
+    peak_now = peak | red_magnitude;
+    length_now = 6'd0;
     for (int i = 0; i < 32; i++) begin
-      if (peak_next[i]) begin
-        length_next = 6'(i + 1);
+      if (peak_now[i]) begin
+        length_now = 6'(i + 1);
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (iterate_start) begin
+      peak <= 32'd0;
+    end else if (row_in) begin
+      peak <= peak_now;
     end
   end
 
   // shift one more for nine bits than for ten
   always_ff @(posedge clk) begin
-    if (row_in) begin
-      peak <= peak_next;
-      shift_base <= length_next + 6'd1;
+    if (row_final) begin
+      base_length <= length_now;
     end else if (job_active && job_kind == TURN && job_beat == 2'd3) begin
-      shift_base <= shift_base - 6'd1;
+      base_length <= base_length - 6'd1;
     end
   end
 
@@ -250,15 +296,15 @@ module ice_normalize
       fallback_work <= 1'b0;
     end else if (start_go) begin
       fallback_work <= 1'b0;
-    end else if (row_final && peak_next == 32'd0) begin
+    end else if (row_final && length_now == 6'd0) begin
       fallback_work <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (row_final && collect_last) begin
-      fallback <= fallback_work || peak_next == 32'd0;
-      sh10 <= peak_next == 32'd0 ? -8'sd9 : 8'(length_next) - 8'd9;
+      fallback <= fallback_work || length_now == 6'd0;
+      sh10 <= length_now == 6'd0 ? -8'sd9 : 8'(length_now) - 8'd9;
     end
   end
 
@@ -301,7 +347,7 @@ module ice_normalize
       job_beat <= 2'd0;
       job_last <= collect_last;
       job_bank <= collect_bank;
-      job_zero <= peak_next == 32'd0;
+      job_zero <= length_now == 6'd0;
     end else if (start_go) begin
       job_active <= 1'b1;
       job_kind <= START;
@@ -318,24 +364,77 @@ module ice_normalize
     end
   end
 
-  // Give every entry lane its own copy of the beat count. One register would
-  // drive the row selection of the whole beat, at the start of the two
-  // longest paths.
+  // Give every entry lane its own copy of the beat count, because one
+  // register would drive the row selection of the whole beat.
+  always_comb begin
+    for (int e = 0; e < 8; e++) begin
+      if (row_final || start_go) begin
+        lane_next[e] = 2'd0;
+      end else if (job_active) begin
+        lane_next[e] = lane_beat[e] + 2'd1;
+      end else begin
+        lane_next[e] = lane_beat[e];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int e = 0; e < 8; e++) begin
-      if (!rst_n || row_final || start_go) begin
+      if (!rst_n) begin
         lane_beat[e] <= 2'd0;
-      end else if (job_active) begin
-        lane_beat[e] <= lane_beat[e] + 2'd1;
+      end else begin
+        lane_beat[e] <= lane_next[e];
       end
+    end
+  end
+
+  // Fetch each lane's row for the next beat a cycle ahead, so that the row
+  // selection stays off the path from the shift to the window.
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 8; e++) begin
+      {lane_re[e], lane_offset_re[e]} <= fetch(y_re[8 * lane_next[e] + e]);
+      {lane_im[e], lane_offset_im[e]} <= fetch(y_im[8 * lane_next[e] + e]);
+    end
+  end
+
+  // shift each lane by the length of the peak less its own
+  always_comb begin
+    for (int e = 0; e < 8; e++) begin
+      shift_re[e] = base_length - lane_offset_re[e];
+      shift_im[e] = base_length - lane_offset_im[e];
     end
   end
 
   // take the windows of one beat
   always_ff @(posedge clk) begin
     for (int e = 0; e < 8; e++) begin
-      {sticky_i[e], window_i[e]} <= window(y_re[8 * lane_beat[e] + e], shift_base);
-      {sticky_q[e], window_q[e]} <= window(y_im[8 * lane_beat[e] + e], shift_base);
+      {sticky_i[e], window_i[e]} <= window(lane_re[e], shift_re[e]);
+      {sticky_q[e], window_q[e]} <= window(lane_im[e], shift_im[e]);
+    end
+  end
+
+  // Draw the dither of a beat a cycle ahead, from the state that the beat
+  // before leaves, and add it to the stored vector here. The rounded beat
+  // then only chooses between two registers on its way to the spine.
+  assign dither_ahead = first_valid && first_kind != WIDE && beat_draws ? dither_next : dither;
+
+  always_comb begin
+    logic [15:0] state;
+    state = dither_ahead;
+    for (int k = 0; k < DRAWS; k++) begin
+      state = step(state);
+      draw_ahead[k] = {!state[5], state[4:0]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 8; e++) begin
+      if (job_kind == START && job_stored) begin
+        dithered[e] <= {dither_add(vector[18 * (8 * lane_beat[e] + e) + 9 +: 9], draw_ahead[2 * e + 1]),
+                        dither_add(vector[18 * (8 * lane_beat[e] + e) +: 9], draw_ahead[2 * e])};
+      end else begin
+        dithered[e] <= {draw_ahead[2 * e + 1], 3'd0, draw_ahead[2 * e], 3'd0};
+      end
     end
   end
 
@@ -350,37 +449,27 @@ module ice_normalize
   always_ff @(posedge clk) begin
     first_kind <= job_kind;
     first_beat <= job_beat;
-    first_lane <= lane_beat;
     first_bank <= job_bank;
     first_zero <= job_zero;
-    first_stored <= job_stored;
     first_last <= job_last;
   end
 
-  // round the windows, or dither a start or fallback vector
+  // round the windows, or take the dithered entries of a start or fallback vector
   always_comb begin
     beat_draws = first_kind == START || first_kind == TURN && first_zero;
     for (int e = 0; e < 8; e++) begin
       {narrow_i[e], wide_i[e]} = round_both(window_i[e], sticky_i[e]);
       {narrow_q[e], wide_q[e]} = round_both(window_q[e], sticky_q[e]);
-      if (first_kind == START && first_stored) begin
-        beat_entries[e] = {dither_add(vector[18 * (8 * first_lane[e] + e) + 9 +: 9], draw[2 * e + 1]),
-                           dither_add(vector[18 * (8 * first_lane[e] + e) +: 9], draw[2 * e])};
-      end else if (beat_draws) begin
-        beat_entries[e] = {draw[2 * e + 1], 3'd0, draw[2 * e], 3'd0};
-      end else begin
-        beat_entries[e] = {narrow_q[e], narrow_i[e]};
-      end
+      beat_entries[e] = beat_draws ? dithered[e] : {narrow_q[e], narrow_i[e]};
     end
   end
 
-  // draw sixteen dither values for one beat
+  // advance the generator by the sixteen draws of one beat
   always_comb begin
     logic [15:0] state;
     state = dither;
     for (int k = 0; k < DRAWS; k++) begin
-      state = state[0] ? (state >> 1) ^ DITHER_TAPS : state >> 1;
-      draw[k] = {!state[5], state[4:0]};
+      state = step(state);
     end
     dither_next = state;
   end
@@ -393,35 +482,30 @@ module ice_normalize
     end
   end
 
-  // drive the vector beats
+  // Drive the vector beats into the half registers of the spine, and flag
+  // the first beat from a register of its own in the same cycle.
+  assign beat_valid = first_valid && first_kind != WIDE;
+  assign beat_bank = first_bank;
+  assign beat_index = first_beat;
+  assign beat_data = beat_entries;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      beat_valid <= 1'b0;
       vector_first <= 1'b0;
     end else begin
-      beat_valid <= first_valid && first_kind != WIDE;
-      vector_first <= first_valid && first_kind != WIDE && first_beat == 2'd0;
+      vector_first <= job_active && job_kind != WIDE && job_beat == 2'd0;
     end
   end
 
   always_ff @(posedge clk) begin
-    beat_bank <= first_bank;
-    beat_index <= first_beat;
-    beat_data <= beat_entries;
-    vector_start <= first_kind == START;
+    vector_start <= job_kind == START;
   end
 
-  // Keep the vector that the tiles iterate on, written from the beat
-  // register. The last turnaround of a subband is left out, because its
-  // vector is only saved and the next subband's stored words may arrive in
-  // the same cycles.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      beat_write <= 1'b0;
-    end else begin
-      beat_write <= first_valid && (first_kind == START || first_kind == TURN && !first_last);
-    end
-  end
+  // Keep the vector that the tiles iterate on, written as its beats leave.
+  // The last turnaround of a subband is left out, because its vector is
+  // only saved and the next subband's stored words may arrive in the same
+  // cycles.
+  assign beat_write = first_valid && (first_kind == START || first_kind == TURN && !first_last);
 
   always_ff @(posedge clk) begin
     if (word_in) begin
@@ -433,14 +517,14 @@ module ice_normalize
     end
     if (beat_write) begin
       for (int e = 0; e < RECEIVERS; e++) begin
-        if (beat_index == 2'(e / 8)) begin
-          vector[18*e +: 18] <= beat_data[18 * (e % 8) +: 18];
+        if (first_beat == 2'(e / 8)) begin
+          vector[18*e +: 18] <= beat_entries[e % 8];
         end
       end
     end
   end
 
-  // keep the eigenvector until the report has been sent
+  // keep the eigenvector until the report packer has taken it
   always_ff @(posedge clk) begin
     if (first_valid && first_kind == WIDE) begin
       for (int e = 0; e < RECEIVERS; e++) begin
@@ -451,67 +535,112 @@ module ice_normalize
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wide_pending <= 1'b0;
+    end else if (row_final && collect_last) begin
+      wide_pending <= 1'b1;
+    end else if (first_valid && first_kind == WIDE && first_beat == 2'd3) begin
+      wide_pending <= 1'b0;
+    end
+  end
+
   // pick the row sum and its vector entry in the last iteration
+  always_comb begin
+    entry_i = 9'd0;
+    entry_q = 9'd0;
+    for (int r = 0; r < RECEIVERS; r++) begin
+      entry_i = entry_i | {9{red_select[r]}} & vector[18*r +: 9];
+      entry_q = entry_q | {9{red_select[r]}} & vector[18*r + 9 +: 9];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       term_valid <= 1'b0;
       product_valid <= 1'b0;
-      partial_valid <= 1'b0;
-      sum_valid <= 1'b0;
     end else begin
       term_valid <= row_in && collect_last;
       product_valid <= term_valid;
-      partial_valid <= product_valid;
-      sum_valid <= partial_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     term_re <= red_value[31:0];
     term_im <= red_value[63:32];
-    for (int r = 0; r < RECEIVERS; r++) begin
-      if (red_tag == 5'(r)) begin
-        term_vi <= vector[18*r +: 9];
-        term_vq <= vector[18*r + 9 +: 9];
+    term_vi <= entry_i;
+    term_vq <= entry_q;
+  end
+
+  // Form the products of a row and the power of its entry as sum and carry
+  // words, and add them into sums that stay in that form. No carry runs
+  // along a word until the last row is in.
+  always_ff @(posedge clk) begin
+    // the power needs only the low 24 bits of the product words
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [47:0] power_wide_sum;
+    logic [47:0] power_wide_carry;
+    /* verilator lint_on UNUSEDSIGNAL */
+    {product_sum, product_carry} <= multiply_add(term_re, term_vi, term_im, term_vq);
+    {power_wide_sum, power_wide_carry} = multiply_add(32'($signed(term_vi)), term_vi, 32'($signed(term_vq)), term_vq);
+    power_sum <= power_wide_sum[23:0];
+    power_carry <= power_wide_carry[23:0];
+  end
+
+  always_ff @(posedge clk) begin
+    logic [47:0] sum;
+    logic [47:0] carry;
+    if (iterate_start && iterate_last) begin
+      numerator_sum <= 48'd0;
+      numerator_carry <= 48'd0;
+      denominator_sum <= 24'd0;
+      denominator_carry <= 24'd0;
+    end else if (product_valid) begin
+      {sum, carry} = add3(numerator_sum, numerator_carry, product_sum);
+      {numerator_sum, numerator_carry} <= add3(sum, carry, product_carry);
+      {sum, carry} = add3({24'd0, denominator_sum}, {24'd0, denominator_carry}, {24'd0, power_sum});
+      {sum, carry} = add3(sum, carry, {24'd0, power_carry});
+      denominator_sum <= sum[23:0];
+      denominator_carry <= carry[23:0];
+    end
+  end
+
+  assign terms_pending = term_valid || product_valid;
+
+  // Resolve the sums a byte a cycle once the last row is in, while the wide
+  // eigenvector is still being written.
+  assign resolve_go = finishing && !terms_pending && resolve_step != 3'(NUMERATOR_BYTES);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      resolve_step <= 3'(NUMERATOR_BYTES);
+    end else if (row_final && collect_last) begin
+      resolve_step <= 3'd0;
+    end else if (resolve_go) begin
+      resolve_step <= resolve_step + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (resolve_go) begin
+      for (int b = 0; b < NUMERATOR_BYTES; b++) begin
+        if (resolve_step == 3'(b)) begin
+          {numerator_carry_in, numerator[8*b +: 8]} <= 9'(numerator_sum[8*b +: 8]) + 9'(numerator_carry[8*b +: 8])
+                                                       + 9'(b != 0 && numerator_carry_in);
+        end
+      end
+      for (int b = 0; b < DENOMINATOR_BYTES; b++) begin
+        if (resolve_step == 3'(b)) begin
+          {denominator_carry_in, denominator[8*b +: 8]} <= 9'(denominator_sum[8*b +: 8])
+                                                           + 9'(denominator_carry[8*b +: 8])
+                                                           + 9'(b != 0 && denominator_carry_in);
+        end
       end
     end
   end
 
-  // multiply in halves of the row sum
-  always_ff @(posedge clk) begin
-    product_i_low <= 26'($signed(term_vi) * $signed({1'b0, term_re[15:0]}));
-    product_i_high <= 25'($signed(term_vi) * $signed(term_re[31:16]));
-    product_q_low <= 26'($signed(term_vq) * $signed({1'b0, term_im[15:0]}));
-    product_q_high <= 25'($signed(term_vq) * $signed(term_im[31:16]));
-    product_power <= 18'($signed(term_vi) * $signed(term_vi) + $signed(term_vq) * $signed(term_vq));
-  end
-
-  always_ff @(posedge clk) begin
-    partial_low <= 27'($signed(product_i_low) + $signed(product_q_low));
-    partial_high <= 26'($signed(product_i_high) + $signed(product_q_high));
-    partial_power <= product_power;
-  end
-
-  always_ff @(posedge clk) begin
-    sum_term <= 43'($signed({partial_high, 16'd0}) + $signed(partial_low));
-    sum_power <= partial_power;
-  end
-
-  // accumulate numerator and denominator
-  always_ff @(posedge clk) begin
-    if (iterate_start && iterate_last) begin
-      numerator_work <= 48'd0;
-      denominator_work <= 24'd0;
-    end else if (sum_valid) begin
-      numerator_work <= numerator_work + 48'($signed(sum_term));
-      denominator_work <= denominator_work + 24'(sum_power);
-    end
-  end
-
-  assign terms_pending = term_valid || product_valid || partial_valid || sum_valid;
-
-  // Offer the results once the sums are complete. The wide eigenvector is
-  // written a few cycles later, long before the report reaches it.
+  // Offer the results once the sums are resolved and the wide eigenvector
+  // is written, because the report packer copies it with the divider's.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       finishing <= 1'b0;
@@ -519,7 +648,7 @@ module ice_normalize
     end else begin
       if (row_final && collect_last) begin
         finishing <= 1'b1;
-      end else if (finishing && !terms_pending) begin
+      end else if (finishing && resolve_step == 3'(NUMERATOR_BYTES) && !wide_pending) begin
         finishing <= 1'b0;
         result_valid <= 1'b1;
       end
@@ -529,22 +658,68 @@ module ice_normalize
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (finishing && !terms_pending) begin
-      numerator <= numerator_work;
-      denominator <= denominator_work;
+  // Form a x v + b x w for signed 9-bit v and w as a sum and a carry word,
+  // in 48 bits. Each set bit of v adds a shifted a, and its sign bit a
+  // negated one, which is the complement plus one at bit 8.
+  function automatic logic [95:0] multiply_add(input logic [31:0] a, input logic [8:0] v,
+                                               input logic [31:0] b, input logic [8:0] w);
+    logic [18:0][47:0] rows;
+    logic [47:0]       a_wide;
+    logic [47:0]       b_wide;
+    a_wide = 48'($signed(a));
+    b_wide = 48'($signed(b));
+    for (int j = 0; j < 8; j++) begin
+      rows[j] = v[j] ? a_wide << j : 48'd0;
+      rows[9 + j] = w[j] ? b_wide << j : 48'd0;
     end
-  end
-
-  function automatic logic [31:0] magnitude(input logic [31:0] value);
-    return value[31] ? 32'd0 - value : value;
+    rows[8] = v[8] ? ~a_wide << 8 : 48'd0;
+    rows[17] = w[8] ? ~b_wide << 8 : 48'd0;
+    rows[18] = {38'd0, {1'b0, v[8]} + {1'b0, w[8]}, 8'd0};
+    return compress19(rows);
   endfunction
 
-  function automatic logic [17:0] shorten(input logic [31:0] value);
+  // reduce nineteen words to two with six levels of full adders: 19, 13, 9, 6, 4, 3 and 2 words
+  function automatic logic [95:0] compress19(input logic [18:0][47:0] rows);
+    logic [12:0][47:0] first;
+    logic [8:0][47:0]  second;
+    logic [5:0][47:0]  third;
+    logic [3:0][47:0]  fourth;
+    logic [2:0][47:0]  fifth;
+    for (int g = 0; g < 6; g++) begin
+      {first[2*g], first[2*g+1]} = add3(rows[3*g], rows[3*g+1], rows[3*g+2]);
+    end
+    first[12] = rows[18];
+    for (int g = 0; g < 4; g++) begin
+      {second[2*g], second[2*g+1]} = add3(first[3*g], first[3*g+1], first[3*g+2]);
+    end
+    second[8] = first[12];
+    for (int g = 0; g < 3; g++) begin
+      {third[2*g], third[2*g+1]} = add3(second[3*g], second[3*g+1], second[3*g+2]);
+    end
+    for (int g = 0; g < 2; g++) begin
+      {fourth[2*g], fourth[2*g+1]} = add3(third[3*g], third[3*g+1], third[3*g+2]);
+    end
+    {fifth[0], fifth[1]} = add3(fourth[0], fourth[1], fourth[2]);
+    fifth[2] = fourth[3];
+    return add3(fifth[0], fifth[1], fifth[2]);
+  endfunction
+
+  // add three words in carry-save form, dropping the carry out of bit 47
+  function automatic logic [95:0] add3(input logic [47:0] a, input logic [47:0] b, input logic [47:0] c);
+    logic [46:0] carry;
+    carry = a[46:0] & b[46:0] | a[46:0] & c[46:0] | b[46:0] & c[46:0];
+    return {a ^ b ^ c, carry, 1'b0};
+  endfunction
+
+  // one draw of the dither generator
+  function automatic logic [15:0] step(input logic [15:0] state);
+    return state[0] ? (state >> 1) ^ DITHER_TAPS : state >> 1;
+  endfunction
+
+  // bit length of a row sum's one's complement
+  function automatic logic [4:0] plain_length(input logic [31:0] value);
     logic [31:0] plain;
     logic [4:0]  length;
-    logic [42:0] extended;
-    logic [11:0] shifted;
     plain = value ^ {32{value[31]}};
     length = 5'd0;
     for (int i = 0; i < 31; i++) begin
@@ -552,21 +727,33 @@ module ice_normalize
         length = 5'(i + 1);
       end
     end
+    return length;
+  endfunction
+
+  function automatic logic [17:0] shorten(input logic [31:0] value, input logic [4:0] length);
+    logic [42:0] extended;
+    logic [11:0] shifted;
     extended = {value[31], value, 10'd0};
     shifted = 12'(extended >> length);
     return {|(extended & ((43'd1 << length) - 43'd1)), length, shifted};
   endfunction
 
-  // Shift a short row sum right so that bit 0 of the window is the round
-  // bit, and gather every bit below it into the sticky bit.
-  function automatic logic [11:0] window(input logic [17:0] short, input logic [5:0] base);
-    logic [5:0]  shift;
+  // The window of a short row sum is shifted by the length of the peak, one
+  // more for nine bits, less the row's own length. Keep the sticky bit and
+  // the 12 bits of a row, and its length less one, so that the shift is one
+  // subtraction.
+  function automatic logic [18:0] fetch(input logic [17:0] short);
+    return {short[17], short[11:0], {1'b0, short[16:12]} - 6'd1};
+  endfunction
+
+  // Shift the 12 bits of a short row sum right so that bit 0 of the window
+  // is the round bit, and gather every bit below it into the sticky bit.
+  function automatic logic [11:0] window(input logic [12:0] bits, input logic [5:0] shift);
     logic [3:0]  amount;
     logic [10:0] taken;
-    shift = base - {1'b0, short[16:12]};
     amount = shift > 6'd12 ? 4'd12 : shift[3:0];
-    taken = 11'($signed(short[11:0]) >>> amount);
-    return {short[17] || |(short[11:0] & ((12'd1 << amount) - 12'd1)), taken};
+    taken = 11'($signed(bits[11:0]) >>> amount);
+    return {bits[12] || |(bits[11:0] & ((12'd1 << amount) - 12'd1)), taken};
   endfunction
 
   // Round a window to nine and to ten bits with one incrementer. The nine

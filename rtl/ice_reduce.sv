@@ -18,106 +18,150 @@ module ice_reduce
   output logic                       out_valid,
   output logic                       out_max,
   output logic [4:0]                 out_tag,
-  output logic [63:0]                out_value
+  output logic [63:0]                out_value,
+
+  // one-hot tag, and the OR of the magnitudes of the two parts of a sum
+  output logic [RECEIVERS-1:0]       out_select,
+  output logic [31:0]                out_magnitude
 );
 
   // Take control from a tile next to the centre. The tiles run in lockstep.
   localparam int CONTROL_TILE = BAYS / 2 - 1;
+  localparam int PAIRS = BAYS / 2;
 
-  // Reduce peaks and vector words by OR over their low bits instead of by
-  // maximum. The OR has the bit length of the maximum, which is all that the
-  // exponent needs, and the vector words are the same in every tile.
-  localparam int PEAK_BITS = 46;
-
-  logic                   bay_valid;
-  logic                   bay_max;
-  logic [4:0]             bay_tag;
-  logic [BAYS-1:0][63:0]  bay_value;
-
-  logic                   pair_valid;
-  logic                   pair_max;
-  logic [4:0]             pair_tag;
-  logic [2:0][63:0]       pair_value;
-
-  // combine north and south in each bay
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      bay_valid <= 1'b0;
-    end else begin
-      bay_valid <= part_valid[CONTROL_TILE];
-    end
+  // the compression takes three pairs of bays
+  if (BAYS != 6) begin : bays_check
+    $fatal(1, "reduce: the compression is written for six bays, not %0d", BAYS);
   end
 
-  always_ff @(posedge clk) begin
-    bay_max <= part_max[CONTROL_TILE];
-    bay_tag <= part_tag[CONTROL_TILE];
-    for (int b = 0; b < BAYS; b++) begin
-      if (part_max[CONTROL_TILE]) begin
-        bay_value[b][PEAK_BITS-1:0] <= part_data[b][PEAK_BITS-1:0] | part_data[b + BAYS][PEAK_BITS-1:0];
-        bay_value[b][63:PEAK_BITS] <= part_data[b][63:PEAK_BITS];
-      end else begin
-        bay_value[b][31:0] <= add2(part_data[b][30:0], part_data[b + BAYS][30:0]);
-        bay_value[b][63:32] <= add2(part_data[b][62:32], part_data[b + BAYS][62:32]);
-      end
-    end
-  end
+  logic                        pair_valid;
+  logic                        pair_max;
+  logic [4:0]                  pair_tag;
+  logic [PAIRS-1:0][30:0]      pair_re_sum;
+  logic [PAIRS-1:0][30:0]      pair_re_carry;
+  logic [PAIRS-1:0][30:0]      pair_im_sum;
+  logic [PAIRS-1:0][30:0]      pair_im_carry;
+  logic [PAIRS-1:0][63:0]      pair_or;
 
-  // combine bays in pairs at the centre
+  logic                        saved_valid;
+  logic                        saved_max;
+  logic [4:0]                  saved_tag;
+  logic [30:0]                 saved_re_sum;
+  logic [30:0]                 saved_re_carry;
+  logic [30:0]                 saved_im_sum;
+  logic [30:0]                 saved_im_carry;
+  logic [63:0]                 saved_or;
+
+  logic [30:0]                 total_re;
+  logic [30:0]                 total_im;
+  logic [30:0]                 negated_re;
+  logic [30:0]                 negated_im;
+  logic [30:0]                 magnitude;
+
+  // Compress the four tiles of each pair of bays to a sum and a carry word
+  // between the two bays, and register them there. Two levels of full
+  // adders fit beside the tiles' own output delay, where a 31-bit add did
+  // not. Each part is taken in 31 bits: a part of a row sum, or of any share
+  // of it, is at most the sum of its products' magnitudes, 32 x 2^24 = 2^29,
+  // so the sums wrap nowhere.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pair_valid <= 1'b0;
     end else begin
-      pair_valid <= bay_valid;
+      pair_valid <= part_valid[CONTROL_TILE];
     end
   end
 
   always_ff @(posedge clk) begin
-    pair_max <= bay_max;
-    pair_tag <= bay_tag;
-    for (int p = 0; p < 3; p++) begin
-      if (bay_max) begin
-        pair_value[p][PEAK_BITS-1:0] <= bay_value[2*p][PEAK_BITS-1:0] | bay_value[2*p+1][PEAK_BITS-1:0];
-        pair_value[p][63:PEAK_BITS] <= bay_value[2*p][63:PEAK_BITS];
-      end else begin
-        pair_value[p][31:0] <= add2(bay_value[2*p][30:0], bay_value[2*p+1][30:0]);
-        pair_value[p][63:32] <= add2(bay_value[2*p][62:32], bay_value[2*p+1][62:32]);
-      end
+    pair_max <= part_max[CONTROL_TILE];
+    pair_tag <= part_tag[CONTROL_TILE];
+    for (int p = 0; p < PAIRS; p++) begin
+      {pair_re_sum[p], pair_re_carry[p]} <= compress4(part_data[2*p][30:0], part_data[2*p+1][30:0],
+                                                      part_data[2*p+BAYS][30:0], part_data[2*p+1+BAYS][30:0]);
+      {pair_im_sum[p], pair_im_carry[p]} <= compress4(part_data[2*p][62:32], part_data[2*p+1][62:32],
+                                                      part_data[2*p+BAYS][62:32], part_data[2*p+1+BAYS][62:32]);
+      pair_or[p] <= part_data[2*p] | part_data[2*p+1] | part_data[2*p+BAYS] | part_data[2*p+1+BAYS];
     end
   end
 
-  // combine the three pairs
+  // Compress the three pairs to a sum and a carry word at the centre. Peaks
+  // and vector words are reduced by OR instead of by maximum: the OR has the
+  // bit length of the maximum, which is all that the exponent needs, and the
+  // vector words are the same in every tile.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      saved_valid <= 1'b0;
+    end else begin
+      saved_valid <= pair_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    saved_max <= pair_max;
+    saved_tag <= pair_tag;
+    saved_or <= pair_or[0] | pair_or[1] | pair_or[2];
+    {saved_re_sum, saved_re_carry} <= compress6(pair_re_sum, pair_re_carry);
+    {saved_im_sum, saved_im_carry} <= compress6(pair_im_sum, pair_im_carry);
+  end
+
+  // Add the sum and carry words, and their negation beside them for the
+  // magnitude that the normalizer needs for its shift.
+  always_comb begin
+    total_re = saved_re_sum + saved_re_carry;
+    total_im = saved_im_sum + saved_im_carry;
+    negated_re = ~saved_re_sum + ~saved_re_carry + 31'd2;
+    negated_im = ~saved_im_sum + ~saved_im_carry + 31'd2;
+    magnitude = (total_re[30] ? negated_re : total_re) | (total_im[30] ? negated_im : total_im);
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
     end else begin
-      out_valid <= pair_valid;
+      out_valid <= saved_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    out_max <= pair_max;
-    out_tag <= pair_tag;
-    if (pair_max) begin
-      out_value[PEAK_BITS-1:0] <= pair_value[0][PEAK_BITS-1:0] | pair_value[1][PEAK_BITS-1:0] | pair_value[2][PEAK_BITS-1:0];
-      out_value[63:PEAK_BITS] <= pair_value[0][63:PEAK_BITS];
-    end else begin
-      out_value[31:0] <= add3(pair_value[0][30:0], pair_value[1][30:0], pair_value[2][30:0]);
-      out_value[63:32] <= add3(pair_value[0][62:32], pair_value[1][62:32], pair_value[2][62:32]);
+    out_max <= saved_max;
+    out_tag <= saved_tag;
+    for (int r = 0; r < RECEIVERS; r++) begin
+      out_select[r] <= saved_tag == 5'(r);
     end
+    if (saved_max) begin
+      out_value <= saved_or;
+    end else begin
+      out_value <= {total_im[30], total_im, total_re[30], total_re};
+    end
+    out_magnitude <= {1'b0, magnitude};
   end
 
-  // Add in 31 bits and extend the sign. A part of a row sum, or of any share
-  // of it, is at most the sum of its products' magnitudes, 32 x 2^24 = 2^29.
-  function automatic logic [31:0] add2(input logic [30:0] a, input logic [30:0] b);
+  // reduce four words to two with two levels of full adders
+  function automatic logic [61:0] compress4(input logic [30:0] a, input logic [30:0] b,
+                                            input logic [30:0] c, input logic [30:0] d);
     logic [30:0] sum;
-    sum = a + b;
-    return {sum[30], sum};
+    logic [30:0] carry;
+    {sum, carry} = add3(a, b, c);
+    return add3(sum, carry, d);
   endfunction
 
-  function automatic logic [31:0] add3(input logic [30:0] a, input logic [30:0] b, input logic [30:0] c);
-    logic [30:0] sum;
-    sum = a + b + c;
-    return {sum[30], sum};
+  // reduce three sum and carry pairs to one with three levels of full adders
+  function automatic logic [61:0] compress6(input logic [PAIRS-1:0][30:0] sums, input logic [PAIRS-1:0][30:0] carries);
+    logic [30:0] sum_a;
+    logic [30:0] carry_a;
+    logic [30:0] sum_b;
+    logic [30:0] carry_b;
+    {sum_a, carry_a} = add3(sums[0], carries[0], sums[1]);
+    {sum_b, carry_b} = add3(carries[1], sums[2], carries[2]);
+    {sum_a, carry_a} = add3(sum_a, carry_a, sum_b);
+    return add3(sum_a, carry_a, carry_b);
+  endfunction
+
+  // drop the carry out of bit 30, as a 31-bit add does
+  function automatic logic [61:0] add3(input logic [30:0] a, input logic [30:0] b, input logic [30:0] c);
+    logic [29:0] carry;
+    carry = a[29:0] & b[29:0] | a[29:0] & c[29:0] | b[29:0] & c[29:0];
+    return {a ^ b ^ c, carry, 1'b0};
   endfunction
 
 endmodule

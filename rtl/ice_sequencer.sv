@@ -77,12 +77,14 @@ module ice_sequencer
   localparam int VECTOR_BEATS = 4;
 
   // Path lengths in cycles: unpacker framing to tile pins, sequencer decision
-  // to unpacker framing, sequencer decision to tile pins, normalizer beat
-  // register to tile pins.
-  localparam int BEAT_PATH = 5;
+  // to unpacker framing, sequencer decision to tile pins, normalizer beat to
+  // tile pins. The spine registers beats and commands at the centre, in
+  // each half and in each bay, and takes the normalizer's beats straight
+  // into its half registers.
+  localparam int BEAT_PATH = 6;
   localparam int RETURN_PATH = 3;
-  localparam int COMMAND_PATH = 2;
-  localparam int VECTOR_PATH = 1;
+  localparam int COMMAND_PATH = 3;
+  localparam int VECTOR_PATH = 2;
   localparam int RELEASE_WAIT = COMMAND_PATH + BANK_FREE - BEAT_PATH - RETURN_PATH;
   localparam int RELEASE_DELAY = RELEASE_WAIT > 1 ? RELEASE_WAIT : 1;
   localparam int HEADER_WAIT = COMMAND_PATH + HEADER_AFTER_FIRST - BEAT_PATH - RETURN_PATH;
@@ -420,6 +422,11 @@ module ice_sequencer
       if (element_gap != 6'h3f) begin
         element_gap <= element_gap + 6'd1;
       end
+
+      // count the slot from its release, off the path of the end decision
+      if (slot_release) begin
+        slot_number <= slot_number + 16'd1;
+      end
       if (update_go) begin
         start_update(update_target);
       end
@@ -507,7 +514,6 @@ module ice_sequencer
         FINISH: begin
           if (handoff_next == 4'd8 && !save_pending && channel_free && bank_idle) begin
             slot_release <= 1'b1;
-            slot_number <= slot_number + 16'd1;
             state <= SAMPLE;
           end
         end

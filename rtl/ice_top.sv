@@ -28,11 +28,22 @@ module ice_top
 
   localparam int BAYS = TILES / 2;
 
+  // reset stages from rst_n to the tile pins: trunk, centre, half and bay
+  localparam int TILE_RESET_STAGES = 4;
+
   // The tile takes MACS from the package, since a hardened block is
   // instantiated without parameters. The top must use the same value.
   if (MACS != ice_pkg::MACS) begin : macs_check
     $fatal(1, "ice_top: MACS = %0d, but the tile is built with %0d", MACS, ice_pkg::MACS);
   end
+
+  // reset copies
+  logic                     west_reset_n;
+  logic                     trunk_reset_n;
+  logic                     centre_reset_n;
+  logic                     east_reset_n;
+  logic [1:0]               half_reset_n;
+  logic [BAYS-1:0]          bay_reset_n;
 
   // configuration
   logic                     config_write;
@@ -117,6 +128,8 @@ module ice_top
   logic                     red_max;
   logic [4:0]               red_tag;
   logic [63:0]              red_value;
+  logic [RECEIVERS-1:0]     red_select;
+  logic [31:0]              red_magnitude;
 
   // normalizer
   logic                     norm_load_start;
@@ -160,10 +173,27 @@ module ice_top
 
   assign scan_out = 16'd0;
 
+  // Pipeline the reset. The unpacker and the smp_ready register take rst_n
+  // from the pin, and every other unit a copy that follows the path of its
+  // data: along the trunk to the centre, through the half and bay registers
+  // to the tiles, and from the trunk on to the east end. A beat or command
+  // that left a unit before its reset therefore meets the reset at every
+  // later stage, and no reset wire crosses more than a third of the spine.
+  always_ff @(posedge clk) begin
+    west_reset_n <= rst_n;
+    trunk_reset_n <= rst_n;
+    centre_reset_n <= trunk_reset_n;
+    east_reset_n <= trunk_reset_n;
+    half_reset_n <= {2{centre_reset_n}};
+    for (int b = 0; b < BAYS; b++) begin
+      bay_reset_n[b] <= half_reset_n[b / (BAYS / 2)];
+    end
+  end
+
   // west end
   ice_config config_registers (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (west_reset_n),
     .write      (config_write),
     .data       (config_data),
     .malformed  (config_malformed),
@@ -173,7 +203,9 @@ module ice_top
     .iterations (iterations)
   );
 
-  ice_unpack unpacker (
+  ice_unpack #(
+    .WAKE_CYCLES (TILE_RESET_STAGES)
+  ) unpacker (
     .clk              (clk),
     .rst_n            (rst_n),
     .smp_valid        (smp_valid),
@@ -205,7 +237,11 @@ module ice_top
     .BAYS (BAYS)
   ) spine (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .west_reset_n        (west_reset_n),
+    .trunk_reset_n       (trunk_reset_n),
+    .centre_reset_n      (centre_reset_n),
+    .half_reset_n        (half_reset_n),
+    .bay_reset_n         (bay_reset_n),
     .in_valid            (unpack_valid),
     .in_kind             (unpack_kind),
     .in_bank             (unpack_bank),
@@ -283,7 +319,7 @@ module ice_top
 
     ice_tile tile (
       .clk         (clk),
-      .rst_n       (rst_n),
+      .rst_n       (bay_reset_n[BAY]),
       .tile_index  (4'(t)),
       .scan_en     (scan_en),
       .scan_in     (4'd0),
@@ -341,23 +377,25 @@ module ice_top
   ice_reduce #(
     .BAYS (BAYS)
   ) reduction (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .part_valid (part_valid),
-    .part_max   (part_max),
-    .part_tag   (part_tag),
-    .part_data  (part_data),
-    .out_valid  (red_valid),
-    .out_max    (red_max),
-    .out_tag    (red_tag),
-    .out_value  (red_value)
+    .clk           (clk),
+    .rst_n         (centre_reset_n),
+    .part_valid    (part_valid),
+    .part_max      (part_max),
+    .part_tag      (part_tag),
+    .part_data     (part_data),
+    .out_valid     (red_valid),
+    .out_max       (red_max),
+    .out_tag       (red_tag),
+    .out_value     (red_value),
+    .out_select    (red_select),
+    .out_magnitude (red_magnitude)
   );
 
   ice_sequencer #(
     .MACS (MACS)
   ) sequencer (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .rst_n               (centre_reset_n),
     .obs_valid           (centre_valid),
     .obs_kind            (centre_kind),
     .obs_bank            (centre_bank),
@@ -408,11 +446,13 @@ module ice_top
 
   ice_normalize normalizer (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (centre_reset_n),
     .red_valid      (red_valid),
     .red_max        (red_max),
     .red_tag        (red_tag),
     .red_value      (red_value),
+    .red_select     (red_select),
+    .red_magnitude  (red_magnitude),
     .load_start     (norm_load_start),
     .start_request  (norm_start_request),
     .start_stored   (norm_start_stored),
@@ -441,7 +481,7 @@ module ice_top
     .META_BITS (46)
   ) divider (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (centre_reset_n),
     .start       (handoff),
     .active      (handoff_active),
     .numerator   (numerator),
@@ -460,7 +500,7 @@ module ice_top
   // east end
   ice_report report_packer (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (east_reset_n),
     .result_done (divider_done),
     .result_take (divider_take),
     .eigenvalue  (eigenvalue),
@@ -492,6 +532,14 @@ module ice_top
     end
   end
 
+  // Reset the checks of the tiles' answers with the tiles' own copy of the
+  // reset, one register behind the one at their pins.
+  bit tile_reset_n;
+
+  always @(posedge clk) begin
+    tile_reset_n <= bay_reset_n[0];
+  end
+
   // Check the power-iteration turnaround: from the last partial row sum in
   // tile 0's output register to the last vector write in the sample files.
   localparam int TURNAROUND_LIMIT = 12;
@@ -504,7 +552,7 @@ module ice_top
 
   always @(posedge clk) begin
     cycle_count <= cycle_count + 1;
-    if (!rst_n) begin
+    if (!tile_reset_n) begin
       rows_seen <= 0;
       last_row_cycle <= 0;
       turnaround_open <= 1'b0;
@@ -543,7 +591,7 @@ module ice_top
   bit          done_due [int unsigned];
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!tile_reset_n) begin
       done_due.delete();
       drain_open <= 1'b0;
       save_open <= 1'b0;
@@ -621,7 +669,7 @@ module ice_top
 
   // check that the tiles run in lockstep
   always @(posedge clk) begin
-    if (rst_n && (tile_done != '0 && tile_done != '1 || part_valid != '0 && part_valid != '1)) begin
+    if (tile_reset_n && (tile_done != '0 && tile_done != '1 || part_valid != '0 && part_valid != '1)) begin
       $error("top: tiles out of lockstep");
     end
   end

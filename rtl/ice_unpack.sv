@@ -2,7 +2,10 @@
 
 module ice_unpack
   import ice_pkg::*;
-(
+#(
+  // cycles after reset that smp_ready stays low, beyond the first
+  parameter int WAKE_CYCLES = 4
+) (
   input  logic                      clk,
   input  logic                      rst_n,
 
@@ -41,6 +44,11 @@ module ice_unpack
   // The queue pointers wrap by overflow, so DEPTH is a power of two.
   localparam int DEPTH = 2;
   localparam int POINTER_BITS = $clog2(DEPTH);
+  localparam int WAKE_BITS = $clog2(WAKE_CYCLES + 1);
+
+  // reset wake-up
+  logic [WAKE_BITS-1:0] wake;
+  logic         awake;
 
   // port registers
   logic         port_valid;
@@ -297,13 +305,25 @@ module ice_unpack
     no_bank = bank_free_next == 2'b00 && !(prb_open_next && prb_count_next[1:0] != 2'd0);
   end
 
+  // Keep ready low after reset until the reset copies have passed the
+  // spine and released the tiles, the last units that they reach.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wake <= '0;
+    end else if (!awake) begin
+      wake <= wake + 1'b1;
+    end
+  end
+
+  assign awake = wake == WAKE_BITS'(WAKE_CYCLES);
+
   // Hold ready low after a possible last beat of the slot, because the port
   // register cannot tell in time whether that beat was taken.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       smp_ready <= 1'b0;
     end else begin
-      smp_ready <= !hold_next && !pad_next && room && !last_beat_near && !no_bank;
+      smp_ready <= awake && !hold_next && !pad_next && room && !last_beat_near && !no_bank;
     end
   end
 

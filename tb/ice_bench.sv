@@ -27,6 +27,8 @@ module ice_bench (
   localparam int WARMUP_PRBS = 4;
   localparam int MAX_SLOTS = 1024;
   localparam int RESET_CYCLES = 10;
+  localparam int SETTLE_CYCLES = 8;
+  localparam int REPORT_RESET_EDGES = 3;
   localparam int TAIL_CYCLES = 1500;
   localparam int PROGRESS_LIMIT = 30000;
   localparam int RUN_LIMIT = 500000;
@@ -232,6 +234,9 @@ module ice_bench (
     end
 
     // reset with the first beat already offered
+    // Hold the design's assertions off until the reset has reached every unit,
+    // because the gate-level runs start from random register contents.
+    $assertoff;
     rst_n = 1'b0;
     smp_valid = 1'b0;
     smp_kind = 2'd0;
@@ -242,6 +247,13 @@ module ice_bench (
     repeat (RESET_CYCLES)
       @(negedge clk);
     rst_n = 1'b1;
+    fork
+      begin
+        repeat (SETTLE_CYCLES)
+          @(negedge clk);
+        $asserton;
+      end
+    join_none
 
     // play the stimulus
     for (stimulus_next = 1; stimulus_next <= stimulus_count; stimulus_next++) begin
@@ -452,11 +464,11 @@ module ice_bench (
   always @(posedge clk) begin
     if (rst_n !== 1'b1) begin
 
-      // judge outputs once the reset has acted
+      // judge outputs once the reset has acted; it reaches the report port two edges later
       if (reset_edges > 0) begin
         if (smp_ready !== 1'b0)
           record_error($sformatf("smp_ready is %b during reset", smp_ready));
-        if (rpt_valid !== 1'b0)
+        if (reset_edges >= REPORT_RESET_EDGES && rpt_valid !== 1'b0)
           record_error($sformatf("rpt_valid is %b during reset", rpt_valid));
       end else begin
         settle_at_reset();
