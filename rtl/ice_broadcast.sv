@@ -298,9 +298,24 @@ module ice_broadcast
   end
 
 `ifndef SYNTHESIS
+  // Arm the checks eight cycles after a reset, because gate-level runs start
+  // from random register contents that no check should judge.
+  int unsigned armed_cycles = 0;
+  logic        checks_armed;
+
+  always @(posedge clk) begin
+    if (!centre_reset_n) begin
+      armed_cycles <= 0;
+    end else if (armed_cycles < 8) begin
+      armed_cycles <= armed_cycles + 1;
+    end
+  end
+
+  assign checks_armed = armed_cycles == 8;
+
   // check that the normalizer never meets a sample beat
   always @(posedge clk) begin
-    if (centre_reset_n && vector_valid && centre_valid) begin
+    if (checks_armed && vector_valid && centre_valid) begin
       $error("broadcast: normalizer beat met a sample beat at the centre");
     end
   end

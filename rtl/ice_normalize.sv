@@ -779,12 +779,27 @@ module ice_normalize
   endfunction
 
 `ifndef SYNTHESIS
+  // Arm the checks eight cycles after a reset, because gate-level runs start
+  // from random register contents that no check should judge.
+  int unsigned armed_cycles = 0;
+  logic        checks_armed;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      armed_cycles <= 0;
+    end else if (armed_cycles < 8) begin
+      armed_cycles <= armed_cycles + 1;
+    end
+  end
+
+  assign checks_armed = armed_cycles == 8;
+
   // check that the previous results have been sent before new ones are written
   always @(posedge clk) begin
-    if (rst_n && row_final && collect_last && result_valid && !result_release) begin
+    if (checks_armed && row_final && collect_last && result_valid && !result_release) begin
       $error("normalize: results overwritten before release");
     end
-    if (rst_n && start_request && start_pending) begin
+    if (checks_armed && start_request && start_pending) begin
       $error("normalize: start vector requested twice");
     end
   end

@@ -623,15 +623,30 @@ module ice_sequencer
   end
 
 `ifndef SYNTHESIS
+  // Arm the checks eight cycles after a reset, because gate-level runs start
+  // from random register contents that no check should judge.
+  int unsigned armed_cycles = 0;
+  logic        checks_armed;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      armed_cycles <= 0;
+    end else if (armed_cycles < 8) begin
+      armed_cycles <= armed_cycles + 1;
+    end
+  end
+
+  assign checks_armed = armed_cycles == 8;
+
   // check the sequencer's own rules
   always @(posedge clk) begin
-    if (rst_n && release_armed == 2'b11 && release_timer[0] == 6'd0 && release_timer[1] == 6'd0) begin
+    if (checks_armed && release_armed == 2'b11 && release_timer[0] == 6'd0 && release_timer[1] == 6'd0) begin
       $error("sequencer: both banks released in one cycle");
     end
-    if (rst_n && update_go && issuing) begin
+    if (checks_armed && update_go && issuing) begin
       $error("sequencer: UPDATE and another command in one cycle");
     end
-    if (rst_n && issue_load && update_needed[subband]) begin
+    if (checks_armed && issue_load && update_needed[subband]) begin
       $error("sequencer: LOAD of subband %0d before its update", subband);
     end
   end

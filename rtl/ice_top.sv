@@ -524,6 +524,21 @@ module ice_top
   );
 
 `ifndef SYNTHESIS
+  // Arm the checks eight cycles after a reset, because gate-level runs start
+  // from random register contents that no check should judge.
+  int unsigned armed_cycles = 0;
+  logic        checks_armed;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      armed_cycles <= 0;
+    end else if (armed_cycles < 8) begin
+      armed_cycles <= armed_cycles + 1;
+    end
+  end
+
+  assign checks_armed = armed_cycles == 8;
+
   // Repeat the MACS check at run time, because a simulator build may take the
   // elaboration check as a warning.
   initial begin
@@ -552,7 +567,7 @@ module ice_top
 
   always @(posedge clk) begin
     cycle_count <= cycle_count + 1;
-    if (!tile_reset_n) begin
+    if (!tile_reset_n || !checks_armed) begin
       rows_seen <= 0;
       last_row_cycle <= 0;
       turnaround_open <= 1'b0;
@@ -591,7 +606,7 @@ module ice_top
   bit          done_due [int unsigned];
 
   always @(posedge clk) begin
-    if (!tile_reset_n) begin
+    if (!tile_reset_n || !checks_armed) begin
       done_due.delete();
       drain_open <= 1'b0;
       save_open <= 1'b0;
@@ -669,7 +684,7 @@ module ice_top
 
   // check that the tiles run in lockstep
   always @(posedge clk) begin
-    if (tile_reset_n && (tile_done != '0 && tile_done != '1 || part_valid != '0 && part_valid != '1)) begin
+    if (tile_reset_n && checks_armed && (tile_done != '0 && tile_done != '1 || part_valid != '0 && part_valid != '1)) begin
       $error("top: tiles out of lockstep");
     end
   end
