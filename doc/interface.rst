@@ -330,14 +330,28 @@ Reset clears every control register, the configuration (to its defaults), the
 error count, the slot number and the averaging history of every subband, and
 it sets the dither generator to 0xACE1. It does not clear the SRAMs, and no
 SRAM word is read before this slot, or an update since reset, has written it.
+A reset of one cycle or more resets the whole block.
 
 The block registers the reset along the spine, so it reaches the units in
-turn. ``smp_ready`` is low after the first clock edge at which ``rst_n`` is
-low, and stays low for five cycles after ``rst_n`` rises. ``rpt_valid`` is low
-after the third clock edge at which ``rst_n`` is low, and stays low until the
-report packer has left reset, two cycles after ``rst_n`` rises. A reset of one
-cycle or more resets the whole block. A report that was being sent when reset
-came is cut off. A PRB that was open is lost.
+turn and the two streams leave it at different times. The table counts rising
+edges of ``clk`` from the first one at which ``rst_n`` is low, and cycles
+after reset from the first cycle in which ``rst_n`` is high again.
+
+============= ========== ===============================
+Port          Low from   Low at least to the end of
+============= ========== ===============================
+``smp_ready`` edge 1     cycle 5 after reset
+``rpt_valid`` edge 3     cycle 3 after reset
+============= ========== ===============================
+
+``smp_ready`` can rise in cycle 6 after reset, when every unit has left reset.
+It may still be high in the cycle that ends at edge 1, but a beat handed over
+in that cycle is dropped. A PRB that was open is lost.
+
+A report that was being sent when reset came is cut off at edge 3. Up to that
+edge ``rpt_valid`` can still offer its beats, also after ``rst_n`` has risen
+when the reset lasts one or two cycles. A beat that you take then belongs to
+the report that is cut off, and the rest of that report is not sent.
 
 Where requests meet
 -------------------

@@ -240,9 +240,9 @@ module ice_broadcast
     end
   end
 
-  // Return the releases to the west end. Releases that the sequencer sent
-  // just before its own reset may reach the unpacker after the unpacker's
-  // reset. They only free what that reset has already freed.
+  // Return the releases to the west end. A release sent just before the
+  // sequencer's reset may reach the unpacker after its own reset, where it
+  // frees only what that reset has freed.
   always_ff @(posedge clk) begin
     if (!trunk_reset_n) begin
       return_bank_release <= 1'b0;

@@ -233,8 +233,6 @@ module ice_normalize
   // Store each row sum as its 12 bits from the leading bit down, the length
   // below them and a sticky bit. The shift of the conversion is never less
   // than the length of any row, so no bit that it keeps or rounds is lost.
-  // Find the length in the cycle of the row and shift a cycle later, which
-  // still stores the last row three cycles before its beat is fetched.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       store_valid <= 1'b0;
@@ -251,6 +249,7 @@ module ice_normalize
     store_length_im <= plain_length(red_value[63:32]);
   end
 
+  // shift the row a cycle after its length
   always_ff @(posedge clk) begin
     for (int r = 0; r < RECEIVERS; r++) begin
       if (store_valid && store_select[r]) begin

@@ -59,11 +59,8 @@ module ice_reduce
   logic [30:0]                 magnitude;
 
   // Compress the four tiles of each pair of bays to a sum and a carry word
-  // between the two bays, and register them there. Two levels of full
-  // adders fit beside the tiles' own output delay, where a 31-bit add did
-  // not. Each part is taken in 31 bits: a part of a row sum, or of any share
-  // of it, is at most the sum of its products' magnitudes, 32 x 2^24 = 2^29,
-  // so the sums wrap nowhere.
+  // between the two bays. Two levels of full adders fit beside the tiles'
+  // output delay, where a 31-bit add did not.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pair_valid <= 1'b0;
@@ -84,10 +81,10 @@ module ice_reduce
     end
   end
 
-  // Compress the three pairs to a sum and a carry word at the centre. Peaks
-  // and vector words are reduced by OR instead of by maximum: the OR has the
-  // bit length of the maximum, which is all that the exponent needs, and the
-  // vector words are the same in every tile.
+  // Compress the three pairs at the centre. Peaks and vector words take an
+  // OR instead of a maximum, because the OR has the bit length of the
+  // maximum, which is all that the exponent needs, and the vector words are
+  // the same in every tile.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       saved_valid <= 1'b0;
@@ -157,7 +154,9 @@ module ice_reduce
     return add3(sum_a, carry_a, carry_b);
   endfunction
 
-  // drop the carry out of bit 30, as a 31-bit add does
+  // Add in 31 bits and drop the carry out of bit 30. A part of a row sum, or
+  // of any share of it, is at most the sum of its products' magnitudes,
+  // 32 x 2^24 = 2^29.
   function automatic logic [61:0] add3(input logic [30:0] a, input logic [30:0] b, input logic [30:0] c);
     logic [29:0] carry;
     carry = a[29:0] & b[29:0] | a[29:0] & c[29:0] | b[29:0] & c[29:0];

@@ -152,10 +152,10 @@ module ice_report
     end
   end
 
-  // Drive the port from registers, with a skid register behind them. Only
-  // the output registers and the skid flag follow rpt_ready, so the ready
-  // reaches no logic beyond the pins. Every beat goes into the skid
-  // register as well, which is read only after a stall.
+  // Drive the port from registers with a skid register behind them, so that
+  // rpt_ready reaches only the output registers and the skid flag. Every
+  // beat is also written into the skid register, which is read only after a
+  // stall.
   assign advance = !rpt_valid || rpt_ready;
 
   always_ff @(posedge clk) begin

@@ -174,11 +174,9 @@ module ice_top
   assign scan_out = 16'd0;
 
   // Pipeline the reset. The unpacker and the smp_ready register take rst_n
-  // from the pin, and every other unit a copy that follows the path of its
-  // data: along the trunk to the centre, through the half and bay registers
-  // to the tiles, and from the trunk on to the east end. A beat or command
-  // that left a unit before its reset therefore meets the reset at every
-  // later stage, and no reset wire crosses more than a third of the spine.
+  // from the pin, and every other unit a registered copy that follows the
+  // path of its data, so a beat or command that left a unit before its
+  // reset meets the reset at every later stage.
   always_ff @(posedge clk) begin
     west_reset_n <= rst_n;
     trunk_reset_n <= rst_n;

@@ -3,7 +3,7 @@
 module ice_unpack
   import ice_pkg::*;
 #(
-  // cycles after reset that smp_ready stays low, beyond the first
+  // register stages from rst_n to the last unit's reset, which smp_ready waits out
   parameter int WAKE_CYCLES = 4
 ) (
   input  logic                      clk,
