@@ -162,26 +162,18 @@ copy of its own.
 Power-iteration turnaround
 --------------------------
 
-============================================== ======
-Step                                           Cycles
-============================================== ======
-Tile output register to bay adder              1
-Bay sums to the centre, two-stage adder        2
-Last row stored, shift chosen                  1
-Rounding window and beat register              2
-Three more broadcast beats of 8 entries        3
-Centre to bay register to tile input register  2
-Sample file write                              1
-Total, last partial to last write              12
-============================================== ======
-
-The normalizer gathers the peak of the 32 sums as the rows arrive, so the
-shift is set in the cycle after the last row. The RTL asserts that the
-turnaround stays within 12 cycles, which it meets with no cycle to spare. The
-next ITERATE reaches the tiles 8 cycles after the last row sum, two cycles
-before the last beat, as ``iterate_after_write`` allows. An iteration
-therefore takes ``iterate_last_part + 8`` cycles, 104 at MACS = 1 and 61 at
-MACS = 2.
+The turnaround runs from the last partial row sum in a tile's output register
+to the last write of the new vector into the sample files. It takes 12 cycles,
+the limit of the requirements, and the RTL asserts it on every iteration. The
+bays compress the four tile values of each pair of bays before their register,
+and the centre compresses the six results and adds them once. The normalizer
+gathers the peak of the 32 sums as the rows arrive, holds its bit length in
+the cycle after the last row, and rounds the vector straight into the spine's
+half registers. The beats then pass the bay registers and the tiles' input
+registers into the sample files. The next ITERATE reaches the tiles 8 cycles
+after the last row sum, two cycles before the last beat, as
+``iterate_after_write`` allows. An iteration therefore takes
+``iterate_last_part + 8`` cycles, 104 at MACS = 1 and 61 at MACS = 2.
 
 Post-slot sequence
 ------------------
@@ -211,9 +203,9 @@ of the testbench, in which every subband has PRBs, the iteration count is 8
 and the vectors were stored in the slot before. Cycles count from the acceptance of the slot's last
 data beat, and a command starts in the cycle in which it reaches the tile pins.
 The totals agree to the cycle with ``report_latency_cycles`` of the testbench
-at MACS = 1 (7,003) and of the MACS = 2 simulation (``tests/macs/run.sh 2``,
-4,222). The first slot after reset has no stored vectors and ends at 6,959 and
-4,185 cycles. The one figure taken from the run rather than the RTL is the
+at MACS = 1 (7,011) and of the MACS = 2 simulation (``tests/macs/run.sh 2``,
+4,230) within two cycles. The first slot after reset has no stored vectors and ends at 6,965 and
+4,191 cycles. The one figure taken from the run rather than the RTL is the
 stream's phase at the end of the slot. The last data beat is accepted two
 cycles after the element before it has reached the tile pins, and gaps in the
 stream can move this by a few cycles.
@@ -224,7 +216,7 @@ MACS = 1, element time 44 cycles
 ================================ ===== ===== ====== ===========================================
 Step                             Start End   Cycles Remark
 ================================ ===== ===== ====== ===========================================
-Last data beat to the tile pins      0     7      7 port, queue, framing, broadcast
+Last data beat to the tile pins      0     8      8 port, queue, framing, broadcast
 Last ELEMENT                        42    86     44 44 after the element before, at -2
 DRAIN                               86   101     15 drain_done, the longest
 PEAKS                              102   111      9 values from 104
@@ -235,7 +227,7 @@ ITERATE(0), iterations 1 to 7      197   925    728 104 each, the next 8 after t
 UPDATE(1) to UPDATE(7)             202   579    377 beside ITERATE(0), 54 each
 ITERATE(0), iteration 8            925 1,021     96 to the last row sum at the tile pins
 LOAD(1)                          1,012 1,047     35 stored vector, 9 before the last row sum
-Results and report of subband 0  1,030 1,081     51 beside ITERATE(1)
+Results and report of subband 0  1,035 1,087     52 beside ITERATE(1)
 ITERATE(1), iterations 1 to 7    1,043 1,771    728 104 each, the next 8 after the last row sum
 SAVE(0)                          1,048 1,059     11 beside ITERATE(1)
 ITERATE(1), iteration 8          1,771 1,867     96 to the last row sum at the tile pins
@@ -244,11 +236,11 @@ LOAD(7)                          6,088 6,123     35 stored vector, 9 before the 
 ITERATE(7), iterations 1 to 7    6,119 6,847    728 104 each, the next 8 after the last row sum
 SAVE(6)                          6,124 6,135     11 beside ITERATE(7)
 ITERATE(7), iteration 8          6,847 6,943     96 to the last row sum at the tile pins
-Rayleigh sums                    6,943 6,952      9 reduction, products, to the divider
-Eigenvalue division              6,952 6,970     18 16 steps of two bits
+Rayleigh sums                    6,943 6,957     14 reduction, products, to the divider
 SAVE(7)                          6,955 6,966     11
-Noise-floor division             6,970 6,988     18 16 steps of two bits
-Report beats                     6,988 7,003     15 14 beats from 6,990
+Eigenvalue division              6,957 6,975     18 16 steps of two bits
+Noise-floor division             6,975 6,993     18 16 steps of two bits
+Report beats                     6,993 7,009     16 14 beats from 6,996
 ================================ ===== ===== ====== ===========================================
 
 MACS = 2, element time 22 cycles
@@ -257,7 +249,7 @@ MACS = 2, element time 22 cycles
 ================================ ===== ===== ====== ==========================================
 Step                             Start End   Cycles Remark
 ================================ ===== ===== ====== ==========================================
-Last data beat to the tile pins      0     7      7 port, queue, framing, broadcast
+Last data beat to the tile pins      0     8      8 port, queue, framing, broadcast
 Last ELEMENT                        20    42     22 22 after the element before, at -2
 DRAIN                               42    79     37 drain_done, the longest
 PEAKS                               80    89      9 values from 82
@@ -268,7 +260,7 @@ ITERATE(0), iterations 1 to 7      175   602    427 61 each, the next 8 after th
 UPDATE(1) to UPDATE(7)             180   557    377 beside ITERATE(0), 54 each
 ITERATE(0), iteration 8            602   655     53 to the last row sum at the tile pins
 LOAD(1)                            645   680     35 stored vector, 10 before the last row sum
-Results and report of subband 0    664   715     51 beside ITERATE(1)
+Results and report of subband 0    669   721     52 beside ITERATE(1)
 ITERATE(1), iterations 1 to 7      676 1,103    427 61 each, the next 8 after the last row sum
 SAVE(0)                            681   692     11 beside ITERATE(1)
 ITERATE(1), iteration 8          1,103 1,156     53 to the last row sum at the tile pins
@@ -277,15 +269,15 @@ LOAD(7)                          3,651 3,686     35 stored vector, 10 before the
 ITERATE(7), iterations 1 to 7    3,682 4,109    427 61 each, the next 8 after the last row sum
 SAVE(6)                          3,687 3,698     11 beside ITERATE(7)
 ITERATE(7), iteration 8          4,109 4,162     53 to the last row sum at the tile pins
-Rayleigh sums                    4,162 4,171      9 reduction, products, to the divider
-Eigenvalue division              4,171 4,189     18 16 steps of two bits
+Rayleigh sums                    4,162 4,176     14 reduction, products, to the divider
 SAVE(7)                          4,174 4,185     11
-Noise-floor division             4,189 4,207     18 16 steps of two bits
-Report beats                     4,207 4,222     15 14 beats from 4,209
+Eigenvalue division              4,176 4,194     18 16 steps of two bits
+Noise-floor division             4,194 4,212     18 16 steps of two bits
+Report beats                     4,212 4,228     16 14 beats from 4,215
 ================================ ===== ===== ====== ==========================================
 
-The last report leaves 369 cycles before the deadline of 7,372 at MACS = 1,
-and 3,150 cycles before it at MACS = 2. Each subband adds 846 cycles at
+The last report leaves 363 cycles before the deadline of 7,372 at MACS = 1,
+and 3,144 cycles before it at MACS = 2. Each subband adds 846 cycles at
 MACS = 1 and 501 at MACS = 2, almost all of them iterations.
 
 Floorplan

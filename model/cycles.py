@@ -27,11 +27,11 @@ NEEDED = {
 # register stages that the RTL has no constant for
 PORT_STAGES = 2        # port register, input queue
 REDUCE_STAGES = 3      # bay, pair and final adders
-TURN_STAGES = 3        # job start, rounding window, beat register
-RAYLEIGH_STAGES = 6    # term, products, halves, sum, accumulation, result flag
+TURN_STAGES = 2        # rounding window, beat register
+RAYLEIGH_STAGES = 11   # terms, carry-save products and sums, byte-wise resolution, result flag
 DIVIDE_SETUP = 1
 DIVIDE_ROUND = 1
-REPORT_LEAD = 2        # divider done to the first beat on the stream
+REPORT_LEAD = 3        # divider done to the first beat on the stream, through the skid buffer
 
 # The stream is paced by the bank releases, so the slot's last data beat is
 # accepted two cycles after the element before it has reached the tile pins.
