@@ -29,7 +29,10 @@ module xprop_top_bench;
   logic [15:0]  scan_out;
 
   int reset_cycles = 10;
-  int settle_edges = 2;
+  int settle_edges = 6;
+
+  // the reset reaches the report port at the third edge
+  localparam int REPORT_RESET_EDGES = 3;
   int cycle = 0;
   int reset_edges = 0;
   int errors = 0;
@@ -55,7 +58,7 @@ module xprop_top_bench;
 
   always #(PERIOD_NS / 2.0) clk = ~clk;
 
-  // The tiles register their reset, so their state is known only after the second edge
+  // The reset reaches the tiles through the spine's registers, so their state is known only after the sixth edge
   // (settle_edges). Hold the design's assertions off until then, since with a one-cycle
   // reset they would sample the unknown state before it.
   initial begin
@@ -105,12 +108,16 @@ module xprop_top_bench;
     cycle <= cycle + 1;
     if (rst_n === 1'b0) begin
       reset_edges++;
-      if (reset_edges >= 2 && (smp_ready !== 1'b0 || rpt_valid !== 1'b0))
-        fail($sformatf("smp_ready %b rpt_valid %b in cycle %0d of reset", smp_ready, rpt_valid, reset_edges));
-      if (reset_edges >= 2 && $isunknown(rpt_last))
+      if (reset_edges >= 2 && smp_ready !== 1'b0)
+        fail($sformatf("smp_ready %b in cycle %0d of reset", smp_ready, reset_edges));
+      if (reset_edges >= REPORT_RESET_EDGES + 1 && rpt_valid !== 1'b0)
+        fail($sformatf("rpt_valid %b in cycle %0d of reset", rpt_valid, reset_edges));
+      if (reset_edges >= REPORT_RESET_EDGES + 1 && $isunknown(rpt_last))
         fail($sformatf("rpt_last %b in cycle %0d of reset", rpt_last, reset_edges));
     end else if (judging) begin
-      if ($isunknown({smp_ready, rpt_valid, rpt_last}))
+      // A reset shorter than three cycles still reaches the report port at its third edge
+      reset_edges++;
+      if ($isunknown(smp_ready) || reset_edges > REPORT_RESET_EDGES && $isunknown({rpt_valid, rpt_last}))
         fail($sformatf("unknown control output: smp_ready %b rpt_valid %b rpt_last %b", smp_ready, rpt_valid,
                        rpt_last));
       if (rpt_valid === 1'b1 && rpt_ready === 1'b1) begin
