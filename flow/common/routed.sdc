@@ -1,0 +1,20 @@
+# Layout constraints from the clock tree on
+
+# Start from the level's functional constraints, with the sign-off port budgets. The
+# tighter budgets that placement uses leave the bank requests no room for the hold
+# buffers that their -55 ps minimum needs once the tree is built.
+source [file join [file dirname [info script]] .. constraints $::env(DESIGN_NAME)_func.sdc]
+
+# Free scan_en, so that the shift paths get their hold repaired at the functional clock.
+# Sign-off holds it by case analysis in each of its modes.
+unset_case_analysis [get_ports scan_en]
+
+# The enable changes only between shift and capture, and sign-off never times it.
+set_false_path -from [get_ports scan_en]
+
+# Scan shift gives the tile's bank read data a minimum input delay of 0, against 150 ps
+# in functional mode, so repair their hold to the lower one.
+set bank_data [get_ports -quiet {slot_rdata* avg_rdata*}]
+if {[llength $bank_data]} {
+  set_input_delay {*}$outside -min 0 $bank_data
+}

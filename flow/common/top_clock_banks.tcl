@@ -1,0 +1,87 @@
+# ice_top bank clocks and timing repair
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc box_centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Gather the leaf buffers of the tree: clock buffers whose nets clock registers
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver NULL
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      incr registers
+    }
+  }
+  if {$driver ne "NULL" && $registers > 0 && [string match BUF* [[$driver getMaster] getName]]} {
+    lappend leaves [list $driver {*}[box_centre [$driver getBBox]]]
+  }
+}
+if {[llength $leaves] == 0} {
+  utl::error FLW 941 "bank clocks: the tree has no leaf buffer"
+}
+
+# Give each bank a leaf buffer of its own, fed from the net that feeds the nearest leaf
+# buffer and placed at the bank's clock pin. The bank is then clocked with the registers
+# of that leaf, and so, through the tree's balance, with the tiles' registers. A bank's
+# clock pin is 25 fF, which would slow a whole leaf if it hung there.
+set bank_buffer [[ord::get_db] findMaster $::env(CLOCK_BANK_CELL)]
+set ::bank_clock_buffers {}
+foreach name $::bank_clock_pins {
+  set inst [$block findInst $name]
+  set pin [$inst findITerm clk]
+  lassign [box_centre [$pin getBBox]] x y
+  set nearest {}
+  foreach leaf $leaves {
+    lassign $leaf driver leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$nearest eq {} || $distance < [lindex $nearest 1]} {
+      set nearest [list $driver $distance]
+    }
+  }
+  set feed [[[lindex $nearest 0] findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $bank_buffer "clkbank_[$inst getId]"]
+  set net [odb::dbNet_create $block "clkbank_[$inst getId]"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+
+  # Stand the buffer next to the pin, just past the rows' halo round the bank, where
+  # legalizing finds its row
+  set bank_box [$inst getBBox]
+  set width [[$buffer getMaster] getWidth]
+  set clearance [expr {int($::env(CLOCK_BANK_CLEARANCE) * $dbu)}]
+  if {$x - [$bank_box xMin] < [$bank_box xMax] - $x} {
+    set buffer_x [expr {[$bank_box xMin] - $width - $clearance}]
+  } else {
+    set buffer_x [expr {[$bank_box xMax] + $clearance}]
+  }
+  $buffer setLocation $buffer_x $y
+  $buffer setPlacementStatus PLACED
+  lappend ::bank_clock_buffers [list $buffer $pin]
+  utl::report [format "bank clocks: %s from %s, %.1f um from the leaf buffer" $name [$feed getName] \
+    [expr {double([lindex $nearest 1]) / $dbu}]]
+}
+global_connect
+
+# Buffer the output ports and repair timing with the constraints read again
+source [file join [file dirname [info script]] tree_repair.tcl]
+
+# Tell how far legalizing took each bank's clock buffer from its pin
+foreach entry $::bank_clock_buffers {
+  lassign $entry buffer pin
+  lassign [box_centre [$buffer getBBox]] buffer_x buffer_y
+  lassign [box_centre [$pin getBBox]] x y
+  utl::report [format "bank clocks: %s stands %.1f um from %s" [$buffer getName] \
+    [expr {double(abs($buffer_x - $x) + abs($buffer_y - $y)) / $dbu}] [[$pin getInst] getName]]
+}

@@ -1,0 +1,179 @@
+# Clock tree, routing, GDS and views of ice_tile and ice_top
+
+ROUTE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+ifndef pnr_dir
+include $(ROUTE_ROOT)/flow/pnr.mk
+endif
+include $(ROUTE_ROOT)/tools/route_tools.mk
+
+ROUTE_HOOKS := $(ROUTE_ROOT)/flow/common
+
+# Threads and cores of each level
+ROUTE_CORES ?= 8
+ROUTE_CPUS_ice_tile ?= 7-14
+ROUTE_CPUS_ice_top ?= 7-14
+
+# Settings of each level beyond its config.mk. The constraints are read again after the
+# tree, in the stage's own hook.
+ROUTE_SDC := $(ROUTE_HOOKS)/routed.sdc
+ROUTE_PORT_BUFFER := BUFx4_ASAP7_75t_L
+ROUTE_SETTINGS_ice_tile = \
+	CTS_SDC_FILE=$(ROUTE_SDC) \
+	PRE_CTS_TCL=$(ROUTE_HOOKS)/clock_wires.tcl \
+	POST_CTS_TCL=$(ROUTE_HOOKS)/tree_repair.tcl \
+	PORT_BUFFER_CELL=$(ROUTE_PORT_BUFFER) \
+	CTS_ARGS='$(call route_cts_args)'
+
+# The top's tree starts at the spine centre. The banks' clock pins leave the tree while
+# it is built and join its register branches after. The router's own settings come
+# ahead of the tree and of global routing. Detailed routing may take further calls over
+# the crowded spine, and M8 and M9 get their resistance for the final report.
+TILE_GDS := $(call pnr_results,ice_tile)/6_final.gds
+ROUTE_SETTINGS_ice_top = \
+	CTS_SDC_FILE=$(ROUTE_SDC) \
+	PRE_CTS_TCL=$(ROUTE_HOOKS)/top_clock_root.tcl \
+	CLOCK_ROOT_CELL=BUFx24_ASAP7_75t_L \
+	CLOCK_BANK_CELL=BUFx8_ASAP7_75t_L \
+	CLOCK_BANK_CLEARANCE=2.5 \
+	PORT_BUFFER_CELL=$(ROUTE_PORT_BUFFER) \
+	POST_CTS_TCL=$(ROUTE_HOOKS)/top_clock_banks.tcl \
+	CTS_ARGS='$(call route_cts_args,-clk_nets {clk clk_spine} $(ROUTE_TOP_CTS_ARGS))' \
+	ROUTE_TOOL_SETUP=$(ROUTE_TOOL_SETUP) \
+	PRE_GLOBAL_ROUTE_TCL=$(ROUTE_TOOL_SETUP) \
+	POST_DETAIL_ROUTE_TCL=$(ROUTE_HOOKS)/route_again.tcl \
+	ROUTE_AGAIN_ROUNDS=4 \
+	PRE_FINAL_REPORT_TCL=$(ROUTE_HOOKS)/upper_layer_rc.tcl \
+	ADDITIONAL_GDS=$(TILE_GDS)
+
+# Run stock flow targets for one level with 8 threads: $(call route_flow,LEVEL,TARGETS)
+route_flow = taskset -c $(ROUTE_CPUS_$(1)) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(PNR_ROOT)/flow/$(1)/config.mk \
+	WORK_HOME=$(call pnr_dir,$(1)) \
+	OPENROAD_EXE=$(PNR_OPENROAD_EXE) \
+	NUM_CORES=$(ROUTE_CORES) \
+	DONT_USE_CELLS='$(PNR_DONT_USE)' \
+	SYNTH_NETLIST_FILES=$(PNR_NETLIST_$(1)) \
+	SDC_FILE=$(PNR_SDC_$(1)) \
+	ICE_BUILD=$(PNR_BUILD) \
+	$(ROUTE_SETTINGS_$(1)) \
+	$(2)
+
+# Write a stage's timing summary: $(call route_report,LEVEL,STAGE)
+route_report = REPORT_STAGE=$(2) $(call route_flow,$(1),run RUN_SCRIPT=$(ROUTE_HOOKS)/report_route.tcl \
+	RUN_LOG_NAME_STEM=$(2)_slack) && cp $(call pnr_dir,$(1))/reports/asap7/$(1)/base/$(2)_slack.rpt $(call pnr_dir,$(1))/
+
+# Hooks of each level's clock tree
+route_cts_hooks_ice_tile = $(addprefix $(ROUTE_HOOKS)/,clock_wires.tcl tree_repair.tcl port_buffers.tcl post_cts.tcl)
+route_cts_hooks_ice_top = $(addprefix $(ROUTE_HOOKS)/,clock_wires.tcl top_clock_root.tcl top_clock_banks.tcl \
+	tree_repair.tcl port_buffers.tcl post_cts.tcl) $(ROUTE_TOOL_SETUP) $(PNR_TILE_VIEWS)
+route_grt_hooks_ice_top = $(ROUTE_TOOL_SETUP)
+route_detail_hooks_ice_top = $(ROUTE_HOOKS)/route_again.tcl
+route_final_hooks_ice_top = $(ROUTE_HOOKS)/upper_layer_rc.tcl
+
+# Inputs of each stage beyond the stage before
+route_cts_inputs = $(addprefix $(call pnr_results,$(1))/,3_place.odb 3_place.sdc) $(route_cts_hooks_$(1)) \
+	$(PNR_ROOT)/flow/$(1)/config.mk $(ROUTE_SDC) $(PNR_ROOT)/flow/constraints/$(1)_func.sdc
+route_grt_inputs = $(addprefix $(call pnr_results,$(1))/,4_cts.odb 4_cts.sdc) $(route_grt_hooks_$(1))
+route_detail_inputs = $(addprefix $(call pnr_results,$(1))/,5_1_grt.odb 5_1_grt.sdc) $(route_detail_hooks_$(1))
+route_final_inputs = $(addprefix $(call pnr_results,$(1))/,5_route.odb 5_route.sdc) $(route_final_hooks_$(1))
+route_gds_inputs = $(call pnr_results,$(1))/6_final.def $(if $(filter ice_top,$(1)),$(TILE_GDS))
+
+# Content stamp of a stage: its input files and the level's settings, so that a stage
+# reruns on a change of either and never on a date alone
+define route_stamp
+	$(shell mkdir -p $(@D))$(file >$@.settings,$(2))
+	@sha256sum $(1) $@.settings > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: $@"; fi
+endef
+
+# Stages of one level: clock tree with timing repair, global route with repair, detailed
+# route with fill cells, final database and extraction, GDS. Each stage reruns when the
+# content of its inputs changes.
+define route_level
+$(call pnr_dir,$(1))/stamps/cts: $(call pnr_results,$(1))/3_place.odb FORCE
+	$$(call route_stamp,$(call route_cts_inputs,$(1)),$$(ROUTE_SETTINGS_$(1)))
+
+$(call pnr_results,$(1))/4_cts.odb: $(call pnr_dir,$(1))/stamps/cts
+	@echo "$(1): clock tree and timing repair"
+	$(call route_flow,$(1),do-cts)
+	$(call route_report,$(1),4_cts)
+
+$(call pnr_dir,$(1))/stamps/grt: $(call pnr_results,$(1))/4_cts.odb FORCE
+	$$(call route_stamp,$(call route_grt_inputs,$(1)),$$(ROUTE_SETTINGS_$(1)))
+
+$(call pnr_results,$(1))/5_1_grt.odb: $(call pnr_dir,$(1))/stamps/grt
+	@echo "$(1): global route and timing repair"
+	$(call route_flow,$(1),do-5_1_grt)
+	$(call route_report,$(1),5_1_grt)
+
+$(call pnr_dir,$(1))/stamps/detail: $(call pnr_results,$(1))/5_1_grt.odb FORCE
+	$$(call route_stamp,$(call route_detail_inputs,$(1)),$$(ROUTE_SETTINGS_$(1)))
+
+$(call pnr_results,$(1))/5_route.odb: $(call pnr_dir,$(1))/stamps/detail
+	@echo "$(1): detailed route and fill cells"
+	$(call route_flow,$(1),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+$(call pnr_dir,$(1))/stamps/final: $(call pnr_results,$(1))/5_route.odb FORCE
+	$$(call route_stamp,$(call route_final_inputs,$(1)),$$(ROUTE_SETTINGS_$(1)))
+
+$(call pnr_results,$(1))/6_final.def: $(call pnr_dir,$(1))/stamps/final
+	@echo "$(1): final database, DEF and extraction"
+	$(call route_flow,$(1),do-finish)
+	cp $(call pnr_results,$(1))/6_final.def $(call pnr_dir,$(1))/final.def
+	$(call route_report,$(1),6_final)
+
+$(call pnr_dir,$(1))/stamps/gds: $(call pnr_results,$(1))/6_final.def $(if $(filter ice_top,$(1)),$(TILE_GDS)) FORCE
+	$$(call route_stamp,$(call route_gds_inputs,$(1)),$$(ROUTE_SETTINGS_$(1)))
+
+$(call pnr_results,$(1))/6_final.gds: $(call pnr_dir,$(1))/stamps/gds
+	@echo "$(1): GDS"
+	$(call route_flow,$(1),do-gds)
+
+$(call pnr_dir,$(1))/final.def: $(call pnr_results,$(1))/6_final.def
+
+$(1)-cts: $(call pnr_results,$(1))/4_cts.odb
+$(1)-grt: $(call pnr_results,$(1))/5_1_grt.odb
+$(1)-route: $(call pnr_results,$(1))/5_route.odb
+$(1)-final: $(call pnr_results,$(1))/6_final.def $(call pnr_results,$(1))/6_final.gds
+
+.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-final
+endef
+
+$(foreach level,$(PNR_LEVELS),$(eval $(call route_level,$(level))))
+
+# Tile views from the routed tile, in place of those from placement. One session a
+# corner, since with several loaded every view gets the slow clock-to-output. The
+# constraints lose their driving cells, which would count into every arc, and their
+# derates, which the top applies to the tile's arcs again.
+ROUTE_VIEW_SDC := $(call pnr_results,ice_tile)/6_final_views.sdc
+
+$(PNR_TILE_VIEWS) &: $(call pnr_results,ice_tile)/6_final.def $(ROUTE_HOOKS)/write_routed_views.tcl
+	@echo "ice_tile: abstract and timing views of the routed tile"
+	mkdir -p $(PNR_VIEWS)
+	sed -e '/set_driving_cell/d' -e '/set_timing_derate/d' $(call pnr_results,ice_tile)/6_final.sdc > $(ROUTE_VIEW_SDC)
+	for corner in $(PNR_VIEW_CORNERS); do \
+	  VIEWS_DIR=$(PNR_VIEWS) $(call route_flow,ice_tile,run CORNERS=$$corner \
+	    RUN_SCRIPT=$(ROUTE_HOOKS)/write_routed_views.tcl RUN_LOG_NAME_STEM=routed_views_$$corner) || exit 1; \
+	done
+
+ice_tile-routed: ice_tile-final $(PNR_TILE_VIEWS)
+ice_top-routed: ice_top-final
+
+# Pictures of the routed layouts, each under 300 kB
+ROUTE_IMAGES := $(PNR_ROOT)/doc/images/ice_tile_routed.png $(PNR_ROOT)/doc/images/ice_top_routed.png
+ROUTE_IMAGE_BYTES := 300000
+
+$(PNR_ROOT)/doc/images/%_routed.png: $(PNR_BUILD)/%/pnr/final.def $(ROUTE_HOOKS)/routed_image.tcl
+	mkdir -p $(@D)
+	IMAGE_LEFS="$(PNR_LEFS) $(if $(filter ice_top,$*),$(PNR_VIEWS)/ice_tile.lef)" IMAGE_DEF=$< IMAGE_FILE=$(@:.png=.new.png) \
+	  IMAGE_WIDTH=$(if $(filter ice_top,$*),800,440) \
+	  QT_QPA_PLATFORM=offscreen taskset -c $(ROUTE_CPUS_$*) openroad -no_splash -exit $(ROUTE_HOOKS)/routed_image.tcl
+	@size=$$(stat -c %s $(@:.png=.new.png)); if [ $$size -ge $(ROUTE_IMAGE_BYTES) ]; then \
+	  echo "$(notdir $@): $$size bytes, over $(ROUTE_IMAGE_BYTES)"; rm $(@:.png=.new.png); exit 1; fi
+	mv $(@:.png=.new.png) $@
+
+route-images: $(ROUTE_IMAGES)
+
+route: ice_tile-routed ice_top-routed route-images
+
+.PHONY: ice_tile-routed ice_top-routed route-images route
