@@ -81,3 +81,14 @@ The netlist was synthesized again at 14:13, while the first run went on, and
 the fixed layout comes from that netlist, so the checks left out of the
 second run (equivalence, the RTL check, gate simulation, power and drop) have
 not yet judged it. A whole run on it is recorded below once it ends.
+
+Gate simulations after the fix of the top's checks
+--------------------------------------------------
+
+The top's simulation checks now wait eight cycles after their unit's reset
+(commit ``3f55340``). The gate simulations of the tile were run again alone::
+
+    signoff run signoff/ice_tile.toml --only gatesim --out build/verif/gatesim_tile -j 3
+
+All 24 runs passed, on the synthesized and on the routed tile, from three
+random starts and from all ones, so their rows left ``signoff/pending``.
