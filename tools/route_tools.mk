@@ -8,9 +8,5 @@ ROUTE_CTS_SKEW ?= 20
 route_cts_args = -sink_clustering_enable -repair_clock_nets -balance_levels \
 	-buf_list {$(ROUTE_CTS_BUFFERS)} -max_skew $(ROUTE_CTS_SKEW) $(1)
 
-# The top's west end is narrow and full, and its leaves were left with 100 ps edges.
-# Hold its register pins to 70 ps at the slow corner, which the builder aims 20% under.
-ROUTE_TOP_CTS_ARGS ?= -max_sink_slew 70
-
 # Tcl that the top's hooks source ahead of the tree and of global routing
 ROUTE_TOOL_SETUP := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/route_setup.tcl
