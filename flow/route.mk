@@ -37,7 +37,7 @@ ROUTE_SETTINGS_ice_top = \
 	CLOCK_BANK_CLEARANCE=2.5 \
 	PORT_BUFFER_CELL=$(ROUTE_PORT_BUFFER) \
 	POST_CTS_TCL=$(ROUTE_HOOKS)/top_clock_banks.tcl \
-	CTS_ARGS='$(call route_cts_args,-clk_nets {clk clk_spine} $(ROUTE_TOP_CTS_ARGS))' \
+	CTS_ARGS='$(call route_cts_args,-clk_nets {clk clk_spine})' \
 	ROUTE_TOOL_SETUP=$(ROUTE_TOOL_SETUP) \
 	PRE_GLOBAL_ROUTE_TCL=$(ROUTE_TOOL_SETUP) \
 	POST_DETAIL_ROUTE_TCL=$(ROUTE_HOOKS)/route_again.tcl \
@@ -113,6 +113,10 @@ $(call pnr_results,$(1))/5_route.odb: $(call pnr_dir,$(1))/stamps/detail
 	@echo "$(1): detailed route and fill cells"
 	$(call route_flow,$(1),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
+$(call pnr_dir,$(1))/routed.def: $(call pnr_results,$(1))/5_route.odb
+	ODB_FILE=$$< DEF_FILE=$$@ $(call route_flow,$(1),run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl \
+	  RUN_LOG_NAME_STEM=5_route_def)
+
 $(call pnr_dir,$(1))/stamps/final: $(call pnr_results,$(1))/5_route.odb FORCE
 	$$(call route_stamp,$(call route_final_inputs,$(1)),$$(ROUTE_SETTINGS_$(1)))
 
@@ -133,7 +137,7 @@ $(call pnr_dir,$(1))/final.def: $(call pnr_results,$(1))/6_final.def
 
 $(1)-cts: $(call pnr_results,$(1))/4_cts.odb
 $(1)-grt: $(call pnr_results,$(1))/5_1_grt.odb
-$(1)-route: $(call pnr_results,$(1))/5_route.odb
+$(1)-route: $(call pnr_results,$(1))/5_route.odb $(call pnr_dir,$(1))/routed.def
 $(1)-final: $(call pnr_results,$(1))/6_final.def $(call pnr_results,$(1))/6_final.gds
 
 .PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-final
@@ -163,7 +167,7 @@ ice_top-routed: ice_top-final
 ROUTE_IMAGES := $(PNR_ROOT)/doc/images/ice_tile_routed.png $(PNR_ROOT)/doc/images/ice_top_routed.png
 ROUTE_IMAGE_BYTES := 300000
 
-$(PNR_ROOT)/doc/images/%_routed.png: $(PNR_BUILD)/%/pnr/final.def $(ROUTE_HOOKS)/routed_image.tcl
+$(PNR_ROOT)/doc/images/%_routed.png: $(PNR_BUILD)/%/pnr/routed.def $(ROUTE_HOOKS)/routed_image.tcl
 	mkdir -p $(@D)
 	IMAGE_LEFS="$(PNR_LEFS) $(if $(filter ice_top,$*),$(PNR_VIEWS)/ice_tile.lef)" IMAGE_DEF=$< IMAGE_FILE=$(@:.png=.new.png) \
 	  IMAGE_WIDTH=$(if $(filter ice_top,$*),800,440) \

@@ -2,14 +2,14 @@ Tile clock tree and routing
 ===========================
 
 The placed tile was taken to GDS and to its hand-off views with
-``make ice_tile-routed`` (``flow/route.mk``, included after ``flow/pnr.mk``).
-The stages are the clock tree with timing repair, global routing with repair,
-detailed routing with fill cells, the final database, DEF and extraction, the
-GDS, and one timing view a corner with the LEF abstract. Each stage ran on 8
-threads pinned to cores 7 to 14, and the whole chain took about three
-minutes. The figures below are from the second build, on the placement of
-14:15. The first build, on the placement before it, gave the same tree and
-ended at +19.0 ps of setup and +8.0 ps of hold.
+``make -f flow/route.mk ice_tile-routed``. The stages are the clock tree with
+timing repair, global routing with repair, detailed routing with fill cells,
+the final database, DEF and extraction, the GDS, and one timing view a corner
+with the LEF abstract. Each stage ran on 8 threads pinned to a set of cores,
+and the whole chain took about three minutes. The figures below are from the
+last build, on the tile's latest placement, which the sign-off record judged.
+The first build, on the placement before it, gave the same tree and ended at
++19.0 ps of setup and +8.0 ps of hold.
 
 Settings
 --------
@@ -49,12 +49,9 @@ Clock tree
 ~~~~~~~~~~
 
 The tree has 687 buffers, 530 of them at the leaves, and is 5 to 7 levels
-deep. The tree builder reports:
-
-.. code-block:: text
-
-   [INFO CTS-0901]  Latency 198.9 - 239.2 ps, skew 40.2 ps, largest slew at a register 41.8 ps, wire 19571 um
-   [WARNING CTS-0927] clk reaches a clock gate or divider 149.6 ps before its last register.
+deep. By the tree builder's own count its latency runs from 199 to 239 ps at
+SS, a skew of 40 ps, with 42 ps edges at the registers and 19,571 um of clock
+wire.
 
 The 56 clock gates of the register files are balanced with the free branches,
 so their registers arrive with the others and the gates themselves 150 ps
@@ -75,32 +72,34 @@ Routing
 
 Global routing ended with 6 gcell edges over the capacity that the router
 keeps after its 25% layer reserve, each by one track, and none short of real
-tracks. Detailed routing closed in 11 iterations with no violation. The
-signal wire is 273,000 um.
+tracks. Detailed routing closed in 11 iterations with no violation. Sign-off
+counts 209,300 um of signal wire.
 
 Cause and fix
 -------------
 
 With the placement constraints still loaded after the tree, the first build
 ended at -25 ps of setup and -40 ps of hold, and repair took its own steps
-back round after round. The bank requests need about 40 ps of hold delay for their
--55 ps minimum, and the 540 ps output budget that placement gives them leaves
-no room for it. From the tree on, the stages now read the functional budgets
+back round after round. The bank requests need about 40 ps of hold delay for
+their -55 ps minimum, and the 540 ps output budget that placement gives them
+leaves no room for it. From the tree on, the stages now read the functional budgets
 (``slot_*`` and ``avg_*`` requests at 200 ps), and the tree stage ended at
 +15.9 ps and +10.0 ps.
 
 The first sign-off run found a scan output without a buffer and hold misses
 in shift mode on the bank read data (record Tile sign-off). Stitching had put
 the last flop of each chain straight on its ``scan_out`` port, so the tree
-stage now gives each output port a buffer of its own. Shift mode gives the
-bank read data a minimum input delay of 0, against 150 ps in functional mode,
-and the flow now repairs their hold to the lower figure.
+stage now gives each output port a buffer of its own, with names that carry
+no brackets and differ between the buffer and its net, as the extraction
+needs. Shift mode gives the bank read data a minimum input delay of 0,
+against 150 ps in functional mode, and the flow now repairs their hold to the
+lower figure.
 
 Not checked
 -----------
 
 * The tile was timed alone. Flat timing at the top read hold inside a block
   4 to 6 ps worse on another design, and the tile keeps 5 ps at the fast
-  corner after routing.
-* The placement changed twice while this work ran. The sign-off records name
-  the layout that they judged.
+  corner after routing (6.4 ps by sign-off).
+* The views leave out the constraints' derates as well as their driving
+  cells, because the top's constraints derate the tile's arcs again.

@@ -25,9 +25,12 @@ foreach bterm [$block getBTerms] {
     continue
   }
 
-  # Move the port onto a new net behind a buffer at the port's pin
-  set buffer [odb::dbInst_create $block $port_buffer "port_[$bterm getName]"]
-  set port_net [odb::dbNet_create $block "port_[$bterm getName]"]
+  # Move the port onto a new net behind a buffer at the port's pin. The names keep no
+  # brackets, which parasitics files would read as a bus bit, and the buffer and the net
+  # get names of their own, which a netlist needs.
+  set name [string trim [regsub -all {[^A-Za-z0-9]+} [$bterm getName] _] _]
+  set buffer [odb::dbInst_create $block $port_buffer "port_buffer_$name"]
+  set port_net [odb::dbNet_create $block "port_$name"]
   $bterm disconnect
   $bterm connect $port_net
   [$buffer findITerm A] connect $net

@@ -12,7 +12,7 @@ if {![string match {[1-3]_*} $stage]} {
 # Read the extracted parasitics once for each corner, else estimate them
 set spef $::env(RESULTS_DIR)/$stage.spef
 if {[file exists $spef]} {
-  set parasitics "extracted"
+  set parasitics "extraction"
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
@@ -48,9 +48,10 @@ puts $stream [format "worst hold slack (slow): %.1f ps" [worst_slack -min -corne
 puts $stream "cells: $cells, of which buffers: $buffers"
 close $stream
 
-# Give the clock arrival at the registers and at each kind of macro, late at the slow corner
-proc arrival_range {pins} {
-  set times [lsort -real [lmap pin $pins {get_property $pin arrival_max_rise}]]
+# Give the clock arrival at the registers and at each kind of macro, late at the slow
+# corner and early at the fast one, and the skew and latency, once there is a tree
+proc arrival_range {pins side} {
+  set times [lsort -real [lmap pin $pins {get_property $pin arrival_${side}_rise}]]
   set count [llength $times]
   return [format "%d pins, %.1f to %.1f ps, median %.1f" $count [lindex $times 0] [lindex $times end] \
     [lindex $times [expr {$count / 2}]]]
@@ -69,17 +70,19 @@ if {![string match {[1-3]_*} $stage]} {
     }
   }
   set stream [open $report a]
-  puts $stream "clock arrival (slow, late), registers: [arrival_range $registers]"
-  foreach master [dict keys $blocks] {
-    set pins [get_pins -of_objects [get_cells -filter "ref_name == $master" *] -filter "name == clk"]
-    puts $stream "clock arrival (slow, late), $master: [arrival_range $pins]"
+  foreach side {max min} {
+    set label [expr {$side eq "max" ? "slow, late" : "fast, early"}]
+    puts $stream "clock arrival ($label), registers: [arrival_range $registers $side]"
+    foreach master [dict keys $blocks] {
+      set pins [get_pins -of_objects [get_cells -filter "ref_name == $master" *] -filter "name == clk"]
+      puts $stream "clock arrival ($label), $master: [arrival_range $pins $side]"
+    }
   }
   close $stream
+  report_clock_skew -setup -corner slow >> $report
+  report_clock_skew -hold -corner fast >> $report
+  report_clock_latency -corner slow >> $report
 }
-
-report_clock_skew -setup -corner slow >> $report
-report_clock_skew -hold -corner fast >> $report
-report_clock_latency -corner slow >> $report
 report_checks -path_delay max -corner slow -group_path_count 5 -fields {fanout} >> $report
 report_checks -path_delay min -corner fast -group_path_count 5 >> $report
 utl::report [exec head -6 $report]

@@ -1,0 +1,142 @@
+Top clock tree and routing
+==========================
+
+``ice_top`` was taken through its clock tree and routing with
+``make -f flow/route.mk ice_top-route``, with the routed tile's views loaded,
+on two placements: the one before the revised top RTL was committed, and the
+one of the committed RTL, synthesized and placed again with ``make
+ice_top-place`` against the routed tile's views. The stages ran on 8 threads
+pinned to cores 7 to 14. The tree takes half a minute, global routing 1 to 3
+minutes and detailed routing 13.
+
+Neither placement routes. On the earlier one, detailed routing stopped at 453
+violations. On the committed one, global routing does not finish. The cause
+is the height of the spine, and a trial in a scratch copy of the floorplan
+with a spine 18.4 um taller routed clean and met timing within 9 ps, through
+to a GDS merged with the tile's (section Taller spine).
+
+Clock tree
+----------
+
+The tree starts at a ``BUFx24`` at the spine centre, (326.5, 112.3) um, which
+the clk pin on the west edge feeds over a trunk of two buffers. From there
+526 buffers, 411 of them at the leaves, reach the top's 8,868 registers and
+the 12 tile clock pins, whose views carry the tile's own latency
+(``max_clock_tree_path``, 156 to 216 ps at SS). The 24 bank clock pins are
+taken off the clock while the tree is built. After it, each bank gets a
+``BUFx8`` of its own, fed from the net that feeds the nearest leaf buffer:
+20 of them stand within 5 um of their bank's pin, and four, where the rows
+were full, 17 to 41 um away.
+
+The arrival at each kind of sink on the committed placement, from
+``4_cts_slack.rpt`` (medians, derates included), with the tile's registers
+taken as its clock pin plus the view's latency:
+
+============================== =========== ===========
+Sinks                          SS, late    FF, early
+============================== =========== ===========
+Top registers                  582 ps      318 ps
+Slot banks                     599 ps      330 ps
+Averaged banks                 598 ps      327 ps
+Tile clock pins                365 ps      208 ps
+Tile registers (pin and view)  529-592 ps  296-332 ps
+============================== =========== ===========
+
+On the tree's own estimate the banks and the top's registers therefore
+arrive with the tiles' registers. On the global routes of the earlier
+placement the top's branches came out later than the tiles' registers, by up
+to 85 ps at SS and 48 ps at FF, so paths from the tiles' partial sums into
+the bay adders missed hold by up to 26 ps at FF. The unpacker's registers in
+the 5 um strip west of bay 0 get 103 to 116 ps clock edges at SS, because the
+rows there have no room for a leaf buffer.
+
+Timing by stage
+---------------
+
+Setup is at SS and hold at FF. Placement is timed with ideal clocks.
+
+============================ =========== =========== ========== ======== ========
+Placement and stage          Setup WNS   TNS         Hold WNS   Cells    Buffers
+============================ =========== =========== ========== ======== ========
+Earlier, placed              +17.6 ps    0           -10.7 ps   46,934   14,115
+Earlier, clock tree          +1.2 ps     0           +10.0 ps   49,887   17,068
+Earlier, global route        -154.1 ps   -8,969 ps   -26.1 ps   51,103   17,406
+Committed RTL, placed        +22.2 ps    0           -11.2 ps   47,989   15,983
+Committed RTL, clock tree    +7.5 ps     0           +9.9 ps    49,336   17,332
+Taller spine, placed         +23.9 ps    0           -10.1 ps   50,412   18,406
+Taller spine, clock tree     +3.2 ps     0           +10.1 ps   52,201   20,195
+Taller spine, global route   +6.8 ps     0           +10.1 ps   55,555   23,549
+Taller spine, routed         -9.0 ps     -9.0 ps     +8.2 ps    55,555   23,549
+============================ =========== =========== ========== ======== ========
+
+The routed figures read the extracted parasitics once for each corner.
+
+On the earlier placement the worst setup path at global routing ran from
+``reduction.out_select[27]`` to ``normalizer.term_vi[1]``.
+
+Routing
+-------
+
+On the earlier placement, global routing used 1,451,000 um of wire and ended
+with 8,104 gcell edges over the capacity that the router keeps after its 25%
+layer reserve, by 15,080 tracks, with no edge short of real tracks. Detailed
+routing then stopped at 453 violations, and a second call from its wires
+ended at the same count. The router names the wires over the averaged bank of
+bay 3 as the cause.
+
+On the committed placement, global routing ends with 1,080 gcell edges short
+of real tracks, up to 148% near (438.9, 82.1) um. The router finds 2,681 nets
+that must cross the edges of the column from x = 379.6 to 441.8 um, where it
+counts 2,149 tracks. With the router's cures against crosstalk left on, the
+earlier placement already failed the same way, with 3,929 nets across
+x = 330.6 to 439.5 um against 1,953 tracks.
+
+The cause is the floorplan. The spine is 89.6 um tall, and each bank is 84 um
+tall (a slot bank) or stacked with its neighbour to 84.5 um (the two averaged
+banks), so every bank or stack walls off the spine from y = 70 to 155 um but
+for 2.5 um above and below it, inside the rows' halo. The banks block M1 to
+M4 and the tiles M1 to M6, so wires that run east and west across a wall have
+only M6 over the banks, about 1,300 tracks. Column 3, where the averaged
+banks of bays 3 and 9 stand at x = 412 to 428 um, carries the traffic between
+the spine centre and the east bays, which is more than that. The spine needs
+room for horizontal channels past its banks (a taller spine, or banks turned
+or moved so that the buses go round) before the top can route.
+
+Taller spine
+~~~~~~~~~~~~
+
+To check the cause, the top was floorplanned, placed and routed again from
+the committed netlist in a scratch copy of the floorplan scripts, with 12 um
+instead of 2.7 um between the banks and the tiles (``bank_room``, set in the
+top's plan script). The spine grew from 89.6 to 108 um and the die from 224.6 to
+243 um. Every other setting, and all of the flow above, was the same.
+
+Global routing then ended with 532 gcell edges over the reserved capacity by
+592 tracks, none short of real tracks, and the tightest area at 108%.
+Detailed routing closed with no violation in 35 seconds, and the final
+database, extraction and a GDS merged with the tile's (148 MB) followed. The
+one endpoint that misses setup, by 9 ps, is a partial sum of tile 4 into
+``reduction.pair_im_sum[75]``. On the extracted wires the clock reaches the
+top's registers at 519 to 550 ps (SS, late), the banks at 548 to 564 ps and
+the tiles' registers at 484 to 566 ps, and hold is met at every register.
+The flow's own drop analysis reads 12% there, which sign-off has not judged.
+
+Placement of the first RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A placement of the first RTL went through with the cures on. Detailed
+routing closed with no violation in 2 minutes, the final report extracted it
+with the extraction rules' resistance on M8 and M9, and the GDS was merged
+with the tile's (159 MB). The cures had added 23,000 buffers at global
+routing, and its setup read -504 ps there against -102 ps without them on the
+same placement, which is why they are now off.
+
+Not checked
+-----------
+
+* Sign-off of the top, and routed timing, extraction and the GDS of the
+  committed floorplan, which waits for a spine that routes. The taller spine
+  was tried in a scratch copy only, and ``flow/ice_top/`` is unchanged.
+* The picture ``doc/images/ice_top_routed.png`` comes from the flow, and so
+  shows the earlier placement's detailed route with its 453 violations, not
+  the taller spine.
