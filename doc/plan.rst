@@ -293,7 +293,9 @@ on M1 to M6 and has its power pins on M6.
 The top has two rows of six tiles, the north row in R0 and the south row
 mirrored (MX), with their pins facing the spine. The spine is six bays, one per
 tile column, each holding its column's four SRAMs with their pin edges toward a
-logic channel. Channels between tiles are at most 8 um. Stream, clock, reset
+logic channel. A bank is 84 um tall, so the east-west buses pass the banks
+only in the 12 um channels above and below them, and the spine is 108 um tall
+(a spine of 89.6 um did not route). Channels between tiles are at most 8 um. Stream, clock, reset
 and scan pins are on the west edge and report pins on the east edge. Signals
 route on M1 to M7, and M8 and M9 carry power over an M5 macro grid for the
 SRAMs.

@@ -7,8 +7,10 @@ set tile_channel 8.0
 # and of the site width (0.054 um), so that every tile copy lands on the same tracks
 set column_grid 0.432
 
-# Room between the banks and the tiles above and below the spine
-set bank_room 2.7
+# Room between the banks and the tiles above and below the spine. Each bank stands
+# almost the height of the spine, so east-west buses cross the bays only in these
+# channels, and with 2.7 um the bays did not route.
+set bank_room 12.0
 
 # West and east ends, for the stream and report registers
 set end_margin [expr {12 * $column_grid}]
