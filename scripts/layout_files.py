@@ -331,3 +331,113 @@ def read_config(path):
             if match:
                 settings[match.group(1)] = match.group(2)
     return settings
+
+
+class SpecialNet:
+    def __init__(self, name):
+        self.name = name
+        self.use = ""
+        self.connections = []
+        self.wire_layers = {}
+
+    def count_wire(self, layer, shape):
+        counts = self.wire_layers.setdefault(layer, {})
+        counts[shape] = counts.get(shape, 0) + 1
+
+
+class RoutedDesign(Design):
+    """A routed DEF, with each net's wiring and the special nets' connections and wires."""
+
+    def __init__(self, path):
+        self.wired = set()
+        self.net_use = {}
+        self.special = {}
+        super().__init__(path)
+
+    def read_nets(self, statement):
+        super().read_nets(statement)
+        name = statement[1]
+        for position, word in enumerate(statement[:-1]):
+            if word == "+" and statement[position + 1] in ("ROUTED", "FIXED", "COVER"):
+                self.wired.add(name)
+            elif word == "+" and statement[position + 1] == "USE" and position + 2 < len(statement):
+                self.net_use[name] = statement[position + 2]
+
+    def read_specialnets(self, statement):
+        net = SpecialNet(statement[1])
+        self.special[net.name] = net
+        index = 2
+        while index + 3 < len(statement) and statement[index] == "(":
+            net.connections.append((statement[index + 1], statement[index + 2]))
+            index += 4
+
+        # Count each layer's wires by shape, and skip vias, which have one point
+        layer, shape, points = None, "", 0
+        words = statement[index:] + ["NEW"]
+        position = 0
+        while position < len(words):
+            word = words[position]
+            starts = word in ("ROUTED", "FIXED", "COVER", "NEW", "SHIELD")
+            shaped = word in ("RECT", "POLYGON") and words[position - 1] == "+"
+            if starts or shaped:
+                if layer and points >= 2:
+                    net.count_wire(layer, shape or "WIRE")
+                layer, shape, points = None, "", 0
+            if starts:
+                position += 2 if word == "SHIELD" else 1
+                layer = words[position] if position < len(words) else None
+            elif shaped and position + 1 < len(words):
+                net.count_wire(words[position + 1], word)
+                position += 1
+            elif word == "SHAPE" and position + 1 < len(words):
+                shape = words[position + 1]
+                position += 1
+            elif word == "USE" and position + 1 < len(words):
+                net.use = words[position + 1]
+                position += 1
+            elif word == "(" and layer:
+                points += 1
+            position += 1
+
+
+class Placement(Design):
+    """The header and components of a DEF, which stops reading at the end of its components."""
+
+    def __init__(self, path):
+        self.name = ""
+        self.units = 1000.0
+        self.die = None
+        self.rows = []
+        self.components = {}
+        self.ports = {}
+        self.nets = {}
+        self.blockages = []
+        self.wire_layers = set()
+        section = None
+        for statement in statements(tokens(path)):
+            if statement[0] == "END" and len(statement) > 1:
+                if statement[1] == "COMPONENTS":
+                    break
+                statement = statement[2:]
+                if not statement:
+                    continue
+            key = statement[0]
+            if key == "COMPONENTS":
+                section = key
+            elif section is None:
+                self.header(statement)
+            elif key == "-":
+                self.read_components(statement)
+
+
+def manufacturing_grid(paths):
+    """Return the MANUFACTURINGGRID of the first LEF that gives one, in um, or None."""
+    for path in paths:
+        with open(path) as stream:
+            for line in stream:
+                words = line.split()
+                if words[:1] == ["MANUFACTURINGGRID"] and len(words) > 1:
+                    return float(words[1])
+                if words[:1] == ["MACRO"]:
+                    break
+    return None
