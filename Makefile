@@ -1,6 +1,6 @@
 # Eindhoven-ICE build
 
-all: synth
+all: handoff
 
 include tools/tools.mk
 
@@ -62,6 +62,10 @@ synth: synth-tile synth-top
 
 # Place and route, from its own include, which starts from the netlists above
 -include flow/pnr.mk
+-include flow/route.mk
+-include flow/handoff.mk
+-include flow/checks.mk
+-include tests/verify.mk
 ifdef pnr_dir
 $(call pnr_dir,ice_tile)/stamps/import: build/ice_tile/synth/synth.v
 $(call pnr_dir,ice_top)/stamps/import: build/ice_top/synth/synth.v
@@ -103,20 +107,26 @@ clean-synth:
 
 # Continuous integration from a clean checkout: every test and check, the levels and the
 # checks side by side. Sign-off and the checks run on cores 0 to 3, synthesis and layout
-# on 4 to 11 (flow/pnr.mk).
+# on 4 to 11 (flow/pnr.mk, flow/route.mk), and the gate-level simulations and proofs on
+# 12 to 14.
 CI_DIR := $(CURDIR)/build/ci
 CI_RESULTS := $(CI_DIR)/results.txt
 CI_CPUS ?= 0-3
 CI_LATE_CPUS ?= 4-11
+CI_VERIFY_CPUS ?= 12-14
+CI_LAYOUT := PNR_CPUS_ice_top=$(CI_LATE_CPUS) ROUTE_CPUS_ice_tile=$(CI_LATE_CPUS) ROUTE_CPUS_ice_top=$(CI_LATE_CPUS)
 ci_check = python3 scripts/own_check.py --results $(CI_RESULTS)
 ci_pinned = taskset -c $(CI_CPUS)
+ci_verify = taskset -c $(CI_VERIFY_CPUS) $(MAKE) --no-print-directory
 TILE_DEF := $(call pnr_dir,ice_tile)/placed.def
 TOP_DEF := $(call pnr_dir,ice_top)/placed.def
+TILE_FINAL := $(call pnr_dir,ice_tile)/final.def
+TOP_FINAL := $(call pnr_dir,ice_top)/final.def
 
 ci:
 	@mkdir -p $(CI_DIR)
 	@rm -f $(CI_RESULTS)
-	$(MAKE) --no-print-directory -j 6 --output-sync=line ci-model ci-bench ci-tile ci-top ci-cases
+	$(MAKE) --no-print-directory -j 8 --output-sync=line $(CI_LAYOUT) ci-model ci-bench ci-tile ci-top ci-cases ci-verify
 	@python3 scripts/own_check.py --summary $(CI_RESULTS)
 
 ci-model:
@@ -124,13 +134,14 @@ ci-model:
 
 ci-bench:
 	$(ci_check) --strict bench -- $(ci_pinned) signoff run signoff/ice_top.toml \
-	  --only lock,design,bench,mutants --out build/signoff/ci_bench -j 4
+	  --only lock,design,bench,mutants,coverage --out build/signoff/ci_bench -j 4
 
-ci-cases:
+ci-cases: ci-route-cases
 	$(ci_check) --strict check_cases -- $(MAKE) --no-print-directory pnr-check-cases
 
-ci-tile: ci-early-tile ci-floorplan-tile ci-read-nets ci-utilization ci-slack-tile
-ci-top: ci-early-top ci-floorplan-top ci-vt ci-slack-top
+ci-tile: ci-early-tile ci-floorplan-tile ci-read-nets ci-utilization ci-slack-tile ci-route-tile
+ci-top: ci-early-top ci-floorplan-top ci-vt ci-slack-top ci-route-top
+ci-verify: ci-xprop ci-scan ci-equiv-tile ci-equiv-top ci-equiv-changed ci-route-tile ci-route-top ci-route-cases
 
 ci-early-tile: $(TILE_DEF)
 	$(ci_check) --strict early_tile -- $(ci_pinned) signoff run signoff/ice_tile.toml --early $< -j 2
@@ -163,5 +174,35 @@ ci-vt: $(TILE_DEF) $(TOP_DEF)
 	$(ci_check) slvt_share $(addprefix --input ,$^) -- python3 scripts/slvt_share.py \
 	  build/ice_tile/synth/synth.v build/ice_top/synth/synth.v $^
 
-.PHONY: ci ci-model ci-bench ci-cases ci-tile ci-top ci-early-tile ci-early-top ci-floorplan-tile \
-	ci-floorplan-top ci-read-nets ci-utilization ci-slack-tile ci-slack-top ci-vt
+# Routed layouts: router markers, unrouted nets, macros, supplies and final slack
+ci-route-tile: ice_tile-routed
+	$(ci_check) route_check_tile --input $(call pnr_results,ice_tile)/6_final.def -- \
+	  $(call route_check,ice_tile) --key route_check_tile
+
+ci-route-top: ice_top-routed
+	$(ci_check) route_check_top --input $(call pnr_results,ice_top)/6_final.def -- \
+	  $(call route_check,ice_top) --key route_check_top
+
+ci-route-cases: ice_tile-routed
+	$(ci_check) --strict route_check_cases -- $(MAKE) --no-print-directory route-check-cases
+
+# Four-state reset, scan shift through the routed netlists, and proofs of the routed
+# netlists against the RTL, with one changed gate that must be told apart
+ci-xprop:
+	$(ci_check) --strict xprop -- $(ci_verify) xprop
+
+ci-scan: $(TILE_FINAL) $(TOP_FINAL)
+	$(ci_check) --strict scan -- $(ci_verify) scan
+
+ci-equiv-tile: $(TILE_FINAL)
+	$(ci_check) --strict equiv_tile -- $(ci_verify) equiv-tile
+
+ci-equiv-top: $(TOP_FINAL)
+	$(ci_check) --strict equiv_top -- $(ci_verify) equiv-top
+
+ci-equiv-changed: $(TILE_FINAL)
+	$(ci_check) --strict equiv_changed -- $(ci_verify) equiv-changed
+
+.PHONY: ci ci-model ci-bench ci-cases ci-tile ci-top ci-verify ci-early-tile ci-early-top ci-floorplan-tile \
+	ci-floorplan-top ci-read-nets ci-utilization ci-slack-tile ci-slack-top ci-vt ci-xprop ci-scan \
+	ci-equiv-tile ci-equiv-top ci-equiv-changed ci-route-tile ci-route-top ci-route-cases

@@ -53,7 +53,7 @@ endef
 PNR_HOOKS := $(addprefix $(PNR_ROOT)/flow/common/,scan_cells.tcl scan_swap.tcl scan_stitch.tcl post_place.tcl post_cts.tcl)
 PNR_COMMON := $(PNR_HOOKS) $(PNR_ROOT)/tools/pnr_tools.mk
 
-# Tile views for the top, written from the placed tile for now
+# Tile views for the top, written from the routed tile (flow/route.mk)
 PNR_VIEWS := $(call pnr_dir,ice_tile)/views
 PNR_VIEW_CORNERS := slow typical fast
 PNR_TILE_VIEWS := $(PNR_VIEWS)/ice_tile.lef $(foreach corner,$(PNR_VIEW_CORNERS),$(PNR_VIEWS)/ice_tile_$(corner).lib)
@@ -116,19 +116,6 @@ endef
 
 $(foreach level,$(PNR_LEVELS),$(eval $(call pnr_level,$(level))))
 
-# Tile views, one session a corner, from constraints without the driving cells,
-# since those would count into every arc of the model
-$(PNR_TILE_VIEWS) &: $(call pnr_results,ice_tile)/3_place.odb $(PNR_ROOT)/flow/common/write_views.tcl
-	@echo "ice_tile: abstract and timing views"
-	mkdir -p $(PNR_VIEWS)
-	sed '/set_driving_cell/d' $(call pnr_results,ice_tile)/3_place.sdc > $(call pnr_results,ice_tile)/3_place_views.sdc
-	for corner in $(PNR_VIEW_CORNERS); do \
-	  VIEWS_DIR=$(PNR_VIEWS) $(call pnr_flow,ice_tile,run CORNERS=$$corner \
-	    RUN_SCRIPT=$(PNR_ROOT)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner) || exit 1; \
-	done
-
-ice_tile-views: $(PNR_TILE_VIEWS)
-
 # Pictures of the placed layouts
 PNR_IMAGES := $(PNR_ROOT)/doc/images/ice_tile_placed.png $(PNR_ROOT)/doc/images/ice_top_placed.png
 PNR_PLATFORM := $(FLOW_HOME)/platforms/asap7
@@ -172,5 +159,5 @@ pnr-check-cases:
 
 pnr: ice_tile-place ice_top-place pnr-check pnr-images
 
-.PHONY: ice_tile-views pnr-images pnr-check pnr-check-tile pnr-check-top pnr-check-cases pnr FORCE
+.PHONY: pnr-images pnr-check pnr-check-tile pnr-check-top pnr-check-cases pnr FORCE
 FORCE:

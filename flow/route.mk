@@ -160,6 +160,7 @@ $(PNR_TILE_VIEWS) &: $(call pnr_results,ice_tile)/6_final.def $(ROUTE_HOOKS)/wri
 	    RUN_SCRIPT=$(ROUTE_HOOKS)/write_routed_views.tcl RUN_LOG_NAME_STEM=routed_views_$$corner) || exit 1; \
 	done
 
+ice_tile-views: $(PNR_TILE_VIEWS)
 ice_tile-routed: ice_tile-final $(PNR_TILE_VIEWS)
 ice_top-routed: ice_top-final
 
@@ -180,4 +181,4 @@ route-images: $(ROUTE_IMAGES)
 
 route: ice_tile-routed ice_top-routed route-images
 
-.PHONY: ice_tile-routed ice_top-routed route-images route
+.PHONY: ice_tile-views ice_tile-routed ice_top-routed route-images route

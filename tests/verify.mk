@@ -3,9 +3,9 @@
 VERIFY_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 include $(VERIFY_ROOT)/tools/verify_tools.mk
 
-# Placed layouts of both levels, and the tile's abstract for the top
-VERIFY_TILE_DEF ?= build/ice_tile/pnr/placed.def
-VERIFY_TOP_DEF ?= build/ice_top/pnr/placed.def
+# Routed layouts of both levels, and the tile's abstract for the top
+VERIFY_TILE_DEF ?= build/ice_tile/pnr/final.def
+VERIFY_TOP_DEF ?= build/ice_top/pnr/final.def
 VERIFY_TILE_LEF ?= build/ice_tile/pnr/views/ice_tile.lef
 VERIFY_TILE_STAGES ?= build/ice_tile/synth/stages
 VERIFY_TOP_STAGES ?= build/ice_top/synth/stages

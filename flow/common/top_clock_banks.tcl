@@ -49,8 +49,8 @@ foreach name $::bank_clock_pins {
     }
   }
   set feed [[[lindex $nearest 0] findITerm A] getNet]
-  set buffer [odb::dbInst_create $block $bank_buffer "clkbank_[$inst getId]"]
-  set net [odb::dbNet_create $block "clkbank_[$inst getId]"]
+  set buffer [odb::dbInst_create $block $bank_buffer "bank_clock_buffer_[$inst getId]"]
+  set net [odb::dbNet_create $block "bank_clock_[$inst getId]"]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net

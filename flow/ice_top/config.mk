@@ -21,6 +21,9 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TILE_VIEWS)/ice_tile_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TILE_VIEWS)/ice_tile_fast.lib
+
+# The typical corner serves only the hand-off views, one session a corner
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TILE_VIEWS)/ice_tile_typical.lib
 export ADDITIONAL_LEFS = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(name).lef) $(TILE_VIEWS)/ice_tile.lef
 export ADDITIONAL_LIBS = $(SRAM_LIBS) $(TILE_VIEWS)/ice_tile_slow.lib
 export GDS_ALLOW_EMPTY = fakeram.*
@@ -58,7 +61,9 @@ export CTS_SDC_FILE = $(SDC_FILE)
 
 # Repair
 export TNS_END_PERCENT = 100
-export SETUP_SLACK_MARGIN = 0
+# The extracted routes came out 16 ps slower than the global routes on the
+# tile-to-adder paths, so setup is repaired with that margin.
+export SETUP_SLACK_MARGIN = 15
 export HOLD_SLACK_MARGIN = 10
 
 export SKIP_REPORT_METRICS = 1

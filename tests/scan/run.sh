@@ -4,8 +4,8 @@
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 build=build/verif/scan
-tile_def=${TILE_DEF:-build/ice_tile/pnr/placed.def}
-top_def=${TOP_DEF:-build/ice_top/pnr/placed.def}
+tile_def=${TILE_DEF:-build/ice_tile/pnr/final.def}
+top_def=${TOP_DEF:-build/ice_top/pnr/final.def}
 tile_lef=${TILE_LEF:-build/ice_tile/pnr/views/ice_tile.lef}
 platform=$FLOW_HOME/platforms/asap7
 lefs="$platform/lef/asap7_tech_1x_201209.lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
@@ -18,7 +18,7 @@ if [ -z "${SIMULATOR:-}" ] || [ -z "${SIMULATOR_LIST:-}" ] || [ -z "${SIMULATOR_
 fi
 for input in "$tile_def" "$top_def" "$tile_lef"; do
     if [ ! -f "$input" ]; then
-        echo "scan: $input is missing; place both levels first" >&2
+        echo "scan: $input is missing; route both levels first" >&2
         exit 1
     fi
 done

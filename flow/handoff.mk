@@ -1,0 +1,52 @@
+# Hand-off views of ice_tile and ice_top
+
+HANDOFF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+ifndef route_flow
+include $(HANDOFF_ROOT)/flow/route.mk
+endif
+
+HANDOFF_DIR := $(PNR_BUILD)/handoff
+HANDOFF_CORNERS := slow typical fast
+
+# Files of one level's hand-off folder
+handoff_files = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .lef .v .spef _func.sdc _shift.sdc \
+	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib))
+
+# The tile's abstract and timing views are those that the top reads
+$(HANDOFF_DIR)/ice_tile/ice_tile.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/ice_tile/ice_tile_$(corner).lib) &: \
+  $(PNR_TILE_VIEWS)
+	mkdir -p $(@D)
+	cp $(PNR_TILE_VIEWS) $(@D)/
+
+# Write the top's views one session a corner, from constraints without driving cells or derates
+HANDOFF_TOP_VIEWS := $(HANDOFF_DIR)/ice_top/ice_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/ice_top/ice_top_$(corner).lib)
+$(HANDOFF_TOP_VIEWS) &: $(call pnr_results,ice_top)/6_final.def $(ROUTE_HOOKS)/write_routed_views.tcl
+	@echo "ice_top: abstract and timing views"
+	mkdir -p $(HANDOFF_DIR)/ice_top
+	sed -e '/set_driving_cell/d' -e '/set_timing_derate/d' $(call pnr_results,ice_top)/6_final.sdc \
+	  > $(call pnr_results,ice_top)/6_final_views.sdc
+	for corner in $(HANDOFF_CORNERS); do \
+	  VIEWS_DIR=$(HANDOFF_DIR)/ice_top $(call route_flow,ice_top,run CORNERS=$$corner \
+	    RUN_SCRIPT=$(ROUTE_HOOKS)/write_routed_views.tcl RUN_LOG_NAME_STEM=routed_views_$$corner) || exit 1; \
+	done
+
+# Copy the layout, netlist, parasitics and constraints of each level
+define handoff_level
+$(HANDOFF_DIR)/$(1)/$(1).gds: $(call pnr_results,$(1))/6_final.gds
+	mkdir -p $$(@D) && cp $$< $$@
+$(HANDOFF_DIR)/$(1)/$(1).v: $(call pnr_results,$(1))/6_final.def
+	mkdir -p $$(@D) && cp $(call pnr_results,$(1))/6_final.v $$@
+$(HANDOFF_DIR)/$(1)/$(1).spef: $(call pnr_results,$(1))/6_final.def
+	mkdir -p $$(@D) && cp $(call pnr_results,$(1))/6_final.spef $$@
+$(HANDOFF_DIR)/$(1)/$(1)_%.sdc: $(HANDOFF_ROOT)/flow/constraints/$(1)_%.sdc
+	mkdir -p $$(@D) && cp $$< $$@
+
+$(1)-handoff: $(call handoff_files,$(1))
+.PHONY: $(1)-handoff
+endef
+
+$(foreach level,$(PNR_LEVELS),$(eval $(call handoff_level,$(level))))
+
+handoff: ice_tile-handoff ice_top-handoff
+
+.PHONY: handoff
