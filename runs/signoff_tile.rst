@@ -4,21 +4,26 @@ Tile sign-off
 The routed tile was judged by the sign-off command in both modes (functional
 and scan shift) at the slow, typical and fast corners, with its configuration
 ``signoff/ice_tile.toml``. Each whole run was pinned to cores 0 to 6 with
-``-j 7`` and took 40 to 60 minutes. The last one ended open, with every check
-passed but the record, which has no earlier run to compare with:
+``-j 7`` and took 28 to 60 minutes. The last one, ``tile_record``, ran with
+``--record`` on the layout of commit ``1aed002`` (the tile is unchanged since
+``6421a0a``) and wrote the tile's figures to ``runs/signoff.csv``. Every check
+passed but the record, which failed only because its pending row still stood:
 
 .. code-block:: text
 
-   PASS  parasitics   3 of 3 items passed, 278 s
-   PASS  slack        30 of 30 items passed, 283 s
-   PASS  clocks       10 of 10 items passed, 1552 s
-   PASS  drc          3 of 3 items passed, 1921 s
-   PASS  gatesim      24 of 24 items passed, 2130 s
-   PASS  power        3 of 3 items passed, 2269 s
-   PASS  ir           2 of 2 items passed, 2324 s
-   ERROR record       0 of 1 items passed, 0 s
-           error run: runs/signoff.csv has no row for ice_tile: run once with --record, and commit it
-   SIGNOFF OPEN ice_tile (not signed off): 26 passed; open: record
+   PASS  coverage     8 of 8 items passed, 1410 s
+   PASS  drc          3 of 3 items passed, 1422 s
+   PASS  gatesim      24 of 24 items passed, 1553 s
+   PASS  mutants      2 of 2 items passed, 1636 s
+   PASS  power        3 of 3 items passed, 1669 s
+   PASS  ir           2 of 2 items passed, 1706 s
+   FAIL  record       0 of 1 items passed, 0 s
+           fail pending/run: nothing fails under the pending row ice_tile:record:run: remove the row
+           note: 15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL ice_tile (not signed off): 26 passed; failed: record
+
+The row is now removed from ``signoff/pending``. The next whole run compares
+its figures with the recorded ones, and SIGNOFF PASS needs that run.
 
 Runs
 ----
@@ -31,6 +36,7 @@ Run and folder under build/route Verdict          Failed
                                                   clocks, electrical)
 ``signoff_tile_2``, second       FAIL, 23 passed  parasitics, power, ir, record
 ``signoff_tile_4``, third        OPEN, 26 passed  record (pending)
+``../signoff/tile_record``       FAIL, 26 passed  record (its pending row was left)
 ================================ ================ =================================================
 
 The first run was::
