@@ -1,24 +1,66 @@
 Top clock tree and routing
 ==========================
 
-``ice_top`` was taken through its clock tree and routing with
-``make -f flow/route.mk ice_top-route``, with the routed tile's views loaded,
-on two placements: the one before the revised top RTL was committed, and the
-one of the committed RTL, synthesized and placed again with ``make
-ice_top-place`` against the routed tile's views. The stages ran on 8 threads
-pinned to cores 7 to 14. The tree takes half a minute, global routing 1 to 3
-minutes and detailed routing 13.
+``ice_top`` is taken through its clock tree and routing to GDS with ``make
+ice_top-final``, against the routed tile's views. The stages run on 8 threads
+pinned to cores 7 to 14, and from the netlist to the GDS they take about 3.5
+minutes: placement about a minute, the tree and global routing half a minute
+each, detailed routing 16 seconds, and the GDS merge with the tile's half a
+minute.
 
-Neither placement routes. On the earlier one, detailed routing stopped at 453
-violations. On the committed one, global routing does not finish. The cause
-is the height of the spine, and a trial in a scratch copy of the floorplan
-with a spine 18.4 um taller routed clean and met timing within 9 ps, through
-to a GDS merged with the tile's (section Taller spine).
+The floorplan of the trial netlist did not route, because its SRAM banks
+walled off the spine (section Routing). With 12 um channels above and below
+the banks (commit ``707a50d``) the top routes with no violation, and with a
+setup repair margin of 15 ps (commit ``1aed002``) it meets timing at both
+corners on the flow's extraction:
+
+============================ =========== =========== ========== ======== ========
+Stage, commit ``1aed002``    Setup WNS   TNS         Hold WNS   Cells    Buffers
+============================ =========== =========== ========== ======== ========
+Placed                       +23.9 ps    0           -10.1 ps   47,989   15,983
+Clock tree                   +22.6 ps    0           +9.9 ps    45,800   11,266
+Global route                 +21.4 ps    0           +10.0 ps   50,243   15,593
+Final, extracted             +3.1 ps     0           +9.9 ps    50,243   15,593
+============================ =========== =========== ========== ======== ========
+
+Setup is at SS and hold at FF, with the 5% derates. The die is 652.968 x
+243.0 um. Global routing ends with 556 gcell edges over the capacity that the
+router keeps after its layer reserve, by 623 tracks, and none short of real
+tracks, and detailed routing closes with no violation.
+
+Setup margin
+------------
+
+With no setup margin the same floorplan ended at +6.8 ps after global routing
+and -9.0 ps on the extracted wires, on a partial sum of tile 4 into
+``reduction.pair_im_sum[75]``:
+
+.. code-block:: text
+
+     1  332.96  668.79 v tile_bay[4].tile/part_data[45] (ice_tile)
+     1   51.01  719.80 v rebuffer6250/Y (BUFx2_ASAP7_75t_L)
+     ...
+     1   76.09 1108.88 v hold31892/Y (BUFx4_ASAP7_75t_R)
+     1   31.89 1140.77 v hold33305/Y (BUFx2_ASAP7_75t_R)
+                 -9.05   slack (VIOLATED)
+
+The extracted wires of these tile-to-adder paths are 16 ps slower than the
+global routes' estimate, so the top now repairs setup with a margin of 15 ps
+(``SETUP_SLACK_MARGIN`` in ``flow/ice_top/config.mk``). The repair then
+removed more buffers than it added at the tree, and the final slack is
++3.1 ps. Its worst setup path is a tile's ``scan_out[2]`` into a lockup latch
+on the falling edge, which matters only in shift mode.
+
+The sign-off command's slack check, on its own extraction, passed every item
+on both layouts (``--only slack,electrical,clocks``, run ``top_slack1`` on the
+layout without the margin).
 
 Clock tree
 ----------
 
-The tree starts at a ``BUFx24`` at the spine centre, (326.5, 112.3) um, which
+These figures are from the floorplan of the trial netlist, and the tree is
+built the same way on the committed one. The tree starts at a ``BUFx24`` at
+the spine centre, which
 the clk pin on the west edge feeds over a trunk of two buffers. From there
 526 buffers, 411 of them at the leaves, reach the top's 8,868 registers and
 the 12 tile clock pins, whose views carry the tile's own latency
@@ -47,13 +89,35 @@ arrive with the tiles' registers. On the global routes of the earlier
 placement the top's branches came out later than the tiles' registers, by up
 to 85 ps at SS and 48 ps at FF, so paths from the tiles' partial sums into
 the bay adders missed hold by up to 26 ps at FF. The unpacker's registers in
-the 5 um strip west of bay 0 get 103 to 116 ps clock edges at SS, because the
-rows there have no room for a leaf buffer.
+the 5 um strip west of bay 0 got 103 to 116 ps clock edges at SS there,
+because the rows had no room for a leaf buffer.
 
-Timing by stage
----------------
+On the committed floorplan the extracted final database gives these arrivals
+(``6_final_slack.rpt``, range and median):
 
-Setup is at SS and hold at FF. Placement is timed with ideal clocks.
+============================== ======================= =======================
+Sinks                          SS, late                FF, early
+============================== ======================= =======================
+Top registers (8,868)          527 to 557, 543 ps      283 to 307, 297 ps
+Slot banks                     553 to 571, 564 ps      298 to 311, 308 ps
+Averaged banks                 555 to 573, 561 ps      296 to 314, 306 ps
+Tile clock pins                333 to 348, 342 ps      185 to 196, 192 ps
+============================== ======================= =======================
+
+With the tile's internal latency of 156 to 216 ps at SS added to its pin, the
+tiles' registers arrive at 489 to 564 ps, with the banks and the top's
+registers. Of the 24 bank clock buffers, 21 stand within 3.2 um of their
+bank's pin and three 10.8 to 11.7 um away. The sign-off command's clocks check
+passed every item on the layout without the margin, with 42.7 ps as the
+slowest clock edge at a register and 13.6 ps of port register skew, so the
+slow edges west of bay 0 are gone with the taller spine.
+
+Earlier floorplan and placements
+--------------------------------
+
+Setup is at SS and hold at FF. Placement is timed with ideal clocks. The
+taller spine rows are the scratch trial of section Taller spine, before the
+setup margin.
 
 ============================ =========== =========== ========== ======== ========
 Placement and stage          Setup WNS   TNS         Hold WNS   Cells    Buffers
@@ -134,9 +198,7 @@ same placement, which is why they are now off.
 Not checked
 -----------
 
-* Sign-off of the top, and routed timing, extraction and the GDS of the
-  committed floorplan, which waits for a spine that routes. The taller spine
-  was tried in a scratch copy only, and ``flow/ice_top/`` is unchanged.
-* The picture ``doc/images/ice_top_routed.png`` comes from the flow, and so
-  shows the earlier placement's detailed route with its 453 violations, not
-  the taller spine.
+* The whole sign-off of the top is recorded in its own run record.
+* The flow's own drop analysis read 12% on the scratch trial. It feeds the grid
+  at other points than the M9 straps, so the drop is judged by the sign-off
+  command's ir check and the shared IR-drop check instead.

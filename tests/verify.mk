@@ -26,7 +26,9 @@ scan:
 	$(four_state_sim) TILE_DEF=$(VERIFY_TILE_DEF) TOP_DEF=$(VERIFY_TOP_DEF) \
 	  TILE_LEF=$(VERIFY_TILE_LEF) tests/scan/run.sh
 
-# Inputs of one level's proof, in FOLDER/in: $(call equiv_inputs,TOP,FOLDER,DEF,LEFS,BLACKBOXES,STAGES,BREAK)
+# Inputs of one level's proof, in FOLDER/in. The synthesis stages name the boxes without
+# defining them, so each stage gets the boxes' definitions too, or no stage can guide the search.
+# $(call equiv_inputs,TOP,FOLDER,DEF,LEFS,BLACKBOXES,STAGES,BREAK)
 define equiv_inputs
 	@echo "equivalence: $(1) from $(3)$(if $(7), with one gate changed)"
 	rm -rf $(2) && mkdir -p $(2)/in
@@ -37,6 +39,7 @@ define equiv_inputs
 	@grep "^netlist:" $(2)/netlist.log
 	python3 tests/equiv/drop_ports.py $(2)/placed.v $(2)/in/net.v scan_out
 	$(if $(wildcard $(6)),cp -r $(6) $(2)/in/stages)
+	$(if $(and $(wildcard $(6)),$(5)),for stage in $(2)/in/stages/*.v; do cat $(2)/in/ref.v.boxes >> $$stage; done)
 	@$(call equiv_job,$(1),$(2),$(if $(wildcard $(6)),in/stages))
 endef
 
