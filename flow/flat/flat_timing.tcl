@@ -1,0 +1,216 @@
+# Flat timing of ice_top and its tile copies
+
+set started [clock milliseconds]
+
+# Read the corner's cell libraries and the banks
+foreach library $::env(FLAT_LIBS) {
+  read_liberty $library
+}
+
+# Link the top with every tile copy as an instance of the tile's own netlist
+read_verilog $::env(FLAT_TILE_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+if {![link_design -no_black_boxes ice_top]} {
+  error "a cell of the netlists is in none of the libraries read"
+}
+
+set tiles [get_cells -filter "ref_name == ice_tile" *]
+if {![llength $tiles]} {
+  error "ice_top has no instance of ice_tile"
+}
+
+# Take each copy's orientation from the top's DEF
+set database_names {N R0 S R180 E R270 W R90 FN MY FS MX FE MYR90 FW MXR90}
+set orientation {}
+set stream [open $::env(FLAT_TOP_DEF)]
+while {[gets $stream line] >= 0} {
+  if {[string match "END COMPONENTS*" $line]} {
+    break
+  }
+  if {[regexp {^\s*-\s+(\S+)\s+ice_tile\s.*\)\s+([NSEWF]+)\s*;} $line -> name placed]} {
+    dict set orientation [string map {\\ {}} $name] [dict get $database_names $placed]
+  }
+}
+close $stream
+foreach tile $tiles {
+  if {![dict exists $orientation [get_full_name $tile]]} {
+    error "[get_full_name $tile] is not placed in $::env(FLAT_TOP_DEF)"
+  }
+}
+
+# Read the top's parasitics, then the tile's once for each copy
+read_spef $::env(FLAT_TOP_SPEF)
+foreach tile $tiles {
+  read_spef -path [get_full_name $tile] $::env(FLAT_TILE_SPEF)
+}
+
+# Count the drivers left without parasitics. Outputs that drive no pin, such as unused
+# full-adder carries, have no net in the SPEF, so only nets with loads count as missing.
+with_output_to_variable text {
+  report_parasitic_annotation -report_unannotated
+}
+set unannotated {}
+foreach line [split $text "\n"] {
+  set pin [string trim $line]
+  if {$pin ne "" && ![string match "Found *" $pin]} {
+    lappend unannotated $pin
+  }
+}
+set missing 0
+if {[llength $unannotated]} {
+  foreach net [get_nets -quiet -of_objects [get_pins $unannotated]] {
+    if {[get_property $net pin_capacitance] > 0} {
+      incr missing
+    }
+  }
+}
+
+# Read the mode's constraints behind a built tree, as sign-off does. Note that the mean
+# clock arrival that the port budgets count from then takes in the tiles' registers too.
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
+set_propagated_clock [all_clocks]
+
+# Worst slack of the paths that the options select, or none
+proc worst {side args} {
+  set ends [find_timing_paths -path_delay $side {*}$args]
+  if {![llength $ends]} {
+    return none
+  }
+  return [format %.1f [get_property [lindex $ends 0] slack]]
+}
+
+# Summary line of a slack that may be none
+proc slack_line {label slack} {
+  return "$label: $slack[expr {$slack eq "none" ? "" : " ps"}]"
+}
+
+# Worst of a list of slacks, or none
+proc least {slacks} {
+  set numbers [lsearch -all -inline -not $slacks none]
+  if {![llength $numbers]} {
+    return none
+  }
+  return [tcl::mathfunc::min {*}$numbers]
+}
+
+# Time each copy: the sample file's read selects and entries into the multipliers'
+# operand registers, the paths across its pins, and the paths inside it
+set columns {read_setup read_hold to_top_setup to_top_hold from_top_setup from_top_hold inside_setup inside_hold}
+set rows {}
+set read_from {}
+set read_to {}
+foreach tile $tiles {
+  set name [get_full_name $tile]
+  set file [get_cells "$name/u_sample_rf.g_read* $name/u_sample_rf.g_group*" -filter "is_sequential"]
+  set operands [get_cells "$name/g_lane*.u_cmac.a_*_q* $name/g_lane*.u_cmac.b_*_q*" -filter "is_sequential"]
+  set operand_inputs [get_pins -of_objects $operands -filter "name == D"]
+  if {![llength $file] || ![llength $operand_inputs]} {
+    error "$name: no sample-file or operand registers found"
+  }
+  lappend read_from {*}$file
+  lappend read_to {*}$operand_inputs
+  set outputs [get_pins -of_objects $tile -filter "direction == output"]
+  set inputs [get_pins -of_objects $tile -filter "direction == input"]
+  set registers [get_cells $name/* -filter "is_sequential"]
+
+  set row [list $name [dict get $orientation $name]]
+  foreach side {max min} {
+    lappend row [worst $side -from $file -to $operand_inputs]
+  }
+  foreach side {max min} {
+    lappend row [worst $side -through $outputs]
+  }
+  foreach side {max min} {
+    lappend row [worst $side -through $inputs]
+  }
+  foreach side {max min} {
+    lappend row [worst $side -from $registers -to $registers]
+  }
+  lappend rows $row
+}
+
+# Time the top's own paths, between its registers, banks and ports
+set own [concat [get_cells * -filter "is_sequential"] [get_cells * -filter "is_memory"]]
+set own_from [concat $own [all_inputs -no_clocks]]
+set own_to [concat $own [all_outputs]]
+set inside_top {}
+foreach side {max min} {
+  lappend inside_top [worst $side -from $own_from -to $own_to]
+}
+
+# Write the summary, the table of copies and the worst paths
+set report $::env(FLAT_REPORT)
+set stream [open $report.new w]
+puts $stream "mode: $::env(FLAT_MODE)"
+puts $stream "corner: $::env(FLAT_CORNER)"
+foreach {label variable} {{tile netlist} FLAT_TILE_NETLIST {tile parasitics} FLAT_TILE_SPEF
+  {top netlist} FLAT_TOP_NETLIST {top parasitics} FLAT_TOP_SPEF {top layout} FLAT_TOP_DEF
+  constraints FLAT_SDC} {
+  puts $stream "$label: $::env($variable)"
+}
+puts $stream [format "clock period: %.3f ps" [get_property [get_clocks clk] period]]
+puts $stream "leaf cells: [sta::network_leaf_instance_count]"
+set counts {}
+foreach row $rows {
+  dict incr counts [lindex $row 1]
+}
+puts $stream "tile copies: [llength $tiles]"
+foreach placed {R0 MX} {
+  puts $stream "tile copies $placed: [expr {[dict exists $counts $placed] ? [dict get $counts $placed] : 0}]"
+}
+puts $stream "unannotated drivers: [llength $unannotated]"
+puts $stream "unannotated nets with loads: $missing"
+foreach {check side} {setup max hold min} {
+  puts $stream [format "%s worst slack: %.1f ps" $check [worst_slack -$side]]
+  puts $stream [format "%s total negative slack: %.1f ps" $check [total_negative_slack -$side]]
+  puts $stream "$check failing endpoints: [sta::endpoint_violation_count $side]"
+}
+set labels {read_setup {read setup} read_hold {read hold} to_top_setup {tile to top setup}
+  to_top_hold {tile to top hold} from_top_setup {top to tile setup} from_top_hold {top to tile hold}
+  inside_setup {inside tile setup} inside_hold {inside tile hold}}
+set index 2
+foreach column $columns {
+  foreach placed {R0 MX} {
+    set slacks {}
+    foreach row $rows {
+      if {[lindex $row 1] eq $placed} {
+        lappend slacks [lindex $row $index]
+      }
+    }
+    puts $stream [slack_line "[dict get $labels $column] $placed" [least $slacks]]
+  }
+  incr index
+}
+foreach check {setup hold} slack $inside_top {
+  puts $stream [slack_line "inside top $check" $slack]
+}
+puts $stream [format "session time: %.0f s" [expr {([clock milliseconds] - $started) / 1000.0}]]
+puts $stream ""
+puts $stream "Worst slack of each tile copy in ps, late paths for setup and early ones for hold"
+puts $stream ""
+set header [format "%-18s %-6s" copy orient]
+foreach column $columns {
+  append header [format " %14s" $column]
+}
+puts $stream $header
+foreach row [lsort -dictionary -index 0 $rows] {
+  set line [format "%-18s %-6s" {*}[lrange $row 0 1]]
+  foreach slack [lrange $row 2 end] {
+    append line [format " %14s" $slack]
+  }
+  puts $stream $line
+}
+puts $stream ""
+close $stream
+
+report_checks -path_delay max -group_path_count 5 -fields {fanout} -digits 1 >> $report.new
+report_checks -path_delay min -group_path_count 5 -digits 1 >> $report.new
+report_checks -path_delay max -from $read_from -to $read_to -digits 1 >> $report.new
+report_checks -path_delay min -from $read_from -to $read_to -digits 1 >> $report.new
+
+# Mark the report complete
+set stream [open $report.new a]
+puts $stream "end of report"
+close $stream
+file rename -force $report.new $report

@@ -1,0 +1,223 @@
+Flat timing
+===========
+
+Sign-off times ``ice_top`` with each tile as a block that the tile's Liberty
+views describe, and times the tile alone. The flat check times both levels
+together. The top's routed netlist is linked with the tile's routed netlist
+under each of the twelve ``ice_tile`` instances, the top's SPEF is read for the
+top and the tile's SPEF once for each copy at its instance path, and the
+mode's constraints are read behind a built tree. The check therefore sees the
+clock path from the top's tree into every copy, and the tile's own register
+paths under the top's clock.
+
+Running the check
+-----------------
+
+You run it with ``make -f flow/flat.mk flat-timing``. The target runs four
+sessions of the router, for the functional and the scan shift mode at the slow
+and the fast corner, and then ``scripts/flat_timing.py``. Each session loads
+the cell libraries of its own corner and the two SRAM libraries, but neither
+the tile's views nor its LEF. Several corners in one session would mix their
+delays. The sessions run one after the other on cores 13 and 14 with two
+threads (``FLAT_CPUS``, ``FLAT_THREADS``). Each takes 40 to 80 s, depending on
+the load of the machine, and up to 2.8 GB.
+
+The inputs are the routed results in the two layout folders, unless you name
+others with ``FLAT_TILE_DIR`` and ``FLAT_TOP_DIR``. A session is redone only
+when the content of an input changes: the netlists and SPEFs of both levels,
+the top's DEF, the mode's constraints, the script or the list of libraries.
+
+Each session writes ``build/flat/MODE_CORNER.rpt``. It begins with summary
+lines, then has a table with one row for each tile copy, and ends with the
+worst paths. The orientation of each copy is taken from the top's DEF (N is
+R0, FS is MX). The groups of paths are:
+
+=============== ===========================================================================
+Group           Paths
+=============== ===========================================================================
+read            sample-file read selects and entries (``u_sample_rf``) to the D pins of
+                the operand registers (``g_lane[0].u_cmac.a_*_q`` and ``b_*_q``)
+tile to top     through an output pin of the copy
+top to tile     through an input pin of the copy
+inside tile     between registers of the copy
+inside top      between the top's own registers, banks and ports
+=============== ===========================================================================
+
+The checker reads the four reports and judges:
+
+=========================================== ==============================
+Target                                      Judged in
+=========================================== ==============================
+Setup slack of at least 0                   each mode, at the slow corner
+Hold slack of at least 0                    each mode, at the fast corner
+Six copies in R0 and six in MX              every session
+Parasitics on every net that has a load     every session
+=========================================== ==============================
+
+It exits with 0 when all are met, with 1 and a FAIL line for each miss, and
+with 2 when a report is missing, truncated or cannot be parsed. Unused
+outputs, such as some full-adder carries, have no net in the SPEF, so a driver
+without parasitics counts only where its net has a load.
+
+Layouts
+-------
+
+Both tops were timed with the same tile, from
+``build/ice_tile/pnr/results/asap7/ice_tile/base/`` (netlist ``7abb9ee7eb73``,
+SPEF ``7357eb981a42``). A hash is the first 12 hex digits of the file's
+SHA-256.
+
+============= ============================================================== ================ ======================
+Top           Folder                                                         Netlist          Flow's final slack
+============= ============================================================== ================ ======================
+Taller spine  ``build/route_scratch/tall/work/results/asap7/ice_top/base/``  ``19845216d896`` setup -9.0, hold +8.2
+Rebuilt       ``build/ice_top/pnr/results/asap7/ice_top/base/``, 18:17 UTC   ``f30557ecfd1b`` setup +3.1, hold +9.9
+============= ============================================================== ================ ======================
+
+The rebuilt top's folder was written again while the check was developed, so
+its results of 18:17 were copied to ``build/flat/top_rebuilt/`` and timed
+there. At 18:25 the folder was written once more (netlist ``cf8b3df1aaea``).
+That netlist differs only in the names of clock-bank nets. The flow's report,
+and every flat figure of the default run on it, are the same as at 18:17.
+
+Results
+-------
+
+Slacks are in ps. The figures of the corner that is not judged are given for
+reference.
+
+============= ===== ====== ========= ========= ======= ======== =======
+Top           Mode  Corner Setup WNS Setup TNS Failing Hold WNS Failing
+============= ===== ====== ========= ========= ======= ======== =======
+Taller spine  func  slow   -6.7      -6.7      1       +18.9    0
+Taller spine  func  fast   +161.3    0         0       +6.2     0
+Taller spine  shift slow   +2,148.9  0         0       +18.9    0
+Taller spine  shift fast   +2,322.2  0         0       +6.2     0
+Rebuilt       func  slow   +5.2      0         0       +18.9    0
+Rebuilt       func  fast   +168.3    0         0       +6.2     0
+Rebuilt       shift slow   +2,166.1  0         0       +18.9    0
+Rebuilt       shift fast   +2,329.2  0         0       +6.2     0
+============= ===== ====== ========= ========= ======= ======== =======
+
+The checker passes the rebuilt top and fails the taller spine:
+
+.. code-block:: text
+
+   flat_timing: FAIL: func setup at slow: worst slack -6.7 ps, total -6.7 ps, 1 failing endpoint
+   flat_timing: 3 of 4 timing targets met, 1 failure
+
+On both tops the worst setup path leaves a tile: on the taller spine from
+``tile_bay[4].tile/part_data[45]`` into ``reduction.pair_im_sum[75]``, on the
+rebuilt top from ``tile_bay[10].tile/avg_rdata_q[58]`` through ``scan_out[2]``
+into the lockup latch ``scan_lockup_6_132``. The flow's report names the same
+endpoints. The worst hold path at the fast corner lies inside every tile
+copy, from ``u_acc_rf.g_entry[12].value[30]`` to
+``u_acc_rf.g_entry[11].value[5]``.
+
+Read paths by orientation, functional mode (worst over the six copies of each):
+
+============= ====== ======== ======== ======= =======
+Top           Corner Setup R0 Setup MX Hold R0 Hold MX
+============= ====== ======== ======== ======= =======
+Taller spine  slow   +45.6    +45.8    +144.5  +144.5
+Taller spine  fast   +340.5   +340.8   +68.3   +68.3
+Rebuilt       slow   +45.7    +45.8    +144.5  +144.5
+Rebuilt       fast   +340.7   +340.8   +68.3   +68.3
+============= ====== ======== ======== ======= =======
+
+The copies read from +45.6 to +46.8 ps of setup. The mirrored copies are
+within 0.1 ps of the upright ones, since every copy has the same netlist and
+parasitics, and both ends of a read path see the same clock at the tile pin.
+
+The rebuilt top's other groups, functional mode, setup at the slow corner and
+hold at the fast one:
+
+============ ======== ======== ======= =======
+Group        Setup R0 Setup MX Hold R0 Hold MX
+============ ======== ======== ======= =======
+tile to top  +23.9    +5.2     +34.2   +35.8
+top to tile  +56.1    +44.7    +63.9   +70.0
+inside tile  +11.5    +11.5    +6.2    +6.2
+inside top   +23.2             +9.9
+============ ======== ======== ======= =======
+
+Against the flow's report
+-------------------------
+
+============================= =============== =============== =============== ===============
+Figure                        Taller, flow    Taller, flat    Rebuilt, flow   Rebuilt, flat
+============================= =============== =============== =============== ===============
+Setup, slow                   -9.0            -6.7            +3.1            +5.2
+Hold, fast                    +8.2            +6.2            +9.9            +6.2
+Hold, fast, top's own paths   +8.2            +8.2            +9.9            +9.9
+Hold, slow, top's own paths   +23.9           +23.9           +25.6           +25.6
+============================= =============== =============== =============== ===============
+
+On the top's own paths the flat figures equal the flow's. Across the tile's
+pins the flat paths read about 2 ps better than the views give. On the
+rebuilt top's worst path the view takes 386.8 ps from the tile's clock pin to
+``scan_out[2]``, where the flat path takes 384.6 ps, with the same 17.7 ps of
+reconvergence credit.
+
+The flat hold of 6.2 ps lies inside the tiles, which the flow's report of the
+top cannot see. The tile timed alone, at the fast corner in a session of its
+own, reads the same 6.2 ps on the same path, so flat timing takes nothing off
+the tile's hold here.
+
+Inside the tiles, setup reads worse flat than alone. The flat worst, 11.5 ps
+from ``u_control.stage_q[2]`` to ``u_control.sample_read_index[9]`` of
+``tile_bay[0].tile``, reads 39.6 ps when the tile is timed alone, with the
+same clock skew and the same parasitics. The difference lies in two gates,
+``_38118_`` (16.9 ps slower flat) and ``remap3538`` (10.9 ps). On the first,
+the router adds 16.2 ps for inputs that switch together in the flat session,
+and nothing in the tile's own. The copies also differ from each other, from
+11.5 to 23.3 ps, although they share netlist and parasitics. With that delay
+left out, in a trial outside the check, every copy read 26.7 ps inside at the
+slow corner, the read paths +46.1 ps of setup and +152.8 ps of hold, and the
+top's own paths +27.4 ps of setup. The check keeps the router's default, which
+is the more pessimistic.
+
+A bad input
+-----------
+
+``make -f flow/flat.mk flat-timing-bad`` cuts the tile's SPEF after its first
+1,000 of 32,213 nets and runs the functional session at the slow corner with
+it. The copies then keep the parasitics of only those nets, setup reads
++16.8 ps instead of +5.2, and the checker refuses it:
+
+.. code-block:: text
+
+   flat_timing: FAIL: func slow: 366588 nets with loads have no parasitics
+   flat_timing: met: func setup at slow: worst slack 16.8 ps, total 0.0 ps, 0 failing endpoints
+   flat_timing: 1 of 1 timing targets met, 1 failure
+   flat_timing refused the cut parasitics
+
+A truncated report, a missing one and a summary line with an unreadable value
+each ended the checker with 2.
+
+Session times
+-------------
+
+Wall time of each session as make printed it. Other sign-off and layout jobs
+were running on the other cores.
+
+============= =========== =========== ============ ============
+Top           func, slow  func, fast  shift, slow  shift, fast
+============= =========== =========== ============ ============
+Taller spine  62 s        62 s        41 s         48 s
+Rebuilt       56 s        78 s        60 s         56 s
+18:25 folder  44 s        39 s        42 s         44 s
+============= =========== =========== ============ ============
+
+Not checked
+-----------
+
+* Coupling capacitance counts as grounded, and the coupling between the top's
+  wires over a tile and the tile's own wires is in neither SPEF.
+* The typical corner, slew, capacitance and pulse-width limits.
+* The port budgets count from the mean clock arrival at every register that
+  the session sees, the tiles' too. That mean lies 4.2 ps later than the top's
+  own at the slow corner and 0.9 ps earlier at the fast one, so port paths
+  read a little differently from sign-off.
+* Whether the delay of inputs that switch together belongs in the flat
+  figures inside the tiles (section Against the flow's report).
