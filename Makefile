@@ -65,6 +65,7 @@ synth: synth-tile synth-top
 -include flow/route.mk
 -include flow/handoff.mk
 -include flow/checks.mk
+-include flow/flat.mk
 -include tests/verify.mk
 ifdef pnr_dir
 $(call pnr_dir,ice_tile)/stamps/import: build/ice_tile/synth/synth.v
@@ -89,21 +90,28 @@ early: early-tile early-top
 bench:
 	signoff run signoff/ice_top.toml --only lock,design,bench
 
-# Vt mix of the synthesized netlists, and of the final ones where they exist
-FINAL_NETLISTS ?=
+# Vt mix of the synthesized netlists and of the final layouts
+FINAL_NETLISTS ?= build/ice_tile/pnr/final.def build/ice_top/pnr/final.def
 check-vt: build/ice_tile/synth/synth.v build/ice_top/synth/synth.v
 	python3 scripts/slvt_share.py $^ $(wildcard $(FINAL_NETLISTS))
 
-# Full sign-off, tile before top; the layout targets come from flow/pnr.mk
-SIGNOFF_PREREQUISITES ?=
-signoff: $(SIGNOFF_PREREQUISITES) check-vt
-	signoff run signoff/ice_tile.toml
-	signoff run signoff/ice_top.toml
+# Full sign-off from the layouts up: both levels to their hand-off views, the sign-off
+# command on the tile and then the top, and the project's own checks. Every step runs
+# whatever the one before ended with, and the target fails if any did.
+SIGNOFF_CPUS ?= 0-6
+signoff: handoff check-vt
+	status=0; \
+	taskset -c $(SIGNOFF_CPUS) signoff run signoff/ice_tile.toml --out build/signoff/ice_tile -j 7 || status=1; \
+	taskset -c $(SIGNOFF_CPUS) signoff run signoff/ice_top.toml --out build/signoff/ice_top -j 7 || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+own-checks: pnr-check route-check-tile route-check-top ir-share flat-timing xprop scan equiv
 
 clean-synth:
 	rm -rf build/ice_tile/synth build/ice_top/synth
 
-.PHONY: all FORCE synth synth-tile synth-top early early-tile early-top bench check-vt signoff clean-synth
+.PHONY: all FORCE synth synth-tile synth-top early early-tile early-top bench check-vt signoff own-checks clean-synth
 
 # Continuous integration from a clean checkout: every test and check, the levels and the
 # checks side by side. Sign-off and the checks run on cores 0 to 3, synthesis and layout
@@ -141,7 +149,7 @@ ci-cases: ci-route-cases
 
 ci-tile: ci-early-tile ci-floorplan-tile ci-read-nets ci-utilization ci-slack-tile ci-route-tile
 ci-top: ci-early-top ci-floorplan-top ci-vt ci-slack-top ci-route-top
-ci-verify: ci-xprop ci-scan ci-equiv-tile ci-equiv-top ci-equiv-changed ci-route-tile ci-route-top ci-route-cases
+ci-verify: ci-xprop ci-scan ci-equiv-tile ci-equiv-top ci-equiv-changed ci-flat
 
 ci-early-tile: $(TILE_DEF)
 	$(ci_check) --strict early_tile -- $(ci_pinned) signoff run signoff/ice_tile.toml --early $< -j 2
@@ -158,7 +166,7 @@ ci-floorplan-top: $(TOP_DEF)
 	$(ci_check) floorplan_top --input $< -- python3 scripts/check_floorplan.py --config flow/ice_top/config.mk \
 	  --limits signoff/ice_top.limits.toml --lef $(PNR_LEFS) $(PNR_VIEWS)/ice_tile.lef -- $<
 
-ci-read-nets: $(TILE_DEF)
+ci-read-nets: $(TILE_FINAL)
 	$(ci_check) read_nets --input $< -- python3 scripts/read_nets.py --lef $(PNR_LEFS) -- $<
 
 ci-utilization: $(TILE_DEF)
@@ -186,6 +194,13 @@ ci-route-top: ice_top-routed
 ci-route-cases: ice_tile-routed
 	$(ci_check) --strict route_check_cases -- $(MAKE) --no-print-directory route-check-cases
 
+# Flat timing across the hierarchy, its sessions first, then the check; and the check
+# refusing tiles without their parasitics
+ci-flat: $(TILE_FINAL) $(TOP_FINAL)
+	$(ci_check) --strict flat_sessions -- $(MAKE) --no-print-directory $(FLAT_REPORTS)
+	$(ci_check) flat_timing -- python3 $(FLAT_CHECKER) --dir $(FLAT_BUILD)
+	$(ci_check) --strict flat_timing_bad -- $(MAKE) --no-print-directory flat-timing-bad
+
 # Four-state reset, scan shift through the routed netlists, and proofs of the routed
 # netlists against the RTL, with one changed gate that must be told apart
 ci-xprop:
@@ -205,4 +220,4 @@ ci-equiv-changed: $(TILE_FINAL)
 
 .PHONY: ci ci-model ci-bench ci-cases ci-tile ci-top ci-verify ci-early-tile ci-early-top ci-floorplan-tile \
 	ci-floorplan-top ci-read-nets ci-utilization ci-slack-tile ci-slack-top ci-vt ci-xprop ci-scan \
-	ci-equiv-tile ci-equiv-top ci-equiv-changed ci-route-tile ci-route-top ci-route-cases
+	ci-equiv-tile ci-equiv-top ci-equiv-changed ci-route-tile ci-route-top ci-route-cases ci-flat

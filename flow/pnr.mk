@@ -62,7 +62,8 @@ PNR_TILE_VIEWS := $(PNR_VIEWS)/ice_tile.lef $(foreach corner,$(PNR_VIEW_CORNERS)
 pnr_import_inputs = $(PNR_NETLIST_$(1)) $(call pnr_sdc_files,$(1)) $(PNR_COMMON) $(PNR_ROOT)/flow/$(1)/config.mk
 pnr_floorplan_inputs = $(call pnr_results,$(1))/1_synth.odb $(call pnr_results,$(1))/1_synth.sdc $(wildcard $(PNR_ROOT)/flow/$(1)/*.tcl) \
 	$(PNR_COMMON) $(PNR_ROOT)/flow/$(1)/config.mk $(if $(filter ice_top,$(1)),$(PNR_TILE_VIEWS))
-pnr_place_inputs = $(call pnr_results,$(1))/2_floorplan.odb $(PNR_COMMON) $(PNR_ROOT)/flow/$(1)/config.mk
+pnr_place_inputs = $(call pnr_results,$(1))/2_floorplan.odb $(wildcard $(PNR_ROOT)/flow/$(1)/*.tcl) $(PNR_COMMON) \
+	$(PNR_ROOT)/flow/$(1)/config.mk
 
 # Stages of one level: netlist import, floorplan with grid and scan flops, placement with chains.
 # The import drops parameter values on instances, which the netlist reader refuses; the
