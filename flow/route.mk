@@ -14,13 +14,16 @@ ROUTE_CPUS_ice_tile ?= 7-14
 ROUTE_CPUS_ice_top ?= 7-14
 
 # Settings of each level beyond its config.mk. The constraints are read again after the
-# tree, in the stage's own hook.
+# tree, in the stage's own hook. The tile's repairs keep every buffer, since buffer
+# removal merged the split register-file read nets again (up to 57 um against 40), and
+# its tree stage splits them once more behind the repair.
 ROUTE_SDC := $(ROUTE_HOOKS)/routed.sdc
 ROUTE_PORT_BUFFER := BUFx4_ASAP7_75t_L
 ROUTE_SETTINGS_ice_tile = \
 	CTS_SDC_FILE=$(ROUTE_SDC) \
+	SKIP_BUFFER_REMOVAL=1 \
 	PRE_CTS_TCL=$(ROUTE_HOOKS)/clock_wires.tcl \
-	POST_CTS_TCL=$(ROUTE_HOOKS)/tree_repair.tcl \
+	POST_CTS_TCL=$(PNR_ROOT)/flow/ice_tile/tree_repair.tcl \
 	PORT_BUFFER_CELL=$(ROUTE_PORT_BUFFER) \
 	CTS_ARGS='$(call route_cts_args)'
 
@@ -63,7 +66,8 @@ route_report = REPORT_STAGE=$(2) $(call route_flow,$(1),run RUN_SCRIPT=$(ROUTE_H
 	RUN_LOG_NAME_STEM=$(2)_slack) && cp $(call pnr_dir,$(1))/reports/asap7/$(1)/base/$(2)_slack.rpt $(call pnr_dir,$(1))/
 
 # Hooks of each level's clock tree
-route_cts_hooks_ice_tile = $(addprefix $(ROUTE_HOOKS)/,clock_wires.tcl tree_repair.tcl port_buffers.tcl post_cts.tcl)
+route_cts_hooks_ice_tile = $(addprefix $(ROUTE_HOOKS)/,clock_wires.tcl tree_repair.tcl port_buffers.tcl post_cts.tcl) \
+	$(addprefix $(PNR_ROOT)/flow/ice_tile/,tree_repair.tcl read_buffers.tcl)
 route_cts_hooks_ice_top = $(addprefix $(ROUTE_HOOKS)/,clock_wires.tcl top_clock_root.tcl top_clock_banks.tcl \
 	tree_repair.tcl port_buffers.tcl post_cts.tcl) $(ROUTE_TOOL_SETUP) $(PNR_TILE_VIEWS)
 route_grt_hooks_ice_top = $(ROUTE_TOOL_SETUP)

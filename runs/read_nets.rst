@@ -68,9 +68,49 @@ flow gave +26.8 ps and a longest net of 37.5 um; the +1.8 ps of the table
 comes from the tighter port paths that the flow now asks of the tile for the
 top's sake (see the record of the top's placement).
 
+Routed tile
+-----------
+
+Run on the routed tile, the check failed where it passed at placement:
+
+.. code-block:: text
+
+   read_nets: FAIL: longest read net 56.86 um, 56 over 40.0 um
+
+Every one of the long nets grew in the clock tree stage, and none in global
+or detailed routing. The timing repair after the tree removes buffers where it
+can, and it took out split buffers, so that one buffer drove up to 50 read
+gates across 57 um (``net1024``). Three changes, in the order tried, brought
+the routed tile within the limit:
+
+================================================== ======================= =============
+Change                                             Longest routed read net Over 40 um
+================================================== ======================= =============
+None (layout of commit ``6421a0a``)                56.86 um                56
+Repairs after placement keep every buffer          51.91 um                8
+(``SKIP_BUFFER_REMOVAL``, tile only)
+The tree stage splits the read nets once more      43.18 um                1
+behind its repair
+The split looks one cell deeper, as the check      36.96 um                0
+does, and runs again behind legalizing
+================================================== ======================= =============
+
+The tree stage now runs ``flow/ice_tile/tree_repair.tcl``, which repairs as
+the top does, then splits again:
+
+.. code-block:: text
+
+   read nets: 28 of 7669 over 34 um split with 39 buffers
+   read nets: 12 of 7708 over 34 um split with 12 buffers
+   read nets: 7 of 7720 over 34 um split with 7 buffers
+
+The last net over the limit before the fourth change was a new split buffer
+that legalizing had moved 15 um. The routed tile then ends at +17.6 ps of
+setup and +7.2 ps of hold at the flow's extraction, against +24.3 ps and
++5.0 ps before. CI runs the check on the routed tile.
+
 Not checked
 -----------
 
-The split nets are released again for later steps. Hold repair after the
-clock tree and the router can lengthen them, so the check has to be run on the
-routed tile as well.
+The check measures each net as the half perimeter of its pins, not as the
+routed wire, which can be longer where the router detours.

@@ -107,7 +107,8 @@ proc split_net {net depth} {
   return [expr {$count + [split_net $net [expr {$depth + 1}]]}]
 }
 
-# Collect the read nets: from the file flops through logic up to the first registers
+# Collect the read nets: from the file flops through up to READ_REGION_DEPTH cells to the
+# first registers, as the read-net check counts them
 set file_pattern {^(u_sample_rf|u_acc_rf)\.}
 set frontier {}
 foreach inst [$block getInsts] {
@@ -121,7 +122,7 @@ foreach inst [$block getInsts] {
   }
 }
 set read_nets [dict create]
-for {set depth 0} {$depth < $::env(READ_REGION_DEPTH) && [llength $frontier]} {incr depth} {
+for {set depth 0} {$depth <= $::env(READ_REGION_DEPTH) && [llength $frontier]} {incr depth} {
   set next {}
   foreach net $frontier {
     if {[dict exists $read_nets [$net getName]]} {
