@@ -32,12 +32,19 @@ lef = "$tile/views/ice_tile.lef"
 gds = "$tile/results/asap7/ice_tile/base/6_final.gds"
 lib = { slow = "$tile/views/ice_tile_slow.lib", typical = "$tile/views/ice_tile_typical.lib", fast = "$tile/views/ice_tile_fast.lib" }
 
-# Scan flops and chains come in the layout, so the RTL has scan_out tied low
+# Scan flops and chains come in the layout, so the RTL has scan_out tied low and the
+# tiles' scan_in tied low
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "tile_bay*/scan_in*"]
 stage = "layout"
-reason = "scan flops are swapped in and the chains stitched after placement"
+reason = "scan flops are swapped in and the chains stitched after placement, through the tiles' chains"
+
+# Lockup latches join the top's chains to the tiles' chains across clock branches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lockup latch holds each tile's scan_out for half a cycle where a chain crosses into another clock branch"
 
 # Coverage: code that MACS = 1, the tie-offs of the bays or the state encoding leave unreachable
 [[coverage.exclude]]
