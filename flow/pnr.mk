@@ -26,8 +26,9 @@ PNR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 pnr_dir = $(PNR_BUILD)/$(1)/pnr
 pnr_results = $(PNR_BUILD)/$(1)/pnr/results/asap7/$(1)/base
 
-# Run stock flow targets for one level: $(call pnr_flow,LEVEL,TARGETS)
-pnr_flow = taskset -c $(PNR_CPUS_$(1)) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# Run stock flow targets for one level, in order even under make -j, since the goals
+# share no prerequisites: $(call pnr_flow,LEVEL,TARGETS)
+pnr_flow = taskset -c $(PNR_CPUS_$(1)) $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PNR_ROOT)/flow/$(1)/config.mk \
 	WORK_HOME=$(call pnr_dir,$(1)) \
 	OPENROAD_EXE=$(PNR_OPENROAD_EXE) \

@@ -48,8 +48,9 @@ ROUTE_SETTINGS_ice_top = \
 	PRE_FINAL_REPORT_TCL=$(ROUTE_HOOKS)/upper_layer_rc.tcl \
 	ADDITIONAL_GDS=$(TILE_GDS)
 
-# Run stock flow targets for one level with 8 threads: $(call route_flow,LEVEL,TARGETS)
-route_flow = taskset -c $(ROUTE_CPUS_$(1)) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# Run stock flow targets for one level with 8 threads, in order even under make -j:
+# $(call route_flow,LEVEL,TARGETS)
+route_flow = taskset -c $(ROUTE_CPUS_$(1)) $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PNR_ROOT)/flow/$(1)/config.mk \
 	WORK_HOME=$(call pnr_dir,$(1)) \
 	OPENROAD_EXE=$(PNR_OPENROAD_EXE) \

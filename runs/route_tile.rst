@@ -1,15 +1,15 @@
 Tile clock tree and routing
 ===========================
 
-The placed tile was taken to GDS and to its hand-off views with
-``make -f flow/route.mk ice_tile-routed``. The stages are the clock tree with
+The placed tile is taken to GDS and to its hand-off views with
+``make ice_tile-routed``. The stages are the clock tree with
 timing repair, global routing with repair, detailed routing with fill cells,
 the final database, DEF and extraction, the GDS, and one timing view a corner
 with the LEF abstract. Each stage ran on 8 threads pinned to a set of cores,
-and the whole chain took about three minutes. The figures below are from the
-last build, on the tile's latest placement, which the sign-off record judged.
-The first build, on the placement before it, gave the same tree and ended at
-+19.0 ps of setup and +8.0 ps of hold.
+and the whole chain takes about four minutes. The tree and routing sections
+below describe the build of commit ``6421a0a``, which the tile's sign-off
+record judged first. The first build, on the placement before it, gave the
+same tree and ended at +19.0 ps of setup and +8.0 ps of hold.
 
 Settings
 --------
@@ -31,19 +31,24 @@ Results by stage
 
 Setup is at the slow corner and hold at the fast one. Placement is timed with
 ideal clocks and its own, tighter port budgets, every later stage with the
-propagated tree and the constraints above.
+propagated tree and the constraints above. The last build (commit
+``3825bb7``) splits the register-file read nets again in the tree stage
+(record Register-file read nets), which costs setup there that global
+routing's repair wins back:
 
 =================== =========== ========= ========== ======== ======== ===========
 Stage               Setup WNS   TNS       Hold WNS   Cells    Buffers  Utilization
 =================== =========== ========= ========== ======== ======== ===========
 Placed              +1.8 ps     0         -19.9 ps   27,583   1,752    72.6%
-Clock tree          +2.5 ps     0         +10.0 ps   30,796   5,000    77.5%
-Global route        +5.1 ps     0         +8.7 ps    31,164   5,369    77.9%
-Final, extracted    +24.3 ps    0         +5.0 ps    31,164   5,369    78%
+Clock tree          -22.5 ps    -29.8 ps  +8.9 ps    31,170   5,311    77.8%
+Global route        -2.9 ps     -3.2 ps   +8.9 ps    31,554   5,685    78.2%
+Final, extracted    +17.6 ps    0         +7.2 ps    31,554   5,685    78%
 =================== =========== ========= ========== ======== ======== ===========
 
-The cell counts leave out fill, decap and tap cells. The final slacks read
-the extracted parasitics once for each corner.
+The build before it, without the second split, ended at +24.3 ps of setup
+and +5.0 ps of hold with 31,164 cells, and its routed read nets reached
+57 um. The cell counts leave out fill, decap and tap cells. The final slacks
+read the extracted parasitics once for each corner.
 
 Clock tree
 ~~~~~~~~~~
@@ -73,7 +78,8 @@ Routing
 Global routing ended with 6 gcell edges over the capacity that the router
 keeps after its 25% layer reserve, each by one track, and none short of real
 tracks. Detailed routing closed in 11 iterations with no violation. Sign-off
-counts 209,300 um of signal wire.
+counts 209,300 um of signal wire. On the last build global routing ends with
+4 such edges and detailed routing again with no violation.
 
 Cause and fix
 -------------
