@@ -16,6 +16,12 @@ DEFAULT_STARTS = model.DEFAULT_CONFIGURATION.starts
 # cycles from the last beat of a PRB to a reset near the end of its last element
 CUT_ELEMENT_DELAYS = range(86, 95)
 
+# Latency of a slot with one PRB in subband 0 and no history elsewhere, at MACS = 1,
+# as the bench measures it. The cycle table covers only slots in which every subband
+# iterates, so this figure is taken from the run of empty_subbands on the RTL.
+SHORT_SLOT_LATENCY = 1185
+SHORT_SLOT_MARGIN = 8
+
 # rough simulation cost in cycles, at MACS = 2
 PRB_CYCLES = 132
 SLOT_CYCLES = 250
@@ -75,8 +81,8 @@ class Stimulus:
     def stray_data_beat(self):
         self.beat(model.KIND_DATA, self.rng.getrandbits(144))
 
-    def reset(self, cycles, mode, delay=0):
-        self.operations.append(("reset", cycles, mode, delay))
+    def reset(self, cycles, mode, delay=0, required=0):
+        self.operations.append(("reset", cycles, mode, delay, required))
 
 
 # sample patterns
@@ -129,6 +135,25 @@ def reference_power(elements, exponents):
 
 def zero_elements():
     return [[(0, 0)] * model.RECEIVERS for _ in range(model.ELEMENTS)]
+
+
+def single_sample(receiver, i_part, q_part=0):
+    elements = zero_elements()
+    elements[0] = list(elements[0])
+    elements[0][receiver] = (i_part, q_part)
+    return elements
+
+
+def power_of_two_draw():
+    # Find the first start vector after reset with an I offset of -2^j and a smaller Q.
+    # Its draw number is the subband that takes it when every subband below has history.
+    dither = model.Dither()
+    for subband in range(model.SUBBANDS):
+        for receiver, (i_offset, q_offset) in enumerate(dither.offsets()):
+            size = -i_offset
+            if size > 0 and size & (size - 1) == 0 and abs(q_offset) < size:
+                return subband, receiver, (i_offset, q_offset)
+    raise RuntimeError("no start vector after reset has an I offset of -2^j")
 
 
 def cancelling_elements(rng):
@@ -440,12 +465,36 @@ def case_all_entries(rng):
         stimulus.prb(prb_in(subband, 3), random_exponents(rng, 5, 7), random_elements(rng),
                      last=subband == model.SUBBANDS - 1)
 
+    # Slot 0 after reset: one sample of I = 16 gives R a single diagonal entry, and the
+    # subband is chosen so that its start vector makes y's peak a negative real part of
+    # exactly -2^n. The reduction must then find the peak's full length.
+    stimulus.reset(1, model.RESET_AFTER_REPORTS)
+    peak_subband, receiver, (i_offset, q_offset) = power_of_two_draw()
+    for subband in range(peak_subband):
+        stimulus.prb(prb_in(subband, 1), random_exponents(rng), random_elements(rng))
+    stimulus.prb(prb_in(peak_subband, 1), [0] * model.RECEIVERS, single_sample(receiver, 16),
+                 last=True)
+    print(f"all_entries: peak in subband {peak_subband}, receiver {receiver}, "
+          f"start offset ({i_offset}, {q_offset})")
+
     def check(slots, averages):
         reports = slots[1]
         assert all(report.iterations == 1 for report in reports), "iterations"
         for subband in range(1, model.SUBBANDS):
             average = averages[1][subband]
             assert len(set(average)) == len(model.ENTRIES), f"subband {subband} repeats"
+
+        # the diagonal entry and the eigenvector entry at -2^n
+        reports = slots[2]
+        assert not any(report.fallback for report in reports), "fallback draws"
+        diagonal = model.ENTRY_INDEX[(receiver, receiver)]
+        average = averages[2][peak_subband]
+        nonzero = [number for number, entry in enumerate(average) if entry != (0, 0)]
+        assert nonzero == [diagonal], "R of the peak subband"
+        size = 1 << (model.VECTOR_BITS - 2)
+        expected = (-size, q_offset * size // -i_offset)
+        entry = reports[peak_subband].eigenvector[receiver]
+        assert entry == expected, f"eigenvector entry {entry}, expected {expected}"
     return stimulus, check
 
 
@@ -480,12 +529,22 @@ def case_empty_subbands(rng):
         stimulus.prb(prb, random_exponents(rng), signal_elements(rng, channel),
                      last=number == len(prbs) - 1)
 
+    # Slot 0 after reset with one PRB. Its subbands 1 to 7 have trace = eigenvalue = 0,
+    # which the divider ends early, and a reset just past the slot's latency requires
+    # every report beat.
+    stimulus.reset(1, model.RESET_AFTER_REPORTS)
+    stimulus.prb(prb_in(0, 1), random_exponents(rng), signal_elements(rng, channel), last=True)
+    stimulus.reset(1, model.RESET_AFTER_DELAY, delay=SHORT_SLOT_LATENCY + SHORT_SLOT_MARGIN,
+                   required=model.SUBBANDS * model.REPORT_BEATS)
+
     def check(slots, averages):
         assert slots[0][3].no_history and slots[0][3].no_prb, "subband 3 in slot 0"
         assert not slots[1][3].no_prb, "subband 3 in slot 1"
         assert all(slots[2][s].no_prb and not slots[2][s].no_history for s in range(1, 8))
         assert [s for s in range(8) if slots[3][s].no_prb] == [1, 4], "slot 3 map"
-        assert [reports[0].iterations for reports in slots] == [8, 2, 2, 4], "iterations"
+        assert [reports[0].iterations for reports in slots] == [8, 2, 2, 4, 8], "iterations"
+        assert all(report.no_history and report.trace == report.eigenvalue
+                   for report in slots[4][1:]), "slot 4 after reset"
     return stimulus, check
 
 
@@ -547,7 +606,7 @@ def generate(name, seed, builder):
         if operation[0] == "beat":
             stim_words.append(model.encode_beat(operation[1], operation[2]))
         else:
-            stim_words.append(model.encode_reset(*operation[1:]))
+            stim_words.append(model.encode_reset(*operation[1:4]))
     comments = {}
     for number in range(0, len(words), model.REPORT_BEATS):
         header = words[number] & ((1 << 64) - 1)

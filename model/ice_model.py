@@ -580,6 +580,8 @@ def read_memh(path):
 
 def run_stimulus(operations, model=None, on_slot=None):
     # report words of a slot that a following mode-1 reset may cut off are marked
+    # A reset operation may carry a fifth field, the number of the slot's report words
+    # that must still arrive before it. The stimulus file has no room for it.
     model = model or IceModel()
     words = []
     last_slot = None
@@ -592,8 +594,12 @@ def run_stimulus(operations, model=None, on_slot=None):
                     on_slot(model)
             words.extend(encode_report(REPORT_REQUIRED, data, last) for data, last in beats)
             continue
+        required = operation[4] if len(operation) > 4 else 0
+        if required and (operation[2] != RESET_AFTER_DELAY or last_slot is None
+                         or last_slot + required > len(words)):
+            raise ValueError(f"a reset requires {required} report words of a slot it cannot cut")
         if operation[2] == RESET_AFTER_DELAY and last_slot is not None:
-            for number in range(last_slot, len(words)):
+            for number in range(last_slot + required, len(words)):
                 words[number] |= REPORT_CUTTABLE << 66
         model.reset()
         last_slot = None

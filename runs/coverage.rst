@@ -109,10 +109,50 @@ new files, where the lock had no locked limits to compare. It caught 28 of 30 in
 bar 85%) and 18 of 20 in control logic (90%, bar 70%). The draw was the same,
 and 16 mutants were set aside by rule and redrawn in both runs.
 
+The top's first whole sign-off run drew anew. It caught 28 of 30 in all
+modules and 19 of 20 in control logic, and proved mutant 99 (the DRAIN decode
+of tile 3, as 98 above) equivalent. Two of its three survivors change a report
+only in a rare case, which no case had, and each was shown to reach the ports
+before a case was written for it.
+
+======= ========================================================== =======================================================
+Mutant  Change                                                     Outcome
+======= ========================================================== =======================================================
+5       ``ice_divide.sv`` 128, ``excess_low[15]`` stuck at 1 in    Caught by ``empty_subbands``. The divider never ends
+        ``excess_low == 32'd0``                                    early when the trace equals the eigenvalue, so each
+                                                                   report of a subband without history comes later. The
+                                                                   last report of a slot with one PRB in subband 0 ends
+                                                                   1,241 cycles after its last data beat instead of
+                                                                   1,185, and a reset at 1,193 cycles requires all 112
+                                                                   report beats
+14      ``ice_reduce.sv`` 109, ``saved_re_carry[0]`` inverted in   Caught by ``all_entries``. A negative real part of y
+        ``~saved_re_carry``                                        reads as \|re\| - 1, so a peak of exactly -2^n is
+                                                                   normalized one bit short and the eigenvector doubles.
+                                                                   Subband 4 of the slot after reset has y = (-16384,
+                                                                   8192) at receiver 0, reported as (-256, 128) and by
+                                                                   the mutant as (-512, 256)
+102     ``ice_tile_control.sv`` 641, tile 8's ``rst_n_q`` stuck    Not reachable, the same as 101 above
+        at 1 as the condition of ``return_q <= '0;``
+======= ========================================================== =======================================================
+
+Both mutants were built by hand into copies of the RTL and run on the twelve
+lines of ``tb/runs.txt`` with the new cases. Each fails its new check and
+passes every other run, and the RTL passes all twelve:
+
+.. code-block:: text
+
+   empty_subbands, mutant 5:
+   [cycle 21968] 31 report beats missing at reset, up to report beat 559 (slot 4 of the case, subband 7, beat 13)
+   all_entries, mutant 14:
+   [cycle 11081] case all_entries report beat 283 (slot 2 of the case, subband 4, beat 3):
+       expected last 0 data 0000000000020300, got last 0 data 0000000000040200 (bits 0000000000060100 differ)
+
+The mutant check of the sign-off command was not run again with the new cases.
+
 New cases
 ---------
 
-Both changes are in ``model/gen_cases.py``, and ``tests/cases`` was
+Every change is in ``model/gen_cases.py``, and ``tests/cases`` was
 regenerated from it. No run was added, so ``tb/runs.txt`` still has twelve
 lines.
 
@@ -123,7 +163,27 @@ Case                Change                                                      
 ``reset_slot``      Nine strong PRBs, each cut by a one-cycle reset 86 to 94    0.9 to 2.6 s
                     cycles after its last beat and followed by a one-iteration
                     slot of the same subband
+``all_entries``     A slot after reset with random PRBs in subbands 0 to 3,     1.1 to 1.3 s
+                    then one sample (I = 16) at receiver 0 in subband 4
+``empty_subbands``  A slot after reset with one PRB in subband 0, then a reset  2.0 to 2.1 s
+                    1,193 cycles after its last beat that requires every
+                    report beat
 =================== =========================================================== ============
 
 The twelve runs took 26.1 s together (19.0 s before), against the limit of
-40 s.
+40 s. With the last two changes they took 19.7 s, and 20.7 s in the run
+before them.
+
+The subband and receiver of ``all_entries`` are not fixed in the generator. It
+takes the first start vector after reset with an I offset of -2^j and a Q
+offset below 2^j in magnitude (the fifth, (-16, 8) at receiver 0), and it
+checks the model's eigenvector entry, so a change of the dither's draw order
+moves the PRB rather than losing the case.
+
+The reset of ``empty_subbands`` comes 8 cycles after the latency that the
+bench measures on the RTL, because the cycle table covers only slots in which
+every subband iterates. A change of the RTL's timing will make the case fail
+on a correct design, and the latency in the generator must then be measured
+again. The number of report beats that such a reset requires is kept by the
+model, not in the stimulus file, so running the model on the stimulus file
+alone marks those 112 beats as ones the reset may cut.
