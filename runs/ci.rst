@@ -8,26 +8,37 @@ The CI target
 Step                              Command                                        Cores
 ================================= ============================================== =========
 Model self-test                   ``python3 model/test_model.py``                0 to 3
-Lock, design, bench, mutants      ``signoff run signoff/ice_top.toml --only      0 to 3
-                                  lock,design,bench,mutants`` into
+Lock, design, bench, mutants,     ``signoff run signoff/ice_top.toml --only      0 to 3
+coverage                          lock,design,bench,mutants,coverage`` into
                                   ``build/signoff/ci_bench``
-Bad-input case of the checks      ``make pnr-check-cases``                       0 to 3
-Synthesis and placement, tile     ``ice_tile-place``, then the tile's views      4 to 7
-Synthesis and placement, top      ``ice_top-place``, after the tile's views      4 to 11
+Bad-input cases of the checks     ``make pnr-check-cases``,                      0 to 3
+                                  ``make route-check-cases``
+Synthesis, placement, clock       ``ice_tile-routed``, then the tile's views     4 to 11
+tree and routing, tile
+Synthesis, placement, clock       ``ice_top-routed``, after the tile's views     4 to 11
+tree and routing, top
 Early checks, tile                ``signoff run signoff/ice_tile.toml --early``  0 to 3
                                   on the placed DEF
 Early checks, top                 the same for ``ice_top``                       4 to 11
 Floorplan and scan checks         ``scripts/check_floorplan.py``, each level     0 to 3
-Read nets, tile utilization       ``scripts/read_nets.py``,                      0 to 3
+Read nets (routed), utilization   ``scripts/read_nets.py``,                      0 to 3
                                   ``scripts/tile_utilization.py``
 SLVT share                        ``scripts/slvt_share.py`` on both netlists and 0 to 3
                                   both placed DEFs
+Routed layouts                    ``scripts/route_check.py``, each level         0 to 3
+Four-state reset                  ``make xprop``                                 12 to 14
+Scan shift, routed netlists       ``make scan``                                  12 to 14
+Routed netlists against the RTL   ``make equiv-tile equiv-top equiv-changed``    12 to 14
+Flat timing                       ``make flat-timing``, ``flat-timing-bad``      13 and 14
 ================================= ============================================== =========
 
-No more than 12 cores are busy at once: sign-off and the checks share cores 0
-to 3, and synthesis and layout keep to 4 to 11 with their thread counts pinned
-(``flow/pnr.mk``, ``tools/tools.mk``). The top's early check runs after the
-top's layout, so it takes the layout's cores.
+No more than 15 cores are busy at once: sign-off and the checks share cores
+0 to 3, synthesis and layout keep to 4 to 11 with their thread counts pinned
+(``flow/pnr.mk``, ``flow/route.mk``, ``tools/tools.mk``), and the gate-level
+simulations, proofs and flat timing run on 12 to 14. The top's early check
+runs after the top's layout, so it takes the layout's cores. The stock flow
+runs with ``-j 1`` inside the parallel make, since its stage goals share no
+prerequisites and would otherwise run at once.
 
 Each step runs under ``scripts/own_check.py``, which writes one line of
 ``build/ci/results.txt`` and ends the run with the closing line
@@ -91,3 +102,16 @@ Closing line                               10 passed   12 passed
 The mutants set the length of both runs; on an idle machine they take about
 11 minutes, and everything else is done within about 16. The clones stood
 where the sign-off command finds no lock, so the lock check read N/A there.
+
+Routed levels in CI
+-------------------
+
+With both levels routed, proved and timed flat, a clean clone of commit
+``dfc5aa3`` ran ``bash .ci/run`` with an empty ``HOME`` in 29.4 minutes and
+closed with ``ci: 23 passed, 0 failed``, while a whole sign-off of the tile ran
+beside it on cores 0 to 6. The mutants again set the length (1,757 s); the
+layout of both levels through routing took about 15 minutes, and the proofs,
+scan shift and flat timing ran behind it on cores 12 to 14. The first clone
+of the routing CI had stopped in the tile's detailed routing stage, because
+the stock flow ran its stage goals at once under the parallel make; the flow
+now runs with ``-j 1``.

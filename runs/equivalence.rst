@@ -1,7 +1,9 @@
-Equivalence of the placed netlists
+Equivalence of the routed netlists
 ==================================
 
-The last netlist of the flow is, for now, the placed and scan-stitched one.
+The last netlist of the flow is the routed one, which CI proves at both
+levels. The first proofs, below under Results, took the placed and
+scan-stitched netlists.
 Each level was proved equal to its RTL in functional mode, the tile on its
 own and the top with the twelve tiles as black boxes, compared at their pins.
 The proofs took the placements of the revised RTL (commit ``cbd3d03``, MACS =
@@ -44,6 +46,26 @@ The reference holds x where the RTL reads past the end of ``diagonal``
 (``rtl/ice_tile_control.sv`` line 666) and one x constant in ``ice_top``, so
 the jobs let an x of the RTL take any value. Registers are matched freely
 rather than one to one, and the synthesis stages are given as hints.
+
+Routed netlists
+---------------
+
+CI proves the routed netlists of a clean checkout, written from each level's
+``final.def``, with the same jobs. On commit ``dfc5aa3`` (tile of commit
+``3825bb7``):
+
+============================ ========== ============ ==========
+Proof                        Flops      Result       Wall time
+============================ ========== ============ ==========
+``ice_tile``, routed         7,350      Equal        186 s
+``ice_top``, tiles as boxes  8,820      Equal        66 s
+``ice_tile``, one gate OR    7,350      Different    241 s
+============================ ========== ============ ==========
+
+The top's proof first ended undecided after 971 s, because the synthesis
+stages, which guide the search, name the tiles without defining them, so no
+stage could be read. Each stage now gets the boxes' definitions
+(``tests/verify.mk``), and the proof takes about a minute.
 
 Results
 -------

@@ -13,7 +13,7 @@ paths under the top's clock.
 Running the check
 -----------------
 
-You run it with ``make -f flow/flat.mk flat-timing``. The target runs four
+You run it with ``make flat-timing``. The target runs four
 sessions of the router, for the functional and the scan shift mode at the slow
 and the fast corner, and then ``scripts/flat_timing.py``. Each session loads
 the cell libraries of its own corner and the two SRAM libraries, but neither
@@ -208,6 +208,30 @@ Taller spine  62 s        62 s        41 s         48 s
 Rebuilt       56 s        78 s        60 s         56 s
 18:25 folder  44 s        39 s        42 s         44 s
 ============= =========== =========== ============ ============
+
+Final layouts
+-------------
+
+CI timed the layouts of commit ``dfc5aa3`` (tile netlist ``af8d0711ce78``,
+built at commit ``3825bb7``, top netlist ``978431ef6018``) from a clean
+checkout, and the checker met all four targets:
+
+===== ====== ========= ======== ================ ================
+Mode  Corner Setup WNS Hold WNS Read paths, R0   Read paths, MX
+===== ====== ========= ======== ================ ================
+func  slow   +5.0      +19.0    +50.3 setup      +50.3 setup
+func  fast   +166.2    +7.2     +65.6 hold       +65.6 hold
+shift slow   +2,167.5  +19.0
+shift fast   +2,327.1  +7.2
+===== ====== ========= ======== ================ ================
+
+The worst setup path lies inside a north tile (+5.0 ps, +12.5 ps in the south
+ones), and the paths between the tiles and the top keep +6.6 ps (tile to top)
+and +40.7 ps (top to tile) at the slow corner and +35.8 ps of hold at the
+fast one. The worst hold path lies inside the tiles, at +7.2 ps, as in the
+tile's own report. The flow's own reports of the two levels read +17.6 ps and
++4.3 ps of setup, so the tile loses 12.6 ps in the flat session, mostly to the
+delay that the timer adds for inputs that switch together.
 
 Not checked
 -----------

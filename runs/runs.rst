@@ -1,10 +1,9 @@
 Runs
 ====
 
-Every run below reached placement: floorplan, grid, scan flops and chains,
-global and detailed placement, and setup repair with ideal clocks. No run went
-on to the clock tree or routing, so there is no router DRC count yet. The
-columns are:
+Every run in the first table reached placement: floorplan, grid, scan flops
+and chains, global and detailed placement, and setup repair with ideal
+clocks. The routed runs follow in the second table. The columns are:
 
 * WNS and TNS: setup at the slow corner, against the level's layout SDC, with
   the 5% derates and 20 ps of setup uncertainty.
@@ -45,6 +44,23 @@ CI, clean clone     tile  ``3db58e401742``    +1.8     0          -19.9   0.098 
 CI, clean clone     top   ``ce0fd6141503``    +30.3    0          -15.9   0.093    0        6,671     77.6%    CI target
 =================== ===== =================== ======== ========== ======= ======== ======== ========= ======== ==============
 
+Routed runs
+-----------
+
+Setup is at the slow corner and hold at the fast one, on the flow's own
+extraction of the final database with the 5% derates. Viol. is the router's
+count after detailed routing.
+
+=============================== ===== =========== ========= ========= ====== ======== ===================
+Run                             Level Commit      Setup ps  Hold ps   Viol.  Cells    Record
+=============================== ===== =========== ========= ========= ====== ======== ===================
+First route                     tile  ``6421a0a`` +24.3     +5.0      0      31,164   route_tile
+Committed spine, first          top   ``707a50d`` -9.0      +8.2      0      55,555   route_top
+Setup margin 15 ps              top   ``1aed002`` +3.1      +9.9      0      50,243   route_top
+Read nets kept                  tile  ``3825bb7`` +17.6     +7.2      0      31,554   read_nets
+M6 and M7 straps at the top     top   ``dfc5aa3`` +4.3      +9.5      0      52,269   signoff_top
+=============================== ===== =========== ========= ========= ====== ======== ===================
+
 Records
 -------
 
@@ -59,5 +75,11 @@ Record                  Subject
 ``rtl_requests.rst``    Changes asked of the RTL for timing
 ``ci.rst``              The CI target, its checks and its time
 ``coverage.rst``        Coverage and mutants of the testbench
-``equivalence.rst``     Equivalence of the placed netlists
+``equivalence.rst``     Equivalence of the placed and routed netlists
+``route_tile.rst``      The tile's clock tree and routing
+``route_top.rst``       The top's clock tree and routing, and its taller spine
+``route_check.rst``     The routed-layout and shared IR-drop checks
+``flat_timing.rst``     Flat timing of the top with its tile copies
+``signoff_tile.rst``    The tile's whole sign-off runs
+``signoff_top.rst``     The top's whole sign-off runs
 ======================= ===========================================================

@@ -4,26 +4,36 @@ Tile sign-off
 The routed tile was judged by the sign-off command in both modes (functional
 and scan shift) at the slow, typical and fast corners, with its configuration
 ``signoff/ice_tile.toml``. Each whole run was pinned to cores 0 to 6 with
-``-j 7`` and took 28 to 60 minutes. The last one, ``tile_record``, ran with
-``--record`` on the layout of commit ``1aed002`` (the tile is unchanged since
-``6421a0a``) and wrote the tile's figures to ``runs/signoff.csv``. Every check
-passed but the record, which failed only because its pending row still stood:
+``-j 7`` and took 28 to 60 minutes.
+
+The last whole run, ``build/signoff/ice_tile`` with ``--record``, judged the
+layout of commit ``3825bb7``, on which the register-file read nets stay within
+40 um through routing (record Register-file read nets). It passed every check
+and wrote the tile's figures to ``runs/signoff.csv``:
 
 .. code-block:: text
 
-   PASS  coverage     8 of 8 items passed, 1410 s
-   PASS  drc          3 of 3 items passed, 1422 s
-   PASS  gatesim      24 of 24 items passed, 1553 s
-   PASS  mutants      2 of 2 items passed, 1636 s
-   PASS  power        3 of 3 items passed, 1669 s
-   PASS  ir           2 of 2 items passed, 1706 s
+   PASS  coverage     8 of 8 items passed, 2291 s
+   PASS  drc          3 of 3 items passed, 2296 s
+   PASS  power        3 of 3 items passed, 2720 s
+   PASS  ir           2 of 2 items passed, 2751 s
+   PASS  gatesim      24 of 24 items passed, 2804 s
+   PASS  mutants      2 of 2 items passed, 2904 s
+   SIGNOFF PASS ice_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+Its bench ran on the cases before commit ``a778289``, which added two checks
+for survivors of the top's mutant draw. Its own draw left three survivors in
+control logic (85%, bar 70%), which runs/coverage.rst takes up.
+
+The run before it, ``tile_record``, judged the layout of commit ``6421a0a``.
+Every check passed but the record, which failed only because its pending row
+still stood:
+
+.. code-block:: text
+
    FAIL  record       0 of 1 items passed, 0 s
            fail pending/run: nothing fails under the pending row ice_tile:record:run: remove the row
-           note: 15 figures were written to runs/signoff.csv, not compared
    SIGNOFF FAIL ice_tile (not signed off): 26 passed; failed: record
-
-The row is now removed from ``signoff/pending``. The next whole run compares
-its figures with the recorded ones, and SIGNOFF PASS needs that run.
 
 Runs
 ----
@@ -37,6 +47,7 @@ Run and folder under build/route Verdict          Failed
 ``signoff_tile_2``, second       FAIL, 23 passed  parasitics, power, ir, record
 ``signoff_tile_4``, third        OPEN, 26 passed  record (pending)
 ``../signoff/tile_record``       FAIL, 26 passed  record (its pending row was left)
+``../signoff/ice_tile``          PASS, 26 passed  none
 ================================ ================ =================================================
 
 The first run was::
@@ -86,26 +97,27 @@ The record check compares a run with the last one recorded in
 Figures
 -------
 
-============================== ============ ============
-Figure                         First run    Last run
-============================== ============ ============
-Setup slack, func, SS          +23.6 ps     +30.8 ps
-Hold slack, func, FF           +7.1 ps      +6.4 ps
-Hold slack, shift, SS          -23.0 ps     +19.2 ps
-Hold slack, shift, FF          -17.8 ps     +6.4 ps
-Ports without a buffer         1            0
-Clock latency                  211.8 ps     210.3 ps
-Clock skew                     53.2 ps      45.6 ps
-Port register skew             21.5 ps      19.3 ps
-Clock slew at the registers    28.5 ps      29.2 ps
-Router violations              0            0
-Placed cells                   31,006       31,164
-Cell area                      5,096 um2    5,117 um2
-Utilization                    77.6%        77.9%
-Wire length                    207,865 um   209,315 um
-Power                          15.9 mW      16.0 mW
-IR drop                        0.65%        0.61%
-============================== ============ ============
+============================== ============ ============ ============
+Figure                         First run    tile_record  Last run
+============================== ============ ============ ============
+Setup slack, func, SS          +23.6 ps     +30.8 ps     +23.3 ps
+Hold slack, func, FF           +7.1 ps      +6.4 ps      +6.9 ps
+Hold slack, shift, SS          -23.0 ps     +19.2 ps     +19.3 ps
+Hold slack, shift, FF          -17.8 ps     +6.4 ps      +6.9 ps
+Ports without a buffer         1            0            0
+Clock latency                  211.8 ps     210.3 ps     211.1 ps
+Clock skew                     53.2 ps      45.6 ps      50.6 ps
+Port register skew             21.5 ps      19.3 ps      19.7 ps
+Clock slew at the registers    28.5 ps      29.2 ps      27.7 ps
+Router violations              0            0            0
+Placed cells                   31,006       31,164       31,554
+Cell area                      5,096 um2    5,117 um2    5,141 um2
+Wire length                    207,865 um   209,315 um   211,766 um
+Power                          15.9 mW      16.0 mW      16.1 mW
+IR drop                        0.65%        0.61%        0.57%
+Lines, branches covered        not run      100%, 100%   100%, 100%
+Mutants, all and control       not run      100%, 85%    100%, 85%
+============================== ============ ============ ============
 
 Not checked
 -----------
