@@ -297,8 +297,10 @@ logic channel. A bank is 84 um tall, so the east-west buses pass the banks
 only in the 12 um channels above and below them, and the spine is 108 um tall
 (a spine of 89.6 um did not route). Channels between tiles are at most 8 um. Stream, clock, reset
 and scan pins are on the west edge and report pins on the east edge. Signals
-route on M1 to M7, and M8 and M9 carry power over an M5 macro grid for the
-SRAMs.
+route on M1 to M7, and M8 and M9 carry power. Below them the top's grid has
+straps on M5, M6 and M7, each tied to the next layer up, and the same straps
+cross the SRAMs, whose rails are on M4. A stack of vias from M5 straight to
+M8 would leave M6 pads wider than the layer allows.
 
 Clock
 -----
@@ -325,3 +327,6 @@ Power
 
 The supply is 0.63 V at the slow corner. Static IR drop is at most 3% per rail,
 shared as 1% in the tile and 2% at the top, with 2 mW counted for each SRAM.
+The top is fed over all of its M9 straps, which are its supply pins, as the
+radio unit's grid connects there. ``scripts/ir_share.py`` adds the top's drop
+at each tile copy to the tile's own and holds the sum to 3%.

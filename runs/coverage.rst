@@ -149,6 +149,58 @@ passes every other run, and the RTL passes all twelve:
 
 The mutant check of the sign-off command was not run again with the new cases.
 
+The tile's own sign-off run draws from the tile's RTL and runs each mutant
+through the top's testbench, with the mutant in all twelve tile copies. It
+caught 30 of 30 in all modules, with one more proved equivalent, and 17 of 20
+in control logic (85%, bar 70%). The mutant numbers below are those of the
+tile's draw. None of its three survivors reaches the top's ports, so no case was
+changed for them.
+
+======= ========================================================== =======================================================
+Mutant  Change                                                     Outcome
+======= ========================================================== =======================================================
+101     ``ice_tile_control.sv`` 630, the condition                 Not reachable. ``load_base_q`` then takes
+        ``command_load || command_save`` of ``load_base_q``        ``cmd_subband`` in every cycle, and only the matrix
+        stuck at 1                                                 words of a LOAD read it. Until the LOAD's
+                                                                   ``cmd_done`` the only command that can reach the tile
+                                                                   is the ITERATE of the same subband, and the sequencer
+                                                                   changes ``cmd_subband`` only when it issues a command,
+                                                                   holding it through reset
+102     ``ice_tile_control.sv`` 579, ``!pending_q`` stuck at 1 in  Not reachable. ``drain_wait_q`` drives only the tile's
+        the end of ``drain_wait_q``                                ``cmd_done``, which the top leaves unused because the
+                                                                   sequencer times every command from the package. No
+                                                                   ELEMENT follows a DRAIN before its end either, so
+                                                                   ``pending_q`` is low while ``drain_wait_q`` is set
+106     ``ice_fold.sv`` 756, ``stream_end_q`` stuck at 0 in        Not reachable. Every DRAIN ends one cycle early, before
+        ``fold_busy``                                              the last merge into the peaks, and ``fold_busy`` drives
+                                                                   nothing but the end of DRAIN. The top does not use
+                                                                   ``cmd_done``, and its simulation check accepts any
+                                                                   DRAIN that ends before its bound
+======= ========================================================== =======================================================
+
+Each mutant was built by hand into a copy of the RTL, with a monitor of the
+internal change, and run on the twelve lines of ``tb/runs.txt``. Every run
+passes, and the trace of ``rst_n``, ``smp_ready`` and the ``rpt_*`` outputs,
+taken in every cycle in which one of them changes, equals that of the RTL in
+all twelve runs.
+
+======= ================================================================ ============
+Mutant  Internal change in the twelve runs                                Port trace
+======= ================================================================ ============
+101     No LOAD word read at another address than the RTL's              Equal
+102     No cycle with ``drain_wait_q`` and ``pending_q`` both set        Equal
+106     All 45 DRAINs end one cycle early, in every tile                 Equal
+======= ================================================================ ============
+
+The monitor of mutant 101 was seen to fire on a copy that loads
+``load_base_q`` from the next subband, which fails the ``workload`` run at its
+first report:
+
+.. code-block:: text
+
+   [cycle 10482] case workload report beat 1 (slot 0 of the case, subband 0, beat 1):
+       expected last 0 data 00016edb00009324, got last 0 data ffff90e800000000 (bits fffefe3300009324 differ)
+
 New cases
 ---------
 
@@ -173,6 +225,10 @@ Case                Change                                                      
 The twelve runs took 26.1 s together (19.0 s before), against the limit of
 40 s. With the last two changes they took 19.7 s, and 20.7 s in the run
 before them.
+
+The tile's three survivors needed no change. The cases that
+``model/gen_cases.py`` writes today equal those in ``tests/cases`` word for
+word, and the twelve runs pass on them.
 
 The subband and receiver of ``all_entries`` are not fixed in the generator. It
 takes the first start vector after reset with an I offset of -2^j and a Q
