@@ -33,10 +33,11 @@ gds = "$tile/results/asap7/ice_tile/base/6_final.gds"
 lib = { slow = "$tile/views/ice_tile_slow.lib", typical = "$tile/views/ice_tile_typical.lib", fast = "$tile/views/ice_tile_fast.lib" }
 
 # Scan flops and chains come in the layout, so the RTL has scan_out tied low and the
-# tiles' scan_in tied low
+# tiles' scan_in tied low. In functional mode the tiles' chain inputs are held at the
+# RTL's 0, since the layout drives them from the chains.
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "tile_bay*/scan_in*"]
+hold = { scan_en = 0, "ice_tile/scan_in" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after placement, through the tiles' chains"
 
