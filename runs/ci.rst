@@ -115,3 +115,7 @@ scan shift and flat timing ran behind it on cores 12 to 14. The first clone
 of the routing CI had stopped in the tile's detailed routing stage, because
 the stock flow ran its stage goals at once under the parallel make; the flow
 now runs with ``-j 1``.
+
+The last clone before this record, of commit ``bf1f255`` with the two new
+bench checks, ran in 24.0 minutes beside the top's whole sign-off run and
+again closed with ``ci: 23 passed, 0 failed``.

@@ -23,6 +23,14 @@ Global route                 +21.4 ps    0           +10.0 ps   50,243   15,593
 Final, extracted             +3.1 ps     0           +9.9 ps    50,243   15,593
 ============================ =========== =========== ========== ======== ========
 
+The top's first whole sign-off run failed drc at the via stacks of its grid
+(runs/signoff_top.rst), so the grid now has M6 and M7 straps of its own, and
+with the tile of commit ``3825bb7`` the top was built again (commit
+``dfc5aa3``): +4.3 ps of setup and +9.5 ps of hold on the extracted final
+database, 52,269 cells of which 19,154 buffers, and 103 gcell edges over the
+reserved capacity after global routing, by 108 tracks, with no violation after
+detailed routing.
+
 Setup is at SS and hold at FF, with the 5% derates. The die is 652.968 x
 243.0 um. Global routing ends with 556 gcell edges over the capacity that the
 router keeps after its layer reserve, by 623 tracks, and none short of real

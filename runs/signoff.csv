@@ -17,15 +17,15 @@ ice_tile,wire_length_um,211766
 ice_top,bench_cycles,34318
 ice_top,bench_element_cycles,44
 ice_top,bench_report_latency_cycles,7011
-ice_top,cell_area_um2,7078.31
+ice_top,cell_area_um2,7220.67
 ice_top,core_area_um2,158671
 ice_top,die_area_um2,158671
 ice_top,excepted_endpoints,0
 ice_top,exceptions,2
-ice_top,hold_slack_ns,0.009863
+ice_top,hold_slack_ns,0.009314
 ice_top,period_ns,0.678168
-ice_top,power_mw,370.027
-ice_top,setup_slack_ns,0.014612
-ice_top,synth_cells,31872
+ice_top,power_mw,370.892
+ice_top,setup_slack_ns,0.010027
+ice_top,synth_cells,31983
 ice_top,timed_endpoints,49470
-ice_top,wire_length_um,1.13126e+06
+ice_top,wire_length_um,1.15756e+06

@@ -5,8 +5,78 @@ The routed top was judged by the sign-off command in both modes at the slow,
 typical and fast corners, with its configuration ``signoff/ice_top.toml``,
 the tile as a hardened block (its LEF, GDS and three timing views), and the
 tile's own sign-off run for the levels check. A whole run is pinned to cores 0
-to 7 with ``-j 8``. The drc check alone takes about 85 minutes of it, on 330
+to 7 with ``-j 8``. The drc check alone takes 85 to 95 minutes of it, on 330
 of the die's 1,650 windows.
+
+The last whole run, on the layout of commit ``dfc5aa3`` (tile of commit
+``3825bb7``), passed 26 checks, drc, slack, clocks, ir, gatesim, mutants and
+levels among them. It failed equiv and rtl only because the configuration
+named the tiles' scan inputs where only ports may stand. With that fixed
+(commit ``bf1f255``), both checks passed on the same layout in a run of their
+own. The top is therefore not signed off: its verdict stands at FAIL until a
+whole run passes them, and the goal of 22 cycles an element stays open in
+``signoff/pending``.
+
+Last whole run
+--------------
+
+``build/signoff/ice_top`` with ``--record``, 97 minutes, beside a CI clone for
+part of it:
+
+.. code-block:: text
+
+   ERROR rtl          0 of 1 items passed, 101 s
+           error run: [[inserted]] ports: tile_bay*/scan_in* matches no port of the final netlist
+   ERROR equiv        0 of 1 items passed, 101 s
+   PASS  structure    7 of 7 items passed, 106 s
+           note: latches that are listed: 48
+   PASS  slack        36 of 36 items passed, 652 s
+   PASS  ir           2 of 2 items passed, 1452 s
+   PASS  mutants      2 of 2 items passed, 2797 s
+   PASS  drc          3 of 3 items passed, 5792 s
+   PASS  levels       1 of 1 items passed, 0 s
+   OPEN  goals        1 of 2 items passed, 0 s
+   SIGNOFF FAIL ice_top (not signed off): 26 passed; failed: equiv, rtl; open: goals
+
+The run of the two failed checks alone, ``build/signoff/top_equiv``, on the
+same layout with the configuration of commit ``bf1f255``:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 72 s
+           note: compared only with scan_en = 0, ice_tile/scan_in = 0
+   PASS  rtl          6 of 6 items passed, 206 s
+   SIGNOFF PARTIAL ice_top (not signed off): 2 passed
+
+The mutants of this run, drawn with the bench cases of commit ``a778289``,
+were all caught in all modules (30 of 30) and 19 of 20 in control logic. The
+survivor is the unreachable mutant 101 of the top's earlier record, drawn
+again (runs/coverage.rst).
+
+============================== ============ ============
+Figure                         First run    Last run
+============================== ============ ============
+Setup slack, func, SS          +14.6 ps     +10.0 ps
+Hold slack, func, FF           +9.9 ps      +9.3 ps
+Setup slack, shift, SS         +2,175.5 ps  +2,170.9 ps
+Clock latency, SS              518.7 ps     512.2 ps
+Clock skew                     41.7 ps      52.3 ps
+Port register skew             14.9 ps      19.7 ps
+Clock slew at the registers    42.5 ps      38.9 ps
+Power                          370.0 mW     370.9 mW
+IR drop                        1.53%        1.53%
+Wire length                    1,131,263 um 1,157,556 um
+Cells, top's synthesis         31,872       31,983
+Cells, placed at the top       50,207       52,233
+Cells, every level             332,238      332,349
+Lines, branches covered        99.9%, 99.8% 99.9%, 99.8%
+Mutants, all and control       93%, 95%     100%, 95%
+Drc rules failed               2            0
+============================== ============ ============
+
+The shared drop, from both levels' last whole runs (``make ir-share``), is at
+most 1.88% on VDD (tile copy 4) and 2.10% on VSS (tile copy 10), against 3%:
+the top's own drop at a copy's pins reaches 1.53% and the tile's 0.57%.
 
 First whole run
 ---------------
@@ -51,24 +121,3 @@ M6 strap.
 
 The levels check failed because the tile's run that it named was the
 ``--record`` run, which had failed on its pending row.
-
-Figures of the first run
-~~~~~~~~~~~~~~~~~~~~~~~~
-
-============================== =========================================
-Figure                         First run
-============================== =========================================
-Setup slack, func, SS          +14.6 ps
-Hold slack, func, FF           +9.9 ps
-Setup slack, shift, SS         +2,175.5 ps
-Clock latency, SS              518.7 ps
-Clock skew                     41.7 ps
-Port register skew             14.9 ps
-Clock slew at the registers    42.5 ps
-Power                          370.0 mW, of which 338.7 mW in the macros
-IR drop                        1.53%
-Wire length                    1,131,263 um
-Cells, top's synthesis         31,872
-Cells, placed at the top       50,207
-Cells, every level             332,238
-============================== =========================================
