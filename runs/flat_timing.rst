@@ -180,7 +180,7 @@ is the more pessimistic.
 A bad input
 -----------
 
-``make -f flow/flat.mk flat-timing-bad`` cuts the tile's SPEF after its first
+``make flat-timing-bad`` cuts the tile's SPEF after its first
 1,000 of 32,213 nets and runs the functional session at the slow corner with
 it. The copies then keep the parasitics of only those nets, setup reads
 +16.8 ps instead of +5.2, and the checker refuses it:
