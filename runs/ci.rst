@@ -116,6 +116,7 @@ of the routing CI had stopped in the tile's detailed routing stage, because
 the stock flow ran its stage goals at once under the parallel make; the flow
 now runs with ``-j 1``.
 
-The last clone before this record, of commit ``bf1f255`` with the two new
-bench checks, ran in 24.0 minutes beside the top's whole sign-off run and
-again closed with ``ci: 23 passed, 0 failed``.
+A clone of commit ``bf1f255``, with the two new bench checks, ran in
+24.0 minutes beside the top's whole sign-off run, and a clone of commit
+``659d59a`` in 17.6 minutes on an otherwise idle machine. Both closed with
+``ci: 23 passed, 0 failed``.
