@@ -323,6 +323,14 @@ cycles (5 us) after the slot's last data beat was accepted, with ``rpt_ready``
 high. The cycle tables of the post-slot sequence are in the plan (Eindhoven-ICE
 plan, section Post-slot sequence).
 
+At MACS = 1 a slot of 737,280 cycles (0.5 ms) takes 16,756 elements, which is
+enough for every third subcarrier of the full carrier (4 elements a PRB, 15,288
+in a slot of 273 PRBs and 14 symbols), but not every other subcarrier (22,932
+elements). With six elements a PRB, as a PRB of the stream carries them, the
+block takes 199 of the 273 PRBs of each symbol, and ``smp_ready`` holds the
+stream to that rate. At MACS = 2 every other subcarrier of the full carrier
+fits, and the multipliers are busy for 68% of the slot.
+
 Reset
 -----
 

@@ -25,3 +25,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.020]
+
+# Outline at 72% utilization, frozen with the RTL: 100.44 x 67.5 um
+[[goal]]
+figure = "die_area_um2"
+max = 6780
