@@ -302,6 +302,38 @@ straps on M5, M6 and M7, each tied to the next layer up, and the same straps
 cross the SRAMs, whose rails are on M4. A stack of vias from M5 straight to
 M8 would leave M6 pads wider than the layer allows.
 
+Outline
+~~~~~~~
+
+The top's outline follows from the tile and the banks. With the column pitch
+rounded down to the 0.432 um column grid and end margins of 12 grid steps for
+the stream and report registers, the die is 652.968 x 243.0 um, 2.69:1 against
+the requirements' about 3:1.
+
+=============================== ============= ===========================================
+Figure                          Value         Derivation
+=============================== ============= ===========================================
+Column pitch                    108.432 um    tile 100.44 um plus at most 8 um, on the grid
+Die width                       652.968 um    2 x 5.184 + 5 x 108.432 + 100.44
+Spine height                    108.0 um      slot bank 84 um plus 2 x 12 um, whole double rows
+Die height                      243.0 um      2 x 67.5 + 108.0
+Aspect                          2.69:1        652.968 / 243.0
+=============================== ============= ===========================================
+
+3:1 would take either 76 um more width at this height, which is 11.7% more die
+with nothing to place in it, or a spine of 82.7 um at this width, which is
+shorter than a slot bank standing upright. The routed top's congestion map
+places all 54 gcells over capacity after global routing between y = 66 and
+120 um, 38 of them from 66 to 84 um, in and beside the 12 um channel between
+the south tile row and the banks (67.5 to 79.5 um), so the bank channels are
+the binding resource, and a shorter spine
+with upright banks takes room from exactly those channels (with 2.7 um they
+did not route). Turning the banks on their side would shorten the spine, but
+their pins lie on M4, whose tracks run east-west, along a west edge; turned,
+the pins would face the tracks end-on. No arrangement nearer 3:1 follows from
+the congestion map, so the outline stays at 2.69:1, and the floorplan check
+reports it.
+
 Clock
 -----
 
