@@ -11,6 +11,7 @@ FLAT_CPUS ?= 13,14
 FLAT_THREADS ?= 2
 
 FLAT_SCRIPT := $(FLAT_ROOT)/flow/flat/flat_timing.tcl
+FLAT_SCRIPTS := $(FLAT_SCRIPT) $(FLAT_ROOT)/flow/flat/read_layout.tcl
 FLAT_CHECKER := $(FLAT_ROOT)/scripts/flat_timing.py
 FLAT_MODES := func shift
 FLAT_CORNERS := slow fast
@@ -50,7 +51,7 @@ flat_run = @start=$$(date +%s); \
 
 # Layout shared by the sessions
 $(FLAT_BUILD)/stamps/layout: FORCE
-	$(call flat_stamp,$(FLAT_LAYOUT) $(FLAT_SCRIPT) $(FLAT_ROOT)/tools/flat_tools.mk,$(FLAT_TILE_DIR) $(FLAT_TOP_DIR))
+	$(call flat_stamp,$(FLAT_LAYOUT) $(FLAT_SCRIPTS) $(FLAT_ROOT)/tools/flat_tools.mk,$(FLAT_TILE_DIR) $(FLAT_TOP_DIR))
 
 # One session for each mode and corner, since several corners in one session mix their delays
 define flat_session_rules

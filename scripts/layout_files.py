@@ -295,6 +295,22 @@ def pin_position(design, library, component, pin_name):
     return (component.x + x, component.y + y)
 
 
+def half_perimeter(design, library, net):
+    """Return the half perimeter of a net's pins in um."""
+    xs, ys = [], []
+    for instance, pin in design.nets[net]:
+        if instance == "PIN":
+            port = design.ports.get(pin)
+            if port is None or port.position is None:
+                continue
+            x, y = port.position
+        else:
+            x, y = pin_position(design, library, design.components[instance], pin)
+        xs.append(x)
+        ys.append(y)
+    return (max(xs) - min(xs)) + (max(ys) - min(ys)) if xs else 0.0
+
+
 def core_box(design):
     """Return the box that the rows cover, in um."""
     if not design.rows:

@@ -5,7 +5,7 @@ import argparse
 import re
 import sys
 
-from layout_files import Design, Library, pin_position
+from layout_files import Design, Library, half_perimeter
 
 # The specification's longest read net, in um
 READ_NET_LIMIT = 40.0
@@ -43,18 +43,7 @@ def main():
         return [net for pin, net in pins.get(instance, {}).items() if direction(instance, pin) == "OUTPUT"]
 
     def length(net):
-        xs, ys = [], []
-        for instance, pin in design.nets[net]:
-            if instance == "PIN":
-                port = design.ports.get(pin)
-                if port is None or port.position is None:
-                    continue
-                x, y = port.position
-            else:
-                x, y = pin_position(design, library, design.components[instance], pin)
-            xs.append(x)
-            ys.append(y)
-        return (max(xs) - min(xs)) + (max(ys) - min(ys)) if xs else 0.0
+        return half_perimeter(design, library, net)
 
     # Start at the file flops' outputs and walk the read trees to the next registers
     sources = [name for name, component in design.components.items()
