@@ -66,6 +66,7 @@ synth: synth-tile synth-top
 -include flow/handoff.mk
 -include flow/checks.mk
 -include flow/flat.mk
+-include flow/register_files.mk
 -include tests/verify.mk
 ifdef pnr_dir
 $(call pnr_dir,ice_tile)/stamps/import: build/ice_tile/synth/synth.v
@@ -96,17 +97,20 @@ check-vt: build/ice_tile/synth/synth.v build/ice_top/synth/synth.v
 	python3 scripts/slvt_share.py $^ $(wildcard $(FINAL_NETLISTS))
 
 # Full sign-off from the layouts up: both levels to their hand-off views, the sign-off
-# command on the tile and then the top, and the project's own checks. Every step runs
+# command on the tile and then the top at the release bars, recording their figures in
+# runs/signoff.csv, the project's own checks and the register-file note. Every step runs
 # whatever the one before ended with, and the target fails if any did.
-SIGNOFF_CPUS ?= 0-6
+SIGNOFF_CPUS ?= 0-7
+SIGNOFF_FLAGS ?= --record --release
 signoff: handoff check-vt
 	status=0; \
-	taskset -c $(SIGNOFF_CPUS) signoff run signoff/ice_tile.toml --out build/signoff/ice_tile -j 7 || status=1; \
-	taskset -c $(SIGNOFF_CPUS) signoff run signoff/ice_top.toml --out build/signoff/ice_top -j 7 || status=1; \
+	taskset -c $(SIGNOFF_CPUS) signoff run signoff/ice_tile.toml --out build/signoff/ice_tile -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	taskset -c $(SIGNOFF_CPUS) signoff run signoff/ice_top.toml --out build/signoff/ice_top -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory register-files || status=1; \
 	exit $$status
 
-own-checks: pnr-check route-check-tile route-check-top ir-share flat-timing xprop scan equiv
+own-checks: pnr-check route-check-tile route-check-top read-nets-routed ir-share flat-timing xprop scan equiv
 
 clean-synth:
 	rm -rf build/ice_tile/synth build/ice_top/synth
@@ -147,7 +151,7 @@ ci-bench:
 ci-cases: ci-route-cases
 	$(ci_check) --strict check_cases -- $(MAKE) --no-print-directory pnr-check-cases
 
-ci-tile: ci-early-tile ci-floorplan-tile ci-read-nets ci-utilization ci-slack-tile ci-route-tile
+ci-tile: ci-early-tile ci-floorplan-tile ci-read-nets ci-read-nets-routed ci-utilization ci-slack-tile ci-route-tile
 ci-top: ci-early-top ci-floorplan-top ci-vt ci-slack-top ci-route-top
 ci-verify: ci-xprop ci-scan ci-equiv-tile ci-equiv-top ci-equiv-changed ci-flat
 
@@ -168,6 +172,11 @@ ci-floorplan-top: $(TOP_DEF)
 
 ci-read-nets: $(TILE_FINAL)
 	$(ci_check) read_nets --input $< -- python3 scripts/read_nets.py --lef $(PNR_LEFS) -- $<
+
+# The routed read nets from driver to farthest load, and the measure refusing a cut wire
+ci-read-nets-routed: $(TILE_FINAL)
+	$(ci_check) read_nets_routed --input $< -- $(RF_NETS) $< --check
+	$(ci_check) --strict read_nets_routed_bad -- $(MAKE) --no-print-directory register-files-bad-wire
 
 ci-utilization: $(TILE_DEF)
 	$(ci_check) tile_utilization --input $< -- python3 scripts/tile_utilization.py --lef $(PNR_LEFS) -- $<
@@ -219,5 +228,5 @@ ci-equiv-changed: $(TILE_FINAL)
 	$(ci_check) --strict equiv_changed -- $(ci_verify) equiv-changed
 
 .PHONY: ci ci-model ci-bench ci-cases ci-tile ci-top ci-verify ci-early-tile ci-early-top ci-floorplan-tile \
-	ci-floorplan-top ci-read-nets ci-utilization ci-slack-tile ci-slack-top ci-vt ci-xprop ci-scan \
+	ci-floorplan-top ci-read-nets ci-read-nets-routed ci-utilization ci-slack-tile ci-slack-top ci-vt ci-xprop ci-scan \
 	ci-equiv-tile ci-equiv-top ci-equiv-changed ci-route-tile ci-route-top ci-route-cases ci-flat
