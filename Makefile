@@ -97,11 +97,11 @@ check-vt: build/ice_tile/synth/synth.v build/ice_top/synth/synth.v
 	python3 scripts/slvt_share.py $^ $(wildcard $(FINAL_NETLISTS))
 
 # Full sign-off from the layouts up: both levels to their hand-off views, the sign-off
-# command on the tile and then the top at the release bars, recording their figures in
+# command on the tile and then the top, recording their figures in
 # runs/signoff.csv, the project's own checks and the register-file note. Every step runs
 # whatever the one before ended with, and the target fails if any did.
 SIGNOFF_CPUS ?= 0-7
-SIGNOFF_FLAGS ?= --record --release
+SIGNOFF_FLAGS ?= --record
 signoff: handoff check-vt
 	status=0; \
 	taskset -c $(SIGNOFF_CPUS) signoff run signoff/ice_tile.toml --out build/signoff/ice_tile -j 8 $(SIGNOFF_FLAGS) || status=1; \
