@@ -110,7 +110,8 @@ signoff: handoff check-vt
 	$(MAKE) --no-print-directory register-files || status=1; \
 	exit $$status
 
-own-checks: pnr-check route-check-tile route-check-top read-nets-routed ir-share flat-timing xprop scan equiv
+own-checks: pnr-check route-check-tile route-check-top read-nets-routed ir-share flat-timing xprop scan equiv \
+	handoff-sdc-check
 
 clean-synth:
 	rm -rf build/ice_tile/synth build/ice_top/synth

@@ -5,12 +5,18 @@ ifndef route_flow
 include $(HANDOFF_ROOT)/flow/route.mk
 endif
 
+ifndef HANDOFF_SDC_ROOT
+include $(HANDOFF_ROOT)/flow/handoff_sdc.mk
+endif
+
 HANDOFF_DIR := $(PNR_BUILD)/handoff
 HANDOFF_CORNERS := slow typical fast
 
-# Files of one level's hand-off folder
-handoff_files = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .lef .v .spef _func.sdc _shift.sdc \
-	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib))
+# Files of one level's hand-off folder. The parasitics are sign-off's extraction, one file a
+# corner, which the resolved constraints are proven on. The flow's own 6_final.spef is left out,
+# because its slacks differ from sign-off's by up to 16.6 ps at the tile's outputs.
+handoff_files = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .lef .v _func_design.sdc _shift_design.sdc \
+	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef _func_$(corner).sdc _shift_$(corner).sdc))
 
 # The tile's abstract and timing views are those that the top reads
 $(HANDOFF_DIR)/ice_tile/ice_tile.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/ice_tile/ice_tile_$(corner).lib) &: \
@@ -30,16 +36,21 @@ $(HANDOFF_TOP_VIEWS) &: $(call pnr_results,ice_top)/6_final.def $(ROUTE_HOOKS)/w
 	    RUN_SCRIPT=$(ROUTE_HOOKS)/write_routed_views.tcl RUN_LOG_NAME_STEM=routed_views_$$corner) || exit 1; \
 	done
 
-# Copy the layout, netlist, parasitics and constraints of each level
+# Copy the layout, netlist, parasitics and constraints of each level. The design's own
+# constraints keep their helper and serve only beside the sign-off command.
 define handoff_level
 $(HANDOFF_DIR)/$(1)/$(1).gds: $(call pnr_results,$(1))/6_final.gds
 	mkdir -p $$(@D) && cp $$< $$@
 $(HANDOFF_DIR)/$(1)/$(1).v: $(call pnr_results,$(1))/6_final.def
 	mkdir -p $$(@D) && cp $(call pnr_results,$(1))/6_final.v $$@
-$(HANDOFF_DIR)/$(1)/$(1).spef: $(call pnr_results,$(1))/6_final.def
-	mkdir -p $$(@D) && cp $(call pnr_results,$(1))/6_final.spef $$@
-$(HANDOFF_DIR)/$(1)/$(1)_%.sdc: $(HANDOFF_ROOT)/flow/constraints/$(1)_%.sdc
+$(HANDOFF_DIR)/$(1)/$(1)_%_design.sdc: $(HANDOFF_ROOT)/flow/constraints/$(1)_%.sdc
 	mkdir -p $$(@D) && cp $$< $$@
+$(foreach corner,$(HANDOFF_CORNERS),
+$(HANDOFF_DIR)/$(1)/$(1)_$(corner).spef: $(call handoff_sdc_spef,$(1),$(corner))
+	mkdir -p $$(@D) && cp $$< $$@
+$(foreach mode,$(HANDOFF_SDC_MODES),
+$(HANDOFF_DIR)/$(1)/$(1)_$(mode)_$(corner).sdc: $(HANDOFF_SDC_OUT)/$(1)_$(mode)_$(corner).sdc
+	mkdir -p $$(@D) && cp $$< $$@))
 
 $(1)-handoff: $(call handoff_files,$(1))
 .PHONY: $(1)-handoff
