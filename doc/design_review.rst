@@ -91,3 +91,39 @@ Each was written as a directed test and run on the design as it then stood.
      - high
      - The updates run after the slot, and each subband's load starts only after its own update has finished.
      - Run ``empty_subbands`` (every PRB in subband 0)
+
+Review of the first full pass
+-----------------------------
+
+These findings were raised on the layouts, records and scripts of commit
+``671b126``. Each has a run or a check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Row
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-12
+     - The top is 652.968 x 243 um, 2.69:1 against the requirements' about 3:1, because the 84 um slot banks and their two 12 um channels set a 108 um spine.
+     - low
+     - The outline and its aspect are derived in the plan (section Outline). The routed top's congestion map puts 38 of its 54 hot gcells in and beside the south bank channel, so a shorter spine with upright banks would take room from the binding channels, and turned banks would face their M4 pins across the tracks. The outline stays at 2.69:1.
+     - The floorplan check (``scripts/check_floorplan.py``, item ``aspect``) measures the aspect on every placed top in CI, and the README's targets table gives it
+   * - DR-13
+     - The worst functional path of the top's routing record carried about 108 ps of hold buffers on a path that met setup by 9 ps less than the margin.
+     - medium
+     - The hold buffers came from the router padding ends that already met the 10 ps margin, not from the tile's views or a late clock. The top's hold repair now acts only at ends that miss the margin: 1,095 hold buffers instead of 2,966.
+     - ``runs/hold_repair.rst``: sign-off setup of the tile-to-adder paths from +35.9 to +87.6 ps, flat timing from +40.5 to +88.0 ps, with hold at +26.5 and +26.2 ps
+   * - DR-14
+     - The constraints source the sign-off command's SDC helper by its machine path, so an integrator's timer cannot read the hand-off SDC.
+     - medium
+     - ``make handoff`` writes a self-contained SDC for each level, mode and corner, with every port delay resolved to a plain number against ``clk`` from the arrival at the helper's reference register (late for ``-max``, early for ``-min``), on the sign-off command's own extraction, which is handed off with it. Shift mode takes the functional reference, as sign-off does. The design's own constraints stay as they are.
+     - ``make handoff-sdc-check`` (``runs/handoff_sdc.rst``): every output port and every timed input port of both levels, both modes and three corners within 1 ps of the sign-off run's slack, the largest difference 0.001 ps. ``make handoff-sdc-bad`` refuses an SDC whose arrival is 5 ps off
+   * - DR-15
+     - ``.ci/run`` said that it installed what the checks use, and installed nothing.
+     - low
+     - It installs the Debian packages that make, the flow and the checks call where the machine lacks them, and a machine check of ``tools/`` fails naming each of the machine's own tools that is missing.
+     - The CI run of a clean clone with an empty HOME (``runs/ci.rst``)

@@ -59,6 +59,7 @@ Committed spine, first          top   ``707a50d`` -9.0      +8.2      0      55,
 Setup margin 15 ps              top   ``1aed002`` +3.1      +9.9      0      50,243   route_top
 Read nets kept                  tile  ``3825bb7`` +17.6     +7.2      0      31,554   read_nets
 M6 and M7 straps at the top     top   ``dfc5aa3`` +4.3      +9.5      0      52,269   signoff_top
+Hold repair only where missed   top   ``1c3f0ca`` +7.5      +7.6      0      50,397   hold_repair
 =============================== ===== =========== ========= ========= ====== ======== ===================
 
 Records
@@ -82,4 +83,7 @@ Record                  Subject
 ``flat_timing.rst``     Flat timing of the top with its tile copies
 ``signoff_tile.rst``    The tile's whole sign-off runs
 ``signoff_top.rst``     The top's whole sign-off runs
+``hold_repair.rst``     Hold buffers on the top's setup-critical paths
+``handoff_sdc.rst``     The self-contained hand-off constraints and their check
+``make_signoff.rst``    ``make signoff`` from a clean checkout
 ======================= ===========================================================
