@@ -1,89 +1,554 @@
 Integration notes
 =================
 
-Eindhoven-ICE is delivered as one hardened block, ``ice_top``, with the
-twelve ``ice_tile`` copies inside it. You place it in the radio unit's
-floorplan as a macro, feed its supply at its M9 straps and time it with its
-Liberty views or, for a flat check, with its netlists and parasitics.
+Eindhoven-ICE is delivered as one hardened block, ``ice_top``, built on ASAP7.
+It holds twelve copies of the hardened ``ice_tile`` and 24 SRAMs
+(``fakeram_256x128`` and ``fakeram_256x64``). You place it in the radio
+unit's floorplan as a macro, feed its supply at its M9 straps and time it with
+its Liberty views or, for a flat check, with the netlists and parasitics of
+both levels. Its ports and their behaviour are specified in the Eindhoven-ICE
+interface.
+
+Every figure below names the run it comes from, all at MACS = 1. A figure
+from sign-off run ``top_hold1`` (in ``build/signoff/top_hold1``) or from a
+trace of the current build was taken on the current build folder and has no
+record in ``runs/`` yet. The others come from the records named and from the
+whole sign-off runs of both levels, on the layouts of commit ``dfc5aa3``
+(tile of commit ``3825bb7``).
 
 Hand-off views
 --------------
 
 ``make handoff`` builds both levels from the RTL and writes their views into
-``build/handoff/LEVEL/``:
+``build/handoff/LEVEL/``, where LEVEL is ``ice_tile`` or ``ice_top``:
 
-======================= =======================================================
-File                    Content
-======================= =======================================================
-``LEVEL.gds``           Layout, the top merged with the tile's GDS. The SRAMs
-                        are abstract, so their layout comes from the memory
-                        compiler's own GDS
-``LEVEL.lef``           Abstract with pins and obstructions
-``LEVEL_slow.lib``,     Timing models at the slow (SS), typical (TT) and fast
-``_typical``, ``_fast`` (FF) corners, each written in a session of its own
-``LEVEL.v``             Final netlist, with fill, tap and decap cells
-``LEVEL.spef``          Extracted parasitics of the final layout
-``LEVEL_func.sdc``,     Constraints of the functional and the scan shift modes
-``LEVEL_shift.sdc``
-======================= =======================================================
+=============================== ===============================================================
+File                            Content
+=============================== ===============================================================
+``LEVEL.gds``                   Layout. The top's GDS is merged with the tile's. The SRAM cells
+                                stand empty in it, so their layout comes from the memories'
+                                own GDS
+``LEVEL.lef``                   Abstract with pins and obstructions. The tile's is the one that
+                                the top's layout and sign-off read
+``LEVEL_slow.lib``,             Timing models at the slow (SS), typical (TT) and fast (FF)
+``LEVEL_typical.lib``,          corners, each written in a session of its own. The tile's are
+``LEVEL_fast.lib``              the ones that the top's layout and sign-off read
+``LEVEL.v``                     Final netlist, without fill and tap cells. The top's netlist
+                                instantiates ``ice_tile`` 12 times and the SRAMs 24 times
+``LEVEL_slow.spef``,            Parasitics of the level alone at each corner, from the sign-off
+``LEVEL_typical.spef``,         command's own extraction, which the hand-off constraints were
+``LEVEL_fast.spef``             resolved and checked on
+``LEVEL_MODE_CORNER.sdc``       Self-contained constraints of each mode (``func``, ``shift``) and
+                                corner, six for each level
+``LEVEL_func_design.sdc``,      The design's own constraints, which source the sign-off command's
+``LEVEL_shift_design.sdc``      SDC helper and serve only beside that command
+=============================== ===============================================================
 
-The constraints take the port budgets from the mean clock arrival at the
-registers with ``at_mean_arrival``, which the sign-off command's SDC helper
-provides (``/opt/signoff/sdc.tcl``). A timer without that helper needs the
-mean arrival typed in as the port delays' clock latency.
+The timing models are written from the routed layout with propagated clocks
+and without source latency, so they carry the block's own insertion delay.
+They are written from the constraints without their driving cells and
+derates, so apply your own derates to them.
+
+For a flat check, link ``ice_top.v`` with ``ice_tile.v`` under each of the
+twelve ``ice_tile`` instances, and read the top's SPEF of the corner for the
+top and the tile's once for each copy at its instance path. ``make
+flat-timing`` does the same with the router's own extraction (record Flat
+timing).
+
+Hand-off constraints
+~~~~~~~~~~~~~~~~~~~~
+
+The design's constraints count every port delay from the mean clock arrival
+at the level's own registers. The sign-off command's helper
+(``at_mean_arrival``) measures that arrival in the timing session and names
+a reference register near the mean, so a timer without the helper cannot read
+them. ``LEVEL_MODE_CORNER.sdc`` gives the same budgets as plain numbers
+against ``-clock clk``, resolved at the reference register's clock arrival
+at that corner:
+
+================ ===============================================
+Delay            Value in the hand-off SDC
+================ ===============================================
+Input ``-max``   budget + late arrival at the reference register
+Input ``-min``   budget + early arrival
+Output ``-max``  budget - late arrival
+Output ``-min``  budget - early arrival
+================ ===============================================
+
+Every other line of the design's constraints is kept as written, and the
+helper gives way to ``set_propagated_clock [all_clocks]``. The header of each
+file names the reference register, its early and late arrivals, the mean
+register arrival and the SHA-256 of the netlist and SPEF that the delays were
+resolved on. The scan shift files use the functional reference, as the
+sign-off command does, since the clock tree is the same in both modes.
+
+Read a corner's file only in a session of that corner, with that corner's
+SPEF, propagated clocks, on-chip variation, and recovery, removal and
+clock-gating checks on. In scan shift mode the tile's clock gates have their
+test enable held at 1. With the kit's stock register libraries OpenSTA then
+passes no clock through them, and the registers behind them go untimed. The
+sign-off command reads a copy of those libraries without the ``when``
+condition on the gates' ``CLK`` to ``GCLK`` arcs, and you need the same to
+see its shift-mode slacks on the tile (record Hand-off constraints).
+
+``make handoff-sdc-check`` times each level, mode and corner with the
+hand-off file alone and holds every output port and every timed input port
+to the slack of the sign-off run within 1 ps. ``make handoff-sdc-bad`` moves
+the arrival of one file by 5 ps and expects the check to refuse it.
 
 Outline and pins
 ----------------
 
-The block is 652.968 x 243.0 um with the core on the whole die. The stream,
-clock, reset and scan pins are on the west edge, and the report pins on the
-east edge, on M4 and M6, centred on the spine. Signals use M2 to M7. M8 and M9 carry the supply in
-straps 1.6 um wide at a pitch of 16.2 um, and the M9 straps are the block's
-VDD and VSS pins. Keep your own signal wires off M8 and M9 over the block.
+The block is 652.968 x 243.0 um, an aspect of 2.69:1, as derived in the
+Eindhoven-ICE plan, section Outline. Every signal pin is on the west or the
+east edge, centred on the spine centre at y = 121.5 um, on every third M4
+track and every second M6 track merged by position. The table lists the pins
+from south to north, as placed in the top's DEF (``6_final.def`` of the
+current build) and in the hand-off LEF:
 
-Clock and reset
----------------
+====== =========================================================== ======= =========================
+Edge   Pins, south to north                                        Layers  Span (y)
+====== =========================================================== ======= =========================
+West   ``smp_data[143:0]``, ``smp_kind[1:0]``, ``smp_ready``,       M4, M6  114.88 to 127.20 um
+       ``smp_valid``, ``clk``, ``rst_n``, ``scan_en``,
+       ``scan_in[15:0]``, ``scan_out[15:0]`` (183 pins)
+East   ``rpt_data[63:0]``, ``rpt_last``, ``rpt_ready``,             M4, M6  118.78 to 123.30 um
+       ``rpt_valid`` (67 pins)
+====== =========================================================== ======= =========================
 
-``clk`` runs at 1,474.56 MHz (0.678168 ns) in functional mode and at 5 ns in
-scan shift. One tree starts at a buffer at the spine centre, fed from the
-``clk`` pin, and reaches the top's registers at about 519 ps at the slow
-corner and 328 ps at the fast one (the first top sign-off run). The port
-registers sit within 15 ps of the mean arrival, so you can treat the ports as
-clocked at that mean. ``rst_n`` is asserted low and is synchronous to
-``clk``, so drive it from a register on the same clock. ``doc/interface.rst``
-(section Reset) gives the cycles at which the streams stop and start again.
+Each pin reaches 0.2 um into the die and is 0.024 um wide on M4 and 0.032 um
+on M6. The bits of a bus are spread over both layers, and the LEF gives the
+layer of each bit. The single pins are placed as follows:
+
+========================================================= =======
+Pins                                                      Layer
+========================================================= =======
+``clk``, ``scan_en``, ``smp_ready``, ``rpt_valid``,       M6
+``rpt_last``
+``rst_n``, ``smp_valid``, ``rpt_ready``                   M4
+========================================================= =======
+
+The block's signals route on M2 to M7 at the top and M2 to M6 inside the
+tiles, and M8 and M9 carry the supply. The abstract covers the whole outline
+with obstructions on M1 to M9, so route nothing across the block.
+
+Supply pins
+~~~~~~~~~~~
+
+``VDD`` and ``VSS`` are the block's M9 straps, which run north to south over
+the full height of the die. They are 1.6 um wide and 1.6 um apart, with one
+pair every 16.2 um:
+
+====== ======== ====================================== ==============
+Net    Straps   First and last strap (left edge, x)    Width, pitch
+====== ======== ====================================== ==============
+VSS    41       3.2 um, 651.2 um                       1.6 um, 16.2 um
+VDD    40       6.4 um, 638.2 um                       1.6 um, 16.2 um
+====== ======== ====================================== ==============
+
+Below them the grid has M8 straps of the same width and pitch, straps on M5,
+M6 and M7, each tied to the next layer up, and rails on M1 and M2. The
+abstract also lists the ends of that grid at the die edge as supply pin
+shapes, but the block is designed and checked to be fed at the M9 straps
+alone, so connect your grid there.
+
+Clock
+-----
+
+``clk`` runs at 1,474.56 MHz (678.168 ps) in functional mode and at 5,000 ps
+in scan shift. One tree starts at a ``BUFx24`` at the spine centre, which the
+``clk`` pin feeds over a buffered trunk. It reaches the top's
+registers, the tiles' clock pins and the SRAMs' clock buffers. Each tile has
+a tree of its own from its ``clk`` pin, and the top's tree balances each tile
+pin against the tile's own insertion delay, so that the tiles' registers
+arrive with the top's (Eindhoven-ICE plan, section Clock).
+
+The top's figures come from sign-off run ``top_hold1`` (``--only
+slack,electrical,clocks`` on the top's current layout), and the tile's from
+its last whole sign-off run, ``build/signoff/ice_tile`` (record Tile
+sign-off). Arrivals are in ps from the level's own ``clk`` pin, each register
+taken midway between its early and late arrival as the sign-off command
+counts it, and are the same in both modes:
+
+=============================================== ================ ================ ================
+Figure                                          SS               TT               FF
+=============================================== ================ ================ ================
+Top's registers, mean (8,868 registers)         516.1            390.2            318.9
+Top's registers, earliest to latest             496.7 to 547.6   377.3 to 412.4   310.3 to 338.9
+Top's skew (latest less earliest)               50.8             35.1             28.5
+Top's port registers, farthest from the mean    19.7             15.1             13.3
+Tile's registers, mean (7,350 registers)        211.1            153.5            120.7
+Tile's registers, earliest to latest            186.3 to 236.9   135.1 to 173.6   105.9 to 138.0
+Tile's skew (latest less earliest)              50.6             38.4             32.1
+Tile's port registers, farthest from the mean   19.7             15.1             12.4
+=============================================== ================ ================ ================
+
+The mean, the port register spread and the clock slew are the sign-off
+command's own figures (``report.json``, check clocks). The range and the
+skew at each corner are read from its per-register table
+(``timing/func/CORNER/sta.tsv``), and its single skew figure is the one at
+SS. In functional mode the port registers (261 at the top, 655 in the tile)
+must lie within 5% of the period of the mean, 33.9 ps. The slowest clock edge
+at a register, checked at TT only, is 39.6 ps at the top and 27.7 ps in the
+tile, against 60 ps.
+
+No sign-off run gives the tiles' registers as seen from the block's ``clk``
+pin, because sign-off times each tile through its views. The record Top clock
+tree and routing measured them at 489 to 564 ps at SS on an earlier layout,
+the tile pin plus the view's latency. Flat timing sees them directly in each
+path of its reports.
+
+The port budgets count from the mean arrival at the top's registers, so
+treat the ports as clocked at that mean. Your registers that talk to the
+block should see the clock edge when the block's registers do, the mean of
+the table after the edge at the ``clk`` pin. Any difference counts against
+the budgets below.
 
 Port timing
 -----------
 
-The functional budgets count from the mean clock arrival:
+The budgets are in ps after the mean clock arrival at the top's registers, as
+written in the design's constraints (Timing constraints, section Port
+budgets). Each figure is the part of the cycle that lies outside the block.
+For an input it is the time from the clock edge to the data at the pin, and
+for an output the time from the pin to your register, setup included.
 
-============================ ============== ==============
-Ports                        Input delay    Output delay
-============================ ============== ==============
-``smp_*``                    0 to 300 ps    0 to 300 ps
-``rpt_*``                    0 to 270 ps    0 to 270 ps
-``rst_n``, ``scan_*``        0 to 300 ps    0 to 270 ps
-============================ ============== ==============
+Functional mode:
 
-Each input is timed with a ``BUFx4`` driver and each output with 5 fF. In
-scan shift every port has 40% of the 5 ns period.
+=========================================== ========= ========= ========= =========
+Ports                                       Input max Input min Output    Output
+                                                                max       min
+=========================================== ========= ========= ========= =========
+``smp_valid``, ``smp_kind``, ``smp_data``   300       0
+``smp_ready``                                                   300       0
+``rpt_ready``                               270       0
+``rpt_valid``, ``rpt_data``, ``rpt_last``                       270       0
+``rst_n``, ``scan_en``, ``scan_in``         300       0
+``scan_out``                                                    270       0
+=========================================== ========= ========= ========= =========
+
+Scan shift mode:
+
+=========================================================== ========= ========= ========= =========
+Ports                                                       Input max Input min Output    Output
+                                                                                max       min
+=========================================================== ========= ========= ========= =========
+``rst_n``, ``smp_valid``, ``smp_kind``, ``smp_data``,       2,000     0
+``rpt_ready``, ``scan_en``, ``scan_in``
+``smp_ready``, ``rpt_valid``, ``rpt_data``, ``rpt_last``,                       2,000     0
+``scan_out``
+=========================================================== ========= ========= ========= =========
+
+Both modes share the rest:
+
+============================== ================================================================
+Setting                        Value
+============================== ================================================================
+Period                         678.168 ps functional, 5,000 ps scan shift (40% of it is 2,000)
+Clock uncertainty              20 ps setup, 8 ps hold
+Case analysis                  ``scan_en`` 0 functional, 1 scan shift
+Input driver                   ``BUFx4_ASAP7_75t_L``, pin Y, on every input
+Output load                    5 fF on every output
+Derates                        0.95 early and 1.05 late on cells and nets. The SRAM cells get
+                               0.90 and 1.10, since their views are typical only
+============================== ================================================================
+
+There are no false paths, multicycle paths or delay limits.
+
+Reset
+-----
+
+``rst_n`` is active low and synchronous to ``clk``, so drive it from a
+register on the same clock. A reset of one cycle or more resets the whole
+block. It clears every control register, the configuration, the error count,
+the slot number and the averaging history, and it leaves the SRAM contents
+as they are.
+
+The block registers the reset along the spine, so the two streams leave it
+at different times. The table counts rising edges of ``clk`` from the first
+one at which ``rst_n`` is low, and cycles after reset from the first cycle in
+which ``rst_n`` is high again (Eindhoven-ICE interface, section Reset):
+
+============= ========== ===============================
+Port          Low from   Low at least to the end of
+============= ========== ===============================
+``smp_ready`` edge 1     cycle 5 after reset
+``rpt_valid`` edge 3     cycle 3 after reset
+============= ========== ===============================
+
+A beat handed over in the cycle that ends at edge 1 is dropped, and a PRB that
+was open is lost. A report that was being sent is cut off at edge 3.
+
+Throughput and latency
+----------------------
+
+The block takes one element every 528 / (12 x MACS) cycles, which is 44 cycles
+at the delivered MACS = 1. The sample stream therefore accepts a PRB of 25
+beats every 264 cycles while the sample files stay full, and ``smp_ready``
+holds your stream to that rate. In a slot of 0.5 ms this carries every third
+subcarrier's worth of the full 273-PRB carrier, or, at six elements a PRB as
+the stream carries them, 199 of the 273 PRBs of each symbol (Eindhoven-ICE
+interface, section Throughput and latency).
+
+The last report of a slot must leave at most 7,372 cycles (5 us) after the
+slot's last data beat was accepted, with ``rpt_ready`` held high. The
+testbench's ``workload`` case measured 7,011 cycles (Eindhoven-ICE, section
+Targets and results). Holding ``rpt_ready`` low delays the reports, and once
+the report buffer is full it holds ``smp_ready`` low until the post-slot
+sequence has ended.
 
 Test
 ----
 
-Both levels are full scan. ``scan_en`` high selects shift, and then every
-clock gate is open. The top has 16 chains from ``scan_in[15:0]`` to
-``scan_out[15:0]``, each through the top's own flops and three tile chains,
-of 540 to 579 flops. The chains are stitched by placement, so their order
-follows the layout (``tests/scan`` traces them from a routed netlist).
+Both levels are full scan. ``scan_en`` high selects shift and opens every
+clock gate, and the clock then runs at 5,000 ps. The top has 16 chains from
+``scan_in[c]`` to ``scan_out[c]``, all on the west edge. Each runs through a
+share of the top's own flops and three tile chains, each tile chain behind a
+lockup latch (``DLLx1``) that is open while the clock is low. The chains are
+stitched by placement (``flow/ice_top/scan_stitch.tcl``), so their order
+follows the layout, and ``tests/scan/trace_chains.py`` traces them from a
+routed netlist.
 
-Power
------
+The figures below were traced from the routed netlists of the current build:
 
-The first top sign-off run estimated 370 mW at the typical corner, with each
-of the twelve tiles at the 16.0 mW of its own run and each of the 24 SRAMs at
-its Liberty power plus 2 mW. The static
-drop is at most 3% a rail: 1% inside the tile and 2% at the top, counted with
-the top fed over all of its M9 straps. Your grid must therefore hold the M9
-straps within its own share, with the block's drop on top of it.
+========================== ====================================================
+Figure                     Value
+========================== ====================================================
+Chains at the top          16, holding all 8,820 of the top's scan flops
+Length of a top chain      6,036 to 6,093 flops, of which 524 to 580 are the
+                           top's own
+Chains in a tile           4, of 1,837 or 1,838 flops (7,350 in all)
+Tile chains per top chain  3. Chains 0 to 7 take the south tiles' chains
+                           (``tile_bay[6]`` to ``[11]``), chains 8 to 15 the
+                           north tiles' (``tile_bay[0]`` to ``[5]``)
+Inverting chains           1, 6, 8, 10, 11, 12, 13 and 15
+========================== ====================================================
+
+The kit's scan flops have only an inverted output, so a chain inverts when
+its flops and inverters add up to an odd number of inversions. Take the inversion and the length of each
+chain from a trace of the netlist you receive. The port budgets of
+``scan_in`` and ``scan_out`` are the same in both modes (record Scan ports of
+the top in functional mode).
+
+Power and IR drop
+-----------------
+
+The whole sign-off run of the top (record Top sign-off) estimated 370.9 mW at
+the typical corner, on the testbench's ``workload`` case in functional mode.
+It counts each of the twelve tiles at the 16.06 mW of the tile's own run, and
+the 24 SRAMs at their Liberty power plus 2 mW each, 146.7 mW in all (``make
+ir-share``). The activity comes from a simulation without cell delays, so
+glitch power is left out.
+
+The static drop is shared as 1% inside the tile and 2% at the top, at most 3%
+a rail in all, and is counted with the top fed over all of its M9 straps at
+0.7 V:
+
+================================ ============= ============== ======= ==================================
+Drop                             VDD           VSS            Limit   Run
+================================ ============= ============== ======= ==================================
+Tile alone                       0.42%         0.57%          1%      tile sign-off, ``ice_tile``
+Top, at the tile pins, estimate  1.46%         1.53%          2%      top sign-off, ``ice_top``
+                                 (copy 4)      (copy 10)
+Both together, estimate          1.88%         2.10%          3%      ``make ir-share`` on both runs
+                                 (copy 4)      (copy 10)
+================================ ============= ============== ======= ==================================
+
+Your grid must hold the M9 straps within its own share, and the block's drop
+comes on top of it.
+
+Estimates
+---------
+
+The SRAMs have typical views only, and the same view serves every corner.
+These figures rest on them and are therefore estimates:
+
+* the timing of every path to or from an SRAM, at every corner, which the
+  design's constraints derate by 10% each way;
+* the block's power, in which the SRAMs take their Liberty power plus 2 mW
+  each;
+* the SRAMs' share of the IR drop at the top, and with it the combined drop.
+
+How the views were checked
+--------------------------
+
+============================== ======================================== ==================================
+Check                          Run                                      Result
+============================== ======================================== ==================================
+Tile sign-off, every check     ``build/signoff/ice_tile`` (record Tile  SIGNOFF PASS, 26 checks. Setup
+                               sign-off)                                +23.3 ps at SS, hold +6.9 ps at FF
+Top sign-off, every check      ``build/signoff/ice_top`` (record Top    26 passed, equiv and rtl failed on
+                               sign-off)                                the configuration. Setup +10.0 ps
+                                                                        at SS, hold +9.3 ps at FF
+Top, equiv and rtl alone       ``build/signoff/top_equiv``, same        Both pass
+                               layout
+Top, slack, electrical and     sign-off run ``top_hold1``, current      Pass. Setup +16.1 ps at SS, hold
+clocks                         top layout                               +5.1 ps at FF
+Flat timing across the         ``make flat-timing`` in CI (record Flat  Setup +5.0 ps at SS, hold +7.2 ps
+hierarchy                      timing, section Final layouts)           at FF, every target met
+Shared IR drop                 ``make ir-share``                        2.10% worst, on VSS, against 3%
+Scan shift through every       ``make scan`` in CI (Eindhoven-ICE,      Passes at both levels
+chain, routed netlists         section Targets and results)
+Routed netlists against the    ``make equiv-tile equiv-top`` in CI      Equal at both levels
+RTL                            (record Equivalence of the routed
+                               netlists)
+No control output unknown      ``make xprop``                           Passes
+after reset
+============================== ======================================== ==================================
+
+Not checked
+~~~~~~~~~~~
+
+* The top is not signed off. No whole run has passed equiv and rtl with the
+  corrected configuration, and ``make signoff`` has not been run as one
+  command from a clean checkout.
+* Run ``top_hold1`` checked only slack, electrical limits and clocks on the
+  top's current layout. Every other check of the top stands from the whole
+  run on the layout of commit ``dfc5aa3``.
+* Flat timing takes coupling capacitance as grounded, so it has no crosstalk,
+  and the coupling between the top's wires over a tile and the tile's own
+  wires is in neither SPEF. It covers the slow and the fast corner only, and
+  leaves slew, capacitance and pulse-width limits to sign-off.
+* One set of extraction rules serves the slow and the fast corner.
+* The SRAM views are typical only (section Estimates).
+* The kit has no LVS deck and no antenna rules. LVS traced the GDS's metal
+  and vias to the cells' pins without extracting devices, and at the top it
+  traced the tiles to their pins only. DRC and LVS took the SRAMs as their
+  LEF pins.
+* DRC ran on 330 of the top's 1,650 windows and 36 of the tile's 77, and
+  markers of rules that stock blocks break too were not judged.
+* The IR drop is static, with ideal supplies at the supply pins (the M9
+  straps at the top), at 0.7 V.
+  Dynamic drop, current density and the slow corner's 0.63 V were not
+  analysed.
+* Equivalence was proved in functional mode only (``scan_en`` = 0). Scan
+  shift was simulated without timing.
+* The hand-off constraints of ``make handoff-sdc`` have no recorded run of
+  ``make handoff-sdc-check`` yet.
+* The LEF abstract and the merged GDS were not checked by an integrator's own
+  DRC and LVS in a chip, and there is no silicon.
+
+Flow files and reference model
+------------------------------
+
+The layout runs the stock flow with the hooks below. The tools that run each
+step, and their versions, are listed in the document Tools in ``tools/``.
+
+Make includes:
+
+=============================== ====================================================================
+File                            What it does
+=============================== ====================================================================
+``flow/pnr.mk``                 Synthesis netlists into floorplan, grid, scan flops, placement and
+                                chains for both levels, placed pictures and placed-layout checks
+``flow/route.mk``               Clock tree, routing, GDS and final database of both levels, and the
+                                tile's views for the top
+``flow/handoff.mk``             ``make handoff``: copies each level's views and writes the top's
+                                abstract and three timing models
+``flow/handoff_sdc.mk``         ``make handoff-sdc``, ``handoff-sdc-check`` and ``handoff-sdc-bad``:
+                                hand-off constraints with plain port delays and their check
+``flow/checks.mk``              Routed-layout checks of each level, the shared IR-drop check
+                                (``make ir-share``) and their bad cases
+``flow/flat.mk``                ``make flat-timing``: the top and every tile copy timed together,
+                                and its bad case
+``flow/register_files.mk``      ``make register-files``: the register-file note from the routed
+                                tile and flat timing
+=============================== ====================================================================
+
+Constraints:
+
+=============================== ====================================================================
+File                            What it does
+=============================== ====================================================================
+``ice_top_func.sdc``            The top in functional mode, as given under Port timing
+``ice_top_shift.sdc``           The top in scan shift, every port at 2,000 ps
+``ice_top_flow.sdc``            The top's placement constraints: functional, with ``scan_en``
+                                freed so that shift paths are timed and repaired
+``ice_tile_func.sdc``           The tile in functional mode, budgets by interface
+``ice_tile_shift.sdc``          The tile in scan shift, with the bank requests' -55 ps minimum
+``ice_tile_flow.sdc``           The tile's placement constraints, with tighter port budgets than
+                                sign-off's
+``flow/common/routed.sdc``      Constraints of both levels from the clock tree on: functional, with
+                                ``scan_en`` freed and the bank read data repaired to a 0 minimum
+=============================== ====================================================================
+
+The first six are in ``flow/constraints/``.
+
+Hooks of both levels, in ``flow/common/``:
+
+=============================== ====================================================================
+File                            What it does
+=============================== ====================================================================
+``scan_cells.tcl``              Helpers: scan twin of a flop, chain wiring, port bits
+``scan_swap.tcl``               Replaces every flop by its scan twin after the floorplan
+``scan_stitch.tcl``             Stitches the tile's chains by location after global placement
+``post_place.tcl``              Setup repair with ideal clocks after placement, then legalizes
+``clock_wires.tcl``             Estimates clock wires on M5, where the tree runs
+``post_cts.tcl``                Reads the constraints again behind the tree, repairs setup and hold
+``port_buffers.tcl``            Gives every output port a buffer of its own
+``tree_repair.tcl``             Port buffers, then the repair of ``post_cts.tcl``
+``top_clock_root.tcl``          Puts the top's clock root at the spine centre and takes the bank
+                                clock pins off the tree while it is built
+``top_clock_banks.tcl``         Gives each bank a clock buffer from the nearest leaf's net, then
+                                port buffers and repair
+``route_again.tcl``             Further detailed routing calls while violations fall
+``upper_layer_rc.tcl``          Gives M8 and M9 their resistance for the final report
+``write_routed_views.tcl``      Writes a level's timing model for one corner and its abstract
+``pin_groups.tcl``              Places pin groups along an edge, centred on a position
+``report_place.tcl``            Placed timing report
+``report_route.tcl``            Timing, clock arrival and skew of a tree or routing stage
+``layout_image.tcl``            Picture of a placed layout
+``routed_image.tcl``            Picture of a routed layout
+=============================== ====================================================================
+
+Hooks of the tile, in ``flow/ice_tile/``:
+
+=============================== ====================================================================
+File                            What it does
+=============================== ====================================================================
+``config.mk``                   Layout settings: libraries, utilization, layers, hooks
+``outline.tcl``                 Sizes the outline from the cell area for the utilization
+``pins.tcl``                    Places every pin on the south edge, which faces the spine
+``pdn.tcl``                     Rails on M1 and M2, straps on M5 and M6, the M6 straps as pins
+``read_region.tcl``             Places each register file with its read logic in a region of its own
+``read_buffers.tcl``            Splits register-file read nets longer than 34 um with buffers
+``tree_repair.tcl``             Repair behind the tree, then splits the read nets again
+=============================== ====================================================================
+
+Hooks of the top, in ``flow/ice_top/``:
+
+=============================== ====================================================================
+File                            What it does
+=============================== ====================================================================
+``config.mk``                   Layout settings: libraries with the SRAMs and tile views, layers,
+                                hooks, repair margins
+``plan.tcl``                    Plan margins: tile channel, column grid, bank room, end margins
+``bays.tcl``                    Helpers: tile numbers, bays from west to east, banks of a tile
+``outline.tcl``                 Derives the die from the tile and bank sizes
+``macros.tcl``                  Places the tiles in two rows about the spine and the banks in bays
+``regions.tcl``                 Regions for the stream and report units and each bay's logic
+``pins.tcl``                    Places the stream, clock, reset and scan pins west, reports east
+``pdn.tcl``                     Grid from M1 to M9 with the M9 straps as pins, and the bank and tile
+                                grids
+``scan_stitch.tcl``             Stitches the 16 chains through the top's flops and the tile chains
+=============================== ====================================================================
+
+Flat sessions, in ``flow/flat/``:
+
+=============================== ====================================================================
+File                            What it does
+=============================== ====================================================================
+``flat_timing.tcl``             Times the top with every tile copy at one mode and corner
+``register_files.tcl``          Times the register-file read paths of every tile copy
+=============================== ====================================================================
+
+Reference model, in ``model/``:
+
+=============================== ====================================================================
+File                            What it does
+=============================== ====================================================================
+``ice_model.py``                Bit-exact reference model of the block
+``gen_cases.py``                Writes the testbench's cases and their expected reports
+``cycles.py``                   Post-slot cycle tables of the plan, against the 7,372-cycle deadline
+``test_model.py``               Self-test of the model
+=============================== ====================================================================

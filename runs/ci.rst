@@ -23,6 +23,9 @@ Early checks, top                 the same for ``ice_top``                      
 Floorplan and scan checks         ``scripts/check_floorplan.py``, each level     0 to 3
 Read nets (routed), utilization   ``scripts/read_nets.py``,                      0 to 3
                                   ``scripts/tile_utilization.py``
+Read nets, driver to farthest     ``scripts/register_files.py --nets-only        0 to 3
+load along the routed wires       --check``, listed in ``signoff/pending``, and
+                                  ``make register-files-bad-wire``
 SLVT share                        ``scripts/slvt_share.py`` on both netlists and 0 to 3
                                   both placed DEFs
 Routed layouts                    ``scripts/route_check.py``, each level         0 to 3

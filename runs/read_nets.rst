@@ -109,8 +109,46 @@ that legalizing had moved 15 um. The routed tile then ends at +17.6 ps of
 setup and +7.2 ps of hold at the flow's extraction, against +24.3 ps and
 +5.0 ps before. CI runs the check on the routed tile.
 
-Not checked
------------
+Routed distance
+---------------
 
-The check measures each net as the half perimeter of its pins, not as the
-routed wire, which can be longer where the router detours.
+The half perimeter bounds the distance between two pins of a net, not the
+wire that joins them. ``scripts/register_files.py`` now walks the routed
+wires of the tile's DEF from each read net's driver to each of its loads
+(``make read-nets-routed``). On the frozen tile, every sample-file read net
+is within 38.92 um, but five accumulator-file read nets are longer than
+40 um from driver to farthest load, while their half perimeters are 26 to
+34 um:
+
+.. code-block:: text
+
+   register_files: u_acc_rf: 4642 read nets, most wire net1076 61.10 um, farthest load read_split3594 45.54 um
+   register_files: u_acc_rf: 5 read nets over 40 um driver to load, 0 loads reached through an abutting pin
+   register_files: FAIL: 5 read nets longer than 40 um from driver to farthest load, the longest 45.54 um
+
+The longest, ``read_split3594``, has its farthest load 15.86 um from its
+driver in x and y, and 47.29 um of wire in all. The router joins its loads
+in one long chain that leaves the driver and comes back, so the path to the
+last load is almost the whole net. The check is listed in
+``signoff/pending`` as ``read_nets_routed``.
+
+Two changes of the split length were tried in a scratch copy of the flow,
+on the same netlist and outline:
+
+========================= ======================================= ====================================
+Split length              Result                                  Read nets, routed
+========================= ======================================= ====================================
+34 um (the flow)          routed, +17.6 ps                        5 over 40 um, longest 45.54 um
+20 um                     1,287 and 147 buffers at placement;     not routed
+                          the tree stage's legalizing fails,
+                          287 sites short (DPL-0036)
+25 um                     781 buffers at placement, routed,       3 over 40 um, longest 49.97 um;
+                          +21.0 ps, hold +4.1 ps                  half perimeter 47.91 um, over too
+========================= ======================================= ====================================
+
+A shorter split needs more buffers than the file regions hold at the frozen
+outline, and the moderate one moved the long nets rather than removing them.
+The cause is the router's chains through the crowded file regions, which a
+split by half perimeter does not see. A split that reads the global routes,
+or room for more buffers in the regions, is the next step; either changes the
+frozen tile and its sign-off.
