@@ -73,6 +73,7 @@ route_cts_hooks_ice_top = $(addprefix $(ROUTE_HOOKS)/,clock_wires.tcl top_clock_
 	tree_repair.tcl port_buffers.tcl post_cts.tcl) $(ROUTE_TOOL_SETUP) $(PNR_TILE_VIEWS)
 route_grt_hooks_ice_top = $(ROUTE_TOOL_SETUP)
 route_detail_hooks_ice_top = $(ROUTE_HOOKS)/route_again.tcl
+route_detail_hooks_ice_tile = $(ROUTE_ECO_SCRIPT) $(ROUTE_ECO_MEASURE) $(ROUTE_ROOT)/scripts/layout_files.py
 route_final_hooks_ice_top = $(ROUTE_HOOKS)/upper_layer_rc.tcl
 
 # Inputs of each stage beyond the stage before
@@ -82,6 +83,36 @@ route_grt_inputs = $(addprefix $(call pnr_results,$(1))/,4_cts.odb 4_cts.sdc) $(
 route_detail_inputs = $(addprefix $(call pnr_results,$(1))/,5_1_grt.odb 5_1_grt.sdc) $(route_detail_hooks_$(1))
 route_final_inputs = $(addprefix $(call pnr_results,$(1))/,5_route.odb 5_route.sdc) $(route_final_hooks_$(1))
 route_gds_inputs = $(call pnr_results,$(1))/6_final.def $(if $(filter ice_top,$(1)),$(TILE_GDS))
+
+# The tile's read-net repair on the routed database, ahead of the fill cells. Each round
+# writes the routed DEF, measures every register-file read net from its driver to each load
+# along the wires, and, where one is longer than the specification's 40 um, gives its far
+# loads a buffer (flow/ice_tile/read_eco.tcl) and routes the changed nets again. Rounds stop
+# when no net is over; a net still over after the last round is left to the read-net check
+# (make read-nets-routed), which then fails.
+ROUTE_ECO_SCRIPT := $(ROUTE_ROOT)/flow/ice_tile/read_eco.tcl
+ROUTE_ECO_MEASURE := $(ROUTE_ROOT)/scripts/register_files.py
+ROUTE_ECO_ROUNDS ?= 3
+ROUTE_ECO_DIR = $(call pnr_dir,ice_tile)/read_eco
+ROUTE_ECO_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+define route_eco_ice_tile
+	@mkdir -p $(ROUTE_ECO_DIR) && rm -f $(ROUTE_ECO_DIR)/*
+	@for round in $$$$(seq 1 $(ROUTE_ECO_ROUNDS)); do \
+	  ODB_FILE=$(call pnr_results,ice_tile)/5_2_route.odb DEF_FILE=$(ROUTE_ECO_DIR)/round$$$${round}.def \
+	    $(call route_flow,ice_tile,run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=read_eco_def_$$$$round) \
+	    > $(ROUTE_ECO_DIR)/round$$$${round}_def.log 2>&1 || { cat $(ROUTE_ECO_DIR)/round$$$${round}_def.log; exit 1; }; \
+	  taskset -c $(ROUTE_CPUS_ice_tile) python3 $(ROUTE_ECO_MEASURE) --nets-only --lef $(ROUTE_ECO_LEFS) \
+	    --tile-def $(ROUTE_ECO_DIR)/round$$$${round}.def --loads $(ROUTE_ECO_DIR)/round$$$${round}.loads || exit 1; \
+	  nets=$$$$(grep -v '^#' $(ROUTE_ECO_DIR)/round$$$${round}.loads | cut -d' ' -f1 | sort -u | wc -l); \
+	  if [ $$$$nets -eq 0 ]; then echo "ice_tile: read-net repair: round $$$$round, every read net within 40 um"; break; fi; \
+	  if [ $$$$round -eq $(ROUTE_ECO_ROUNDS) ]; then \
+	    echo "ice_tile: read-net repair: $$$$nets read nets still over 40 um after $(ROUTE_ECO_ROUNDS) rounds"; break; fi; \
+	  echo "ice_tile: read-net repair: round $$$$round, $$$$nets read nets over 40 um"; \
+	  READ_ECO_LOADS=$(ROUTE_ECO_DIR)/round$$$${round}.loads \
+	    $(call route_flow,ice_tile,run RUN_SCRIPT=$(ROUTE_ECO_SCRIPT) RUN_LOG_NAME_STEM=read_eco_$$$$round) || exit 1; \
+	done
+endef
 
 # Content stamp of a stage: its input files and the level's settings, so that a stage
 # reruns on a change of either and never on a date alone
@@ -116,7 +147,9 @@ $(call pnr_dir,$(1))/stamps/detail: $(call pnr_results,$(1))/5_1_grt.odb FORCE
 
 $(call pnr_results,$(1))/5_route.odb: $(call pnr_dir,$(1))/stamps/detail
 	@echo "$(1): detailed route and fill cells"
-	$(call route_flow,$(1),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call route_flow,$(1),do-5_2_route)
+	$(call route_eco_$(1))
+	$(call route_flow,$(1),do-5_3_fillcell do-5_route do-5_route.sdc)
 
 $(call pnr_dir,$(1))/routed.def: $(call pnr_results,$(1))/5_route.odb
 	ODB_FILE=$$< DEF_FILE=$$@ $(call route_flow,$(1),run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl \

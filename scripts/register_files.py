@@ -717,7 +717,7 @@ def measure_file(netlist, shapes, vias, hierarchy):
                               f"{gap:.3f} um between the pins and {wire:.3f} um of wire")
         measured[name] = {"net": name, "box": half_perimeter(design, library, name), "wire": wire,
                           "reach": reach[load], "load": load, "driver": driver, "abutting": abutting,
-                          "trace": trace}
+                          "trace": trace, "loads": reach}
     return measured
 
 
@@ -1013,6 +1013,9 @@ def main():
                         help="measure the read nets of the DEF and print them, without reports or note")
     parser.add_argument("--check", action="store_true",
                         help="with --nets-only, fail where a read net is longer than the limit from driver to load")
+    parser.add_argument("--loads",
+                        help="with --nets-only, write every load of each read net over the limit, with its "
+                             "routed distance from the driver, as a table for the routed tile's read-net repair")
     parser.add_argument("--route", nargs="*",
                         help="read nets whose route to the farthest load is printed, or none for each file's farthest")
     args = parser.parse_args()
@@ -1081,6 +1084,18 @@ def main():
                 if plain(name) not in by_name:
                     raise Failure(f"{name} is not a read net")
                 print_route(design, by_name[plain(name)])
+
+        if args.loads:
+            over = [entry for file in nets for entry in file["over"]]
+            with open(args.loads + ".new", "w") as stream:
+                stream.write("# net driver driver_pin load load_pin distance_um: every load of each read net over "
+                             f"{READ_NET_LIMIT:g} um, written by {GENERATOR}\n")
+                for entry in over:
+                    for (instance, pin), length in sorted(entry["loads"].items(), key=lambda item: item[1]):
+                        stream.write(f"{plain(entry['net'])} {plain(entry['driver'][0])} {entry['driver'][1]} "
+                                     f"{plain(instance)} {pin} {length:.3f}\n")
+            os.replace(args.loads + ".new", args.loads)
+            progress(f"wrote the loads of {len(over)} read nets over {READ_NET_LIMIT:g} um to {args.loads}")
 
         if not args.nets_only:
             write_note(args.out, reports, hashes, tile_area, parts, nets, commit)

@@ -54,6 +54,13 @@ export READ_SHARED_WIDTH = 8
 export POST_REPAIR_TCL = $(ICE_FLOW)/ice_tile/read_buffers.tcl
 export READ_NET_SPLIT = 34
 export READ_NET_BUFFER = BUFx4f_ASAP7_75t_L
+
+# After detailed routing, a read net whose routed distance from driver to a load exceeds
+# 40 um gives the loads beyond half its farthest load's distance to a new buffer on the
+# free sites nearest the point half way to them, within 12 um (flow/route.mk,
+# read_eco.tcl). The crowded file regions have their nearest free sites 8 to 10 um away.
+export READ_ECO_SPLIT = 0.5
+export READ_ECO_ROOM = 12
 export PLACE_DENSITY_LB_ADDON = 0.20
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
