@@ -152,3 +152,58 @@ The cause is the router's chains through the crowded file regions, which a
 split by half perimeter does not see. A split that reads the global routes,
 or room for more buffers in the regions, is the next step; either changes the
 frozen tile and its sign-off.
+
+Repair on the routed database
+-----------------------------
+
+The third attempt measures the routed wires themselves and mends the nets that
+they leave too long. The tile's detail stage (``flow/route.mk``) now writes the
+routed DEF after detailed routing, and ``scripts/register_files.py --loads``
+lists every load of each read net over 40 um with its routed distance from the
+driver. ``flow/ice_tile/read_eco.tcl`` then gives each such net's loads beyond
+half its farthest load's distance to a new ``BUFx4f`` buffer, aimed half way
+between the driver and the centre of those loads, and routes the changed nets
+again with the flow's own detailed-routing arguments. The stage repeats while a
+net is over, up to three rounds, and a net still over is left to ``make
+read-nets-routed``, which then fails.
+
+It was first tried in a scratch folder on the routed database of commit
+``39318e3`` (the build of its ``make signoff``), with the flow's own stages and
+reports after it. The placement of the buffers took three tries:
+
+============================================ ===========================================
+Buffer placement                             Result
+============================================ ===========================================
+Every other cell locked, the legalizer       DPL-0036: the five buffers find no place.
+places the buffers                           The accumulator file's region is full to the
+                                             last site, and cells of no region are kept
+                                             out of it
+The regions taken off, logic cells within    Placed and routed, 0 nets over 40 um, but
+3 um free to give way                        the legalizer moved 25 cells, one
+                                             (``remap3332``) by 7 um, and setup fell to
+                                             -13.6 ps at the flow's extraction
+The regions taken off, every other cell      Placed and routed, 0 nets over 40 um, the
+locked, each buffer on the free sites        longest 39.99 um; setup +17.6 ps and hold
+nearest its aim within 12 um                 +7.2 ps, as before the repair
+============================================ ===========================================
+
+The regions held each file's logic together in placement and constrain
+nothing once the tile is routed, so the stage takes them off before it places
+its buffers. The nearest free sites lay 8 to 10 um from the aims in the
+crowded file regions. In the kept version the five nets went from 40.01 to
+45.54 um to within 40 um:
+
+.. code-block:: text
+
+   read-net repair: read_split3594, 7 of 12 loads beyond 22.768 um (farthest 45.536 um) to read_eco11017 at (75.924, 51.03)
+   read-net repair: read_split3476, 6 of 12 loads beyond 21.233 um (farthest 42.466 um) to read_eco11018 at (76.896, 51.03)
+   read-net repair: read_split3458, 6 of 12 loads beyond 20.855 um (farthest 41.71 um) to read_eco11019 at (75.87, 51.3)
+   read-net repair: read_split3538, 9 of 12 loads beyond 20.357 um (farthest 40.714 um) to read_eco11020 at (72.576, 51.03)
+   read-net repair: read_split3456, 7 of 12 loads beyond 20.004 um (farthest 40.008 um) to read_eco11021 at (74.25, 16.2)
+   register_files: u_acc_rf: 4647 read nets, most wire net1076 61.10 um, farthest load net1076 39.99 um from rebuffer1076/Y to _30575_/A1
+   register_files: ok: every read net within 40 um from driver to farthest load
+
+The stage is part of the flow from commit ``188adac``, and the tile of every
+run from then on carries it; ``signoff/pending`` no longer lists
+``read_nets_routed``. The routed tile's whole sign-off with the stage is
+recorded in ``runs/make_signoff.rst``.

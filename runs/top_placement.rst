@@ -134,3 +134,36 @@ ran; the bench was not run on the last of them here. Placed
 timing uses ideal clocks and placement wires. The tile's placement of the second ``e8a8637`` row
 served all later top runs; placed again with the same inputs, it gave the
 same views to the byte.
+
+Placed slack after the read-net repair
+--------------------------------------
+
+The top is synthesized against the routed tile's slow view. The tile's
+read-net repair (commit ``188adac``, record Register-file read nets) moved
+that view's figures by up to 0.07 ps, and synthesis then gave a different top
+netlist, 31,730 cells in place of 31,983. That netlist placed worse. CI's
+clean clone of ``188adac`` read:
+
+.. code-block:: text
+
+   place_slack: FAIL: worst setup slack -223.9 ps (total -8535 ps) against at least -34 ps
+   path_summary: 2000 paths read, 227 under 0 ps, 13 unit pairs
+      -223.9     1    13   12    507     688      81  divider -> report_packer: divider.meta_out[28]$_DFFE_PP_/QN -> report_packer.held_error_count[11]$_DFFE_PP_/D
+      -215.9    19    14    9    349     639      51  normalizer -> spine: normalizer.window_i[71]$_DFF_P_/QN -> spine.half_data[113]$_DFF_P_/D
+      -215.8     5    17   11    314     721      49  sequencer -> sequencer: sequencer.handoff_next[1]$_SDFFE_PP0P_/QN -> sequencer.handoff_next[3]$_SDFFE_PP1P_/D
+      -202.3     1    11    9    431     651      68  tile_bay[10] -> reduction: tile_bay[10].tile/part_data[57] -> reduction.pair_im_carry[88]$_DFF_P_/D
+
+The placement's setup repair reached +12.8 ps and no failing end by its own
+estimate, but timed in full the result read -367.0 ps, so the repair was
+taken back whole and the placed top kept -265.5 ps before legalizing. A
+second repair on the placed database, one that changes a few cells at a time
+and times each, ended at -215.1 ps. The tree stage's repair then closes these
+paths: the routed top of the same netlist ends at +22.3 ps of setup and
++8.4 ps of hold at the flow's extraction, and the sign-off command reads
++17.0 ps and +8.4 ps (``runs/make_signoff.rst``).
+
+The placed figure misses the CI gate of -34 ps and is listed in
+``signoff/pending`` as ``place_slack_top``. The gate exists to catch a
+placement that the later stages cannot close. Here they do close it, but the
+gate is left as it is, and the placement repair that is taken back whole is
+the next work.
