@@ -9,12 +9,10 @@ its Liberty views or, for a flat check, with the netlists and parasitics of
 both levels. Its ports and their behaviour are specified in the Eindhoven-ICE
 interface.
 
-Every figure below names the run it comes from, all at MACS = 1. A figure
-from sign-off run ``top_hold1`` (in ``build/signoff/top_hold1``) or from a
-trace of the current build was taken on the current build folder and has no
-record in ``runs/`` yet. The others come from the records named and from the
-whole sign-off runs of both levels, on the layouts of commit ``dfc5aa3``
-(tile of commit ``3825bb7``).
+Every figure below comes from the ``make signoff`` run of release 1.0 on
+commit ``188adac`` (``runs/make_signoff.rst``), at MACS = 1, unless it names
+another run. Its sign-off runs are ``build/signoff/ice_tile`` and
+``build/signoff/ice_top``.
 
 Hand-off views
 --------------
@@ -104,7 +102,7 @@ Eindhoven-ICE plan, section Outline. Every signal pin is on the west or the
 east edge, centred on the spine centre at y = 121.5 um, on every third M4
 track and every second M6 track merged by position. The table lists the pins
 from south to north, as placed in the top's DEF (``6_final.def`` of the
-current build) and in the hand-off LEF:
+release run) and in the hand-off LEF:
 
 ====== =========================================================== ======= =========================
 Edge   Pins, south to north                                        Layers  Span (y)
@@ -163,23 +161,21 @@ a tree of its own from its ``clk`` pin, and the top's tree balances each tile
 pin against the tile's own insertion delay, so that the tiles' registers
 arrive with the top's (Eindhoven-ICE plan, section Clock).
 
-The top's figures come from sign-off run ``top_hold1`` (``--only
-slack,electrical,clocks`` on the top's current layout), and the tile's from
-its last whole sign-off run, ``build/signoff/ice_tile`` (record Tile
-sign-off). Arrivals are in ps from the level's own ``clk`` pin, each register
+The figures come from the release run's sign-off runs of the two levels.
+Arrivals are in ps from the level's own ``clk`` pin, each register
 taken midway between its early and late arrival as the sign-off command
 counts it, and are the same in both modes:
 
 =============================================== ================ ================ ================
 Figure                                          SS               TT               FF
 =============================================== ================ ================ ================
-Top's registers, mean (8,868 registers)         516.1            390.2            318.9
-Top's registers, earliest to latest             496.7 to 547.6   377.3 to 412.4   310.3 to 338.9
-Top's skew (latest less earliest)               50.8             35.1             28.5
-Top's port registers, farthest from the mean    19.7             15.1             13.3
-Tile's registers, mean (7,350 registers)        211.1            153.5            120.7
+Top's registers, mean (8,868 registers)         535.7            406.3            334.3
+Top's registers, earliest to latest             516.5 to 563.6   389.8 to 427.9   319.7 to 355.7
+Top's skew (latest less earliest)               47.1             38.2             36.0
+Top's port registers, farthest from the mean    16.8             17.6             18.7
+Tile's registers, mean (7,350 registers)        211.1            153.6            120.7
 Tile's registers, earliest to latest            186.3 to 236.9   135.1 to 173.6   105.9 to 138.0
-Tile's skew (latest less earliest)              50.6             38.4             32.1
+Tile's skew (latest less earliest)              50.6             38.5             32.1
 Tile's port registers, farthest from the mean   19.7             15.1             12.4
 =============================================== ================ ================ ================
 
@@ -187,9 +183,9 @@ The mean, the port register spread and the clock slew are the sign-off
 command's own figures (``report.json``, check clocks). The range and the
 skew at each corner are read from its per-register table
 (``timing/func/CORNER/sta.tsv``), and its single skew figure is the one at
-SS. In functional mode the port registers (261 at the top, 655 in the tile)
+SS. In functional mode the port registers (273 at the top, 655 in the tile)
 must lie within 5% of the period of the mean, 33.9 ps. The slowest clock edge
-at a register, checked at TT only, is 39.6 ps at the top and 27.7 ps in the
+at a register, checked at TT only, is 30.6 ps at the top and 27.7 ps in the
 tile, against 60 ps.
 
 No sign-off run gives the tiles' registers as seen from the block's ``clk``
@@ -309,19 +305,20 @@ stitched by placement (``flow/ice_top/scan_stitch.tcl``), so their order
 follows the layout, and ``tests/scan/trace_chains.py`` traces them from a
 routed netlist.
 
-The figures below were traced from the routed netlists of the current build:
+The figures below were traced from the routed netlists of the release run
+(``make scan``):
 
 ========================== ====================================================
 Figure                     Value
 ========================== ====================================================
 Chains at the top          16, holding all 8,820 of the top's scan flops
-Length of a top chain      6,036 to 6,093 flops, of which 524 to 580 are the
+Length of a top chain      6,033 to 6,094 flops, of which 521 to 581 are the
                            top's own
 Chains in a tile           4, of 1,837 or 1,838 flops (7,350 in all)
 Tile chains per top chain  3. Chains 0 to 7 take the south tiles' chains
                            (``tile_bay[6]`` to ``[11]``), chains 8 to 15 the
                            north tiles' (``tile_bay[0]`` to ``[5]``)
-Inverting chains           1, 6, 8, 10, 11, 12, 13 and 15
+Inverting chains           0, 1, 4, 6, 7, 10, 11 and 13
 ========================== ====================================================
 
 The kit's scan flops have only an inverted output, so a chain inverts when
@@ -333,11 +330,10 @@ the top in functional mode).
 Power and IR drop
 -----------------
 
-The whole sign-off run of the top (record Top sign-off) estimated 370.9 mW at
-the typical corner, on the testbench's ``workload`` case in functional mode.
-It counts each of the twelve tiles at the 16.06 mW of the tile's own run, and
-the 24 SRAMs at their Liberty power plus 2 mW each, 146.7 mW in all (``make
-ir-share``). The activity comes from a simulation without cell delays, so
+The top's sign-off run estimated 370.0 mW at the typical corner, on the
+testbench's ``workload`` case in functional mode. It counts each of the twelve
+tiles at the 16.06 mW of the tile's own run, and the 24 SRAMs at their Liberty
+power plus 2 mW each, 146.8 mW in all (``make ir-share``). The activity comes from a simulation without cell delays, so
 glitch power is left out.
 
 The static drop is shared as 1% inside the tile and 2% at the top, at most 3%
@@ -375,36 +371,29 @@ How the views were checked
 ============================== ======================================== ==================================
 Check                          Run                                      Result
 ============================== ======================================== ==================================
-Tile sign-off, every check     ``build/signoff/ice_tile`` (record Tile  SIGNOFF PASS, 26 checks. Setup
-                               sign-off)                                +23.3 ps at SS, hold +6.9 ps at FF
-Top sign-off, every check      ``build/signoff/ice_top`` (record Top    26 passed, equiv and rtl failed on
-                               sign-off)                                the configuration. Setup +10.0 ps
-                                                                        at SS, hold +9.3 ps at FF
-Top, equiv and rtl alone       ``build/signoff/top_equiv``, same        Both pass
-                               layout
-Top, slack, electrical and     sign-off run ``top_hold1``, current      Pass. Setup +16.1 ps at SS, hold
-clocks                         top layout                               +5.1 ps at FF
-Flat timing across the         ``make flat-timing`` in CI (record Flat  Setup +5.0 ps at SS, hold +7.2 ps
-hierarchy                      timing, section Final layouts)           at FF, every target met
+Tile sign-off, every check     ``build/signoff/ice_tile``               SIGNOFF PASS, 27 checks. Setup
+                                                                        +23.3 ps at SS, hold +6.8 ps at FF
+Top sign-off, every check      ``build/signoff/ice_top``, the tile as   SIGNOFF PASS, 29 checks. Setup
+                               a hardened block                         +17.0 ps at SS, hold +8.4 ps at FF
+Flat timing across the         ``make flat-timing`` (record Flat        Setup +5.0 ps at SS, hold +7.2 ps
+hierarchy                      timing)                                  at FF, every target met
+Hand-off constraints           ``make handoff-sdc-check`` (record       Every port slack of both levels,
+                               Hand-off constraints)                    modes and corners within 0.001 ps
+                                                                        of the sign-off runs
 Shared IR drop                 ``make ir-share``                        2.10% worst, on VSS, against 3%
-Scan shift through every       ``make scan`` in CI (Eindhoven-ICE,      Passes at both levels
-chain, routed netlists         section Targets and results)
-Routed netlists against the    ``make equiv-tile equiv-top`` in CI      Equal at both levels
-RTL                            (record Equivalence of the routed
-                               netlists)
+Scan shift through every       ``make scan``                            Passes at both levels
+chain, routed netlists
+Routed netlists against the    ``make equiv`` (record Equivalence of    Equal at both levels
+RTL                            the routed netlists)
 No control output unknown      ``make xprop``                           Passes
 after reset
+Register-file read nets        ``make read-nets-routed``                Every net within 40 um, the
+                                                                        longest 39.99 um
 ============================== ======================================== ==================================
 
 Not checked
 ~~~~~~~~~~~
 
-* The top is not signed off. No whole run has passed equiv and rtl with the
-  corrected configuration, and ``make signoff`` has not been run as one
-  command from a clean checkout.
-* Run ``top_hold1`` checked only slack, electrical limits and clocks on the
-  top's current layout. Every other check of the top stands from the whole
-  run on the layout of commit ``dfc5aa3``.
 * Flat timing takes coupling capacitance as grounded, so it has no crosstalk,
   and the coupling between the top's wires over a tile and the tile's own
   wires is in neither SPEF. It covers the slow and the fast corner only, and
@@ -423,8 +412,6 @@ Not checked
   analysed.
 * Equivalence was proved in functional mode only (``scan_en`` = 0). Scan
   shift was simulated without timing.
-* The hand-off constraints of ``make handoff-sdc`` have no recorded run of
-  ``make handoff-sdc-check`` yet.
 * The LEF abstract and the merged GDS were not checked by an integrator's own
   DRC and LVS in a chip, and there is no silicon.
 
@@ -441,8 +428,8 @@ File                            What it does
 =============================== ====================================================================
 ``flow/pnr.mk``                 Synthesis netlists into floorplan, grid, scan flops, placement and
                                 chains for both levels, placed pictures and placed-layout checks
-``flow/route.mk``               Clock tree, routing, GDS and final database of both levels, and the
-                                tile's views for the top
+``flow/route.mk``               Clock tree, routing, the tile's read-net repair, GDS and final
+                                database of both levels, and the tile's views for the top
 ``flow/handoff.mk``             ``make handoff``: copies each level's views and writes the top's
                                 abstract and three timing models
 ``flow/handoff_sdc.mk``         ``make handoff-sdc``, ``handoff-sdc-check`` and ``handoff-sdc-bad``:
@@ -513,6 +500,8 @@ File                            What it does
 ``read_region.tcl``             Places each register file with its read logic in a region of its own
 ``read_buffers.tcl``            Splits register-file read nets longer than 34 um with buffers
 ``tree_repair.tcl``             Repair behind the tree, then splits the read nets again
+``read_eco.tcl``                After detailed routing, gives the far loads of each read net that
+                                the router left over 40 um a buffer, and routes those nets again
 =============================== ====================================================================
 
 Hooks of the top, in ``flow/ice_top/``:

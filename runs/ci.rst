@@ -8,9 +8,9 @@ The CI target
 Step                              Command                                        Cores
 ================================= ============================================== =========
 Model self-test                   ``python3 model/test_model.py``                0 to 3
-Lock, design, bench, mutants,     ``signoff run signoff/ice_top.toml --only      0 to 3
-coverage                          lock,design,bench,mutants,coverage`` into
-                                  ``build/signoff/ci_bench``
+Lock, design, bench, mutants,     ``signoff run signoff/ice_top.toml``           0 to 3
+coverage                          ``--only lock,design,bench,mutants,coverage``
+                                  into ``build/signoff/ci_bench``
 Bad-input cases of the checks     ``make pnr-check-cases``,                      0 to 3
                                   ``make route-check-cases``
 Synthesis, placement, clock       ``ice_tile-routed``, then the tile's views     4 to 11
@@ -23,8 +23,8 @@ Early checks, top                 the same for ``ice_top``                      
 Floorplan and scan checks         ``scripts/check_floorplan.py``, each level     0 to 3
 Read nets (routed), utilization   ``scripts/read_nets.py``,                      0 to 3
                                   ``scripts/tile_utilization.py``
-Read nets, driver to farthest     ``scripts/register_files.py --nets-only        0 to 3
-load along the routed wires       --check``, listed in ``signoff/pending``, and
+Read nets, driver to farthest     ``scripts/register_files.py``                  0 to 3
+load along the routed wires       ``--nets-only --check``, and
                                   ``make register-files-bad-wire``
 SLVT share                        ``scripts/slvt_share.py`` on both netlists and 0 to 3
                                   both placed DEFs
@@ -71,7 +71,10 @@ missing file. ``scripts/place_slack.py`` holds each level's placed slack to
 -34 ps the same way; on the run before the last it printed
 ``place_slack: FAIL: worst setup slack -125.4 ps (total -35044 ps) against at
 least -34 ps``, and CI failed on it until ``signoff/pending`` listed it as
-``place_slack_top``. No own check misses its target now, so no row is needed.
+``place_slack_top``. That row was dropped once the placed top met the gate.
+It stands again since commit ``62bf77c``, at -223.9 ps on the top netlist of
+the release (``runs/top_placement.rst``), and CI closes with ``own checks:
+listed misses: place_slack_top``.
 
 Runs
 ----
@@ -123,3 +126,26 @@ A clone of commit ``bf1f255``, with the two new bench checks, ran in
 24.0 minutes beside the top's whole sign-off run, and a clone of commit
 ``659d59a`` in 17.6 minutes on an otherwise idle machine. Both closed with
 ``ci: 23 passed, 0 failed``.
+
+Release
+-------
+
+Three clean clones ran ``bash .ci/run`` with an empty ``HOME`` on the day of
+the release, each beside a ``make signoff`` run that held the other cores:
+
+=========== ==================================== =========== ==========================================
+Commit      Cores                                Time        Closing line
+=========== ==================================== =========== ==========================================
+``39318e3`` 8 to 14                              22.4 min    ``ci: 25 passed, 0 failed``, with
+                                                             ``read_nets_routed`` a listed miss
+``188adac`` 0 to 7                               23.5 min    failed: ``place_slack_top`` missed and
+                                                             was not listed, and the top's later
+                                                             checks did not run
+``62bf77c`` 0 to 7                               23.5 min    ``ci: 25 passed, 0 failed``, with
+                                                             ``place_slack_top`` a listed miss
+=========== ==================================== =========== ==========================================
+
+The cores were given by ``CI_CPUS``, ``CI_LATE_CPUS``, ``CI_VERIFY_CPUS``,
+``PNR_CPUS_ice_tile``, ``SYNTH_CPUS``, ``RF_CPUS``, ``HANDOFF_SDC_CPUS``,
+``EARLY_CPUS`` and ``FLAT_CPUS``. The mutants set the length of each run
+(1,337 to 1,409 s).

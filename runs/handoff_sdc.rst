@@ -225,13 +225,35 @@ alone. It did, with 2,648 failures::
   FAIL: 1 of 1 sessions
   handoff_sdc_check refused the shifted hand-off SDC
 
+Release run
+-----------
+
+In the release run of ``make signoff`` (commit ``188adac``,
+``runs/make_signoff.rst``), ``make handoff`` built the hand-off files from a
+clean checkout, and ``make handoff-sdc-check`` compared them with that run's
+whole sign-off runs of both levels:
+
+.. code-block:: text
+
+   ice_top_func_fast: hand-off SDC against the sign-off run
+     reference normalizer.eigenvector[123]$_DFFE_PP_/CLK, sign-off's normalizer.eigenvector[123]$_DFFE_PP_/CLK
+     83 outputs of the run, largest difference 0.0005 ps
+     330 input slacks judged on the same path, largest difference 0.0006 ps, 216 more held as bounds
+     249 ports against the design's SDC, largest difference 0.7640 ps
+   largest difference over 12 sessions: 0.7640 ps (tolerance 1.0 ps)
+   PASS: 12 sessions
+
+Against the sign-off runs the largest difference was 0.0010 ps, in shift
+mode. The closing line's 0.764 ps is the comparison with the design's SDC in
+a plain session at the top, whose helper picks another reference pin, as
+above. It came nearer the tolerance than on the earlier layout (0.476 ps), so
+a change of the top's layout can take that comparison over 1 ps without any
+fault in the hand-off files.
+
 Not done
 --------
 
-The top was compared with a partial run (``top_hold1``), and neither level
-with the whole sign-off run from a clean checkout, which was still going on.
-Give ``HANDOFF_SDC_RUN_ice_tile`` and ``HANDOFF_SDC_RUN_ice_top`` to compare
-with it. A failing check on a changed SPEF, a missing run folder or a missing
+A failing check on a changed SPEF, a missing run folder or a missing
 file was not tried on a bad input. The hand-off SDCs were read by ``sta`` only,
 and by no other timer. ``make handoff`` was not run as a whole, because its
 other rules could have started a layout. Its new copy rules were run alone,

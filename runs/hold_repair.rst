@@ -71,16 +71,16 @@ paths in either.
 Flat timing (``make flat-timing``, the twelve tile copies with their own
 parasitics), before and after:
 
-================================= ============ ============
-Figure                            Before       After
-================================= ============ ============
-Setup, whole design (SS)          +5.2 ps      +5.0 ps
-Hold, whole design (FF)           +7.2 ps      +7.2 ps
-Tile to top setup, R0 / MX (SS)   +23.9 / +5.2 +89.0 / +88.0
+================================= ============= =============
+Figure                            Before        After
+================================= ============= =============
+Setup, whole design (SS)          +5.2 ps       +5.0 ps
+Hold, whole design (FF)           +7.2 ps       +7.2 ps
+Tile to top setup, R0 / MX (SS)   +23.9 / +5.2  +89.0 / +88.0
 Tile to top hold, R0 / MX (FF)    +34.2 / +35.8 +21.1 / +21.6
-Partial sums to adders, setup     +40.5 ps     +88.0 ps
-Partial sums to adders, hold      +38.0 ps     +26.2 ps
-================================= ============ ============
+Partial sums to adders, setup     +40.5 ps      +88.0 ps
+Partial sums to adders, hold      +38.0 ps      +26.2 ps
+================================= ============= =============
 
 The flat design's worst setup path is now inside tile 1, from
 ``tile_index_q[2]`` to ``u_control.sample_read_index[3]``, which the top's

@@ -61,6 +61,7 @@ Read nets kept                  tile  ``3825bb7`` +17.6     +7.2      0      31,
 M6 and M7 straps at the top     top   ``dfc5aa3`` +4.3      +9.5      0      52,269   signoff_top
 Hold repair only where missed   top   ``1c3f0ca`` +7.5      +7.6      0      50,397   hold_repair
 Read-net repair after routing   tile  ``188adac`` +17.6     +7.2      0      31,559   read_nets
+Release run, new top netlist    top   ``188adac`` +22.3     +8.4      0      45,901   make_signoff
 =============================== ===== =========== ========= ========= ====== ======== ===================
 
 Records

@@ -6,7 +6,21 @@ and scan shift) at the slow, typical and fast corners, with its configuration
 ``signoff/ice_tile.toml``. Each whole run was pinned to cores 0 to 6 with
 ``-j 7`` and took 28 to 60 minutes.
 
-The last whole run, ``build/signoff/ice_tile`` with ``--record``, judged the
+The release run of ``make signoff`` on commit ``188adac`` judged the tile
+with its read-net repair (record Register-file read nets) and passed every
+check, in 18 minutes on cores 8 to 14 (``runs/make_signoff.rst``):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 788 s
+   PASS  ir           2 of 2 items passed, 1079 s
+   figures: ... cell_area_um2=5142.1 wire_length_um=2.1182e+05 power_mw=16.063 period_ns=0.67817 setup_slack_ns=0.023323 hold_slack_ns=0.006764 ...
+   SIGNOFF PASS ice_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+The run of commit ``39318e3`` passed the same 27 checks on the tile without
+the repair, at +23.3 ps of setup and +6.9 ps of hold.
+
+The whole run before them, ``build/signoff/ice_tile`` with ``--record``, judged the
 layout of commit ``3825bb7``, on which the register-file read nets stay within
 40 um through routing (record Register-file read nets). It passed every check
 and wrote the tile's figures to ``runs/signoff.csv``:

@@ -4,11 +4,35 @@ Top sign-off
 The routed top was judged by the sign-off command in both modes at the slow,
 typical and fast corners, with its configuration ``signoff/ice_top.toml``,
 the tile as a hardened block (its LEF, GDS and three timing views), and the
-tile's own sign-off run for the levels check. A whole run is pinned to cores 0
-to 7 with ``-j 8``. The drc check alone takes 85 to 95 minutes of it, on 330
-of the die's 1,650 windows.
+tile's own sign-off run for the levels check. A whole run is pinned to seven or eight
+cores with ``-j 8``. The drc check takes most of it, 39 to 95 minutes on 330
+of the die's 1,650 windows, the longer runs beside other heavy jobs.
 
-The last whole run, on the layout of commit ``dfc5aa3`` (tile of commit
+The release run of ``make signoff`` on commit ``188adac`` passed every check
+of the top, in 45 minutes on cores 8 to 14, the drc check 2,697 s of it
+(``runs/make_signoff.rst``). Its top was synthesized against the repaired
+tile's view and is a new layout: 31,730 cells from synthesis and 45,865
+placed, against 31,983 and 50,361 before.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 266 s
+   PASS  ir           2 of 2 items passed, 843 s
+   PASS  mutants      2 of 2 items passed, 1563 s
+   PASS  drc          3 of 3 items passed, 2697 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   figures: ... synth_cells=31730 ... cell_area_um2=6835 wire_length_um=1.1168e+06 power_mw=369.96 period_ns=0.67817 setup_slack_ns=0.016982 hold_slack_ns=0.008426 ...
+   SIGNOFF PASS ice_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The run of commit ``39318e3`` passed the same 29 checks on the layout before
+the repair, at +16.1 ps of setup, +5.1 ps of hold and 370.7 mW. With those two
+runs the goal on the element time (at most 44 cycles, bench 44) and every
+other check pass at the top.
+
+The earlier text below is kept as it was written for the runs before them.
+
+The last whole run before them, on the layout of commit ``dfc5aa3`` (tile of commit
 ``3825bb7``), passed 26 checks, drc, slack, clocks, ir, gatesim, mutants and
 levels among them. It failed equiv and rtl only because the configuration
 named the tiles' scan inputs where only ports may stand. With that fixed

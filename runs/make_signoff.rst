@@ -1,0 +1,126 @@
+make signoff from a clean checkout
+==================================
+
+``make signoff`` builds both levels from the RTL to GDS and their hand-off
+views, runs the sign-off command on the tile and then on the top with
+``--record``, then every own check and the register-file note. Each run below
+started from a fresh clone of the repository, with ``build/`` a link to an
+empty folder outside it.
+
+Release run
+-----------
+
+Commit ``188adac`` ran on 2026-12-22 from 02:48 to 04:39 UTC, 6,637 s
+(110.6 minutes), and ended with exit status 0. The flows, the hand-off views
+and the sign-off runs were pinned to cores 8 to 14 (``SYNTH_CPUS``,
+``PNR_CPUS_*``, ``ROUTE_CPUS_*``, ``SIGNOFF_CPUS`` and the like), since the
+earlier run below still held cores 0 to 7 for its sign-off. The thread counts are those of the
+Makefile, so each sign-off run kept ``-j 8`` on those seven cores.
+
+================================ ============== ==========================================
+Step                             Ended (UTC)    Result
+================================ ============== ==========================================
+Both levels to GDS, hand-off     03:12          read-net repair: 5 nets in round 1, none
+views and sign-off extraction                   over 40 um in round 2
+``signoff run`` on ``ice_tile``  03:31          SIGNOFF PASS, 27 passed (18 minutes)
+``signoff run`` on ``ice_top``   04:16          SIGNOFF PASS, 29 passed (45 minutes, drc
+                                                2,697 s of it)
+Own checks                       04:38          every one passed
+Register-file note               04:39          ``doc/register_files.rst`` written
+================================ ============== ==========================================
+
+.. code-block:: text
+
+   ice_tile: read-net repair: round 1, 5 read nets over 40 um
+   read-net repair: 5 buffers on 5 read nets
+   ice_tile: read-net repair: round 2, every read net within 40 um
+   figures: bench_element_cycles=44 bench_report_latency_cycles=7011 bench_cycles=34318 synth_cells=25038 die_area_um2=6779.7 core_area_um2=6599.5 cell_area_um2=5142.1 wire_length_um=2.1182e+05 power_mw=16.063 period_ns=0.67817 setup_slack_ns=0.023323 hold_slack_ns=0.006764 timed_endpoints=29928 exceptions=2 excepted_endpoints=0
+   SIGNOFF PASS ice_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   PASS  mutants      2 of 2 items passed, 1563 s
+   PASS  drc          3 of 3 items passed, 2697 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   figures: bench_element_cycles=44 bench_report_latency_cycles=7011 bench_cycles=34318 synth_cells=31730 die_area_um2=1.5867e+05 core_area_um2=1.5867e+05 cell_area_um2=6835 wire_length_um=1.1168e+06 power_mw=369.96 period_ns=0.67817 setup_slack_ns=0.016982 hold_slack_ns=0.008426 timed_endpoints=49470 exceptions=2 excepted_endpoints=0
+   SIGNOFF PASS ice_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   check_floorplan: ice_tile: 0 failed
+   check_floorplan: ice_top: 0 failed
+   route_check: ice_tile: 0 of 12 items failed
+   route_check: ice_top: 0 of 12 items failed
+   own check read_nets_routed: passed
+   ir_share: combined VSS: ok: 2.096% at tile_bay[10].tile, worst of 12 copies, against at most 3%
+   flat_timing: 4 of 4 timing targets met, 0 failures
+   xprop: 6 passed, 0 failed
+   scan: 3 passed, 0 failed
+   equivalence: ice_tile ended with status 0 in 42 s, log in .../verif/equiv/ice_tile
+   equivalence: ice_top ended with status 0 in 11 s, log in .../verif/equiv/ice_top
+   largest difference over 12 sessions: 0.7640 ps (tolerance 1.0 ps)
+   PASS: 12 sessions
+   register_files: wrote .../doc/register_files.rst
+
+The own checks ran with their bad cases, and each bad case failed as it
+should: the reset simulations without a reset of ``rpt_valid`` and
+``avg_ce``, the scan shift through a broken chain, and the proof of the tile
+with one gate changed. The figures, against the runs one by one:
+
+=================================== ================= ==================== ============================
+Figure                              Release run       Runs one by one      Cause of the difference
+=================================== ================= ==================== ============================
+Tile setup at SS, hold at FF        +23.3, +6.8 ps    +23.3, +6.9 ps       the read-net repair
+Tile read nets, farthest load       39.99 um          45.54 um             the read-net repair
+Top synthesis cells                 31,730            31,983               the tile's view (below)
+Top placed cells                    45,865            50,361               the top's netlist
+Top setup at SS, hold at FF         +17.0, +8.4 ps    +16.1, +5.1 ps       the top's netlist
+Flat setup at SS, hold at FF        +5.0, +7.2 ps     +5.0, +7.2 ps
+Top power                           370.0 mW          370.7 mW             the top's netlist
+Top IR drop, shared drop            1.53%, 2.10%      1.53%, 2.10%
+Cells of every level                332,096           332,349              the top's netlist
+Top lines, branches covered         99.9%, 99.8%      99.9%, 99.8%
+Top mutants, all and control        100%, 95%         100%, 95%
+=================================== ================= ==================== ============================
+
+The runs one by one are those of the earlier run below and of
+``runs/hold_repair.rst``. The top is synthesized against the routed tile's
+slow view, which the read-net repair moved by up to 0.07 ps, and synthesis
+then gave another top netlist. That netlist routes and signs off with more
+margin, but its placement misses the CI gate of -34 ps at -223.9 ps, since
+the placement's setup repair is taken back whole (``runs/top_placement.rst``).
+That miss is listed in ``signoff/pending`` as ``place_slack_top`` and is the
+next work, as is the top's dependence on the tile view's last digits.
+
+CI on the same tree
+~~~~~~~~~~~~~~~~~~~
+
+A clean clone of ``188adac`` ran ``bash .ci/run`` on cores 0 to 7 beside the
+top's sign-off and failed on the placed top's slack alone, the first check
+after it. With the miss listed, a clean clone of ``62bf77c`` passed in
+23.5 minutes (``ci: 25 passed, 0 failed``, ``own checks: listed misses:
+place_slack_top``).
+
+Earlier run, commit ``39318e3``
+-------------------------------
+
+The run of commit ``39318e3`` started at 02:10 UTC on the same day, with the
+Makefile's own cores (sign-off on cores 0 to 7), and built both levels to GDS
+and their views in about 17 minutes. Both levels passed:
+
+.. code-block:: text
+
+   figures: bench_element_cycles=44 bench_report_latency_cycles=7011 bench_cycles=34318 synth_cells=25038 die_area_um2=6779.7 core_area_um2=6599.5 cell_area_um2=5141.5 wire_length_um=2.1177e+05 power_mw=16.062 period_ns=0.67817 setup_slack_ns=0.023323 hold_slack_ns=0.006854 timed_endpoints=29928 exceptions=2 excepted_endpoints=0
+   SIGNOFF PASS ice_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   PASS  mutants      2 of 2 items passed, 1411 s
+   PASS  drc          3 of 3 items passed, 2340 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   figures: bench_element_cycles=44 bench_report_latency_cycles=7011 bench_cycles=34318 synth_cells=31983 die_area_um2=1.5867e+05 core_area_um2=1.5867e+05 cell_area_um2=7055.9 wire_length_um=1.1557e+06 power_mw=370.67 period_ns=0.67817 setup_slack_ns=0.016062 hold_slack_ns=0.005085 timed_endpoints=49470 exceptions=2 excepted_endpoints=0
+   SIGNOFF PASS ice_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its own checks passed the floorplan and routed-layout checks, the shared
+drop, flat timing (+5.0 ps of setup, +7.2 ps of hold), the reset and scan
+simulations and the proofs of both routed netlists, and the read-net check
+missed as then listed in ``signoff/pending`` (five accumulator-file read
+nets at up to 45.54 um). The run was stopped at 03:31 UTC, in the proof's
+bad case, to give its cores to CI and to the release run, which carries the
+repair of those nets. The hand-off constraint check and the register-file
+note of this commit have no result from this run. Its top figures agree with
+the runs one by one on the same layout (setup +16.1 ps, hold +5.1 ps,
+``runs/hold_repair.rst``).
