@@ -162,8 +162,33 @@ paths: the routed top of the same netlist ends at +22.3 ps of setup and
 +8.4 ps of hold at the flow's extraction, and the sign-off command reads
 +17.0 ps and +8.4 ps (``runs/make_signoff.rst``).
 
-The placed figure misses the CI gate of -34 ps and is listed in
-``signoff/pending`` as ``place_slack_top``. The gate exists to catch a
-placement that the later stages cannot close. Here they do close it, but the
-gate is left as it is, and the placement repair that is taken back whole is
-the next work.
+The placed figure missed the CI gate of -34 ps and was listed in
+``signoff/pending`` as ``place_slack_top`` (commit ``62bf77c``). The gate
+exists to catch a placement that the later stages cannot close. Here they
+did close it, but the gate was left as it is.
+
+The repair at placement used the routed stages' setup margin of 15 ps. The
+same repair was run again on the placed database with other settings, three
+cores each:
+
+===================================================== ================ ===========
+Repair on the placed database                         Worst setup      Undone
+===================================================== ================ ===========
+The flow's, margin 15 ps                              -216.8 ps        yes
+Margin 15 ps, no cell moves                           -223.9 ps        yes
+Margin 0                                              +13.1 ps         no
+Margin 0, no cell moves                               +13.1 ps         no
+Margin 0, no final pass                               +13.1 ps         no
+Margin 0, no pin swaps or gate copies                 +21.2 ps         no
+Margin 0, no rebuilt logic                            +21.6 ps         no
+A few cells at a time, margin 0                       -215.1 ps        no
+===================================================== ================ ===========
+
+Every repair at 15 ps was undone, and every full repair at 0 met timing, so
+the margin decides it. The margin is there for the routed stages, whose
+extracted wires came out slower than their estimates (record Top clock tree
+and routing), and placement needs none of it. The
+top now repairs its placement to no margin (``PLACE_SETUP_MARGIN`` in
+``flow/ice_top/config.mk``, read by ``flow/common/post_place.tcl``), the
+tile's placement is unchanged, and the clock tree and routing stages keep
+15 ps.

@@ -54,6 +54,12 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(ICE_FLOW)/ice_top/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(ICE_FLOW)/common/post_place.tcl
 
+# Placement repairs setup to no margin. At the routed stages' 15 ps the repair
+# of the release netlist met its own estimate but read worse on a full timing
+# update, so it discarded every change and the placed top kept -223.9 ps; at 0
+# it ended at +13.1 ps (runs/top_placement.rst).
+export PLACE_SETUP_MARGIN = 0
+
 # Clock tree: timing is repaired in the hook, after the constraints are read again
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(ICE_FLOW)/common/post_cts.tcl
