@@ -167,28 +167,36 @@ The placed figure missed the CI gate of -34 ps and was listed in
 exists to catch a placement that the later stages cannot close. Here they
 did close it, but the gate was left as it is.
 
-The repair at placement used the routed stages' setup margin of 15 ps. The
-same repair was run again on the placed database with other settings, three
-cores each:
+The placement stage clears the routed stages' margin, so its repair aims at
+0 ps. The same repair was run again on the placed database, that is, after
+the first repair had been undone and the cells legalized, with several
+settings, three or four cores each:
 
 ===================================================== ================ ===========
-Repair on the placed database                         Worst setup      Undone
+Second repair on the placed database                  Worst setup      Undone
 ===================================================== ================ ===========
-The flow's, margin 15 ps                              -216.8 ps        yes
-Margin 15 ps, no cell moves                           -223.9 ps        yes
-Margin 0                                              +13.1 ps         no
+The flow's repair, margin 0                           +13.1 ps         no
 Margin 0, no cell moves                               +13.1 ps         no
 Margin 0, no final pass                               +13.1 ps         no
 Margin 0, no pin swaps or gate copies                 +21.2 ps         no
 Margin 0, no rebuilt logic                            +21.6 ps         no
 A few cells at a time, margin 0                       -215.1 ps        no
+Margin 15 ps                                          -216.8 ps        yes
+Margin 15 ps, no cell moves                           -223.9 ps        yes
 ===================================================== ================ ===========
 
-Every repair at 15 ps was undone, and every full repair at 0 met timing, so
-the margin decides it. The margin is there for the routed stages, whose
-extracted wires came out slower than their estimates (record Top clock tree
-and routing), and placement needs none of it. The
-top now repairs its placement to no margin (``PLACE_SETUP_MARGIN`` in
-``flow/ice_top/config.mk``, read by ``flow/common/post_place.tcl``), the
-tile's placement is unchanged, and the clock tree and routing stages keep
-15 ps.
+Every full repair at 0 ps met timing on the second attempt, so the first
+repair's undoing does not recur once it starts from the legalized placement.
+The top now repairs a second time while setup fails after the first repair
+and legalizing (``PLACE_REPAIR_AGAIN`` in ``flow/ice_top/config.mk``, read by
+``flow/common/post_place.tcl``). The tile's placement is unchanged, since it
+does not set that variable. In the flow's own placement stage the second
+repair ended at +1.2 ps with no failing end:
+
+.. code-block:: text
+
+   post_place: worst setup slack -223.9 ps, repairing again
+       final |       0 |   27231 |        0 |      0 |     7 |    +0.1% |    1.168 |        0.0 |      0 | normalizer.product_sum\[19\]$_DFF_P_/D
+
+A first try at the fix lowered the placement's margin instead, and failed in
+CI because the placement stage has no routed margin to restore.

@@ -54,11 +54,11 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(ICE_FLOW)/ice_top/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(ICE_FLOW)/common/post_place.tcl
 
-# Placement repairs setup to no margin. At the routed stages' 15 ps the repair
-# of the release netlist met its own estimate but read worse on a full timing
-# update, so it discarded every change and the placed top kept -223.9 ps; at 0
-# it ended at +13.1 ps (runs/top_placement.rst).
-export PLACE_SETUP_MARGIN = 0
+# Placement repairs setup a second time while it fails. The first repair of the
+# release netlist discarded every change on a full timing update and left the
+# placed top at -223.9 ps; a second one on the legalized placement reached
+# +13.1 ps (runs/top_placement.rst).
+export PLACE_REPAIR_AGAIN = 1
 
 # Clock tree: timing is repaired in the hook, after the constraints are read again
 export SKIP_CTS_REPAIR_TIMING = 1
