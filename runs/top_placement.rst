@@ -162,14 +162,17 @@ paths: the routed top of the same netlist ends at +22.3 ps of setup and
 +8.4 ps of hold at the flow's extraction, and the sign-off command reads
 +17.0 ps and +8.4 ps (``runs/make_signoff.rst``).
 
-The placed figure missed the CI gate of -34 ps and was listed in
-``signoff/pending`` as ``place_slack_top`` (commit ``62bf77c``). The gate
-exists to catch a placement that the later stages cannot close. Here they
-did close it, but the gate was left as it is.
+The placed figure misses the CI gate of -34 ps and is listed in
+``signoff/pending`` as ``place_slack_top``. The gate exists to catch a
+placement that the later stages cannot close. Here they do close it, and the
+gate is left as it is.
 
-The placement stage clears the routed stages' margin, so its repair aims at
-0 ps. The same repair was run again on the placed database, that is, after
-the first repair had been undone and the cells legalized, with several
+Second repair, tried and withdrawn
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The placement stage clears the routed stages' 15 ps margin, so its repair
+aims at 0 ps. The same repair was run again on the placed database, that is,
+after the first repair had been undone and the cells legalized, with several
 settings, three or four cores each:
 
 ===================================================== ================ ===========
@@ -185,18 +188,24 @@ Margin 15 ps                                          -216.8 ps        yes
 Margin 15 ps, no cell moves                           -223.9 ps        yes
 ===================================================== ================ ===========
 
-Every full repair at 0 ps met timing on the second attempt, so the first
-repair's undoing does not recur once it starts from the legalized placement.
-The top now repairs a second time while setup fails after the first repair
-and legalizing (``PLACE_REPAIR_AGAIN`` in ``flow/ice_top/config.mk``, read by
-``flow/common/post_place.tcl``). The tile's placement is unchanged, since it
-does not set that variable. In the flow's own placement stage the second
-repair ended at +1.2 ps with no failing end:
+Commit ``4db882a`` had the top repair a second time after legalizing while
+setup still failed (a first try, commit ``f018205``, set a placement margin
+instead and stopped in CI on the margin that the stage had cleared). The
+placed top then met the gate at +1.2 ps, and the routed top ended at
++39.8 ps of setup but only +1.5 ps of hold at the flow's extraction. The CI
+clone of that commit failed on two own checks:
 
 .. code-block:: text
 
-   post_place: worst setup slack -223.9 ps, repairing again
-       final |       0 |   27231 |        0 |      0 |     7 |    +0.1% |    1.168 |        0.0 |      0 | normalizer.product_sum\[19\]$_DFF_P_/D
+   FAIL chain 9: net _02200_ after 132 flops reaches nothing
+   own check scan: FAILED: exit 2 without a verdict
+   flat_timing: FAIL: func hold at fast: worst slack -10.4 ps, total -25.2 ps, 11 failing endpoints
 
-A first try at the fix lowered the placement's margin instead, and failed in
-CI because the placement stage has no routed margin to restore.
+In that layout the scan path out of ``normalizer.base_length[5]`` was gone,
+its output feeding only its functional load, and the routed top missed hold
+in flat timing. Its ``make signoff`` was
+stopped in the tile's sign-off, and both commits were reverted, so the
+release keeps the top of commit ``188adac``. A second repair that keeps the
+scan connections (pin swaps and rebuilt logic off, which also met setup on
+the placed database) is the next attempt, with the hold of the routed top
+checked in flat timing before sign-off.

@@ -54,12 +54,6 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(ICE_FLOW)/ice_top/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(ICE_FLOW)/common/post_place.tcl
 
-# Placement repairs setup a second time while it fails. The first repair of the
-# release netlist discarded every change on a full timing update and left the
-# placed top at -223.9 ps; a second one on the legalized placement reached
-# +13.1 ps (runs/top_placement.rst).
-export PLACE_REPAIR_AGAIN = 1
-
 # Clock tree: timing is repaired in the hook, after the constraints are read again
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(ICE_FLOW)/common/post_cts.tcl
