@@ -130,8 +130,10 @@ A clone of commit ``bf1f255``, with the two new bench checks, ran in
 Release
 -------
 
-Three clean clones ran ``bash .ci/run`` with an empty ``HOME`` on the day of
-the release, each beside a ``make signoff`` run that held the other cores:
+Clean clones ran ``bash .ci/run`` with an empty ``HOME`` on the day of the
+release, all but the last beside a ``make signoff`` run that held the other
+cores. The two that failed tried a second placement repair of the top, which
+was withdrawn (``runs/top_placement.rst``):
 
 =========== ==================================== =========== ==========================================
 Commit      Cores                                Time        Closing line
@@ -143,9 +145,15 @@ Commit      Cores                                Time        Closing line
                                                              checks did not run
 ``62bf77c`` 0 to 7                               23.5 min    ``ci: 25 passed, 0 failed``, with
                                                              ``place_slack_top`` a listed miss
+``f018205`` 0 to 7                               22.6 min    failed: the top's placement stopped on
+                                                             a variable that the stage had cleared
+``4db882a`` 0 to 7                               23.9 min    failed: ``scan`` (chain 9 broken) and
+                                                             ``flat_timing`` (hold -10.4 ps)
+``77ca213`` 0 to 14, nothing beside it           13.8 min    ``ci: 25 passed, 0 failed``, with
+                                                             ``place_slack_top`` a listed miss
 =========== ==================================== =========== ==========================================
 
 The cores were given by ``CI_CPUS``, ``CI_LATE_CPUS``, ``CI_VERIFY_CPUS``,
 ``PNR_CPUS_ice_tile``, ``SYNTH_CPUS``, ``RF_CPUS``, ``HANDOFF_SDC_CPUS``,
 ``EARLY_CPUS`` and ``FLAT_CPUS``. The mutants set the length of each run
-(1,337 to 1,409 s).
+(1,337 to 1,428 s beside a sign-off run, 824 s alone).

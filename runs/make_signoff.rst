@@ -96,6 +96,17 @@ after it. With the miss listed, a clean clone of ``62bf77c`` passed in
 23.5 minutes (``ci: 25 passed, 0 failed``, ``own checks: listed misses:
 place_slack_top``).
 
+Stopped run, commit ``4db882a``
+-------------------------------
+
+A run of commit ``4db882a``, which repaired the top's placement a second time,
+started at 05:22 UTC on cores 8 to 14. Its tile was the release's to the byte
+(same ``6_final.def``) and so was its top netlist. The routed top ended at
++39.8 ps of setup and +1.5 ps of hold at the flow's extraction. The run was
+stopped at 05:52 UTC, with the tile's sign-off passing every check so far,
+when the CI clone of the same commit failed on scan shift and flat hold. The
+change was reverted (``runs/top_placement.rst``).
+
 Earlier run, commit ``39318e3``
 -------------------------------
 

@@ -62,6 +62,7 @@ M6 and M7 straps at the top     top   ``dfc5aa3`` +4.3      +9.5      0      52,
 Hold repair only where missed   top   ``1c3f0ca`` +7.5      +7.6      0      50,397   hold_repair
 Read-net repair after routing   tile  ``188adac`` +17.6     +7.2      0      31,559   read_nets
 Release run, new top netlist    top   ``188adac`` +22.3     +8.4      0      45,901   make_signoff
+Second placement repair         top   ``4db882a`` +39.8     +1.5      0      50,006   top_placement
 =============================== ===== =========== ========= ========= ====== ======== ===================
 
 Records
