@@ -13,7 +13,7 @@ CHECKS_CASES := $(CHECKS_ROOT)/tests/cases
 # with LEVEL-routed. ROUTE_CHECK_ARGS can add --key for the pending list.
 ROUTE_CHECK_ARGS ?=
 route_check = python3 $(CHECKS_SCRIPTS)/route_check.py $(1) --work $(call pnr_dir,$(1)) \
-	--limits $(CHECKS_ROOT)/signoff/$(1).limits.toml --pending $(CHECKS_ROOT)/signoff/pending \
+	--limits $(CHECKS_ROOT)/signoff/$(1).limits.toml --pending $(CHECKS_ROOT)/tb/pending \
 	--lef $(PNR_LEFS) $(if $(filter ice_top,$(1)),$(PNR_VIEWS)/ice_tile.lef)
 
 route-check-tile:

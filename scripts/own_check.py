@@ -7,7 +7,7 @@ import re
 import subprocess
 import sys
 
-PENDING = "signoff/pending"
+PENDING = "tb/pending"
 VERDICT = re.compile(r"\bFAIL\b")
 
 

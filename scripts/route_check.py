@@ -284,7 +284,7 @@ def main():
     parser.add_argument("--slack", help="final timing summary (default 6_final_slack.rpt)")
     parser.add_argument("--limits", help="the level's limits (default signoff/LEVEL.limits.toml)")
     parser.add_argument("--key", help="the check's key in the pending list, which may excuse slack only")
-    parser.add_argument("--pending", default="signoff/pending", help="pending list")
+    parser.add_argument("--pending", default="tb/pending", help="pending list")
     parser.add_argument("--only", default=",".join(GROUPS), help=f"items to check, of {','.join(GROUPS)}")
     args = parser.parse_args()
 
