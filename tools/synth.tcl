@@ -57,6 +57,11 @@ set read_options {}
 foreach box $blackboxes {
     lappend read_options -blackbox $box
 }
+# Defines from the design file, as NAME=VALUE words (ICE_MACS=2 for the derivative)
+set defines [expr {[info exists env(SYNTH_DEFINES)] ? $env(SYNTH_DEFINES) : {}}]
+foreach define $defines {
+    lappend read_options -define $define
+}
 read_rtl -top $top {*}$read_options $sources
 
 # Read the functional constraints
