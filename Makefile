@@ -56,8 +56,42 @@ build/ice_top/synth/synth.v: build/ice_top/synth/inputs.sha256
 	cp $(TOP_SDC) $(@D)/synth.sdc
 	@grep -h "FLOW-040" $(@D)/synth.log
 
+# Synthesis of the full-rate derivative (MACS = 2): the same sources with the design file's
+# defines, the top against the derivative tile's slow view
+design_defines = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])).get("defines", {}); \
+	print(" ".join(f"{k}={v}" for k, v in d.items()))' $(1))
+TILE2_DESIGN ?= designs/ice_tile_macs2.json
+TOP2_DESIGN ?= designs/ice_top_macs2.json
+TILE2_RTL := $(call design_files,$(TILE2_DESIGN))
+TOP2_RTL := $(call design_files,$(TOP2_DESIGN))
+TILE2_VIEW_LIB := $(CURDIR)/build/ice_tile_macs2/pnr/views/ice_tile_slow.lib
+TILE2_SYNTH_INPUTS = $(TILE2_RTL) $(TILE_SDC) $(TILE2_DESIGN) $(SYNTH_SCRIPT) tools/tools.mk
+TOP2_SYNTH_INPUTS = $(TOP2_RTL) $(TOP_SDC) $(TOP2_DESIGN) $(SYNTH_SCRIPT) tools/tools.mk $(TILE2_VIEW_LIB)
+
+build/ice_tile_macs2/synth/inputs.sha256: FORCE
+	$(call content_stamp,$(TILE2_SYNTH_INPUTS))
+
+build/ice_tile_macs2/synth/synth.v: build/ice_tile_macs2/synth/inputs.sha256
+	@echo "synthesizing ice_tile_macs2"
+	rm -rf $(@D)/stages
+	$(call synthesize,ice_tile,$(@D),$(TILE_SDC),$(TILE2_RTL),,,$(call design_defines,$(TILE2_DESIGN)))
+	cp $(TILE_SDC) $(@D)/synth.sdc
+	@grep -h "FLOW-040" $(@D)/synth.log
+
+build/ice_top_macs2/synth/inputs.sha256: $(TILE2_VIEW_LIB) FORCE
+	$(call content_stamp,$(TOP2_SYNTH_INPUTS))
+
+build/ice_top_macs2/synth/synth.v: build/ice_top_macs2/synth/inputs.sha256
+	@echo "synthesizing ice_top_macs2"
+	rm -rf $(@D)/stages
+	$(call synthesize,ice_top,$(@D),$(TOP_SDC),$(TOP2_RTL),ice_tile,$(SRAM_LIBS) $(TILE2_VIEW_LIB),$(call design_defines,$(TOP2_DESIGN)))
+	cp $(TOP_SDC) $(@D)/synth.sdc
+	@grep -h "FLOW-040" $(@D)/synth.log
+
 synth-tile: build/ice_tile/synth/synth.v
 synth-top: build/ice_top/synth/synth.v
+synth-tile-macs2: build/ice_tile_macs2/synth/synth.v
+synth-top-macs2: build/ice_top_macs2/synth/synth.v
 synth: synth-tile synth-top
 
 # Place and route, from its own include, which starts from the netlists above
@@ -71,6 +105,8 @@ synth: synth-tile synth-top
 ifdef pnr_dir
 $(call pnr_dir,ice_tile)/stamps/import: build/ice_tile/synth/synth.v
 $(call pnr_dir,ice_top)/stamps/import: build/ice_top/synth/synth.v
+$(call pnr_dir,ice_tile_macs2)/stamps/import: build/ice_tile_macs2/synth/synth.v
+$(call pnr_dir,ice_top_macs2)/stamps/import: build/ice_top_macs2/synth/synth.v
 endif
 
 # Constraint checks before routing, on the placed DEF where there is one, else on the netlist

@@ -4,20 +4,34 @@ PNR_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 include $(PNR_ROOT)/tools/pnr_tools.mk
 
 PNR_BUILD ?= $(PNR_ROOT)/build
-PNR_LEVELS := ice_tile ice_top
+# Levels: release 1.0 (MACS = 1) and the full-rate derivative (MACS = 2), whose levels carry
+# the suffix _macs2. A level's kind is ice_tile or ice_top, and a top uses the tile level of
+# its own configuration.
+PNR_LEVELS := ice_tile ice_top ice_tile_macs2 ice_top_macs2
+ice_kind = $(if $(findstring ice_top,$(1)),ice_top,ice_tile)
+is_top = $(findstring ice_top,$(1))
+ice_tile_of = $(subst ice_top,ice_tile,$(1))
 
 # Threads and cores of each level, apart so that the levels can run side by side
 PNR_CORES_ice_tile ?= 4
 PNR_CPUS_ice_tile ?= 4-7
 PNR_CORES_ice_top ?= 8
 PNR_CPUS_ice_top ?= 4-11
+PNR_CORES_ice_tile_macs2 ?= 4
+PNR_CPUS_ice_tile_macs2 ?= 4-7
+PNR_CORES_ice_top_macs2 ?= 8
+PNR_CPUS_ice_top_macs2 ?= 4-11
 
 # Netlists and constraints from synthesis
 PNR_NETLIST_ice_tile ?= $(PNR_BUILD)/ice_tile/synth/synth.v
 PNR_NETLIST_ice_top ?= $(PNR_BUILD)/ice_top/synth/synth.v
 PNR_SDC_ice_tile ?= $(PNR_ROOT)/flow/constraints/ice_tile_flow.sdc
 PNR_SDC_ice_top ?= $(PNR_ROOT)/flow/constraints/ice_top_flow.sdc
-pnr_sdc_files = $(PNR_SDC_$(1)) $(PNR_ROOT)/flow/constraints/$(1)_func.sdc
+PNR_NETLIST_ice_tile_macs2 ?= $(PNR_BUILD)/ice_tile_macs2/synth/synth.v
+PNR_NETLIST_ice_top_macs2 ?= $(PNR_BUILD)/ice_top_macs2/synth/synth.v
+PNR_SDC_ice_tile_macs2 ?= $(PNR_SDC_ice_tile)
+PNR_SDC_ice_top_macs2 ?= $(PNR_SDC_ice_top)
+pnr_sdc_files = $(PNR_SDC_$(1)) $(PNR_ROOT)/flow/constraints/$(call ice_kind,$(1))_func.sdc
 
 # The platform sets DONT_USE_CELLS itself, so the flow gets it on the command line.
 # DFFHQx4 has no scan twin.
@@ -54,17 +68,23 @@ endef
 PNR_HOOKS := $(addprefix $(PNR_ROOT)/flow/common/,scan_cells.tcl scan_swap.tcl scan_stitch.tcl post_place.tcl post_cts.tcl)
 PNR_COMMON := $(PNR_HOOKS) $(PNR_ROOT)/tools/pnr_tools.mk
 
-# Tile views for the top, written from the routed tile (flow/route.mk)
-PNR_VIEWS := $(call pnr_dir,ice_tile)/views
+# Tile views for the top, written from the routed tile (flow/route.mk): those of release
+# 1.0's tile, and $(call pnr_views,LEVEL) and $(call pnr_tile_views,LEVEL) of any level's tile
 PNR_VIEW_CORNERS := slow typical fast
-PNR_TILE_VIEWS := $(PNR_VIEWS)/ice_tile.lef $(foreach corner,$(PNR_VIEW_CORNERS),$(PNR_VIEWS)/ice_tile_$(corner).lib)
+pnr_views = $(call pnr_dir,$(call ice_tile_of,$(1)))/views
+pnr_tile_views = $(call pnr_views,$(1))/ice_tile.lef $(foreach corner,$(PNR_VIEW_CORNERS),$(call pnr_views,$(1))/ice_tile_$(corner).lib)
+PNR_VIEWS := $(call pnr_views,ice_tile)
+PNR_TILE_VIEWS := $(call pnr_tile_views,ice_tile)
 
 # Inputs of each stage beyond the stage before
-pnr_import_inputs = $(PNR_NETLIST_$(1)) $(call pnr_sdc_files,$(1)) $(PNR_COMMON) $(PNR_ROOT)/flow/$(1)/config.mk
-pnr_floorplan_inputs = $(call pnr_results,$(1))/1_synth.odb $(call pnr_results,$(1))/1_synth.sdc $(wildcard $(PNR_ROOT)/flow/$(1)/*.tcl) \
-	$(PNR_COMMON) $(PNR_ROOT)/flow/$(1)/config.mk $(if $(filter ice_top,$(1)),$(PNR_TILE_VIEWS))
-pnr_place_inputs = $(call pnr_results,$(1))/2_floorplan.odb $(wildcard $(PNR_ROOT)/flow/$(1)/*.tcl) $(PNR_COMMON) \
-	$(PNR_ROOT)/flow/$(1)/config.mk
+# A derivative level's folder holds its config.mk, which includes its kind's, and may hold hooks
+pnr_level_tcl = $(sort $(wildcard $(PNR_ROOT)/flow/$(call ice_kind,$(1))/*.tcl $(PNR_ROOT)/flow/$(1)/*.tcl))
+pnr_configs = $(sort $(PNR_ROOT)/flow/$(call ice_kind,$(1))/config.mk $(PNR_ROOT)/flow/$(1)/config.mk)
+pnr_import_inputs = $(PNR_NETLIST_$(1)) $(call pnr_sdc_files,$(1)) $(PNR_COMMON) $(call pnr_configs,$(1))
+pnr_floorplan_inputs = $(call pnr_results,$(1))/1_synth.odb $(call pnr_results,$(1))/1_synth.sdc $(call pnr_level_tcl,$(1)) \
+	$(PNR_COMMON) $(call pnr_configs,$(1)) $(if $(call is_top,$(1)),$(call pnr_tile_views,$(1)))
+pnr_place_inputs = $(call pnr_results,$(1))/2_floorplan.odb $(call pnr_level_tcl,$(1)) $(PNR_COMMON) \
+	$(call pnr_configs,$(1))
 
 # Stages of one level: netlist import, floorplan with grid and scan flops, placement with chains.
 # The import drops parameter values on instances, which the netlist reader refuses; the
@@ -82,7 +102,7 @@ $(call pnr_results,$(1))/1_synth.odb: $(call pnr_dir,$(1))/stamps/import
 	echo "source $(PNR_SDC_$(1))" > $(call pnr_results,$(1))/1_2_yosys.sdc
 	$(call pnr_flow,$(1),do-1_synth)
 
-$(call pnr_dir,$(1))/stamps/floorplan: $(call pnr_results,$(1))/1_synth.odb $(if $(filter ice_top,$(1)),$(PNR_TILE_VIEWS)) FORCE
+$(call pnr_dir,$(1))/stamps/floorplan: $(call pnr_results,$(1))/1_synth.odb $(if $(call is_top,$(1)),$(call pnr_tile_views,$(1))) FORCE
 	$$(call pnr_stamp,$(call pnr_floorplan_inputs,$(1)))
 
 $(call pnr_results,$(1))/2_floorplan.odb: $(call pnr_dir,$(1))/stamps/floorplan

@@ -1,5 +1,6 @@
 """LEF and DEF reading for the layout checks."""
 
+import os
 import re
 
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ICG)")
@@ -339,10 +340,18 @@ def utilization(design, library):
 
 
 def read_config(path):
-    """Return the exported settings of a flow configuration."""
+    """Return the exported settings of a flow configuration. A derivative's configuration
+    includes its kind's (include .../LEVEL/config.mk, a sibling folder), whose settings it
+    then overrides line by line."""
     settings = {}
     with open(path) as stream:
         for line in stream:
+            included = re.match(r"^\s*include\s+.*?(\w+)/config\.mk\s*$", line)
+            if included:
+                sibling = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(path))),
+                                       included.group(1), "config.mk")
+                settings.update(read_config(sibling))
+                continue
             match = re.match(r"^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
             if match:
                 settings[match.group(1)] = match.group(2)

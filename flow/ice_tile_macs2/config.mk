@@ -1,0 +1,12 @@
+# ice_tile layout settings of the full-rate derivative (MACS = 2)
+#
+# The derivative is release 1.0's tile built from the same RTL with ICE_MACS = 2, so it
+# takes the tile's settings and changes only what the derivative needs. Release 1.0's
+# configuration stays untouched, so that it rebuilds byte-identical.
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../ice_tile/config.mk
+
+export DESIGN_NICKNAME = ice_tile_macs2
+
+# Netlist from the derivative's synthesis
+export SYNTH_NETLIST_FILES = $(ICE_BUILD)/ice_tile_macs2/synth/synth.v
