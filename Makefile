@@ -112,6 +112,8 @@ endif
 # Constraint checks before routing, on the placed DEF where there is one, else on the netlist
 PLACED_DEF_ice_tile ?= build/ice_tile/pnr/placed.def
 PLACED_DEF_ice_top ?= build/ice_top/pnr/placed.def
+PLACED_DEF_ice_tile_macs2 ?= build/ice_tile_macs2/pnr/placed.def
+PLACED_DEF_ice_top_macs2 ?= build/ice_top_macs2/pnr/placed.def
 EARLY_CPUS ?= 0-3
 early_input = $(or $(wildcard $(PLACED_DEF_$(1))),build/$(1)/synth/synth.v)
 
@@ -149,8 +151,64 @@ signoff: handoff check-vt
 own-checks: pnr-check route-check-tile route-check-top read-nets-routed ir-share flat-timing xprop scan equiv \
 	handoff-sdc-check
 
+# Full-rate derivative (MACS = 2): the same flow, checks and sign-off on its own levels. The
+# timing, register-file and hand-off targets run again with the derivative's layouts, build
+# folders and sign-off configurations in place of release 1.0's.
+MACS2_TILE_DIR := $(CURDIR)/build/ice_tile_macs2/pnr/results/asap7/ice_tile_macs2/base
+MACS2_TOP_DIR := $(CURDIR)/build/ice_top_macs2/pnr/results/asap7/ice_top_macs2/base
+MACS2_SETTINGS := FLAT_TILE_DIR=$(MACS2_TILE_DIR) FLAT_TOP_DIR=$(MACS2_TOP_DIR) FLAT_BUILD=$(CURDIR)/build/flat_macs2 \
+	RF_TILE_DIR=$(MACS2_TILE_DIR) RF_TOP_DIR=$(MACS2_TOP_DIR) RF_BUILD=$(CURDIR)/build/register_files_macs2 \
+	RF_NOTE=$(CURDIR)/doc/register_files_macs2.rst RF_MACS=2 \
+	HANDOFF_DIR=$(CURDIR)/build/handoff_macs2 HANDOFF_LAYOUT_ice_tile=ice_tile_macs2 HANDOFF_LAYOUT_ice_top=ice_top_macs2 \
+	HANDOFF_SDC_DIR_ice_tile=$(MACS2_TILE_DIR) HANDOFF_SDC_DIR_ice_top=$(MACS2_TOP_DIR) \
+	HANDOFF_SDC_TILE_VIEWS=$(CURDIR)/build/ice_tile_macs2/pnr/views \
+	HANDOFF_SDC_RUN_ice_tile=build/signoff/ice_tile_macs2 HANDOFF_SDC_RUN_ice_top=build/signoff/ice_top_macs2 \
+	HANDOFF_SDC_CONFIG_ice_tile=ice_tile_macs2 HANDOFF_SDC_CONFIG_ice_top=ice_top_macs2 \
+	HANDOFF_SDC_EXTRACTION=$(CURDIR)/build/handoff_macs2/extraction HANDOFF_SDC_OUT=$(CURDIR)/build/handoff_macs2/sdc \
+	HANDOFF_SDC_CHECK=$(CURDIR)/build/handoff_macs2/sdc_check
+macs2 = $(MAKE) --no-print-directory $(MACS2_SETTINGS)
+
+handoff-macs2:
+	$(macs2) handoff
+
+flat-timing-macs2:
+	$(macs2) flat-timing
+
+register-files-macs2:
+	$(macs2) register-files
+
+read-nets-routed-macs2:
+	$(macs2) read-nets-routed
+
+handoff-sdc-check-macs2:
+	$(macs2) handoff-sdc-check
+
+check-vt-macs2: build/ice_tile_macs2/synth/synth.v build/ice_top_macs2/synth/synth.v
+	python3 scripts/slvt_share.py $^ $(wildcard build/ice_tile_macs2/pnr/final.def build/ice_top_macs2/pnr/final.def)
+
+early-tile-macs2: $(call early_input,ice_tile_macs2)
+	taskset -c $(EARLY_CPUS) signoff run signoff/ice_tile_macs2.toml --early $< -j 4
+
+early-top-macs2: $(call early_input,ice_top_macs2)
+	taskset -c $(EARLY_CPUS) signoff run signoff/ice_top_macs2.toml --early $< -j 4
+
+# The derivative's sign-off, as make signoff runs release 1.0's
+signoff-macs2: handoff-macs2 check-vt-macs2
+	status=0; \
+	taskset -c $(SIGNOFF_CPUS) signoff run signoff/ice_tile_macs2.toml --out build/signoff/ice_tile_macs2 -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	taskset -c $(SIGNOFF_CPUS) signoff run signoff/ice_top_macs2.toml --out build/signoff/ice_top_macs2 -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks-macs2 || status=1; \
+	$(MAKE) --no-print-directory register-files-macs2 || status=1; \
+	exit $$status
+
+own-checks-macs2: pnr-check-macs2 route-check-tile-macs2 route-check-top-macs2 read-nets-routed-macs2 ir-share-macs2 \
+	flat-timing-macs2 xprop-macs2 scan-macs2 equiv-macs2 handoff-sdc-check-macs2
+
+.PHONY: handoff-macs2 flat-timing-macs2 register-files-macs2 read-nets-routed-macs2 handoff-sdc-check-macs2 check-vt-macs2 \
+	early-tile-macs2 early-top-macs2 signoff-macs2 own-checks-macs2
+
 clean-synth:
-	rm -rf build/ice_tile/synth build/ice_top/synth
+	rm -rf build/ice_tile/synth build/ice_top/synth build/ice_tile_macs2/synth build/ice_top_macs2/synth
 
 .PHONY: all FORCE synth synth-tile synth-top early early-tile early-top bench check-vt signoff own-checks clean-synth
 

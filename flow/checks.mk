@@ -14,13 +14,19 @@ CHECKS_CASES := $(CHECKS_ROOT)/tests/cases
 ROUTE_CHECK_ARGS ?=
 route_check = python3 $(CHECKS_SCRIPTS)/route_check.py $(1) --work $(call pnr_dir,$(1)) \
 	--limits $(CHECKS_ROOT)/signoff/$(1).limits.toml --pending $(CHECKS_ROOT)/tb/pending \
-	--lef $(PNR_LEFS) $(if $(filter ice_top,$(1)),$(PNR_VIEWS)/ice_tile.lef)
+	--lef $(PNR_LEFS) $(if $(call is_top,$(1)),$(call pnr_views,$(1))/ice_tile.lef)
 
 route-check-tile:
 	$(call route_check,ice_tile) $(ROUTE_CHECK_ARGS)
 
 route-check-top:
 	$(call route_check,ice_top) $(ROUTE_CHECK_ARGS)
+
+route-check-tile-macs2:
+	$(call route_check,ice_tile_macs2) $(ROUTE_CHECK_ARGS)
+
+route-check-top-macs2:
+	$(call route_check,ice_top_macs2) $(ROUTE_CHECK_ARGS)
 
 # Expect a command to end with a given status: $(call checks_expect,STATUS,COMMAND,LOG)
 checks_expect = $(2) > $(3).log 2>&1; status=$$?; cat $(3).log; \
@@ -59,11 +65,16 @@ route-check-cases:
 # IR drop of both levels against the shared limit, from their whole sign-off runs
 IR_TILE_RUN ?= $(PNR_BUILD)/signoff/ice_tile
 IR_TOP_RUN ?= $(PNR_BUILD)/signoff/ice_top
-ir_share = python3 $(CHECKS_SCRIPTS)/ir_share.py --tile $(1) --top $(2) --tile-lef $(PNR_VIEWS)/ice_tile.lef \
-	--tile-limits $(CHECKS_ROOT)/signoff/ice_tile.limits.toml --top-limits $(CHECKS_ROOT)/signoff/ice_top.limits.toml
+IR_TILE_RUN_MACS2 ?= $(PNR_BUILD)/signoff/ice_tile_macs2
+IR_TOP_RUN_MACS2 ?= $(PNR_BUILD)/signoff/ice_top_macs2
+ir_share = python3 $(CHECKS_SCRIPTS)/ir_share.py --tile $(1) --top $(2) --tile-lef $(call pnr_views,$(or $(3),ice_tile))/ice_tile.lef \
+	--tile-limits $(CHECKS_ROOT)/signoff/$(or $(3),ice_tile).limits.toml --top-limits $(CHECKS_ROOT)/signoff/$(or $(4),ice_top).limits.toml
 
 ir-share:
 	$(call ir_share,$(IR_TILE_RUN),$(IR_TOP_RUN))
+
+ir-share-macs2:
+	$(call ir_share,$(IR_TILE_RUN_MACS2),$(IR_TOP_RUN_MACS2),ice_tile_macs2,ice_top_macs2)
 
 # The tile's run with its voltages moved 3% of the supply toward the other rail must fail,
 # as must a top run that counts 1 mW for each SRAM
@@ -81,4 +92,5 @@ ir-share-bad:
 	$(call pnr_expect_fail,$(call ir_share,$(IR_TILE_RUN),$(CHECKS_IR)/top_sram),$(CHECKS_IR)/sram)
 	@echo "the IR-drop share check refused every bad run"
 
-.PHONY: route-check-tile route-check-top route-check-cases ir-share ir-share-bad
+.PHONY: route-check-tile route-check-top route-check-tile-macs2 route-check-top-macs2 route-check-cases ir-share \
+	ir-share-macs2 ir-share-bad

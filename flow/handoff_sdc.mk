@@ -9,6 +9,8 @@ HANDOFF_SDC_DIR_ice_top ?= $(HANDOFF_SDC_ROOT)/build/ice_top/pnr/results/asap7/i
 HANDOFF_SDC_TILE_VIEWS ?= $(HANDOFF_SDC_ROOT)/build/ice_tile/pnr/views
 HANDOFF_SDC_RUN_ice_tile ?= build/signoff/ice_tile
 HANDOFF_SDC_RUN_ice_top ?= build/signoff/ice_top
+HANDOFF_SDC_CONFIG_ice_tile ?= ice_tile
+HANDOFF_SDC_CONFIG_ice_top ?= ice_top
 HANDOFF_SDC_EXTRACTION ?= $(HANDOFF_SDC_ROOT)/build/handoff/extraction
 HANDOFF_SDC_OUT ?= $(HANDOFF_SDC_ROOT)/build/handoff/sdc
 HANDOFF_SDC_CHECK ?= $(HANDOFF_SDC_ROOT)/build/handoff/sdc_check
@@ -63,7 +65,7 @@ endef
 # and delivered with. The run empties its folder, so the stamp stays outside it.
 HANDOFF_SDC_TILE_VIEW_FILES := $(addprefix $(HANDOFF_SDC_TILE_VIEWS)/ice_tile,.lef _fast.lib _slow.lib _typical.lib)
 handoff_sdc_extraction_inputs = $(addprefix $(HANDOFF_SDC_DIR_$(1))/,6_final.def 6_final.v) \
-	$(if $(filter ice_top,$(1)),$(HANDOFF_SDC_TILE_VIEW_FILES)) $(HANDOFF_SDC_ROOT)/signoff/$(1).toml
+	$(if $(filter ice_top,$(1)),$(HANDOFF_SDC_TILE_VIEW_FILES)) $(HANDOFF_SDC_ROOT)/signoff/$(HANDOFF_SDC_CONFIG_$(1)).toml
 
 define handoff_sdc_extraction
 $(HANDOFF_SDC_EXTRACTION)/stamps/$(1): $(HANDOFF_SDC_DIR_$(1))/6_final.def $(if $(filter ice_top,$(1)),$(HANDOFF_SDC_TILE_VIEW_FILES)) FORCE
@@ -72,7 +74,7 @@ $(HANDOFF_SDC_EXTRACTION)/stamps/$(1): $(HANDOFF_SDC_DIR_$(1))/6_final.def $(if 
 $(call handoff_sdc_netlist,$(1)) $(foreach corner,$(HANDOFF_SDC_CORNERS),$(call handoff_sdc_spef,$(1),$(corner))) &: \
   $(HANDOFF_SDC_EXTRACTION)/stamps/$(1)
 	@echo "$(1): sign-off extraction in $(HANDOFF_SDC_EXTRACTION)/$(1)"
-	@cd $(HANDOFF_SDC_ROOT) && taskset -c $(HANDOFF_SDC_CPUS) signoff run signoff/$(1).toml --only parasitics \
+	@cd $(HANDOFF_SDC_ROOT) && taskset -c $(HANDOFF_SDC_CPUS) signoff run signoff/$(HANDOFF_SDC_CONFIG_$(1)).toml --only parasitics \
 	  --out $(HANDOFF_SDC_EXTRACTION)/$(1) -j 3 > $(HANDOFF_SDC_EXTRACTION)/$(1).log 2>&1 \
 	  || { tail -20 $(HANDOFF_SDC_EXTRACTION)/$(1).log; echo "extraction failed: $(HANDOFF_SDC_EXTRACTION)/$(1).log"; exit 1; }
 	@tail -1 $(HANDOFF_SDC_EXTRACTION)/$(1).log

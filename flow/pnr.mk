@@ -147,30 +147,37 @@ PNR_LEFS := $(PNR_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 
 $(PNR_ROOT)/doc/images/%_placed.png: $(PNR_BUILD)/%/pnr/placed.def $(PNR_ROOT)/flow/common/layout_image.tcl
 	mkdir -p $(@D)
-	IMAGE_LEFS="$(PNR_LEFS) $(if $(filter ice_top,$*),$(PNR_VIEWS)/ice_tile.lef)" IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_WIDTH=$(if $(filter ice_top,$*),800,440) \
+	IMAGE_LEFS="$(PNR_LEFS) $(if $(call is_top,$*),$(call pnr_views,$*)/ice_tile.lef)" IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_WIDTH=$(if $(call is_top,$*),800,440) \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(PNR_ROOT)/flow/common/layout_image.tcl
 
 pnr-images: $(PNR_IMAGES)
 
 # Floorplan and scan checks on the placed layouts
-pnr-check-tile: $(call pnr_dir,ice_tile)/placed.def
-	python3 $(PNR_ROOT)/scripts/check_floorplan.py --config $(PNR_ROOT)/flow/ice_tile/config.mk \
-	  --limits $(PNR_ROOT)/signoff/ice_tile.limits.toml --lef $(PNR_LEFS) -- $<
-	python3 $(PNR_ROOT)/scripts/tile_utilization.py --lef $(PNR_LEFS) -- $<
-	python3 $(PNR_ROOT)/scripts/read_nets.py --lef $(PNR_LEFS) -- $<
+# The tile levels' checks also measure the placed utilization and the read nets
+define pnr_check_level
+$(2): $(call pnr_dir,$(1))/placed.def
+	python3 $(PNR_ROOT)/scripts/check_floorplan.py --config $(PNR_ROOT)/flow/$(1)/config.mk \
+	  --limits $(PNR_ROOT)/signoff/$(1).limits.toml --lef $(PNR_LEFS)$(if $(call is_top,$(1)), $(call pnr_views,$(1))/ice_tile.lef) -- $$<
+$(if $(call is_top,$(1)),,	python3 $(PNR_ROOT)/scripts/tile_utilization.py --lef $(PNR_LEFS) -- $$<
+	python3 $(PNR_ROOT)/scripts/read_nets.py --lef $(PNR_LEFS) -- $$<
+)
+.PHONY: $(2)
+endef
 
-pnr-check-top: $(call pnr_dir,ice_top)/placed.def
-	python3 $(PNR_ROOT)/scripts/check_floorplan.py --config $(PNR_ROOT)/flow/ice_top/config.mk \
-	  --limits $(PNR_ROOT)/signoff/ice_top.limits.toml --lef $(PNR_LEFS) $(PNR_VIEWS)/ice_tile.lef -- $<
+$(eval $(call pnr_check_level,ice_tile,pnr-check-tile))
+$(eval $(call pnr_check_level,ice_top,pnr-check-top))
+$(eval $(call pnr_check_level,ice_tile_macs2,pnr-check-tile-macs2))
+$(eval $(call pnr_check_level,ice_top_macs2,pnr-check-top-macs2))
 
 pnr-check: pnr-check-tile pnr-check-top
+pnr-check-macs2: pnr-check-tile-macs2 pnr-check-top-macs2
 
 # Each check must refuse a layout that breaks its targets, by a FAIL line and not by a crash
 PNR_BAD_CASE := $(PNR_ROOT)/tests/cases/floorplan_bad.def
 pnr_expect_fail = $(1) > $(2).log 2>&1; status=$$?; cat $(2).log; \
 	test $$status -eq 1 && grep -q FAIL $(2).log || { echo "$(2) passed a bad layout"; exit 1; }
 
-pnr-check-cases:
+pnr-check-cases: $(call pnr_dir,ice_tile_macs2)/placed.def
 	@echo "checks on $(notdir $(PNR_BAD_CASE)), each expected to fail"
 	@mkdir -p $(PNR_BUILD)/pnr_checks
 	$(call pnr_expect_fail,python3 $(PNR_ROOT)/scripts/check_floorplan.py --config $(PNR_ROOT)/flow/ice_tile/config.mk \
@@ -178,8 +185,12 @@ pnr-check-cases:
 	$(call pnr_expect_fail,python3 $(PNR_ROOT)/scripts/tile_utilization.py --lef $(PNR_LEFS) -- $(PNR_BAD_CASE),$(PNR_BUILD)/pnr_checks/tile_utilization)
 	$(call pnr_expect_fail,python3 $(PNR_ROOT)/scripts/read_nets.py --lef $(PNR_LEFS) -- $(PNR_BAD_CASE),$(PNR_BUILD)/pnr_checks/read_nets)
 	@echo "every check refused the bad layout"
+	@echo "floorplan check on the derivative's placed tile against release 1.0's outline goal, expected to fail"
+	$(call pnr_expect_fail,python3 $(PNR_ROOT)/scripts/check_floorplan.py --config $(PNR_ROOT)/flow/ice_tile_macs2/config.mk \
+	  --limits $(PNR_ROOT)/signoff/ice_tile.limits.toml --lef $(PNR_LEFS) -- $(call pnr_dir,ice_tile_macs2)/placed.def,$(PNR_BUILD)/pnr_checks/die_area)
+	grep -q "die area: FAIL" $(PNR_BUILD)/pnr_checks/die_area.log
 
 pnr: ice_tile-place ice_top-place pnr-check pnr-images
 
-.PHONY: pnr-images pnr-check pnr-check-tile pnr-check-top pnr-check-cases pnr FORCE
+.PHONY: pnr-images pnr-check pnr-check-macs2 pnr-check-cases pnr FORCE
 FORCE:

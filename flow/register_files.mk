@@ -14,6 +14,7 @@ RF_SCRIPT := $(RF_ROOT)/flow/flat/register_files.tcl
 RF_SCRIPTS := $(RF_SCRIPT) $(RF_ROOT)/flow/flat/read_layout.tcl
 RF_GENERATOR := $(RF_ROOT)/scripts/register_files.py
 RF_NOTE := $(RF_ROOT)/doc/register_files.rst
+RF_MACS ?= 1
 RF_CORNERS := slow fast
 RF_REPORTS := $(foreach corner,$(RF_CORNERS),$(RF_BUILD)/func_$(corner).rpt)
 RF_LAYOUT = $(addprefix $(RF_TILE_DIR)/,6_final.v 6_final.spef 6_final.def) \
@@ -69,7 +70,7 @@ $(RF_REPORTS): FLAT_THREADS = $(RF_THREADS)
 # Write the note from the reports and the tile's layout
 register-files: $(RF_REPORTS)
 	python3 $(RF_GENERATOR) --reports $(RF_REPORTS) --stamp $(RF_BUILD)/stamps/layout \
-	  --tile-def $(RF_TILE_DIR)/6_final.def --lef $(RF_LEFS) --out $(RF_NOTE)
+	  --tile-def $(RF_TILE_DIR)/6_final.def --lef $(RF_LEFS) --out $(RF_NOTE)$(if $(filter-out 1,$(RF_MACS)), --macs $(RF_MACS))
 
 # The generator must refuse a report cut short. The fast report loses its last half,
 # which takes its end line and the paths of the last copies.

@@ -12,6 +12,8 @@ ROUTE_HOOKS := $(ROUTE_ROOT)/flow/common
 ROUTE_CORES ?= 8
 ROUTE_CPUS_ice_tile ?= 7-14
 ROUTE_CPUS_ice_top ?= 7-14
+ROUTE_CPUS_ice_tile_macs2 ?= 7-14
+ROUTE_CPUS_ice_top_macs2 ?= 7-14
 
 # Settings of each level beyond its config.mk. The constraints are read again after the
 # tree, in the stage's own hook. The tile's repairs keep every buffer, since buffer
@@ -31,7 +33,8 @@ ROUTE_SETTINGS_ice_tile = \
 # it is built and join its register branches after. The router's own settings come
 # ahead of the tree and of global routing. Detailed routing may take further calls over
 # the crowded spine, and M8 and M9 get their resistance for the final report.
-TILE_GDS := $(call pnr_results,ice_tile)/6_final.gds
+tile_gds = $(call pnr_results,$(call ice_tile_of,$(1)))/6_final.gds
+TILE_GDS := $(call tile_gds,ice_top)
 ROUTE_SETTINGS_ice_top = \
 	CTS_SDC_FILE=$(ROUTE_SDC) \
 	PRE_CTS_TCL=$(ROUTE_HOOKS)/top_clock_root.tcl \
@@ -47,6 +50,10 @@ ROUTE_SETTINGS_ice_top = \
 	ROUTE_AGAIN_ROUNDS=4 \
 	PRE_FINAL_REPORT_TCL=$(ROUTE_HOOKS)/upper_layer_rc.tcl \
 	ADDITIONAL_GDS=$(TILE_GDS)
+
+# The derivative's levels take release 1.0's settings, with the derivative's tile in the top
+ROUTE_SETTINGS_ice_tile_macs2 = $(ROUTE_SETTINGS_ice_tile)
+ROUTE_SETTINGS_ice_top_macs2 = $(subst $(TILE_GDS),$(call tile_gds,ice_top_macs2),$(ROUTE_SETTINGS_ice_top))
 
 # Run stock flow targets for one level with 8 threads, in order even under make -j:
 # $(call route_flow,LEVEL,TARGETS)
@@ -75,14 +82,20 @@ route_grt_hooks_ice_top = $(ROUTE_TOOL_SETUP)
 route_detail_hooks_ice_top = $(ROUTE_HOOKS)/route_again.tcl
 route_detail_hooks_ice_tile = $(ROUTE_ECO_SCRIPT) $(ROUTE_ECO_MEASURE) $(ROUTE_ROOT)/scripts/layout_files.py
 route_final_hooks_ice_top = $(ROUTE_HOOKS)/upper_layer_rc.tcl
+route_cts_hooks_ice_tile_macs2 = $(route_cts_hooks_ice_tile)
+route_cts_hooks_ice_top_macs2 = $(subst $(PNR_TILE_VIEWS),$(call pnr_tile_views,ice_top_macs2),$(route_cts_hooks_ice_top))
+route_grt_hooks_ice_top_macs2 = $(route_grt_hooks_ice_top)
+route_detail_hooks_ice_top_macs2 = $(route_detail_hooks_ice_top)
+route_detail_hooks_ice_tile_macs2 = $(route_detail_hooks_ice_tile)
+route_final_hooks_ice_top_macs2 = $(route_final_hooks_ice_top)
 
 # Inputs of each stage beyond the stage before
 route_cts_inputs = $(addprefix $(call pnr_results,$(1))/,3_place.odb 3_place.sdc) $(route_cts_hooks_$(1)) \
-	$(PNR_ROOT)/flow/$(1)/config.mk $(ROUTE_SDC) $(PNR_ROOT)/flow/constraints/$(1)_func.sdc
+	$(call pnr_configs,$(1)) $(ROUTE_SDC) $(PNR_ROOT)/flow/constraints/$(call ice_kind,$(1))_func.sdc
 route_grt_inputs = $(addprefix $(call pnr_results,$(1))/,4_cts.odb 4_cts.sdc) $(route_grt_hooks_$(1))
 route_detail_inputs = $(addprefix $(call pnr_results,$(1))/,5_1_grt.odb 5_1_grt.sdc) $(route_detail_hooks_$(1))
 route_final_inputs = $(addprefix $(call pnr_results,$(1))/,5_route.odb 5_route.sdc) $(route_final_hooks_$(1))
-route_gds_inputs = $(call pnr_results,$(1))/6_final.def $(if $(filter ice_top,$(1)),$(TILE_GDS))
+route_gds_inputs = $(call pnr_results,$(1))/6_final.def $(if $(call is_top,$(1)),$(call tile_gds,$(1)))
 
 # The tile's read-net repair on the routed database, ahead of the fill cells. Each round
 # writes the routed DEF, measures every register-file read net from its driver to each load
@@ -93,24 +106,25 @@ route_gds_inputs = $(call pnr_results,$(1))/6_final.def $(if $(filter ice_top,$(
 ROUTE_ECO_SCRIPT := $(ROUTE_ROOT)/flow/ice_tile/read_eco.tcl
 ROUTE_ECO_MEASURE := $(ROUTE_ROOT)/scripts/register_files.py
 ROUTE_ECO_ROUNDS ?= 3
-ROUTE_ECO_DIR = $(call pnr_dir,ice_tile)/read_eco
+route_eco_dir = $(call pnr_dir,$(1))/read_eco
 ROUTE_ECO_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-define route_eco_ice_tile
-	@mkdir -p $(ROUTE_ECO_DIR) && rm -f $(ROUTE_ECO_DIR)/*
+# $(call route_eco,LEVEL), for each tile level
+define route_eco
+	@mkdir -p $(call route_eco_dir,$(1)) && rm -f $(call route_eco_dir,$(1))/*
 	@for round in $$$$(seq 1 $(ROUTE_ECO_ROUNDS)); do \
-	  ODB_FILE=$(call pnr_results,ice_tile)/5_2_route.odb DEF_FILE=$(ROUTE_ECO_DIR)/round$$$${round}.def \
-	    $(call route_flow,ice_tile,run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=read_eco_def_$$$$round) \
-	    > $(ROUTE_ECO_DIR)/round$$$${round}_def.log 2>&1 || { cat $(ROUTE_ECO_DIR)/round$$$${round}_def.log; exit 1; }; \
-	  taskset -c $(ROUTE_CPUS_ice_tile) python3 $(ROUTE_ECO_MEASURE) --nets-only --lef $(ROUTE_ECO_LEFS) \
-	    --tile-def $(ROUTE_ECO_DIR)/round$$$${round}.def --loads $(ROUTE_ECO_DIR)/round$$$${round}.loads || exit 1; \
-	  nets=$$$$(grep -v '^#' $(ROUTE_ECO_DIR)/round$$$${round}.loads | cut -d' ' -f1 | sort -u | wc -l); \
-	  if [ $$$$nets -eq 0 ]; then echo "ice_tile: read-net repair: round $$$$round, every read net within 40 um"; break; fi; \
+	  ODB_FILE=$(call pnr_results,$(1))/5_2_route.odb DEF_FILE=$(call route_eco_dir,$(1))/round$$$${round}.def \
+	    $(call route_flow,$(1),run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=read_eco_def_$$$$round) \
+	    > $(call route_eco_dir,$(1))/round$$$${round}_def.log 2>&1 || { cat $(call route_eco_dir,$(1))/round$$$${round}_def.log; exit 1; }; \
+	  taskset -c $(ROUTE_CPUS_$(1)) python3 $(ROUTE_ECO_MEASURE) --nets-only --lef $(ROUTE_ECO_LEFS) \
+	    --tile-def $(call route_eco_dir,$(1))/round$$$${round}.def --loads $(call route_eco_dir,$(1))/round$$$${round}.loads || exit 1; \
+	  nets=$$$$(grep -v '^#' $(call route_eco_dir,$(1))/round$$$${round}.loads | cut -d' ' -f1 | sort -u | wc -l); \
+	  if [ $$$$nets -eq 0 ]; then echo "$(1): read-net repair: round $$$$round, every read net within 40 um"; break; fi; \
 	  if [ $$$$round -eq $(ROUTE_ECO_ROUNDS) ]; then \
-	    echo "ice_tile: read-net repair: $$$$nets read nets still over 40 um after $(ROUTE_ECO_ROUNDS) rounds"; break; fi; \
-	  echo "ice_tile: read-net repair: round $$$$round, $$$$nets read nets over 40 um"; \
-	  READ_ECO_LOADS=$(ROUTE_ECO_DIR)/round$$$${round}.loads \
-	    $(call route_flow,ice_tile,run RUN_SCRIPT=$(ROUTE_ECO_SCRIPT) RUN_LOG_NAME_STEM=read_eco_$$$$round) || exit 1; \
+	    echo "$(1): read-net repair: $$$$nets read nets still over 40 um after $(ROUTE_ECO_ROUNDS) rounds"; break; fi; \
+	  echo "$(1): read-net repair: round $$$$round, $$$$nets read nets over 40 um"; \
+	  READ_ECO_LOADS=$(call route_eco_dir,$(1))/round$$$${round}.loads \
+	    $(call route_flow,$(1),run RUN_SCRIPT=$(ROUTE_ECO_SCRIPT) RUN_LOG_NAME_STEM=read_eco_$$$$round) || exit 1; \
 	done
 endef
 
@@ -148,7 +162,7 @@ $(call pnr_dir,$(1))/stamps/detail: $(call pnr_results,$(1))/5_1_grt.odb FORCE
 $(call pnr_results,$(1))/5_route.odb: $(call pnr_dir,$(1))/stamps/detail
 	@echo "$(1): detailed route and fill cells"
 	$(call route_flow,$(1),do-5_2_route)
-	$(call route_eco_$(1))
+	$(if $(call is_top,$(1)),,$(call route_eco,$(1)))
 	$(call route_flow,$(1),do-5_3_fillcell do-5_route do-5_route.sdc)
 
 $(call pnr_dir,$(1))/routed.def: $(call pnr_results,$(1))/5_route.odb
@@ -164,7 +178,7 @@ $(call pnr_results,$(1))/6_final.def: $(call pnr_dir,$(1))/stamps/final
 	cp $(call pnr_results,$(1))/6_final.def $(call pnr_dir,$(1))/final.def
 	$(call route_report,$(1),6_final)
 
-$(call pnr_dir,$(1))/stamps/gds: $(call pnr_results,$(1))/6_final.def $(if $(filter ice_top,$(1)),$(TILE_GDS)) FORCE
+$(call pnr_dir,$(1))/stamps/gds: $(call pnr_results,$(1))/6_final.def $(if $(call is_top,$(1)),$(call tile_gds,$(1))) FORCE
 	$$(call route_stamp,$(call route_gds_inputs,$(1)),$$(ROUTE_SETTINGS_$(1)))
 
 $(call pnr_results,$(1))/6_final.gds: $(call pnr_dir,$(1))/stamps/gds
@@ -187,20 +201,25 @@ $(foreach level,$(PNR_LEVELS),$(eval $(call route_level,$(level))))
 # corner, since with several loaded every view gets the slow clock-to-output. The
 # constraints lose their driving cells, which would count into every arc, and their
 # derates, which the top applies to the tile's arcs again.
-ROUTE_VIEW_SDC := $(call pnr_results,ice_tile)/6_final_views.sdc
+route_view_sdc = $(call pnr_results,$(1))/6_final_views.sdc
+ROUTE_VIEW_SDC := $(call route_view_sdc,ice_tile)
 
-$(PNR_TILE_VIEWS) &: $(call pnr_results,ice_tile)/6_final.def $(ROUTE_HOOKS)/write_routed_views.tcl
-	@echo "ice_tile: abstract and timing views of the routed tile"
-	mkdir -p $(PNR_VIEWS)
-	sed -e '/set_driving_cell/d' -e '/set_timing_derate/d' $(call pnr_results,ice_tile)/6_final.sdc > $(ROUTE_VIEW_SDC)
+define route_views
+$(call pnr_tile_views,$(1)) &: $(call pnr_results,$(1))/6_final.def $(ROUTE_HOOKS)/write_routed_views.tcl
+	@echo "$(1): abstract and timing views of the routed tile"
+	mkdir -p $(call pnr_views,$(1))
+	sed -e '/set_driving_cell/d' -e '/set_timing_derate/d' $(call pnr_results,$(1))/6_final.sdc > $(call route_view_sdc,$(1))
 	for corner in $(PNR_VIEW_CORNERS); do \
-	  VIEWS_DIR=$(PNR_VIEWS) $(call route_flow,ice_tile,run CORNERS=$$corner \
-	    RUN_SCRIPT=$(ROUTE_HOOKS)/write_routed_views.tcl RUN_LOG_NAME_STEM=routed_views_$$corner) || exit 1; \
+	  VIEWS_DIR=$(call pnr_views,$(1)) $(call route_flow,$(1),run CORNERS=$$$$corner \
+	    RUN_SCRIPT=$(ROUTE_HOOKS)/write_routed_views.tcl RUN_LOG_NAME_STEM=routed_views_$$$$corner) || exit 1; \
 	done
 
-ice_tile-views: $(PNR_TILE_VIEWS)
-ice_tile-routed: ice_tile-final $(PNR_TILE_VIEWS)
-ice_top-routed: ice_top-final
+$(1)-views: $(call pnr_tile_views,$(1))
+$(1)-routed: $(1)-final $(call pnr_tile_views,$(1))
+$(call ice_tile_of,$(1))-routed: $(call ice_tile_of,$(1))-final
+.PHONY: $(1)-views $(1)-routed $(call ice_tile_of,$(1))-routed
+endef
+$(foreach level,$(PNR_LEVELS),$(if $(call is_top,$(level)),,$(eval $(call route_views,$(level)))))
 
 # Pictures of the routed layouts, each under 300 kB
 ROUTE_IMAGES := $(PNR_ROOT)/doc/images/ice_tile_routed.png $(PNR_ROOT)/doc/images/ice_top_routed.png
@@ -208,8 +227,8 @@ ROUTE_IMAGE_BYTES := 300000
 
 $(PNR_ROOT)/doc/images/%_routed.png: $(PNR_BUILD)/%/pnr/routed.def $(ROUTE_HOOKS)/routed_image.tcl
 	mkdir -p $(@D)
-	IMAGE_LEFS="$(PNR_LEFS) $(if $(filter ice_top,$*),$(PNR_VIEWS)/ice_tile.lef)" IMAGE_DEF=$< IMAGE_FILE=$(@:.png=.new.png) \
-	  IMAGE_WIDTH=$(if $(filter ice_top,$*),800,440) \
+	IMAGE_LEFS="$(PNR_LEFS) $(if $(call is_top,$*),$(call pnr_views,$*)/ice_tile.lef)" IMAGE_DEF=$< IMAGE_FILE=$(@:.png=.new.png) \
+	  IMAGE_WIDTH=$(if $(call is_top,$*),800,440) \
 	  QT_QPA_PLATFORM=offscreen taskset -c $(ROUTE_CPUS_$*) openroad -no_splash -exit $(ROUTE_HOOKS)/routed_image.tcl
 	@size=$$(stat -c %s $(@:.png=.new.png)); if [ $$size -ge $(ROUTE_IMAGE_BYTES) ]; then \
 	  echo "$(notdir $@): $$size bytes, over $(ROUTE_IMAGE_BYTES)"; rm $(@:.png=.new.png); exit 1; fi

@@ -48,9 +48,15 @@ def check_placement(report, design, library):
     return not missing
 
 
-def check_outline(report, design, rules):
+def check_outline(report, design, rules, limits):
     left, bottom, right, top = design.die
     aspect = (right - left) / (top - bottom)
+    area = (right - left) * (top - bottom)
+    bounds = [goal["max"] for goal in limits.get("goal", []) if goal.get("figure") == "die_area_um2" and "max" in goal]
+    if bounds:
+        report.item("die area", area <= min(bounds) + TOLERANCE, f"{area:.1f} um2 against at most {min(bounds)} um2")
+    else:
+        report.item("die area", True, f"{area:.1f} um2, no goal")
     target, margin = rules["aspect"]
     report.item("aspect", abs(aspect - target) <= margin,
                 f"die {right - left:.3f} x {top - bottom:.3f} um, {aspect:.2f}:1 against {target}:1 +- {margin}")
@@ -239,7 +245,7 @@ def main():
         return 1
 
     if check_placement(report, design, library):
-        check_outline(report, design, rules)
+        check_outline(report, design, rules, limits)
         check_utilization(report, design, library, rules)
         check_keepouts(report, design, library, settings)
         if "tiles" in rules:

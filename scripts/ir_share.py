@@ -37,6 +37,11 @@ class Report:
             self.failures.append(name)
 
 
+def configuration(limits_path):
+    """Return the sign-off configuration that a limits file belongs to."""
+    return os.path.basename(limits_path).removesuffix(".limits.toml")
+
+
 class Run:
     """Figures and node voltages of one level's sign-off run."""
 
@@ -155,13 +160,13 @@ def main():
 
         # Judge the tile's own run
         print(f"ir_share: reading {args.tile}", flush=True)
-        tile = Run(args.tile, "ice_tile")
+        tile = Run(args.tile, configuration(args.tile_limits))
         tile.show_figures()
         check_own(report, tile, tile_share)
 
         # Judge the top's own run
         print(f"ir_share: reading {args.top}", flush=True)
-        top = Run(args.top, "ice_top")
+        top = Run(args.top, configuration(args.top_limits))
         top.show_figures()
         check_own(report, top, top_share)
         report.item("supply", abs(tile.supply - top.supply) <= SUPPLY_TOLERANCE_V,

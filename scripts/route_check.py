@@ -275,7 +275,7 @@ def check_slack(report, path, note):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("level", choices=("ice_tile", "ice_top"), help="the level")
+    parser.add_argument("level", choices=("ice_tile", "ice_top", "ice_tile_macs2", "ice_top_macs2"), help="the level")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEF files")
     parser.add_argument("--work", help="the level's flow folder (default build/LEVEL/pnr)")
     parser.add_argument("--def", dest="def_file", help="final DEF (default the flow's 6_final.def)")
@@ -320,7 +320,7 @@ def main():
             except OSError as error:
                 raise Unjudged(str(error))
             design = RoutedDesign(def_file)
-            if design.name != args.level or design.die is None:
+            if design.name != args.level.removesuffix("_macs2") or design.die is None:
                 raise Unjudged(f"{def_file} holds design '{design.name}', not {args.level}")
             if "nets" in groups:
                 check_nets(report, design)

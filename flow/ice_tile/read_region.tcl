@@ -76,12 +76,14 @@ if {$::env(READ_SHARED_WIDTH) == 0} {
   set shared [dict create]
 }
 
-# Size a square for each file at the region density, and set the squares side by side
-# from west to east, with the shared strip after the first, centred on the given shares
-# of the core's width and height
+# Size a square for each file at its region density (one value for all files, or one
+# each), and set the squares side by side from west to east, with the shared strip after
+# the first, centred on the given shares of the core's width and height
 set sides {}
 set areas {}
+set densities $::env(READ_REGION_DENSITY)
 foreach file $files {
+  set density [lindex $densities [expr {min([lsearch -exact $files $file], [llength $densities] - 1)}]]
   set area 0.0
   dict for {name inst} [dict get $members $file] {
     if {![dict exists $shared $name]} {
@@ -90,7 +92,7 @@ foreach file $files {
     }
   }
   lappend areas $area
-  lappend sides [expr {int(sqrt($area / $::env(READ_REGION_DENSITY)) * $dbu)}]
+  lappend sides [expr {int(sqrt($area / $density) * $dbu)}]
 }
 lassign $::env(READ_REGION_CENTRE) share_x share_y
 set borders {}

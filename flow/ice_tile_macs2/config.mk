@@ -10,3 +10,9 @@ export DESIGN_NICKNAME = ice_tile_macs2
 
 # Netlist from the derivative's synthesis
 export SYNTH_NETLIST_FILES = $(ICE_BUILD)/ice_tile_macs2/synth/synth.v
+
+# Register-file regions
+# Four sample-file read ports need more wiring room than two. At release 1.0's density of
+# 0.90 the sample region overflowed in global routing (496 edges, 9.3% of the die above
+# capacity), the router detoured, and 194 read nets came out longer than 40 um.
+export READ_REGION_DENSITY = 0.75 0.80
