@@ -243,3 +243,236 @@ on a correct design, and the latency in the generator must then be measured
 again. The number of report beats that such a reset requires is kept by the
 model, not in the stimulus file, so running the model on the stimulus file
 alone marks those 112 beats as ones the reset may cut.
+
+Full-rate derivative (MACS = 2)
+-------------------------------
+
+The derivative is built from the same RTL with ``ICE_MACS=2``. Its sign-off
+configurations leave out the release's two exclusions of the second lane's
+code. All runs below were made on commit ``2dd3e5b`` with no change in ``rtl/``
+or ``tb/``. The two configurations of the derivative were not yet committed,
+and other work had uncommitted changes in the flow and test scripts, which
+these checks do not read.
+
+======= ======================================================================================== =====================================
+Run     Command                                                                                   Configuration
+======= ======================================================================================== =====================================
+A       ``signoff run signoff/ice_top_macs2.toml --only lock,design,bench,mutants,coverage``     configurations as received
+        ``--out build/verif_macs2_bench/top -j 4``
+B       ``signoff run signoff/ice_tile_macs2.toml --only coverage``                              configurations as received
+        ``--out build/verif_macs2_bench/tile -j 4``
+C       As A with ``--only coverage --out build/verif_macs2_bench/top_after``                    with the exclusion below
+D       As B with ``--out build/verif_macs2_bench/tile_after``                                   with the exclusion below
+E       ``signoff run build/verif_macs2_bench/scratch/ice_top_macs2_cases.toml``                 with the exclusion and the new cases
+        ``--only design,bench,mutants,coverage --out build/verif_macs2_bench/scratch/run -j 4``
+======= ======================================================================================== =====================================
+
+Every run was pinned to cores 0 to 3 with ``taskset -c 0-3``. Run E reads a
+scratch configuration outside the repository. It includes
+``signoff/ice_top_macs2.toml`` and adds one ``[[extra_bench]]``, the locked
+``tb/ice_bench.sv`` and ``tb/ice_tb.sv`` with the two runs
+``+test=reset_slot +cases=tests/cases_macs2`` and
+``+test=empty_subbands +cases=tests/cases_macs2``. Its figures show what the
+new cases do, and they are not the derivative's sign-off figures.
+
+Figures
+~~~~~~~
+
+================================== ========= ===================== ===================== =====================
+Figure                             Goal      Before (A, B)         Exclusion (C, D)      New cases (E)
+================================== ========= ===================== ===================== =====================
+``bench_element_cycles``           <= 22     22.00 (A)                                   22.00
+``bench_report_latency_cycles``    <= 7,372  4,230 (A)                                   4,230
+Top lines                          >= 90%    99.92% (3652/3655)    99.95% (3652/3654)    99.95% (3652/3654)
+Top branches                       >= 90%    99.74% (2284/2290)    99.78% (2284/2289)    99.78% (2284/2289)
+Tile lines                         >= 90%    99.96% (2385/2386)    100% (2385/2385)      not run
+Tile branches                      >= 90%    99.89% (1799/1801)    99.94% (1799/1800)    not run
+Mutants, all modules               >= 85%    27 of 30 (90%)                              28 of 30 (93%)
+Mutants, control logic             >= 70%    17 of 20 (85%)                              18 of 20 (90%)
+================================== ========= ===================== ===================== =====================
+
+All twelve runs of the bench pass at MACS = 2 with the release's cases, so
+every report beat at MACS = 2 equals the model's. The element rate meets its goal of 22
+cycles exactly. The workload's two slots report 4,193 and 4,230 cycles after
+their last data beat:
+
+.. code-block:: text
+
+   [cycle 4740] slot 0 ended after 36 PRBs, 22.00 cycles per element
+   [cycle 13616] slot 1 ended after 36 PRBs, 22.00 cycles per element
+   [cycle 17846] reports of slot 1 complete, 4230 cycles after its last data beat
+
+Run E drew the same 50 mutants as run A. Its mutant figures count the extra
+bench, which a release does not, and the design's own bench alone gives the
+figures of run A.
+
+Points not reached
+~~~~~~~~~~~~~~~~~~
+
+The top's points that no run reaches are those of release 1.0, at new line
+numbers, and the second lane's sum source. The tile has only the latter. No
+case can reach them.
+
+=============================== ===========================================================================
+Point                           Why no run reaches it
+=============================== ===========================================================================
+``ice_divide.sv`` 170, 190      The eigenvalue saturates. The divider does not depend on MACS, and the
+                                reason of release 1.0 stands. The eigenvalue is a Rayleigh quotient of R
+                                and stays below 2^21
+``ice_divide.sv`` 143, 144      The state machine's default, the unused code of the 3-bit state. An
+                                exclusion would also take the datapath's reachable ``default``
+``ice_unpack.sv`` 204           A header that waits for the header before it. The sequencer releases a
+                                header when it issues the PRB's first element, and the PRB's later beats
+                                need a sample bank that only that element frees. This holds at any
+                                element spacing
+``ice_tile.sv`` 485             ``3'd3: chosen = sum_q[MACS - 1];``, the sum source of lane 1
+                                (PART_SUM1). Excluded, see below
+``ice_tile_control.sv`` 754     The arm ``PART_SUM1`` of ``bypass_q ? PART_SUM1 : PART_HOLD1``, for the
+                                same reason. Its line also holds the reached arm ``PART_HOLD1``, and an
+                                exclusion matches whole lines, so the point stays counted
+=============================== ===========================================================================
+
+A row leaves from the running sum (``bypass_q``) only when its last product
+comes in the cycle of its own send. Lane 1 sends slots 0, 1 and 2 at window
+positions 5, 7 and 9, and slot 3 late, in the next window's position 0, where
+the bypass is off. The schedule table of lane 1 (``g_macs2_lane1`` in
+``ice_tile_schedule.sv``) gives at those positions either no product or one of
+a later slot. This holds for all 16 tile indices and all 8 window codes, not
+only those that the bays and the four windows of MACS = 2 use:
+
+========= ============================== =============================
+Position  Slot that would bypass         Table entries of lane 1
+========= ============================== =============================
+5         0                              none, slot 1 or slot 2
+7         1                              none, slot 2 or slot 3
+9         2                              none or slot 3
+========= ============================== =============================
+
+Lane 0 does bypass, at positions 8 and 10, and that arm is reached. A monitor
+of ``send_q``, ``send_lane_q`` and ``bypass_q`` in all twelve tiles counted no
+lane 1 bypass in the twelve runs and the two new ones.
+
+Exclusion
+~~~~~~~~~
+
+``signoff/ice_top_macs2.toml`` and ``signoff/ice_tile_macs2.toml`` each gain
+one ``[[coverage.exclude]]``, of module ``ice_tile`` and the text
+``3'd3: chosen = sum_q[MACS - 1];``. Only ``ice_tile_control`` drives
+``part_source``, and it gives PART_SUM1 only in the arm above, so the case item
+cannot be reached at MACS = 2. The line holds no other point. The second
+lane's other code stays counted and is reached, its hold source included.
+
+Mutants
+~~~~~~~
+
+Run A left six survivors. Two are caught by new cases, and four change no
+output.
+
+======= ========================================================== =======================================================
+Mutant  Change                                                     Outcome
+======= ========================================================== =======================================================
+5       ``ice_divide.sv`` 128, ``excess_low[15]`` stuck at 1 in    Caught by ``empty_subbands`` of ``tests/cases_macs2``.
+        ``excess_low == 32'd0``                                    As at MACS = 1, the short slot's reports end 56 cycles
+                                                                   late, at 875 cycles after the last beat against 819.
+                                                                   The release's case resets at 1,193 cycles, after both.
+                                                                   The new case resets at 827
+17      ``ice_avg_sram.sv`` 12, tile 3's ``avg_addr[1]``           Not reachable. Reads and writes pass the same pin, so
+        inverted at the averaged bank's address pin                the bank keeps every word at another address and
+                                                                   returns it from there. This is the inverted address bit
+                                                                   that the sign-off sets aside, but its analysis did not
+                                                                   run on a design of this size
+29      ``ice_fold.sv`` 223, tile 6's ``fold_from_acc``            Not reachable. Takes from the accumulator file fold the
+        stuck at 0 in the choice of ``align_q[3]``                 odd words of a PRB, during the next PRB's first element
+                                                                   or during DRAIN. From the PRB's second element to the
+                                                                   next PRB's second, the looked-up alignment is the
+                                                                   PRB's, since the header shift moves it into
+                                                                   ``previous_align`` in the cycle in which
+                                                                   ``lookup_previous`` rises. So ``align_q[3]`` equals
+                                                                   ``align_q[4]`` at every such take
+95      ``ice_fold.sv`` 243, tile 1's ``fold_take`` stuck at 1 as  Not reachable. ``hold_shift_q`` is read only when
+        the enable of ``hold_shift_q``                             ``hold_valid_q`` is set, which is ``fold_take`` of the
+                                                                   cycle before, when the RTL loads it as well
+96      ``ice_tile_control.sv`` 301, tile 6's stage valid flags    Caught by ``reset_slot`` of ``tests/cases_macs2``. As
+        not cleared by reset                                       mutant 95 of release 1.0, it shows only when the reset
+                                                                   falls in one cycle near the end of the PRB's last
+                                                                   element. At MACS = 2 that cycle is 41 cycles after the
+                                                                   last beat, against about 90 at MACS = 1, so the
+                                                                   release's cuts come too late
+103     ``ice_tile_control.sv`` 641, tile 8's LOAD returns not     Not reachable, as mutants 101 and 102 of release 1.0.
+        cleared by reset                                           At MACS = 2 the accumulator file also feeds the fold of
+                                                                   odd words, but only once ``prb_valid_q``, which reset
+                                                                   clears, is set by the last element of a PRB whose first
+                                                                   element has rewritten all 44 entries
+======= ========================================================== =======================================================
+
+A monitor in a wrapper around ``ice_tb``, which reads the design's signals by
+their hierarchical names and leaves the RTL and the bench unchanged, supports
+the two subtler cases. Over the twelve runs and the two new ones it counted 46,884 takes from the accumulator file and none at which
+``align_q[3]`` and ``align_q[4]`` differ. It counted no reset cycle of any tile
+with a LOAD return in flight, so the runs never meet the condition of mutant
+103 at all.
+
+The delay of 41 cycles for mutant 96 was found by cutting a single PRB at each
+delay from 30 to 56 cycles with the mutant on. Only 41 failed, and a case with
+cuts from 60 to 109 cycles passed. The new case
+cuts at the nine delays 37 to 45, as the release's case does around its own
+cycle, so that a shift of the element timing by a few cycles still finds it.
+
+.. code-block:: text
+
+   reset_slot, mutant 96:
+   [cycle 8755] case reset_slot report beat 686 (slot 6 of the case, subband 1, beat 0):
+       expected last 0 data 0000000000000801, got last 0 data 0000000000000c61 (bits 0000000000000460 differ)
+   empty_subbands, mutant 5:
+   [cycle 12858] reset for 1 cycles, 827 cycles after the last beat
+   BENCH FAIL 4 errors in case empty_subbands, first: 31 report beats missing at reset, up to report
+       beat 559 (slot 4 of the case, subband 7, beat 13)
+
+New cases
+~~~~~~~~~
+
+Only ``reset_slot`` and ``empty_subbands`` are cut at fixed cycles, and
+``model/gen_cases.py`` now keeps their two timings for each MACS.
+``model/gen_cases.py --macs 2`` writes these two cases into
+``tests/cases_macs2``. They use the same seeds and checks as the release's
+cases. Without the option it writes ``tests/cases`` as before, word for word,
+and the model's own tests still pass.
+
+=================== ======================================================= ========================
+Case                Change from the release's case                          Kills
+=================== ======================================================= ========================
+``reset_slot``      The cut PRBs are reset 37 to 45 cycles after their      96, with 20 and 25 as
+                    last beat, not 86 to 94                                 before
+``empty_subbands``  The last reset comes 827 cycles after the slot's last   5
+                    beat, the latency of 819 measured at MACS = 2 plus 8
+=================== ======================================================= ========================
+
+Both pass on the RTL at MACS = 2, in 0.6 s each. Mutants 20 and 25, which
+run A caught in the release's ``reset_slot``, also fail the new one.
+
+What is open
+~~~~~~~~~~~~
+
+The new cases are not part of the derivative's sign-off yet. The bench picks
+its folder with ``+cases=``, which only a run's plusargs can give (Top-level
+testbench, section Running a case). The derivative's runs are the
+twelve of ``tb/runs.txt``, the most the bench may have, and that list is
+locked. The case files cannot take the release's place either, because the
+release runs the same cases at MACS = 1. Two ways remain for the lead, and
+neither was taken here.
+
+- An ``[[extra_bench]]`` in ``signoff/ice_top_macs2.toml`` as in run E. It
+  counts for coverage and mutants but not at a release, where the mutant
+  figures stay those of run A, still above both bars.
+- Derivative runs of ``reset_slot`` and ``empty_subbands`` with
+  ``+cases=tests/cases_macs2`` in ``designs/ice_top_macs2.json``, which departs
+  from the locked run list.
+
+The latency of 819 cycles is measured on the RTL, as at MACS = 1, and a change
+of the RTL's timing makes ``empty_subbands`` of ``tests/cases_macs2`` fail on a
+correct design. The cut window of ``reset_slot`` depends on the timing the same
+way.
+
+Not run here are the gate-level simulation, the tile's own mutant check, and a
+whole sign-off run of either configuration. Survivors 17, 29, 95 and 103 rest
+on the reasoning above and the monitor, and no proof by the sign-off command.
