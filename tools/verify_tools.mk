@@ -4,6 +4,9 @@
 four_state_sim = SIMULATOR="poppy sim --threads 4 --timescale 1ns/1ps -nospecify --seed 1" \
 	SIMULATOR_LIST=-f SIMULATOR_TOP=--top
 
+# Simulator option for the design file's defines
+four_state_sim_define = SIMULATOR_DEFINE=-D
+
 # Libraries of the equivalence check: the slow corner of every flavour, as synthesis reads it
 EQUIV_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQUIV_LIBS := $(foreach vt,LVT RVT SLVT,$(EQUIV_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
@@ -11,8 +14,9 @@ EQUIV_LIBS := $(foreach vt,LVT RVT SLVT,$(EQUIV_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_S
 	$(foreach group,SIMPLE AO OA,$(EQUIV_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_211120.lib.gz)) \
 	$(EQUIV_LIB_DIR)/fakeram_256x128.lib $(EQUIV_LIB_DIR)/fakeram_256x64.lib
 
-# Reference of the RTL without its scan outputs: $(call equiv_reference,TOP,FOLDER,SOURCES,BLACKBOXES)
-equiv_reference = gatesyn ref --top $(1) $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --blackbox ,$(4)) \
+# Reference of the RTL without its scan outputs: $(call equiv_reference,TOP,FOLDER,SOURCES,BLACKBOXES,DEFINES)
+# DEFINES are the design file's NAME=VALUE words.
+equiv_reference = gatesyn ref --top $(1)$(foreach define,$(5), -D $(define)) $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --blackbox ,$(4)) \
 	--remove-port scan_out --findings $(2)/in/ref.findings -o $(2)/in/ref.v $(3) > $(2)/reference.log 2>&1 \
 	|| { tail -5 $(2)/reference.log; exit 1; }
 
