@@ -3,7 +3,8 @@
 
 set -uo pipefail
 cd "$(dirname "$0")/../.."
-build=build/verif/scan
+build=${VERIFY_BUILD:-build/verif}/scan
+levels=${SCAN_LEVELS:-tile top}
 tile_def=${TILE_DEF:-build/ice_tile/pnr/final.def}
 top_def=${TOP_DEF:-build/ice_top/pnr/final.def}
 tile_lef=${TILE_LEF:-build/ice_tile/pnr/views/ice_tile.lef}
@@ -16,7 +17,14 @@ if [ -z "${SIMULATOR:-}" ] || [ -z "${SIMULATOR_LIST:-}" ] || [ -z "${SIMULATOR_
     echo "scan: the simulator is not set; run it as make scan" >&2
     exit 1
 fi
-for input in "$tile_def" "$top_def" "$tile_lef"; do
+
+# The top can be left out while it is not routed (SCAN_LEVELS=tile)
+case "$levels" in
+    "tile top") with_top=true; inputs="$tile_def $top_def $tile_lef" ;;
+    tile) with_top=false; inputs=$tile_def; echo "scan: the tile alone, the top is left out" ;;
+    *) echo "scan: SCAN_LEVELS is '$levels', not 'tile top' or 'tile'" >&2; exit 1 ;;
+esac
+for input in $inputs; do
     if [ ! -f "$input" ]; then
         echo "scan: $input is missing; route both levels first" >&2
         exit 1
@@ -26,19 +34,27 @@ mkdir -p "$build/tile" "$build/top" "$build/broken"
 tests/scan/kit_models.sh "$build/models" || exit 1
 
 # write the placed netlists
-echo "scan: netlists from $tile_def and $top_def"
+if $with_top; then
+    echo "scan: netlists from $tile_def and $top_def"
+else
+    echo "scan: netlist from $tile_def"
+fi
 NETLIST_LEFS="$lefs" NETLIST_DEF=$tile_def NETLIST_OUT=$build/ice_tile.v \
     openroad -no_splash -exit tests/scan/placed_netlist.tcl > "$build/tile_netlist.log" 2>&1 \
     || { tail -5 "$build/tile_netlist.log"; exit 1; }
-NETLIST_LEFS="$lefs $tile_lef" NETLIST_DEF=$top_def NETLIST_OUT=$build/ice_top.v \
-    openroad -no_splash -exit tests/scan/placed_netlist.tcl > "$build/top_netlist.log" 2>&1 \
-    || { tail -5 "$build/top_netlist.log"; exit 1; }
+if $with_top; then
+    NETLIST_LEFS="$lefs $tile_lef" NETLIST_DEF=$top_def NETLIST_OUT=$build/ice_top.v \
+        openroad -no_splash -exit tests/scan/placed_netlist.tcl > "$build/top_netlist.log" 2>&1 \
+        || { tail -5 "$build/top_netlist.log"; exit 1; }
+fi
 
-# trace the chains through the netlists
+# Trace the chains. Each top chain crosses an even share of the tiles' chains.
 echo "scan: tracing the chains"
 python3 tests/scan/trace_chains.py "$build/ice_tile.v" --out "$build/tile/" || exit 1
-python3 tests/scan/trace_chains.py "$build/ice_top.v" --tile "$build/tile/chains.txt" --tile-chains 3 \
-    --out "$build/top/" || exit 1
+if $with_top; then
+    python3 tests/scan/trace_chains.py "$build/ice_top.v" --tile "$build/tile/chains.txt" \
+        --out "$build/top/" || exit 1
+fi
 
 # Cut one chain of a copy of the tile: the SI of the middle scan flop is tied low
 middle=$(grep -n "^ SDFH" "$build/ice_tile.v" | awk -F: '{ line[NR] = $1 } END { print line[int(NR / 2)] }')
@@ -62,7 +78,9 @@ file_list() {
     } > "$folder/files.f"
 }
 file_list "$build/tile" "$build/ice_tile.v"
-file_list "$build/top" "$build/ice_top.v" "$build/ice_tile.v"
+if $with_top; then
+    file_list "$build/top" "$build/ice_top.v" "$build/ice_tile.v"
+fi
 file_list "$build/broken" "$build/broken/ice_tile.v"
 
 passed=0
@@ -92,7 +110,9 @@ run() {
 }
 
 run tile pass
-run top pass
+if $with_top; then
+    run top pass
+fi
 run broken fail
 
 echo "scan: $passed passed, $failed failed"

@@ -195,8 +195,9 @@ def main():
     parser = argparse.ArgumentParser(description="Trace the scan chains of a placed netlist")
     parser.add_argument("netlist")
     parser.add_argument("--tile", help="chains.txt of the tile, for a top that holds tiles")
-    parser.add_argument("--tile-chains", type=int, default=0,
-                        help="tile chains that each chain must pass through")
+    parser.add_argument("--tile-chains", type=int,
+                        help="tile chains that each chain must pass through; "
+                             "by default the tiles' chains shared out evenly over the top's")
     parser.add_argument("--out", required=True, help="prefix of the files written")
     arguments = parser.parse_args()
 
@@ -213,6 +214,14 @@ def main():
     results = [trace(netlist, chain, tile_chains) for chain in range(scan_in)]
     flops = sum(1 for cell, _, _ in netlist.instances if CHAIN_FLOP.match(cell))
     tiles = sum(1 for cell, _, _ in netlist.instances if cell == "ice_tile")
+
+    # share the tiles' chains out evenly unless told how many each chain crosses
+    per_chain = arguments.tile_chains
+    if tile_chains and per_chain is None:
+        crossings = tiles * len(tile_chains)
+        per_chain = crossings // scan_in if crossings % scan_in == 0 else None
+        print(f"{netlist.module}: {tiles} tiles of {len(tile_chains)} chains over {scan_in} chains"
+              + (f", {per_chain} each" if per_chain else ""))
     with open(arguments.out + "chains.txt", "w") as handle:
         for chain, (length, inverted, lockups, crossed) in enumerate(results):
             handle.write(f"{chain} {length} {inverted} {lockups} {' '.join(crossed)}\n")
@@ -231,10 +240,13 @@ def main():
         if len(set(crossed)) != len(crossed) or len(crossed) != tiles * len(tile_chains):
             failures.append(f"{len(crossed)} tile chains crossed, {len(set(crossed))} distinct, "
                             f"{tiles * len(tile_chains)} in the tiles")
-        for chain, result in enumerate(results):
-            if len(result[3]) != arguments.tile_chains or result[2] != len(result[3]):
-                failures.append(f"chain {chain} crosses {len(result[3])} tile chains with "
-                                f"{result[2]} lockup latches")
+        if per_chain is None:
+            failures.append(f"{tiles * len(tile_chains)} tile chains do not share out over {scan_in} chains")
+        else:
+            for chain, result in enumerate(results):
+                if len(result[3]) != per_chain or result[2] != len(result[3]):
+                    failures.append(f"chain {chain} crosses {len(result[3])} tile chains with "
+                                    f"{result[2]} lockup latches")
     else:
         lengths = [result[0] for result in results]
         if max(lengths) - min(lengths) > 1:

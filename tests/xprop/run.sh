@@ -3,22 +3,48 @@
 
 set -uo pipefail
 cd "$(dirname "$0")/../.."
-build=build/verif/xprop
+build=${VERIFY_BUILD:-build/verif}/xprop
+tile_design=${TILE_DESIGN:-designs/ice_tile.json}
+top_design=${TOP_DESIGN:-designs/ice_top.json}
 if [ -z "${SIMULATOR:-}" ] || [ -z "${SIMULATOR_LIST:-}" ] || [ -z "${SIMULATOR_TOP:-}" ]; then
     echo "xprop: the simulator is not set; run it as make xprop" >&2
     exit 1
 fi
-mkdir -p "$build/standin"
-tests/scan/kit_models.sh "$build/models" || exit 1
 
 design_files() {
     python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$1"
 }
 
-# Write a file list: the design's sources, any stand-in in place of its original, the models and the bench
+design_top() {
+    python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' "$1"
+}
+
+design_defines() {
+    python3 -c 'import json, sys; sys.stdout.write("".join(f"{k}={v}\n" for k, v in json.load(open(sys.argv[1])).get("defines", {}).items()))' "$1"
+}
+
+# Check that the simulator can take the design files' defines
+for design in "$top_design" "$tile_design"; do
+    defines=$(design_defines "$design") || exit 1
+    if [ -n "$defines" ]; then
+        if [ -z "${SIMULATOR_DEFINE:-}" ]; then
+            echo "xprop: $design has defines but the simulator's option for them is not set" >&2
+            exit 1
+        fi
+        echo "xprop: $(design_top "$design") from $design with" $defines
+    fi
+done
+mkdir -p "$build/standin"
+tests/scan/kit_models.sh "$build/models" || exit 1
+
+# Write a file list: the design's defines and sources, any stand-in in place of its original,
+# the models and the bench
 file_list() {
     local list=$1 design=$2 bench=$3 standin=${4:-}
     {
+        design_defines "$design" | while read -r define; do
+            echo "$SIMULATOR_DEFINE $define"
+        done
         design_files "$design" | while read -r source; do
             if [ -n "$standin" ] && [ "$(basename "$source")" = "$(basename "$standin")" ]; then
                 echo "$standin"
@@ -26,7 +52,7 @@ file_list() {
                 echo "$source"
             fi
         done
-        if [ "$design" = designs/ice_tile.json ]; then
+        if [ "$(design_top "$design")" = ice_tile ]; then
             echo rtl/ice_slot_sram.sv
             echo rtl/ice_avg_sram.sv
         fi
@@ -74,14 +100,14 @@ run() {
 }
 
 # lists with the design as it is
-file_list "$build/top.f" designs/ice_top.json tests/xprop/xprop_top_bench.sv
-file_list "$build/tile.f" designs/ice_tile.json tests/xprop/xprop_tile_bench.sv
+file_list "$build/top.f" "$top_design" tests/xprop/xprop_top_bench.sv
+file_list "$build/tile.f" "$tile_design" tests/xprop/xprop_tile_bench.sv
 
 # lists with a control register left unreset
 report_standin=$(make_standin rtl/ice_report.sv "      rpt_valid <= 1'b0;") || exit 1
-file_list "$build/top_unreset.f" designs/ice_top.json tests/xprop/xprop_top_bench.sv "$report_standin"
+file_list "$build/top_unreset.f" "$top_design" tests/xprop/xprop_top_bench.sv "$report_standin"
 tile_standin=$(make_standin rtl/ice_tile.sv "      avg_ce <= 1'b0;") || exit 1
-file_list "$build/tile_unreset.f" designs/ice_tile.json tests/xprop/xprop_tile_bench.sv "$tile_standin"
+file_list "$build/tile_unreset.f" "$tile_design" tests/xprop/xprop_tile_bench.sv "$tile_standin"
 
 run top_reset10 pass "$build/top.f" xprop_top_bench +reset_cycles=10
 run top_reset1 pass "$build/top.f" xprop_top_bench +reset_cycles=1
