@@ -221,7 +221,10 @@ CI_RESULTS := $(CI_DIR)/results.txt
 CI_CPUS ?= 0-3
 CI_LATE_CPUS ?= 4-11
 CI_VERIFY_CPUS ?= 12-14
-CI_LAYOUT := PNR_CPUS_ice_top=$(CI_LATE_CPUS) ROUTE_CPUS_ice_tile=$(CI_LATE_CPUS) ROUTE_CPUS_ice_top=$(CI_LATE_CPUS)
+CI_MACS2_CPUS ?= 7-14
+CI_LAYOUT := PNR_CPUS_ice_top=$(CI_LATE_CPUS) ROUTE_CPUS_ice_tile=$(CI_LATE_CPUS) ROUTE_CPUS_ice_top=$(CI_LATE_CPUS) \
+	PNR_CPUS_ice_tile_macs2=11-14 PNR_CPUS_ice_top_macs2=$(CI_MACS2_CPUS) \
+	ROUTE_CPUS_ice_tile_macs2=$(CI_MACS2_CPUS) ROUTE_CPUS_ice_top_macs2=$(CI_MACS2_CPUS)
 ci_check = python3 scripts/own_check.py --results $(CI_RESULTS)
 ci_pinned = taskset -c $(CI_CPUS)
 ci_verify = taskset -c $(CI_VERIFY_CPUS) $(MAKE) --no-print-directory
@@ -233,7 +236,8 @@ TOP_FINAL := $(call pnr_dir,ice_top)/final.def
 ci:
 	@mkdir -p $(CI_DIR)
 	@rm -f $(CI_RESULTS)
-	$(MAKE) --no-print-directory -j 8 --output-sync=line $(CI_LAYOUT) ci-model ci-bench ci-tile ci-top ci-cases ci-verify
+	$(MAKE) --no-print-directory -j 10 --output-sync=line $(CI_LAYOUT) ci-model ci-bench ci-tile ci-top ci-cases ci-verify \
+	  ci-bench-macs2 ci-tile-macs2 ci-top-macs2 ci-verify-macs2
 	@python3 scripts/own_check.py --summary $(CI_RESULTS)
 
 ci-model:
@@ -321,6 +325,84 @@ ci-equiv-top: $(TOP_FINAL)
 
 ci-equiv-changed: $(TILE_FINAL)
 	$(ci_check) --strict equiv_changed -- $(ci_verify) equiv-changed
+
+# The derivative's levels, checks and proofs, beside release 1.0's. Its bench runs first on the
+# cores that the proofs take later.
+TILE2_DEF := $(call pnr_dir,ice_tile_macs2)/placed.def
+TOP2_DEF := $(call pnr_dir,ice_top_macs2)/placed.def
+TILE2_FINAL := $(call pnr_dir,ice_tile_macs2)/final.def
+TOP2_FINAL := $(call pnr_dir,ice_top_macs2)/final.def
+
+ci-bench-macs2:
+	$(ci_check) --strict bench_macs2 -- taskset -c $(CI_VERIFY_CPUS) signoff run signoff/ice_top_macs2.toml \
+	  --only lock,design,bench,mutants,coverage --out build/signoff/ci_bench_macs2 -j 3
+
+ci-tile-macs2: ci-early-tile-macs2 ci-floorplan-tile-macs2 ci-read-nets-macs2 ci-read-nets-routed-macs2 \
+	ci-utilization-macs2 ci-slack-tile-macs2 ci-route-tile-macs2
+ci-top-macs2: ci-early-top-macs2 ci-floorplan-top-macs2 ci-vt-macs2 ci-slack-top-macs2 ci-route-top-macs2
+ci-verify-macs2: ci-xprop-macs2 ci-scan-macs2 ci-equiv-tile-macs2 ci-equiv-top-macs2 ci-flat-macs2
+
+ci-early-tile-macs2: $(TILE2_DEF)
+	$(ci_check) --strict early_tile_macs2 -- $(ci_pinned) signoff run signoff/ice_tile_macs2.toml --early $< -j 2
+
+ci-early-top-macs2: $(TOP2_DEF)
+	$(ci_check) --strict early_top_macs2 -- taskset -c $(CI_MACS2_CPUS) signoff run signoff/ice_top_macs2.toml --early $< -j 6
+
+ci-floorplan-tile-macs2: $(TILE2_DEF)
+	$(ci_check) floorplan_tile_macs2 --input $< -- python3 scripts/check_floorplan.py --config flow/ice_tile_macs2/config.mk \
+	  --limits signoff/ice_tile_macs2.limits.toml --lef $(PNR_LEFS) -- $<
+
+ci-floorplan-top-macs2: $(TOP2_DEF)
+	$(ci_check) floorplan_top_macs2 --input $< -- python3 scripts/check_floorplan.py --config flow/ice_top_macs2/config.mk \
+	  --limits signoff/ice_top_macs2.limits.toml --lef $(PNR_LEFS) $(call pnr_views,ice_top_macs2)/ice_tile.lef -- $<
+
+ci-read-nets-macs2: $(TILE2_FINAL)
+	$(ci_check) read_nets_macs2 --input $< -- python3 scripts/read_nets.py --lef $(PNR_LEFS) -- $<
+
+ci-read-nets-routed-macs2: $(TILE2_FINAL)
+	$(ci_check) read_nets_routed_macs2 --input $< -- $(RF_NETS) $(MACS2_TILE_DIR)/6_final.def --check
+
+ci-utilization-macs2: $(TILE2_DEF)
+	$(ci_check) tile_utilization_macs2 --input $< -- python3 scripts/tile_utilization.py --lef $(PNR_LEFS) -- $<
+
+ci-slack-tile-macs2: ice_tile_macs2-place
+	$(ci_check) place_slack_tile_macs2 -- python3 scripts/place_slack.py $(call pnr_dir,ice_tile_macs2)/place_timing.rpt
+
+ci-slack-top-macs2: ice_top_macs2-place
+	$(ci_check) place_slack_top_macs2 -- python3 scripts/place_slack.py $(call pnr_dir,ice_top_macs2)/place_timing.rpt
+
+ci-vt-macs2: $(TILE2_DEF) $(TOP2_DEF)
+	$(ci_check) slvt_share_macs2 $(addprefix --input ,$^) -- python3 scripts/slvt_share.py \
+	  build/ice_tile_macs2/synth/synth.v build/ice_top_macs2/synth/synth.v $^
+
+ci-route-tile-macs2: ice_tile_macs2-routed
+	$(ci_check) route_check_tile_macs2 --input $(call pnr_results,ice_tile_macs2)/6_final.def -- \
+	  $(call route_check,ice_tile_macs2) --key route_check_tile_macs2
+
+ci-route-top-macs2: ice_top_macs2-routed
+	$(ci_check) route_check_top_macs2 --input $(call pnr_results,ice_top_macs2)/6_final.def -- \
+	  $(call route_check,ice_top_macs2) --key route_check_top_macs2
+
+ci-flat-macs2: $(TILE2_FINAL) $(TOP2_FINAL)
+	$(ci_check) --strict flat_sessions_macs2 -- $(macs2) flat-sessions
+	$(ci_check) flat_timing_macs2 -- python3 $(FLAT_CHECKER) --dir $(CURDIR)/build/flat_macs2
+
+ci-xprop-macs2:
+	$(ci_check) --strict xprop_macs2 -- $(ci_verify) xprop-macs2
+
+ci-scan-macs2: $(TILE2_FINAL) $(TOP2_FINAL)
+	$(ci_check) --strict scan_macs2 -- $(ci_verify) scan-macs2
+
+ci-equiv-tile-macs2: $(TILE2_FINAL)
+	$(ci_check) --strict equiv_tile_macs2 -- $(ci_verify) equiv-tile-macs2
+
+ci-equiv-top-macs2: $(TOP2_FINAL)
+	$(ci_check) --strict equiv_top_macs2 -- $(ci_verify) equiv-top-macs2
+
+.PHONY: ci-bench-macs2 ci-tile-macs2 ci-top-macs2 ci-verify-macs2 ci-early-tile-macs2 ci-early-top-macs2 \
+	ci-floorplan-tile-macs2 ci-floorplan-top-macs2 ci-read-nets-macs2 ci-read-nets-routed-macs2 ci-utilization-macs2 \
+	ci-slack-tile-macs2 ci-slack-top-macs2 ci-vt-macs2 ci-route-tile-macs2 ci-route-top-macs2 ci-flat-macs2 \
+	ci-xprop-macs2 ci-scan-macs2 ci-equiv-tile-macs2 ci-equiv-top-macs2
 
 .PHONY: ci ci-model ci-bench ci-cases ci-tile ci-top ci-verify ci-early-tile ci-early-top ci-floorplan-tile \
 	ci-floorplan-top ci-read-nets ci-read-nets-routed ci-utilization ci-slack-tile ci-slack-top ci-vt ci-xprop ci-scan \

@@ -334,6 +334,44 @@ the pins would face the tracks end-on. No arrangement nearer 3:1 follows from
 the congestion map, so the outline stays at 2.69:1, and the floorplan check
 reports it.
 
+Outline of the full-rate derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative (MACS = 2) takes its outlines from the same scripts and its own
+synthesis, 32,551 cells in the tile. The tile's outline script counts every
+flop as the scan flop that replaces it and sizes the core at 70.8% with its
+tap cells, and placement, setup repair and the read-net buffers then bring the
+placed tile to 73.1%. The top keeps release 1.0's spine and end margins, and
+its columns widen with the tile.
+
+=============================== ============= ===========================================
+Figure                          Value         Derivation
+=============================== ============= ===========================================
+Tile cells with scan flops      5,872.6 um2   synthesized cells, flops as scan flops
+Tile rows                       276           even, core about 2:3 at 70.8% with taps
+Tile core                       112.428 x     8,378.1 um2, whole sites
+                                74.52 um
+Tile die                        113.508 x     core plus 0.54 um each side, 8,581.2 um2,
+                                75.6 um       1.50:1
+Placed tile utilization         73.1%         6,124.6 um2 of cells and taps in the core
+Column pitch                    121.392 um    tile 113.508 um plus at most 8 um, on the grid
+Die width                       730.836 um    2 x 5.184 + 5 x 121.392 + 113.508
+Die height                      259.2 um      2 x 75.6 + 108.0
+Aspect                          2.82:1        730.836 / 259.2
+=============================== ============= ===========================================
+
+The tile is 4.5% larger than the 8,210 um2 that the first MACS = 2 trial
+suggested, and 0.2% under the specification's ceiling of 8,600 um2. All 664
+signal pins stand on the spine-facing long edge. The floorplan check measures
+every figure of the table on the placed layouts (make pnr-check-macs2).
+
+Four read ports need more wiring than two, so the derivative's register-file
+regions are less dense: 0.75 for the sample file and 0.80 for the accumulator
+file, against 0.90 in release 1.0. At 0.90 the sample region overflowed in
+global routing and 194 read nets came out longer than 40 um after detailed
+routing (the run record Register-file read nets of the tile, section Full-rate
+derivative).
+
 Clock
 -----
 

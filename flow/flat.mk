@@ -65,6 +65,8 @@ endef
 
 $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_session_rules,$(mode),$(corner)))))
 
+flat-sessions: $(FLAT_REPORTS)
+
 flat-timing: $(FLAT_REPORTS)
 	python3 $(FLAT_CHECKER) --dir $(FLAT_BUILD)
 
@@ -83,6 +85,6 @@ flat-timing-bad:
 	@echo "flat_timing refused the cut parasitics"
 
 # The sessions share two cores, so they run one at a time
-.NOTPARALLEL: flat-timing flat-timing-bad
-.PHONY: flat-timing flat-timing-bad FORCE
+.NOTPARALLEL: flat-sessions flat-timing flat-timing-bad
+.PHONY: flat-sessions flat-timing flat-timing-bad FORCE
 FORCE:

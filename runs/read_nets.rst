@@ -207,3 +207,49 @@ The stage is part of the flow from commit ``188adac``, and the tile of every
 run from then on carries it; ``signoff/pending`` no longer lists
 ``read_nets_routed``. The routed tile's whole sign-off with the stage is
 recorded in ``runs/make_signoff.rst``.
+
+Full-rate derivative
+--------------------
+
+At MACS = 2 the sample file has four read ports and the accumulator file two,
+so the read logic in the sample region grows from 1,645 to 2,764 cells and the
+operand strip from 200 to 336 registers. The first derivative tile kept
+release 1.0's region density of 0.90 and routed with 496 overflowed edges,
+9.3% of the die over capacity at global routing, the tightest spot at the
+sample region's corner by the operand strip. The router detoured round it: the
+read nets over 40 um ran 2.4 times their driver-to-load Manhattan distance
+(median), none of which was over 40 um. The read-net repair found 194 nets
+over 40 um and stopped in its first round with no free sites within 12 um.
+
+Two region densities were compared at global routing and after detailed
+routing, both from the same netlist (commit ``2dd3e5b``, four threads in the
+routing stages):
+
+====================== =============== ================ ======================= =============
+Sample, accumulator    Overflow (GRT)  Setup (GRT)      Read nets over 40 um,   After repair
+region density                                          first round
+====================== =============== ================ ======================= =============
+0.90, 0.90             496 edges       -6.7 ps          194                     stopped
+0.70, 0.90             18 edges        -1.0 ps          27                      0
+0.75, 0.80             11 edges        +10.6 ps         12                      0
+====================== =============== ================ ======================= =============
+
+The derivative's configuration takes 0.75 and 0.80 (``READ_REGION_DENSITY``
+in ``flow/ice_tile_macs2/config.mk``; the region script now takes one density
+for each file). Release 1.0 keeps its single 0.90. Its build at the same
+thread counts gave the same final DEF as before (the README's hashes).
+
+The derivative tile's own build (commit ``eebb3df``, eight threads) repaired
+12 nets in the first round and none in the second:
+
+.. code-block:: text
+
+   register_files: u_sample_rf: 3 read nets over 40 um driver to load, 0 loads reached through an abutting pin
+   register_files: u_acc_rf: 9 read nets over 40 um driver to load, 0 loads reached through an abutting pin
+   ice_tile_macs2: read-net repair: round 1, 12 read nets over 40 um
+   register_files: u_sample_rf: 0 read nets over 40 um driver to load, 0 loads reached through an abutting pin
+   register_files: u_acc_rf: 0 read nets over 40 um driver to load, 0 loads reached through an abutting pin
+   ice_tile_macs2: read-net repair: round 2, every read net within 40 um
+
+The routed tile closed at +18.9 ps of setup and +7.4 ps of hold at the flow's
+extraction.
