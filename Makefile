@@ -148,6 +148,12 @@ signoff: handoff check-vt
 	$(MAKE) --no-print-directory register-files || status=1; \
 	exit $$status
 
+# Hashes of release 1.0's final DEF and GDS, the GDS without its dates, to compare with the
+# README's reference build
+release-hashes: $(call pnr_results,ice_tile)/6_final.gds $(call pnr_results,ice_top)/6_final.gds
+	python3 scripts/gds_hash.py $(foreach level,ice_tile ice_top,$(call pnr_results,$(level))/6_final.def \
+	  $(call pnr_results,$(level))/6_final.gds)
+
 own-checks: pnr-check route-check-tile route-check-top read-nets-routed ir-share flat-timing xprop scan equiv \
 	handoff-sdc-check
 
@@ -210,7 +216,8 @@ own-checks-macs2: pnr-check-macs2 route-check-tile-macs2 route-check-top-macs2 r
 clean-synth:
 	rm -rf build/ice_tile/synth build/ice_top/synth build/ice_tile_macs2/synth build/ice_top_macs2/synth
 
-.PHONY: all FORCE synth synth-tile synth-top early early-tile early-top bench check-vt signoff own-checks clean-synth
+.PHONY: all FORCE synth synth-tile synth-top early early-tile early-top bench check-vt signoff own-checks clean-synth \
+	release-hashes
 
 # Continuous integration from a clean checkout: every test and check, the levels and the
 # checks side by side. Sign-off and the checks run on cores 0 to 3, synthesis and layout

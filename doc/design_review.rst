@@ -127,3 +127,44 @@ These findings were raised on the layouts, records and scripts of commit
      - low
      - It installs the Debian packages that make, the flow and the checks call where the machine lacks them, and a machine check of ``tools/`` fails naming each of the machine's own tools that is missing.
      - The CI run of a clean clone with an empty HOME (``runs/ci.rst``)
+
+Full-rate derivative
+--------------------
+
+These rows cover the review of the derivative (MACS = 2), which is built from
+the same RTL beside release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DV-1
+     - The derivative's tile limits had no outline bound, so a tile at 70.4% or looser would pass every check against a 72% target.
+     - medium
+     - The specification holds the derivative's die at most 8,600 um2. The outline script sizes the tile from its own synthesis (doc/plan.rst, section Outline of the full-rate derivative): 113.508 x 75.6 um, 8,581.2 um2, placed at 73.1%.
+     - The floorplan check's die-area and utilization items on the placed derivative tile (``make pnr-check-tile-macs2``, CI key ``floorplan_tile_macs2``), which refuse the derivative's tile against release 1.0's goal of 6,780 um2 (``make pnr-check-cases``), and the goal ``die_area_um2`` of the derivative tile's sign-off
+   * - DV-2
+     - Four levels through detailed routing roughly double CI, to about 54 minutes against the 30-minute aim.
+     - medium
+     - ``make ci`` takes all four levels through routing side by side, the derivative on cores of its own beside release 1.0's layout.
+     - The clean-clone CI time with both configurations in ``runs/ci.rst``
+   * - DV-3
+     - A flow change made for the derivative in a shared hook re-places release 1.0, whose released views then no longer match what make builds.
+     - medium
+     - Derivative-only settings live in ``flow/ice_tile_macs2/config.mk`` and ``flow/ice_top_macs2/config.mk``. Shared hooks take new settings whose defaults give release 1.0's commands unchanged (``make -n`` compared before and after each change).
+     - The SHA-256 of release 1.0's final DEF and GDS from a clean make against those of its reference build (README, section Release 1.0 rebuilt)
+   * - DV-4
+     - The plan said MACS is never overridden from outside, but the derivative sets ICE_MACS = 2 in its design file.
+     - low
+     - The define ``ICE_MACS``, default 1, given to every source by the design file, is the one way to set MACS. Synthesis, the four-state simulation and the equivalence reference read it from the design file.
+     - ``designs/ice_tile_macs2.json`` and ``designs/ice_top_macs2.json`` with the unchanged RTL; the derivative's routed tile proven different from the RTL elaborated without the define (``runs/verify_macs2.rst``); release 1.0's sign-off from the same commit
+   * - DV-5
+     - The derivative's report latency was given as 4,230 cycles in one place and 4,140 in the deadline table.
+     - low
+     - The measured 4,230 cycles of the MACS = 2 simulation is the figure, and the table's 4,140 is an estimate.
+     - The sign-off bench figure ``bench_report_latency_cycles`` of the derivative: 4,230 against at most 7,372 (``runs/coverage.rst``)

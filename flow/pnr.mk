@@ -139,7 +139,7 @@ endef
 $(foreach level,$(PNR_LEVELS),$(eval $(call pnr_level,$(level))))
 
 # Pictures of the placed layouts
-PNR_IMAGES := $(PNR_ROOT)/doc/images/ice_tile_placed.png $(PNR_ROOT)/doc/images/ice_top_placed.png
+PNR_IMAGES := $(foreach level,$(PNR_LEVELS),$(PNR_ROOT)/doc/images/$(level)_placed.png)
 PNR_PLATFORM := $(FLOW_HOME)/platforms/asap7
 PNR_LEFS := $(PNR_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,L R SL,$(PNR_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \

@@ -222,7 +222,7 @@ endef
 $(foreach level,$(PNR_LEVELS),$(if $(call is_top,$(level)),,$(eval $(call route_views,$(level)))))
 
 # Pictures of the routed layouts, each under 300 kB
-ROUTE_IMAGES := $(PNR_ROOT)/doc/images/ice_tile_routed.png $(PNR_ROOT)/doc/images/ice_top_routed.png
+ROUTE_IMAGES := $(foreach level,$(PNR_LEVELS),$(PNR_ROOT)/doc/images/$(level)_routed.png)
 ROUTE_IMAGE_BYTES := 300000
 
 $(PNR_ROOT)/doc/images/%_routed.png: $(PNR_BUILD)/%/pnr/routed.def $(ROUTE_HOOKS)/routed_image.tcl
@@ -234,7 +234,17 @@ $(PNR_ROOT)/doc/images/%_routed.png: $(PNR_BUILD)/%/pnr/routed.def $(ROUTE_HOOKS
 	  echo "$(notdir $@): $$size bytes, over $(ROUTE_IMAGE_BYTES)"; rm $(@:.png=.new.png); exit 1; fi
 	mv $(@:.png=.new.png) $@
 
-route-images: $(ROUTE_IMAGES)
+# Floorplan pictures of the routed tops, tiles and SRAMs in colours of their own beside the
+# spine's cells, without the wires that hide them
+FLOORPLAN_IMAGES := $(PNR_ROOT)/doc/images/ice_top_floorplan.png $(PNR_ROOT)/doc/images/ice_top_macs2_floorplan.png
+
+$(PNR_ROOT)/doc/images/%_floorplan.png: $(PNR_BUILD)/%/pnr/final.def $(ROUTE_HOOKS)/floorplan_image.tcl
+	mkdir -p $(@D)
+	IMAGE_LEFS="$(PNR_LEFS) $(call pnr_views,$*)/ice_tile.lef" IMAGE_DEF=$< IMAGE_FILE=$(@:.png=.new.png) IMAGE_WIDTH=800 \
+	  QT_QPA_PLATFORM=offscreen taskset -c $(ROUTE_CPUS_$*) openroad -no_splash -exit $(ROUTE_HOOKS)/floorplan_image.tcl
+	mv $(@:.png=.new.png) $@
+
+route-images: $(ROUTE_IMAGES) $(FLOORPLAN_IMAGES)
 
 route: ice_tile-routed ice_top-routed route-images
 

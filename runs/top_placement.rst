@@ -209,3 +209,66 @@ release keeps the top of commit ``188adac``. A second repair that keeps the
 scan connections (pin swaps and rebuilt logic off, which also met setup on
 the placed database) is the next attempt, with the hold of the routed top
 checked in flat timing before sign-off.
+
+Why the placement repair was taken back
+---------------------------------------
+
+The placement repair of release 1.0's top was rerun on a copy of that top's
+results, in the detailed-placement step of the flow with
+``scripts/place_repair_probe.tcl`` as its closing hook. The hook times the
+legalized placement and then runs the placement's repair once for each set of
+options, each in a trial that is taken back. The copy was made from a clean
+build of commit ``2dd3e5b``, whose top DEF is the same as that of ``188adac``
+(the README's hashes):
+
+.. code-block:: text
+
+   repair probe: placed                   worst setup slack -265.5 ps, total -10914.9 ps
+   [INFO RSZ-9930] The repair is taken back (WNS -366.980, TNS -3190.2, area +0.8%): timed in full, it ended worse than it began.
+   repair probe: after flow               worst setup slack -223.9 ps, total -8538.1 ps
+   repair probe: after no-cell-moves      worst setup slack -265.5 ps, total -10914.9 ps
+   repair probe: after no-rebuild         worst setup slack 27.6 ps, total 0.0 ps
+   repair probe: after no-pin-swap        worst setup slack 27.6 ps, total 0.0 ps
+   repair probe: after sizing-only        worst setup slack -15.7 ps, total -16.4 ps
+
+=================================== =========================== ===============================
+Repair options                      Kept or taken back          Worst setup after
+=================================== =========================== ===============================
+The flow's                          taken back (-367.0 ps)      -223.9 ps
+Without cell moves                  taken back (-367.0 ps)      -265.5 ps
+Without rebuilt logic               kept                        +27.6 ps
+Without pin swaps and gate copies   kept                        +27.6 ps
+Sizing only                         kept                        -15.7 ps
+=================================== =========================== ===============================
+
+The gap between the repair's own timing and full timing comes from the
+rebuilt logic. Leaving out cell moves changes nothing (the same -367.0 ps),
+and with the rebuilding off the repair is timed in full as it timed itself and
+is kept. Leaving out pin swaps also stops rebuilding, which is why that row is
+the same. The same step is the one that dropped a scan connection in the
+second repair that was withdrawn (section Second repair, tried and withdrawn).
+
+The repair that is taken back does not leave the placement as it found it.
+Masters are restored, but 19,742 of 71,818 instances stay moved (up to 24 um,
+1.5 um on average) and 8,738 keep a new orientation, which is why release
+1.0's placed top reads -223.9 ps and not -265.5 ps.
+
+The fix is to place with the rebuilding off. It is made in the derivative's
+top alone (``PLACE_REPAIR_ARGS = -skip_remap`` in
+``flow/ice_top_macs2/config.mk``, read by ``flow/common/post_place.tcl``),
+so that release 1.0 rebuilds as it was released, and release 1.0's top keeps
+its open row in ``tb/pending``.
+
+==================================== ================ ================ ===================
+Derivative top                       Placed setup     Routed setup,    Routed hold,
+                                                      flow             flow
+==================================== ================ ================ ===================
+Repair as release 1.0 (``eebb3df``)  +24.4 ps         +10.4 ps         +3.3 ps
+Without rebuilt logic (``dff01bd``)  +24.3 ps         +10.0 ps         +8.7 ps
+==================================== ================ ================ ===================
+
+The derivative's placed top met the gate of -34 ps in both runs; its repair
+was kept in both (+12.5 and +16.8 ps by the repair's own timing). Its 16
+chains reach their scan outputs on the placed layout, and the scan shift and
+flat timing of the routed top are recorded in ``runs/verify_macs2.rst`` and
+``runs/flat_timing.rst``.

@@ -16,3 +16,10 @@ export SYNTH_NETLIST_FILES = $(ICE_BUILD)/ice_tile_macs2/synth/synth.v
 # 0.90 the sample region overflowed in global routing (496 edges, 9.3% of the die above
 # capacity), the router detoured, and 194 read nets came out longer than 40 um.
 export READ_REGION_DENSITY = 0.75 0.80
+
+# Repair
+# In the top every copy has its tile_index tied, and the timer then takes the conditional arcs
+# of the cells that these constants select, which are slower than the arcs of the tile timed
+# alone: the same path inside the tile timed up to 27 ps later in some copies than in the tile
+# itself (flat timing). The tile's setup repair keeps that much in hand.
+export SETUP_SLACK_MARGIN = 30
