@@ -245,3 +245,57 @@ Not checked
   read a little differently from sign-off.
 * Whether the delay of inputs that switch together belongs in the flat
   figures inside the tiles (section Against the flow's report).
+
+Full-rate derivative
+--------------------
+
+The derivative's top is timed flat in the same way (``make flat-timing-macs2``,
+sessions in ``build/flat_macs2``), with the derivative's tile netlist and
+SPEF read into each of its twelve copies.
+
+==================================== ============ ============ ============ ============
+Derivative layout                    Func setup   Func hold    Shift setup  Shift hold
+                                     (slow)       (fast)       (slow)       (fast)
+==================================== ============ ============ ============ ============
+First tile and top (``dff01bd``)     -8.1 ps      +0.2 ps      +2,204.3 ps  +0.2 ps
+Tile with 30 ps setup margin, top    -9.8 ps      +0.9 ps      +2,151.1 ps  +0.9 ps
+without rebuilt logic
+Same tile, top without rebuilt       -17.7 ps     -0.5 ps      +2,143.2 ps  -0.5 ps
+logic or buffer removal
+==================================== ============ ============ ============ ============
+
+*Paths inside the tiles.* In the first run the 8 failing ends lay inside the
+tile copies, between ``u_control`` registers, with the same tile timing
++18.9 ps on its own. The same path read +25.1 ps in copy 5 and -8.1 ps in
+copy 8: equal input slews and loads, but up to 11 ps more delay in three of
+its gates (``remap4601`` 13.5 against 24.5 ps). These gates have conditional
+arcs in the library, and each copy's tied ``tile_index`` and its own input
+timing set their side inputs differently, so the timer picks other arcs or
+adds other delays for inputs that switch together (section Against the flow's
+report). The two were not told apart. The tile's repair now keeps 30 ps in
+hand (``SETUP_SLACK_MARGIN`` in ``flow/ice_tile_macs2/config.mk``), and the
+paths inside the tiles read +16.4 ps (R0) and +29.8 ps (MX) since.
+
+*Scan paths into the tiles.* The remaining setup misses run from the top's
+lockup latches into each tile's ``scan_in`` and through the tile's hold
+buffers to the first scan flop's SI pin:
+
+.. code-block:: text
+
+   Startpoint: scan_lockup_11_494 (negative level-sensitive latch clocked by clk)
+   Endpoint: tile_bay[2].tile/avg_rdata_q[31]$_DFF_P_
+        339.1  339.1   clock clk (fall edge)
+   ...  tile_bay[2].tile/hold8784 ... hold12709 (five hold buffers, 175 ps)
+                -9.8   slack (VIOLATED)
+
+A lockup latch opens on the falling edge, so these paths have half a period
+in functional mode, while the tile pads its scan input for hold against a
+minimum input delay of 0 ps. The library's unconditional setup check on SI is
+timed whatever ``scan_en`` holds, so functional mode times a path that only
+shift mode uses. The routed top's own report, which times the tile by its
+view, reads +0.7 ps. No constraint was changed for it, and the miss is listed
+in ``tb/pending`` as ``flat_timing_macs2``.
+
+*Hold.* The last top misses hold by 0.5 ps at three ends from ``rpt_ready``
+into ``report_packer.rpt_data``, whose input delay counts from the clock's
+mean arrival; the flow's own report of the routed top reads +6.4 ps.

@@ -157,3 +157,35 @@ Not checked
 Synthesis's self-check proved every step at the top, but in the tile two of
 its four register steps were only simulated. No equivalence check of either
 netlist against the RTL has been run yet, nor a gate-level simulation.
+
+Full-rate derivative (MACS = 2)
+-------------------------------
+
+The derivative is synthesized from the same sources with ``ICE_MACS=2`` from
+its design files (``make synth-tile-macs2 synth-top-macs2``), the top against
+the derivative tile's slow view from its routed layout. The figures are those
+of synthesis's closing note on the builds of commit ``e2fcbf1``, beside
+release 1.0's from the same tree:
+
+=================== ================ ================ ================ ================
+Level               Cells            Registers        Cell area (um2)  Estimate of the
+                                                                       clock's slack
+=================== ================ ================ ================ ================
+``ice_tile``        25,038           7,350            4,091.4          0 ps
+``ice_tile_macs2``  32,551           8,711            5,237.6          1 ps
+``ice_top``         31,766           8,820            (with macros)    112 ps
+``ice_top_macs2``   32,233           8,820            (with macros)    130 ps
+=================== ================ ================ ================ ================
+
+The derivative has 390,612 cells in its twelve tiles and 32,197 in the
+top's own logic (the top's count less its 12 tiles and 24 SRAMs),
+422,809 in all against the plan's 412,000 from an older RTL. Its tile has 30%
+more cells than release 1.0's, of which 1,361 are registers: the second
+lane's multiplier and accumulator, and the wider read ports of both register
+files. The top's own logic is nearly unchanged, since MACS sets only the
+element time in the top's sequencer.
+
+The tile's latest path at synthesis runs through the second lane's
+accumulator (``g_lane[1].u_cmac.sum_q``), met by 1 ps by the estimate; the
+routed tile closes at +37.3 ps with the setup margin of its configuration
+(``runs/read_nets.rst`` and ``runs/signoff_tile.rst``).

@@ -253,22 +253,45 @@ Masters are restored, but 19,742 of 71,818 instances stay moved (up to 24 um,
 1.5 um on average) and 8,738 keep a new orientation, which is why release
 1.0's placed top reads -223.9 ps and not -265.5 ps.
 
-The fix is to place with the rebuilding off. It is made in the derivative's
-top alone (``PLACE_REPAIR_ARGS = -skip_remap`` in
-``flow/ice_top_macs2/config.mk``, read by ``flow/common/post_place.tcl``),
-so that release 1.0 rebuilds as it was released, and release 1.0's top keeps
-its open row in ``tb/pending``.
+The derivative's top then showed a second step with the same fault. Its
+tile was rebuilt with a setup margin (``runs/flat_timing.rst``), its top was
+synthesized again against the new tile view, and that top's repair, already
+without rebuilt logic, read +10.7 ps by its own timing and -400.8 ps in full,
+and was taken back: its buffering rows had taken out 4,516 buffers. The same
+probe on a copy of that top's results (``dff01bd`` with the new tile):
 
-==================================== ================ ================ ===================
-Derivative top                       Placed setup     Routed setup,    Routed hold,
-                                                      flow             flow
-==================================== ================ ================ ===================
-Repair as release 1.0 (``eebb3df``)  +24.4 ps         +10.4 ps         +3.3 ps
-Without rebuilt logic (``dff01bd``)  +24.3 ps         +10.0 ps         +8.7 ps
-==================================== ================ ================ ===================
+.. code-block:: text
 
-The derivative's placed top met the gate of -34 ps in both runs; its repair
-was kept in both (+12.5 and +16.8 ps by the repair's own timing). Its 16
-chains reach their scan outputs on the placed layout, and the scan shift and
-flat timing of the routed top are recorded in ``runs/verify_macs2.rst`` and
-``runs/flat_timing.rst``.
+   repair probe: placed                   worst setup slack -318.7 ps, total -22925.4 ps
+   [INFO RSZ-9930] The repair is taken back (WNS -400.795, TNS -1123.3, area -4.8%): timed in full, it ended worse than it began.
+   repair probe: after no-rebuild         worst setup slack -287.5 ps, total -20394.2 ps
+   repair probe: after no-rebuild-no-removal worst setup slack 10.8 ps, total 0.0 ps
+   repair probe: after sizing-only        worst setup slack -82.6 ps, total -6969.1 ps
+   repair probe: after no-rebuild-no-buffers worst setup slack -28.8 ps, total -39.1 ps
+
+Both steps change the netlist's form, rebuilding cones or taking out the
+buffers that the design repair put on long wires, and the repair times the
+new nets one way while full timing of the placed result times them another.
+Sizing alone keeps the form and agrees with full timing, but it does not reach
+the target. The derivative's top therefore places with both steps off
+(``PLACE_REPAIR_ARGS = -skip_remap -skip_buffer_removal`` in
+``flow/ice_top_macs2/config.mk``, read by ``flow/common/post_place.tcl``).
+Release 1.0 keeps its released flow, so that it rebuilds as it was released,
+and its top keeps its open row in ``tb/pending``.
+
+==================================================== ================ ================ ================
+Derivative top                                       Placed setup     Routed setup,    Routed hold,
+                                                                      flow             flow
+==================================================== ================ ================ ================
+First tile, repair as release 1.0 (``eebb3df``)      +24.4 ps         +10.4 ps         +3.3 ps
+First tile, without rebuilt logic (``dff01bd``)      +24.3 ps         +10.0 ps         +8.7 ps
+Tile with margin, without rebuilt logic              -287.5 ps        +8.6 ps          +5.8 ps
+Tile with margin, without rebuilt logic or buffer    +10.8 ps         +0.7 ps          +6.4 ps
+removal (``flow/ice_top_macs2/config.mk``)
+==================================================== ================ ================ ================
+
+The derivative's placed top meets the gate of -34 ps, and its 16 chains reach
+their scan outputs on the placed layout (``make pnr-check-top-macs2``). The
+routed top keeps less setup in hand (+0.7 ps at the flow's extraction), since
+the buffers that the placement keeps are sized rather than taken out. Its
+flat timing is recorded in ``runs/flat_timing.rst``.

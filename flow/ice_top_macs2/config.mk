@@ -12,8 +12,9 @@ TILE_VIEWS = $(ICE_BUILD)/ice_tile_macs2/pnr/views
 export SYNTH_NETLIST_FILES = $(ICE_BUILD)/ice_top_macs2/synth/synth.v
 
 # Placement repair
-# The logic that the placement repair rebuilds is timed one way inside the repair and another
-# once it is placed: on release 1.0's top the repair read +12.8 ps by its own timing and
-# -367 ps in full, and was taken back. A rebuilt cone also dropped a scan connection there.
-# With rebuilding off, the same repair on that placement is kept at +16.5 ps.
-export PLACE_REPAIR_ARGS = -skip_remap
+# The repair times the logic that it rebuilds and the buffers that it takes out one way, and
+# the placed result another: on release 1.0's top a repair read +12.8 ps by its own timing
+# and -367 ps in full, and on this top +10.7 ps and -401 ps, and both were taken back. A
+# rebuilt cone also dropped a scan connection once. Without rebuilding, the repair of release
+# 1.0's top is kept at +27.6 ps, and without either step that of this top at +10.8 ps.
+export PLACE_REPAIR_ARGS = -skip_remap -skip_buffer_removal
