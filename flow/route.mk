@@ -216,8 +216,8 @@ $(call pnr_tile_views,$(1)) &: $(call pnr_results,$(1))/6_final.def $(ROUTE_HOOK
 
 $(1)-views: $(call pnr_tile_views,$(1))
 $(1)-routed: $(1)-final $(call pnr_tile_views,$(1))
-$(call ice_tile_of,$(1))-routed: $(call ice_tile_of,$(1))-final
-.PHONY: $(1)-views $(1)-routed $(call ice_tile_of,$(1))-routed
+$(subst ice_tile,ice_top,$(1))-routed: $(subst ice_tile,ice_top,$(1))-final
+.PHONY: $(1)-views $(1)-routed $(subst ice_tile,ice_top,$(1))-routed
 endef
 $(foreach level,$(PNR_LEVELS),$(if $(call is_top,$(level)),,$(eval $(call route_views,$(level)))))
 
