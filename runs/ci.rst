@@ -157,3 +157,37 @@ The cores were given by ``CI_CPUS``, ``CI_LATE_CPUS``, ``CI_VERIFY_CPUS``,
 ``PNR_CPUS_ice_tile``, ``SYNTH_CPUS``, ``RF_CPUS``, ``HANDOFF_SDC_CPUS``,
 ``EARLY_CPUS`` and ``FLAT_CPUS``. The mutants set the length of each run
 (1,337 to 1,428 s beside a sign-off run, 824 s alone).
+
+Both configurations
+-------------------
+
+``make ci`` now takes release 1.0's and the derivative's levels through
+routing side by side: release 1.0's layout on cores 4 to 11, the derivative's
+tile placement on 11 to 14 and its layout on 7 to 14, the derivative's bench
+with mutants on 12 to 14 while the layouts run, and both configurations'
+proofs, scan shift and flat timing on 12 to 14 behind them. The first clone
+(commit ``a2f0bd9``) stopped after 727 s: the routed-layout check of release
+1.0's top ran before the top existed, because the per-level view rules had
+dropped the top's ``-routed`` target. With that fixed, a clean clone of commit
+``5027cd8`` ran ``bash .ci/run`` with an empty ``HOME``:
+
+.. code-block:: text
+
+   own checks: listed misses: place_slack_top, flat_timing_macs2
+   ci: 44 passed, 0 failed
+   exit 0 after 1104 s
+
+=========== ============================= =========== ==========================================
+Commit      Beside it                     Time        Closing line
+=========== ============================= =========== ==========================================
+``a2f0bd9`` hand-off extraction of the    12.1 min    failed: ``route_check_top`` found no top
+            derivative                                layout
+``5027cd8`` ``make signoff-macs2`` on     18.4 min    ``ci: 44 passed, 0 failed``, with
+            cores 0 to 7                              ``place_slack_top`` and
+                                                      ``flat_timing_macs2`` listed misses
+=========== ============================= =========== ==========================================
+
+The aim of 30 minutes holds with four levels: 18.4 minutes with a sign-off run
+holding half of the cores, against 13.8 minutes for release 1.0 alone on an
+idle machine. The time of a clean clone on an idle machine with both
+configurations was not measured here.
