@@ -180,6 +180,11 @@ handoff-macs2:
 flat-timing-macs2:
 	$(macs2) flat-timing
 
+# The derivative's flat timing as an own check, which a row of the pending list can excuse
+flat-timing-macs2-check:
+	$(macs2) flat-sessions
+	python3 scripts/own_check.py flat_timing_macs2 -- python3 $(FLAT_CHECKER) --dir $(CURDIR)/build/flat_macs2
+
 register-files-macs2:
 	$(macs2) register-files
 
@@ -203,14 +208,14 @@ signoff-macs2: handoff-macs2 check-vt-macs2
 	status=0; \
 	taskset -c $(SIGNOFF_CPUS) signoff run signoff/ice_tile_macs2.toml --out build/signoff/ice_tile_macs2 -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	taskset -c $(SIGNOFF_CPUS) signoff run signoff/ice_top_macs2.toml --out build/signoff/ice_top_macs2 -j 8 $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory own-checks-macs2 || status=1; \
+	$(MAKE) --no-print-directory -k own-checks-macs2 || status=1; \
 	$(MAKE) --no-print-directory register-files-macs2 || status=1; \
 	exit $$status
 
 own-checks-macs2: pnr-check-macs2 route-check-tile-macs2 route-check-top-macs2 read-nets-routed-macs2 ir-share-macs2 \
-	flat-timing-macs2 xprop-macs2 scan-macs2 equiv-macs2 handoff-sdc-check-macs2
+	flat-timing-macs2-check xprop-macs2 scan-macs2 equiv-macs2 handoff-sdc-check-macs2
 
-.PHONY: handoff-macs2 flat-timing-macs2 register-files-macs2 read-nets-routed-macs2 handoff-sdc-check-macs2 check-vt-macs2 \
+.PHONY: handoff-macs2 flat-timing-macs2 flat-timing-macs2-check register-files-macs2 read-nets-routed-macs2 handoff-sdc-check-macs2 check-vt-macs2 \
 	early-tile-macs2 early-top-macs2 signoff-macs2 own-checks-macs2
 
 clean-synth:

@@ -541,3 +541,57 @@ File                            What it does
 ``cycles.py``                   Post-slot cycle tables of the plan, against the 7,372-cycle deadline
 ``test_model.py``               Self-test of the model
 =============================== ====================================================================
+
+Full-rate derivative
+--------------------
+
+The derivative (MACS = 2) is the same block built from the same RTL with
+``ICE_MACS=2``: two complex multiply-accumulators in each tile, so that it
+takes one element every 22 cycles, every other subcarrier of the carrier.
+Its module names, ports, clock, modes and pin order are those of release
+1.0, and you integrate it in the same way. ``make handoff-macs2`` writes its
+views into ``build/handoff_macs2/LEVEL/`` with the file names of the section
+Hand-off views. The figures below come from ``make signoff-macs2`` on commit
+``a2f0bd9`` (sign-off runs ``build/signoff/ice_tile_macs2`` and
+``build/signoff/ice_top_macs2``, both SIGNOFF PASS), unless a row names
+another run.
+
+=================================== ============================ ============================
+Figure                              Release 1.0 (MACS = 1)       Derivative (MACS = 2)
+=================================== ============================ ============================
+Element time                        44 cycles                    22 cycles
+Elements a 0.5 ms slot              16,756 (every third          22,932 (every other
+                                    subcarrier)                  subcarrier), 68% busy
+Report latency (``workload``)       7,011 cycles                 4,230 cycles
+Tile outline                        100.44 x 67.5 um             113.508 x 75.6 um
+Block outline                       652.968 x 243.0 um, 2.69:1   730.836 x 259.2 um, 2.82:1
+West pins, span (y)                 114.88 to 127.20 um          123.02 to 135.31 um
+East pins, span (y)                 118.78 to 123.30 um          126.93 to 131.41 um
+Routed setup / hold, top sign-off   +17.0 / +8.4 ps              +4.4 / +5.6 ps
+Tile's clock latency (SS)           see section Clock            219.5 ps, skew 51.6 ps
+Top's clock latency (SS)            see section Clock            612.3 ps, skew 56.1 ps
+Power, ``workload`` at TT           370.0 mW                     436.7 mW
+One tile's power                    16.06 mW                     21.45 mW
+=================================== ============================ ============================
+
+The pins keep their order and layers and move with the spine centre, which is
+at y = 129.6 um. The clock is the same 1,474.56 MHz ``clk`` with its tree
+from the spine centre. Power counts the twelve tiles at the tile run's
+21.45 mW and the SRAMs at their Liberty power plus 2 mW each (147.2 mW for
+the 24). The static drop keeps the shares of release 1.0 at 0.7 V:
+
+================================ ============= ============== ======= ==================================
+Drop                             VDD           VSS            Limit   Run
+================================ ============= ============== ======= ==================================
+Tile alone                       0.69%         0.65%          1%      ``ice_tile_macs2`` sign-off
+Top, estimate                    1.40%         1.45%          2%      ``ice_top_macs2`` sign-off
+Both together, estimate          1.71%         2.10%          3%      ``make ir-share-macs2``, worst of
+                                 (copy 6)      (copy 0)               12 copies
+================================ ============= ============== ======= ==================================
+
+The derivative's flat timing misses on two kinds of path that the views do
+not show (``runs/flat_timing.rst``, ``tb/pending``): the scan paths from the
+top's lockup latches into each tile's ``scan_in``, which functional mode times
+on half a period (-17.7 ps), and three hold paths from ``rpt_ready`` (-0.5 ps).
+If your timing is flat, expect these. The register-file note of the
+derivative is ``doc/register_files_macs2.rst``.

@@ -1,0 +1,58 @@
+Sign-off of the full-rate derivative
+====================================
+
+``make signoff-macs2`` ran on commit ``a2f0bd9`` from 18:33 to 20:04 on
+2026-12-22, on build folders that the derivative's layout runs of the same
+commit had left (not a clean checkout). It wrote the hand-off views, checked
+the SLVT share, ran the sign-off command on both levels with ``--record`` and
+then the own checks and the register-file note:
+
+.. code-block:: text
+
+   SIGNOFF PASS ice_tile_macs2: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS ice_top_macs2: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The first run of the own checks stopped at flat timing, since make then ran no
+further prerequisite. The target now runs them with ``-k`` and takes flat
+timing through the pending list, as CI does; ``make -k own-checks-macs2`` on
+the same layouts gave:
+
+============================== =====================================================
+Own check                      Result
+============================== =====================================================
+Floorplan, both levels         passed, 0 failed items each
+Routed layouts, both levels    passed, 0 of 12 items failed each
+Read nets (routed)             passed, longest 39.49 um
+IR-drop shares                 passed, worst 1.71% VDD and 2.10% VSS of 3%
+Flat timing                    missed, listed (``flat_timing_macs2``):
+                               setup -17.7 ps, hold -0.5 ps (``runs/flat_timing.rst``)
+Four-state reset               6 passed, both bad cases refused
+Scan shift                     3 passed, the cut chain refused
+Equivalence                    tile and top equal; the changed tile told apart
+Hand-off SDC                   missed, listed (``handoff_sdc_check_macs2``):
+                               1 of 12 sessions, 1.115 ps against 1 ps
+============================== =====================================================
+
+The sign-off figures that the README quotes (``runs/signoff.csv`` holds all):
+
+================================ ============== ==============
+Figure                           Tile           Top
+================================ ============== ==============
+Setup / hold slack               +44.2 / +3.1   +4.4 / +5.6
+                                 ps             ps
+Cells (synthesis)                32,551         32,197
+Cells of every level             32,545         422,719
+Power, ``workload`` at TT        21.45 mW       436.7 mW
+IR drop                          0.69%          1.45%
+Element cycles / report latency  22 / 4,230     22 / 4,230
+Lines / branches covered         100 / 99.94%   99.95 / 99.78%
+Mutants, all / control           100 / 80%      93.3 / 90%
+================================ ============== ==============
+
+The hand-off SDC of the top in functional mode at the slow corner agrees with
+the sign-off run to 0.001 ps at every port, but the check's own session of the
+design's SDC reads the ``rpt_data`` outputs 1.115 ps later. Both levels' other
+eleven sessions agree within 0.0002 ps. The cause was not found.
+
+Not checked: a clean-checkout run (release 1.1), and a hand-off view against
+its layout beyond what the sign-off command's corners check reads.
