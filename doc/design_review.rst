@@ -157,7 +157,7 @@ the same RTL beside release 1.0.
      - A flow change made for the derivative in a shared hook re-places release 1.0, whose released views then no longer match what make builds.
      - medium
      - Derivative-only settings live in ``flow/ice_tile_macs2/config.mk`` and ``flow/ice_top_macs2/config.mk``. Shared hooks take new settings whose defaults give release 1.0's commands unchanged (``make -n`` compared before and after each change).
-     - The SHA-256 of release 1.0's final DEF and GDS from a clean make against those of its reference build (README, section Release 1.0 rebuilt)
+     - The SHA-256 of release 1.0's final DEF and GDS from a clean make against those of its reference build (README, section Full-rate derivative and release 1.1: identical for a clean build of ``188adac`` and the CI clone of ``5027cd8``)
    * - DV-4
      - The plan said MACS is never overridden from outside, but the derivative sets ICE_MACS = 2 in its design file.
      - low

@@ -18,8 +18,8 @@ export SYNTH_NETLIST_FILES = $(ICE_BUILD)/ice_tile_macs2/synth/synth.v
 export READ_REGION_DENSITY = 0.75 0.80
 
 # Repair
-# In the top every copy has its tile_index tied, and the timer then takes the conditional arcs
-# of the cells that these constants select, which are slower than the arcs of the tile timed
-# alone: the same path inside the tile timed up to 27 ps later in some copies than in the tile
-# itself (flat timing). The tile's setup repair keeps that much in hand.
+# Timed flat in the top, the same path inside the tile read up to 27 ps later in some copies
+# than in the tile alone: with equal slews and loads, gates with conditional arcs took up to
+# 11 ps more, by each copy's tied tile_index and input timing (runs/flat_timing.rst). The
+# tile's setup repair keeps that much in hand.
 export SETUP_SLACK_MARGIN = 30
