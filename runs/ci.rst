@@ -185,9 +185,11 @@ Commit      Beside it                     Time        Closing line
 ``5027cd8`` ``make signoff-macs2`` on     18.4 min    ``ci: 44 passed, 0 failed``, with
             cores 0 to 7                              ``place_slack_top`` and
                                                       ``flat_timing_macs2`` listed misses
+``b352347`` nothing                       16.7 min    ``ci: 44 passed, 0 failed``, with the
+                                                      same two listed misses
 =========== ============================= =========== ==========================================
 
-The aim of 30 minutes holds with four levels: 18.4 minutes with a sign-off run
-holding half of the cores, against 13.8 minutes for release 1.0 alone on an
-idle machine. The time of a clean clone on an idle machine with both
-configurations was not measured here.
+The aim of 30 minutes holds with four levels: 16.7 minutes on an otherwise
+idle machine (1,004 s), and 18.4 minutes with a sign-off run holding half of
+the cores, against 13.8 minutes for release 1.0 alone. The mutants of the two
+benches set the length again.
