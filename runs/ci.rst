@@ -191,5 +191,4 @@ Commit      Beside it                     Time        Closing line
 
 The aim of 30 minutes holds with four levels: 16.7 minutes on an otherwise
 idle machine (1,004 s), and 18.4 minutes with a sign-off run holding half of
-the cores, against 13.8 minutes for release 1.0 alone. The mutants of the two
-benches set the length again.
+the cores, against 13.8 minutes for release 1.0 alone.
