@@ -23,6 +23,9 @@ FLAT_LAYOUT = $(addprefix $(FLAT_TILE_DIR)/,6_final.v 6_final.spef) \
 flat_sdc = $(FLAT_ROOT)/flow/constraints/ice_top_$(1).sdc
 FLAT_SDC_HELPER := /opt/signoff/sdc.tcl
 
+# Banks, whose clock pins the port budgets never count from, as the top's sign-off leaves them out
+FLAT_MACROS := fakeram_256x128 fakeram_256x64
+
 # Cell libraries of a corner, as the platform lists them for the Vt flavours of the layout,
 # and the banks' views, which serve both corners. The tile's views are never read.
 FLAT_LIB_LIST_slow := WC_NLDM_LIB_FILES
@@ -46,12 +49,13 @@ flat_run = @start=$$(date +%s); \
 	FLAT_TILE_NETLIST=$(FLAT_TILE_DIR)/6_final.v FLAT_TILE_SPEF=$(3) \
 	FLAT_TOP_NETLIST=$(FLAT_TOP_DIR)/6_final.v FLAT_TOP_SPEF=$(FLAT_TOP_DIR)/6_final.spef \
 	FLAT_TOP_DEF=$(FLAT_TOP_DIR)/6_final.def FLAT_SDC=$(4) FLAT_REPORT=$(5) \
+	FLAT_WORK=$(dir $(5)) FLAT_MACROS='$(FLAT_MACROS)' \
 	taskset -c $(FLAT_CPUS) $(call flat_session,$(FLAT_SCRIPT),$(5:.rpt=.log)); \
 	echo "$(notdir $(5)): $$(( $$(date +%s) - start )) s, log in $(5:.rpt=.log)"
 
 # Layout shared by the sessions
 $(FLAT_BUILD)/stamps/layout: FORCE
-	$(call flat_stamp,$(FLAT_LAYOUT) $(FLAT_SCRIPTS) $(FLAT_ROOT)/tools/flat_tools.mk,$(FLAT_TILE_DIR) $(FLAT_TOP_DIR))
+	$(call flat_stamp,$(FLAT_LAYOUT) $(FLAT_SCRIPTS) $(FLAT_ROOT)/tools/flat_tools.mk,$(FLAT_TILE_DIR) $(FLAT_TOP_DIR) $(FLAT_MACROS))
 
 # One session for each mode and corner, since several corners in one session mix their delays
 define flat_session_rules

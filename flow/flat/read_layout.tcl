@@ -37,10 +37,13 @@ foreach tile $tiles {
 }
 
 # Read the top's parasitics, then the tile's once for each copy
-read_spef $::env(FLAT_TOP_SPEF)
-foreach tile $tiles {
-  read_spef -path [get_full_name $tile] $::env(FLAT_TILE_SPEF)
+proc read_parasitics {tiles} {
+  read_spef $::env(FLAT_TOP_SPEF)
+  foreach tile $tiles {
+    read_spef -path [get_full_name $tile] $::env(FLAT_TILE_SPEF)
+  }
 }
+read_parasitics $tiles
 
 # Count the drivers left without parasitics. Outputs that drive no pin, such as unused
 # full-adder carries, have no net in the SPEF, so only nets with loads count as missing.
@@ -63,8 +66,86 @@ if {[llength $unannotated]} {
   }
 }
 
-# Read the mode's constraints behind a built tree, as sign-off does. Note that the mean
-# clock arrival that the port budgets count from then takes in the tiles' registers too.
+# Read the mode's constraints behind a built tree, as sign-off does.
+#
+# Port budgets count from the mean clock arrival at the top's own registers, as in the
+# top's sign-off and its hand-off constraints, where each tile is a macro and the banks are
+# left out. Here the helper would count the tiles' registers too, and take another pin. So
+# the constraints are read first up to the helper, the register nearest the top's own mean
+# is taken as the helper takes it, and the constraints are then read whole with that pin
+# written in for the helper's. The parasitics are read again after, since a load set once
+# the first arrival was asked for is otherwise timed on the reduced nets of the first read.
 set ::clock_tree_built 1
-read_sdc $::env(FLAT_SDC)
+set stream [open $::env(FLAT_SDC)]
+set lines [split [read $stream] "\n"]
+close $stream
+set helper_line [lsearch -all -regexp $lines {^\s*set\s+outside\s+\[at_mean_arrival\s+clk\]\s*$}]
+set source_line [lsearch -all -regexp $lines {^\s*source\s+\S+/sdc\.tcl\s*$}]
+if {[llength $helper_line] != 1 || [llength $source_line] != 1 || $source_line > $helper_line} {
+  error "$::env(FLAT_SDC): expected one 'source .../sdc.tcl' and after it one 'set outside \[at_mean_arrival clk\]'"
+}
+set clock_sdc [file join $::env(FLAT_WORK) [file tail $::env(FLAT_SDC)].clock]
+set stream [open $clock_sdc w]
+puts $stream [join [lrange $lines 0 [expr {$source_line - 1}]] "\n"]
+close $stream
+read_sdc $clock_sdc
 set_propagated_clock [all_clocks]
+uplevel #0 [lindex $lines $source_line]
+if {[info commands ::clock_arrival::sinks] eq ""} {
+  error "the helper gives this timer no ::clock_arrival::sinks, which the reference pin is taken from"
+}
+set arrivals [::clock_arrival::sinks clk]
+if {[dict size $arrivals] != 1} {
+  error "expected the clock's register arrivals at one corner, found [dict size $arrivals]"
+}
+set prefixes [lmap tile $tiles { string cat [get_full_name $tile] / }]
+set top_pins {}
+dict for {pin time} [lindex $arrivals 1] {
+  set name [get_full_name $pin]
+  set inside 0
+  foreach prefix $prefixes {
+    if {[string first $prefix $name] == 0} {
+      set inside 1
+      break
+    }
+  }
+  if {!$inside && [get_property [$pin instance] ref_name] ni $::env(FLAT_MACROS)} {
+    dict set top_pins $pin $time
+  }
+}
+if {![dict size $top_pins]} {
+  error "no register of the top's own has a clock arrival"
+}
+set mean [expr {[tcl::mathop::+ {*}[dict values $top_pins]] / [dict size $top_pins]}]
+set ranked [lmap {pin time} $top_pins { list [expr {abs($time - $mean)}] [get_full_name $pin] $pin }]
+lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] - reference_name reference_pin
+set pattern [string map {[ \\[ ] \\]} $reference_name]
+puts "reference pin: $reference_name, nearest the mean [format %.2f $mean] ps of the top's own\
+  [dict size $top_pins] registers, of [dict size [lindex $arrivals 1]] in the session"
+set pinned_sdc [file join $::env(FLAT_WORK) [file tail $::env(FLAT_SDC)].pinned]
+set stream [open $pinned_sdc w]
+puts $stream [join [lreplace $lines $helper_line $helper_line \
+  "set outside \[list -clock clk -reference_pin \[get_pins {$pattern}\]\]"] "\n"]
+close $stream
+read_sdc $pinned_sdc
+if {[llength [get_pins $pattern]] != 1} {
+  error "reference pin $reference_name: its pattern matches [llength [get_pins $pattern]] pins"
+}
+set_propagated_clock [all_clocks]
+read_parasitics $tiles
+
+# Functional mode holds each tile copy's scan_in at 0, as sign-off's functional mode of the
+# top does (its [[inserted]] entry). The reason: with scan_en at 0 every scan flop takes D,
+# so scan_in reaches no register and no output. The tile's equivalence proof shows it, with
+# scan_en held at 0 and scan_in left free in the routed netlist against the RTL, which
+# reads no scan_in. Each scan_in is driven by a lockup latch on the falling edge, a path
+# that only scan shift uses and that the shift sessions time.
+if {$::env(FLAT_MODE) eq "func"} {
+  foreach tile $tiles {
+    set chain_inputs [get_pins [get_full_name $tile]/scan_in*]
+    if {![llength $chain_inputs]} {
+      error "[get_full_name $tile] has no scan_in pin to hold in functional mode"
+    }
+    set_case_analysis 0 $chain_inputs
+  }
+}
