@@ -144,6 +144,7 @@ signoff: handoff check-vt
 	status=0; \
 	taskset -c $(SIGNOFF_CPUS) signoff run signoff/ice_tile.toml --out build/signoff/ice_tile -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	taskset -c $(SIGNOFF_CPUS) signoff run signoff/ice_top.toml --out build/signoff/ice_top -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory -j $(HANDOFF_SDC_SLOTS) handoff-sdc-sessions || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory register-files || status=1; \
 	exit $$status
@@ -194,6 +195,10 @@ read-nets-routed-macs2:
 handoff-sdc-check-macs2:
 	$(macs2) handoff-sdc-check
 
+# The hand-off SDC check's bad case on the derivative's tile
+handoff-sdc-bad-macs2:
+	$(macs2) handoff-sdc-bad
+
 check-vt-macs2: build/ice_tile_macs2/synth/synth.v build/ice_top_macs2/synth/synth.v
 	python3 scripts/slvt_share.py $^ $(wildcard build/ice_tile_macs2/pnr/final.def build/ice_top_macs2/pnr/final.def)
 
@@ -208,6 +213,7 @@ signoff-macs2: handoff-macs2 check-vt-macs2
 	status=0; \
 	taskset -c $(SIGNOFF_CPUS) signoff run signoff/ice_tile_macs2.toml --out build/signoff/ice_tile_macs2 -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	taskset -c $(SIGNOFF_CPUS) signoff run signoff/ice_top_macs2.toml --out build/signoff/ice_top_macs2 -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	$(macs2) -j $(HANDOFF_SDC_SLOTS) handoff-sdc-sessions || status=1; \
 	$(MAKE) --no-print-directory -k own-checks-macs2 || status=1; \
 	$(MAKE) --no-print-directory register-files-macs2 || status=1; \
 	exit $$status
@@ -215,7 +221,7 @@ signoff-macs2: handoff-macs2 check-vt-macs2
 own-checks-macs2: pnr-check-macs2 route-check-tile-macs2 route-check-top-macs2 read-nets-routed-macs2 ir-share-macs2 \
 	flat-timing-macs2-check xprop-macs2 scan-macs2 equiv-macs2 handoff-sdc-check-macs2
 
-.PHONY: handoff-macs2 flat-timing-macs2 flat-timing-macs2-check register-files-macs2 read-nets-routed-macs2 handoff-sdc-check-macs2 check-vt-macs2 \
+.PHONY: handoff-macs2 flat-timing-macs2 flat-timing-macs2-check register-files-macs2 read-nets-routed-macs2 handoff-sdc-check-macs2 handoff-sdc-bad-macs2 check-vt-macs2 \
 	early-tile-macs2 early-top-macs2 signoff-macs2 own-checks-macs2
 
 clean-synth:

@@ -102,18 +102,27 @@ handoff_sdc_session = @mkdir -p $(HANDOFF_SDC_CHECK) $(HANDOFF_SDC_OUT) $(dir $(
 	echo "$(notdir $(4)).tsv: $$(( $$(date +%s) - start )) s, log in $(4).log"
 
 # One session of a level and corner on the functional constraints measures the reference pin
-# and writes the hand-off SDC of both modes, then one session a mode times that SDC alone
+# and writes the hand-off SDC of both modes, then one session a mode times that SDC alone.
+# The first session's own port slacks (STEM.helper.tsv) count from the pin that the helper
+# takes in a plain session, which counts the macros' clock pins into the register mean,
+# unlike sign-off's; so it also writes the functional constraints with sign-off's reference
+# pin written in (STEM.pinned.sdc), and a session of their own gives STEM.design.tsv.
 define handoff_sdc_corner_rules
 $(HANDOFF_SDC_CHECK)/stamps/$(1)_$(2): $(call handoff_sdc_netlist,$(1)) $(call handoff_sdc_spef,$(1),$(2)) FORCE
 	$$(call handoff_sdc_stamp,$(call handoff_sdc_netlist,$(1)) $(call handoff_sdc_spef,$(1),$(2)) \
 	  $(foreach mode,$(HANDOFF_SDC_MODES),$(call handoff_sdc_design,$(1),$(mode))) $(HANDOFF_SDC_HELPER) $(HANDOFF_SDC_SCRIPT) \
 	  $$(filter-out $(FLOW_HOME)/%,$$(call handoff_sdc_libs,$(1),$(2))),$$(call handoff_sdc_libs,$(1),$(2)) $(HANDOFF_SDC_MACROS))
 
-$(foreach mode,$(HANDOFF_SDC_MODES),$(HANDOFF_SDC_OUT)/$(1)_$(mode)_$(2).sdc) $(HANDOFF_SDC_CHECK)/$(1)_func_$(2).design.tsv &: \
-  $(HANDOFF_SDC_CHECK)/stamps/$(1)_$(2)
+$(foreach mode,$(HANDOFF_SDC_MODES),$(HANDOFF_SDC_OUT)/$(1)_$(mode)_$(2).sdc) $(HANDOFF_SDC_CHECK)/$(1)_func_$(2).helper.tsv \
+  $(HANDOFF_SDC_CHECK)/$(1)_func_$(2).pinned.sdc &: $(HANDOFF_SDC_CHECK)/stamps/$(1)_$(2)
 	@echo "hand-off SDC: $(1) at the $(2) corner"
-	$$(call handoff_sdc_session,$(1),$(2),$(call handoff_sdc_design,$(1),func),$(HANDOFF_SDC_CHECK)/$(1)_func_$(2).design,\
-	  HANDOFF_RESOLVE='$(foreach mode,$(HANDOFF_SDC_MODES),$(call handoff_sdc_design,$(1),$(mode)) $(HANDOFF_SDC_OUT)/$(1)_$(mode)_$(2).sdc)')
+	$$(call handoff_sdc_session,$(1),$(2),$(call handoff_sdc_design,$(1),func),$(HANDOFF_SDC_CHECK)/$(1)_func_$(2).helper,\
+	  HANDOFF_RESOLVE='$(foreach mode,$(HANDOFF_SDC_MODES),$(call handoff_sdc_design,$(1),$(mode)) $(HANDOFF_SDC_OUT)/$(1)_$(mode)_$(2).sdc)' \
+	  HANDOFF_PINNED=$(HANDOFF_SDC_CHECK)/$(1)_func_$(2).pinned.sdc)
+
+$(HANDOFF_SDC_CHECK)/$(1)_func_$(2).design.tsv: $(HANDOFF_SDC_CHECK)/$(1)_func_$(2).pinned.sdc
+	@echo "design SDC with sign-off's reference pin: $(1) at the $(2) corner"
+	$$(call handoff_sdc_session,$(1),$(2),$$<,$(HANDOFF_SDC_CHECK)/$(1)_func_$(2).design)
 
 $(foreach mode,$(HANDOFF_SDC_MODES),$(eval $(call handoff_sdc_check_rules,$(1)_$(mode)_$(2),$(1),$(2))))
 endef
@@ -137,9 +146,14 @@ handoff-extraction: $(foreach level,$(HANDOFF_SDC_LEVELS),$(call handoff_sdc_net
 
 handoff-sdc: $(HANDOFF_SDC_FILES)
 
-# Sign-off's run folders are read as they stand, and the check fails where one is missing
-handoff-sdc-check: $(foreach name,$(HANDOFF_SDC_NAMES),$(HANDOFF_SDC_CHECK)/$(name).handoff.tsv) \
+# Every timer session of the check. Each takes one of the slots, so 'make -j' with as many
+# jobs as slots runs them side by side, ahead of the check.
+HANDOFF_SDC_SESSIONS := $(foreach name,$(HANDOFF_SDC_NAMES),$(HANDOFF_SDC_CHECK)/$(name).handoff.tsv) \
   $(foreach level,$(HANDOFF_SDC_LEVELS),$(foreach corner,$(HANDOFF_SDC_CORNERS),$(HANDOFF_SDC_CHECK)/$(level)_func_$(corner).design.tsv))
+handoff-sdc-sessions: $(HANDOFF_SDC_SESSIONS)
+
+# Sign-off's run folders are read as they stand, and the check fails where one is missing
+handoff-sdc-check: $(HANDOFF_SDC_SESSIONS)
 	python3 $(HANDOFF_SDC_CHECKER) --dir $(HANDOFF_SDC_CHECK) --sdc-dir $(HANDOFF_SDC_OUT) $(handoff_sdc_runs) \
 	  --summary $(HANDOFF_SDC_CHECK)/summary.tsv --sessions $(HANDOFF_SDC_NAMES)
 
@@ -151,8 +165,10 @@ HANDOFF_SDC_BAD_NAME := ice_tile_func_slow
 
 handoff-sdc-bad: $(call handoff_sdc_netlist,ice_tile) $(call handoff_sdc_spef,ice_tile,slow)
 	@mkdir -p $(HANDOFF_SDC_BAD)
-	$(call handoff_sdc_session,ice_tile,slow,$(call handoff_sdc_design,ice_tile,func),$(HANDOFF_SDC_BAD)/$(HANDOFF_SDC_BAD_NAME).design,\
-	  HANDOFF_RESOLVE='$(call handoff_sdc_design,ice_tile,func) $(HANDOFF_SDC_BAD)/$(HANDOFF_SDC_BAD_NAME).sdc' HANDOFF_SHIFT=5)
+	$(call handoff_sdc_session,ice_tile,slow,$(call handoff_sdc_design,ice_tile,func),$(HANDOFF_SDC_BAD)/$(HANDOFF_SDC_BAD_NAME).helper,\
+	  HANDOFF_RESOLVE='$(call handoff_sdc_design,ice_tile,func) $(HANDOFF_SDC_BAD)/$(HANDOFF_SDC_BAD_NAME).sdc' HANDOFF_SHIFT=5 \
+	  HANDOFF_PINNED=$(HANDOFF_SDC_BAD)/$(HANDOFF_SDC_BAD_NAME).pinned.sdc)
+	$(call handoff_sdc_session,ice_tile,slow,$(HANDOFF_SDC_BAD)/$(HANDOFF_SDC_BAD_NAME).pinned.sdc,$(HANDOFF_SDC_BAD)/$(HANDOFF_SDC_BAD_NAME).design)
 	$(call handoff_sdc_session,ice_tile,slow,$(HANDOFF_SDC_BAD)/$(HANDOFF_SDC_BAD_NAME).sdc,$(HANDOFF_SDC_BAD)/$(HANDOFF_SDC_BAD_NAME).handoff)
 	@python3 $(HANDOFF_SDC_CHECKER) --dir $(HANDOFF_SDC_BAD) --sdc-dir $(HANDOFF_SDC_BAD) --run ice_tile=$(abspath $(HANDOFF_SDC_RUN_ice_tile)) \
 	  --sessions $(HANDOFF_SDC_BAD_NAME) > $(HANDOFF_SDC_BAD)/check.log 2>&1; status=$$?; \
@@ -162,6 +178,6 @@ handoff-sdc-bad: $(call handoff_sdc_netlist,ice_tile) $(call handoff_sdc_spef,ic
 	  || { echo "handoff_sdc_check passed a hand-off SDC with a 5 ps error"; exit 1; }
 	@echo "handoff_sdc_check refused the shifted hand-off SDC"
 
-.PHONY: handoff-extraction handoff-sdc handoff-sdc-check handoff-sdc-bad FORCE
+.PHONY: handoff-extraction handoff-sdc handoff-sdc-sessions handoff-sdc-check handoff-sdc-bad FORCE
 FORCE:
 endif

@@ -315,13 +315,14 @@ def main():
         print(f"  {judged} input slacks judged on the same path, largest difference {largest_input:.4f} ps, "
               f"{bounded} more held as bounds")
 
-        # Functional mode: the design's own constraints in a plain session
+        # Functional mode: the design's own constraints with sign-off's reference pin written in
         if design is not None:
             found, largest_design = compare(design, handoff, arguments.tolerance, "design")
             failures += found
             row["largest_design"] = largest_design
             overall = max(overall, largest_design)
-            print(f"  {len(design)} ports against the design's SDC, largest difference {largest_design:.4f} ps")
+            print(f"  {len(design)} ports against the design's SDC on sign-off's reference pin, "
+                  f"largest difference {largest_design:.4f} ps")
 
         report(failures)
         if failures:
