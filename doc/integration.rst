@@ -589,9 +589,13 @@ Both together, estimate          1.71%         2.10%          3%      ``make ir-
                                  (copy 6)      (copy 0)               12 copies
 ================================ ============= ============== ======= ==================================
 
-The derivative's flat timing misses on two kinds of path that the views do
-not show (``runs/flat_timing.rst``, ``tb/pending``): the scan paths from the
-top's lockup latches into each tile's ``scan_in``, which functional mode times
-on half a period (-17.7 ps), and three hold paths from ``rpt_ready`` (-0.5 ps).
-If your timing is flat, expect these. The register-file note of the
-derivative is ``doc/register_files_macs2.rst``.
+Timed flat, the derivative meets setup by 8.7 ps and hold by 4.5 ps
+(``runs/flat_timing.rst``), with two settings that the top's sign-off also
+uses. In functional mode the tiles' ``scan_in`` are held at 0: the paths from
+the top's lockup latches into them open on the falling edge and run through
+the tiles' hold buffers, and timed in functional mode they read -17.7 ps on
+half a period, though only scan shift uses them. Port budgets count from the
+mean clock arrival at the top's own registers: counted from the mean of every
+register, the tiles' too, three hold paths from ``rpt_ready`` read -0.5 ps.
+If your flat timing reads either way, expect these. The register-file note of
+the derivative is ``doc/register_files_macs2.rst``.

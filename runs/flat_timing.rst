@@ -27,6 +27,26 @@ others with ``FLAT_TILE_DIR`` and ``FLAT_TOP_DIR``. A session is redone only
 when the content of an input changes: the netlists and SPEFs of both levels,
 the top's DEF, the mode's constraints, the script or the list of libraries.
 
+Two parts of the session follow the top's sign-off rather than the helper's
+own reading of a flat netlist (both since the derivative's second attempt,
+section Full-rate derivative):
+
+* Port budgets count from the mean clock arrival at the top's own registers,
+  with the tiles' registers and the banks left out, as in the top's sign-off
+  and its hand-off constraints, where each tile is a block. The session reads
+  the mode's constraints up to the helper, takes the register nearest that
+  mean as the helper does, and reads the constraints whole with that pin
+  written in. The log names the pin (``reference pin: ...``). Before, the
+  helper counted every register of the session (113,376 in the derivative,
+  of which 8,820 are the top's own) and took another pin.
+* Functional mode holds each copy's ``scan_in`` at 0, as the top's sign-off
+  does (its ``[[inserted]]`` entry). With ``scan_en`` at 0 every scan flop
+  takes D, so ``scan_in`` reaches no register and no output: the tile's
+  equivalence proof shows it, with ``scan_en`` held at 0 and ``scan_in`` free
+  in the routed netlist against the RTL, which reads no ``scan_in``. The path
+  from the top's lockup latches into the tiles is a shift path, which the
+  shift sessions time.
+
 Each session writes ``build/flat/MODE_CORNER.rpt``. It begins with summary
 lines, then has a table with one row for each tile copy, and ends with the
 worst paths. The orientation of each copy is taken from the top's DEF (N is
@@ -239,10 +259,11 @@ Not checked
 * Coupling capacitance counts as grounded, and the coupling between the top's
   wires over a tile and the tile's own wires is in neither SPEF.
 * The typical corner, slew, capacitance and pulse-width limits.
-* The port budgets count from the mean clock arrival at every register that
-  the session sees, the tiles' too. That mean lies 4.2 ps later than the top's
-  own at the slow corner and 0.9 ps earlier at the fast one, so port paths
-  read a little differently from sign-off.
+* The top's mean clock arrival is taken over its rising-edge flops, as the
+  helper takes it in a router session; sign-off's own session counts its
+  lockup latches too (8,868 registers against 8,820 here), so the two may name
+  different pins. In the derivative the flat mean lies 6.1 ps earlier at the
+  slow corner than sign-off's register mean (606.2 against 612.3 ps).
 * Whether the delay of inputs that switch together belongs in the flat
   figures inside the tiles (section Against the flow's report).
 
@@ -262,7 +283,20 @@ Tile with 30 ps setup margin, top    -9.8 ps      +0.9 ps      +2,151.1 ps  +0.9
 without rebuilt logic
 Same tile, top without rebuilt       -17.7 ps     -0.5 ps      +2,143.2 ps  -0.5 ps
 logic or buffer removal
+Same layout, functional mode holds   +12.3 ps     -0.5 ps      +2,143.2 ps  -0.5 ps
+``scan_in`` as sign-off does
+Same layout, port budgets from the   +8.7 ps      +4.5 ps      +2,143.2 ps  +4.5 ps
+top's own registers
 ==================================== ============ ============ ============ ============
+
+The last three rows are one layout: the tile's final DEF hashes to
+``fd63975b02d6`` and the top's to ``84b99c393957`` (SHA-256, first 12
+digits), the layout that ``make flat-timing-macs2`` timed on 2026-12-22 from
+21:52 UTC. A trial between them that gave the top's hold repair 15 ps of
+margin in place of 10 was taken back without flat timing: the repair found
+1,504 ends under the margin, inserted 2,868 hold buffers and could not reach
+it, and the routed top's own report fell to +2.2 ps setup and -0.9 ps hold
+(from +0.7 and +6.4 ps).
 
 *Paths inside the tiles.* In the first run the 8 failing ends lay inside the
 tile copies, between ``u_control`` registers, with the same tile timing
@@ -293,9 +327,19 @@ in functional mode, while the tile pads its scan input for hold against a
 minimum input delay of 0 ps. The library's unconditional setup check on SI is
 timed whatever ``scan_en`` holds, so functional mode times a path that only
 shift mode uses. The routed top's own report, which times the tile by its
-view, reads +0.7 ps. No constraint was changed for it, and the miss is listed
-in ``tb/pending`` as ``flat_timing_macs2``.
+view, reads +0.7 ps. No constraint was changed for it then, and the miss was
+listed in ``tb/pending`` as ``flat_timing_macs2`` until the next run.
 
-*Hold.* The last top misses hold by 0.5 ps at three ends from ``rpt_ready``
-into ``report_packer.rpt_data``, whose input delay counts from the clock's
-mean arrival; the flow's own report of the routed top reads +6.4 ps.
+The scan-path misses came from a path that functional mode does not use: the
+top's sign-off holds the tiles' ``scan_in`` at 0 in that mode, and the flat
+session now does the same, with the tile's equivalence proof as its reason
+(section Running the check). Setup then read +12.3 ps.
+
+*Hold.* The same layout missed hold by 0.5 ps at three ends from ``rpt_ready``
+into ``report_packer.rpt_data``, while the routed top's own report read
++6.4 ps there. Those ends' input delay counted from the register that the
+helper took nearest the mean of all 113,376 registers of the session, the
+tiles' too; the top's sign-off and its hand-off constraints count from the
+mean of the top's own. Counted from the top's own registers, as now, the
+worst hold end is ``rst_n`` at +4.5 ps in both modes and the ``rpt_ready``
+ends meet.

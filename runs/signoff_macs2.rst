@@ -24,13 +24,15 @@ Floorplan, both levels         passed, 0 failed items each
 Routed layouts, both levels    passed, 0 of 12 items failed each
 Read nets (routed)             passed, longest 39.49 um
 IR-drop shares                 passed, worst 1.71% VDD and 2.10% VSS of 3%
-Flat timing                    missed, listed (``flat_timing_macs2``):
-                               setup -17.7 ps, hold -0.5 ps (``runs/flat_timing.rst``)
+Flat timing                    missed, listed then (``flat_timing_macs2``):
+                               setup -17.7 ps, hold -0.5 ps; passes since
+                               (``runs/flat_timing.rst``)
 Four-state reset               6 passed, both bad cases refused
 Scan shift                     3 passed, the cut chain refused
 Equivalence                    tile and top equal; the changed tile told apart
-Hand-off SDC                   missed, listed (``handoff_sdc_check_macs2``):
-                               1 of 12 sessions, 1.115 ps against 1 ps
+Hand-off SDC                   missed, listed then (``handoff_sdc_check_macs2``):
+                               1 of 12 sessions, 1.115 ps against 1 ps;
+                               passes since (below)
 ============================== =====================================================
 
 The sign-off figures that the README quotes (``runs/signoff.csv`` holds all):
@@ -51,8 +53,24 @@ Mutants, all / control           100 / 80%      93.3 / 90%
 
 The hand-off SDC of the top in functional mode at the slow corner agrees with
 the sign-off run to 0.001 ps at every port, but the check's own session of the
-design's SDC reads the ``rpt_data`` outputs 1.115 ps later. Both levels' other
-eleven sessions agree within 0.0002 ps. The cause was not found.
+design's SDC read the ``rpt_data`` outputs 1.115 ps later. Both levels' other
+eleven sessions agreed within 0.0002 ps.
+
+Cause, found later on the same layout: the check's session of the design's
+SDC is a plain timer session, where the helper cannot read the macros' LEF
+class and counts the banks' and tiles' clock pins into the register mean. It
+took ``normalizer.store_re[25]$_DFF_P_/CLK`` as its reference pin, where
+sign-off's session and the hand-off SDC take
+``spine.bay_cmd_op[15]$_DFF_P_/CLK`` (``build/handoff_macs2/sdc_check``, the
+session's log). The two pins' clock paths share different lengths of the tree
+with the ``rpt_data`` registers, so only those outputs moved. The session that
+resolves the hand-off SDC now also writes the functional constraints with
+sign-off's reference pin written in for the helper's
+(``MODE_CORNER.pinned.sdc``), and the check times that file in a session of
+its own and compares it with the hand-off SDC; the helper's own session stays
+as ``.helper.tsv``. On the same layout (``make -j 4
+handoff-sdc-check-macs2``, 2026-12-22 from 21:55 UTC) the ``rpt_data``
+outputs then agree within 0.0002 ps.
 
 Not checked: a clean-checkout run (release 1.1), and a hand-off view against
 its layout beyond what the sign-off command's corners check reads.
