@@ -32,6 +32,9 @@ rf_libs = $(shell MAKEFLAGS= $(MAKE) --no-print-directory -s -f $(FLOW_HOME)/Mak
 	DESIGN_CONFIG=$(RF_ROOT)/flow/ice_top/config.mk print-$(RF_LIB_LIST_$(1)) | sed 's/^[^:]*: //') \
 	$(RF_SRAM_LIBS)
 
+# Banks, whose clock pins the port budgets never count from, as the top's sign-off leaves them out
+RF_MACROS := fakeram_256x128 fakeram_256x64
+
 # Content stamp: rewritten only when the hash of the files or the settings changes
 define rf_stamp
 	$(shell mkdir -p $(@D))$(file >$@.settings,$(2))
@@ -45,12 +48,13 @@ rf_run = @start=$$(date +%s); \
 	FLAT_TILE_NETLIST=$(RF_TILE_DIR)/6_final.v FLAT_TILE_SPEF=$(RF_TILE_DIR)/6_final.spef \
 	FLAT_TOP_NETLIST=$(RF_TOP_DIR)/6_final.v FLAT_TOP_SPEF=$(RF_TOP_DIR)/6_final.spef \
 	FLAT_TOP_DEF=$(RF_TOP_DIR)/6_final.def FLAT_SDC=$(RF_SDC) FLAT_REPORT=$(2) \
+	FLAT_MODE=func FLAT_WORK=$(dir $(2)) FLAT_MACROS='$(RF_MACROS)' \
 	taskset -c $(RF_CPUS) $(call flat_session,$(RF_SCRIPT),$(2:.rpt=.log)); \
 	echo "$(notdir $(2)): $$(( $$(date +%s) - start )) s, log in $(2:.rpt=.log)"
 
 # Layout and constraints shared by the sessions
 $(RF_BUILD)/stamps/layout: FORCE
-	$(call rf_stamp,$(RF_LAYOUT) $(RF_SCRIPTS) $(RF_SDC) $(RF_SDC_HELPER) $(RF_ROOT)/tools/flat_tools.mk,$(RF_TILE_DIR) $(RF_TOP_DIR))
+	$(call rf_stamp,$(RF_LAYOUT) $(RF_SCRIPTS) $(RF_SDC) $(RF_SDC_HELPER) $(RF_ROOT)/tools/flat_tools.mk,$(RF_TILE_DIR) $(RF_TOP_DIR) $(RF_MACROS))
 
 # One session for each corner
 define rf_session_rules
