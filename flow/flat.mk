@@ -19,9 +19,9 @@ FLAT_REPORTS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(
 FLAT_LAYOUT = $(addprefix $(FLAT_TILE_DIR)/,6_final.v 6_final.spef) \
 	$(addprefix $(FLAT_TOP_DIR)/,6_final.v 6_final.spef 6_final.def)
 
-# Constraints of each mode, and the helper of the sign-off command that they source
+# Constraints of each mode, and the sign-off command's SDC procedures that they source
 flat_sdc = $(FLAT_ROOT)/flow/constraints/ice_top_$(1).sdc
-FLAT_SDC_HELPER := /opt/signoff/sdc.tcl
+FLAT_SDC_PROCS := /opt/signoff/sdc.tcl
 
 # Banks, whose clock pins the port budgets never count from, as the top's sign-off leaves them out
 FLAT_MACROS := fakeram_256x128 fakeram_256x64
@@ -60,7 +60,7 @@ $(FLAT_BUILD)/stamps/layout: FORCE
 # One session for each mode and corner, since several corners in one session mix their delays
 define flat_session_rules
 $(FLAT_BUILD)/stamps/$(1)_$(2): $(FLAT_BUILD)/stamps/layout FORCE
-	$$(call flat_stamp,$$< $(call flat_sdc,$(1)) $(FLAT_SDC_HELPER),$$(call flat_libs,$(2)))
+	$$(call flat_stamp,$$< $(call flat_sdc,$(1)) $(FLAT_SDC_PROCS),$$(call flat_libs,$(2)))
 
 $(FLAT_BUILD)/$(1)_$(2).rpt: $(FLAT_BUILD)/stamps/$(1)_$(2)
 	@echo "flat timing: $(1) mode at the $(2) corner"

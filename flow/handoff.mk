@@ -42,7 +42,7 @@ $(HANDOFF_TOP_VIEWS) &: $(call pnr_results,$(HANDOFF_LAYOUT_ice_top))/6_final.de
 	done
 
 # Copy the layout, netlist, parasitics and constraints of each level. The design's own
-# constraints keep their helper and serve only beside the sign-off command.
+# constraints keep their SDC procedures and serve only beside the sign-off command.
 define handoff_level
 $(HANDOFF_DIR)/$(1)/$(1).gds: $(call pnr_results,$(HANDOFF_LAYOUT_$(1)))/6_final.gds
 	mkdir -p $$(@D) && cp $$< $$@

@@ -23,7 +23,7 @@ HANDOFF_SDC_MACROS ?= fakeram_256x128 fakeram_256x64 ice_tile
 
 HANDOFF_SDC_SCRIPT := $(HANDOFF_SDC_ROOT)/scripts/handoff_sdc.tcl
 HANDOFF_SDC_CHECKER := $(HANDOFF_SDC_ROOT)/scripts/handoff_sdc_check.py
-HANDOFF_SDC_HELPER := /opt/signoff/sdc.tcl
+HANDOFF_SDC_PROCS := /opt/signoff/sdc.tcl
 HANDOFF_SDC_LEVELS := ice_tile ice_top
 HANDOFF_SDC_MODES := func shift
 HANDOFF_SDC_CORNERS := slow typical fast
@@ -103,20 +103,20 @@ handoff_sdc_session = @mkdir -p $(HANDOFF_SDC_CHECK) $(HANDOFF_SDC_OUT) $(dir $(
 
 # One session of a level and corner on the functional constraints measures the reference pin
 # and writes the hand-off SDC of both modes, then one session a mode times that SDC alone.
-# The first session's own port slacks (STEM.helper.tsv) count from the pin that the helper
+# The first session's own port slacks (STEM.plain.tsv) count from the pin that at_mean_arrival
 # takes in a plain session, which counts the macros' clock pins into the register mean,
 # unlike sign-off's; so it also writes the functional constraints with sign-off's reference
 # pin written in (STEM.pinned.sdc), and a session of their own gives STEM.design.tsv.
 define handoff_sdc_corner_rules
 $(HANDOFF_SDC_CHECK)/stamps/$(1)_$(2): $(call handoff_sdc_netlist,$(1)) $(call handoff_sdc_spef,$(1),$(2)) FORCE
 	$$(call handoff_sdc_stamp,$(call handoff_sdc_netlist,$(1)) $(call handoff_sdc_spef,$(1),$(2)) \
-	  $(foreach mode,$(HANDOFF_SDC_MODES),$(call handoff_sdc_design,$(1),$(mode))) $(HANDOFF_SDC_HELPER) $(HANDOFF_SDC_SCRIPT) \
+	  $(foreach mode,$(HANDOFF_SDC_MODES),$(call handoff_sdc_design,$(1),$(mode))) $(HANDOFF_SDC_PROCS) $(HANDOFF_SDC_SCRIPT) \
 	  $$(filter-out $(FLOW_HOME)/%,$$(call handoff_sdc_libs,$(1),$(2))),$$(call handoff_sdc_libs,$(1),$(2)) $(HANDOFF_SDC_MACROS))
 
-$(foreach mode,$(HANDOFF_SDC_MODES),$(HANDOFF_SDC_OUT)/$(1)_$(mode)_$(2).sdc) $(HANDOFF_SDC_CHECK)/$(1)_func_$(2).helper.tsv \
+$(foreach mode,$(HANDOFF_SDC_MODES),$(HANDOFF_SDC_OUT)/$(1)_$(mode)_$(2).sdc) $(HANDOFF_SDC_CHECK)/$(1)_func_$(2).plain.tsv \
   $(HANDOFF_SDC_CHECK)/$(1)_func_$(2).pinned.sdc &: $(HANDOFF_SDC_CHECK)/stamps/$(1)_$(2)
 	@echo "hand-off SDC: $(1) at the $(2) corner"
-	$$(call handoff_sdc_session,$(1),$(2),$(call handoff_sdc_design,$(1),func),$(HANDOFF_SDC_CHECK)/$(1)_func_$(2).helper,\
+	$$(call handoff_sdc_session,$(1),$(2),$(call handoff_sdc_design,$(1),func),$(HANDOFF_SDC_CHECK)/$(1)_func_$(2).plain,\
 	  HANDOFF_RESOLVE='$(foreach mode,$(HANDOFF_SDC_MODES),$(call handoff_sdc_design,$(1),$(mode)) $(HANDOFF_SDC_OUT)/$(1)_$(mode)_$(2).sdc)' \
 	  HANDOFF_PINNED=$(HANDOFF_SDC_CHECK)/$(1)_func_$(2).pinned.sdc)
 
@@ -165,7 +165,7 @@ HANDOFF_SDC_BAD_NAME := ice_tile_func_slow
 
 handoff-sdc-bad: $(call handoff_sdc_netlist,ice_tile) $(call handoff_sdc_spef,ice_tile,slow)
 	@mkdir -p $(HANDOFF_SDC_BAD)
-	$(call handoff_sdc_session,ice_tile,slow,$(call handoff_sdc_design,ice_tile,func),$(HANDOFF_SDC_BAD)/$(HANDOFF_SDC_BAD_NAME).helper,\
+	$(call handoff_sdc_session,ice_tile,slow,$(call handoff_sdc_design,ice_tile,func),$(HANDOFF_SDC_BAD)/$(HANDOFF_SDC_BAD_NAME).plain,\
 	  HANDOFF_RESOLVE='$(call handoff_sdc_design,ice_tile,func) $(HANDOFF_SDC_BAD)/$(HANDOFF_SDC_BAD_NAME).sdc' HANDOFF_SHIFT=5 \
 	  HANDOFF_PINNED=$(HANDOFF_SDC_BAD)/$(HANDOFF_SDC_BAD_NAME).pinned.sdc)
 	$(call handoff_sdc_session,ice_tile,slow,$(HANDOFF_SDC_BAD)/$(HANDOFF_SDC_BAD_NAME).pinned.sdc,$(HANDOFF_SDC_BAD)/$(HANDOFF_SDC_BAD_NAME).design)

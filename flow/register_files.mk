@@ -20,7 +20,7 @@ RF_REPORTS := $(foreach corner,$(RF_CORNERS),$(RF_BUILD)/func_$(corner).rpt)
 RF_LAYOUT = $(addprefix $(RF_TILE_DIR)/,6_final.v 6_final.spef 6_final.def) \
 	$(addprefix $(RF_TOP_DIR)/,6_final.v 6_final.spef 6_final.def)
 RF_SDC := $(RF_ROOT)/flow/constraints/ice_top_func.sdc
-RF_SDC_HELPER := /opt/signoff/sdc.tcl
+RF_SDC_PROCS := /opt/signoff/sdc.tcl
 RF_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
@@ -54,7 +54,7 @@ rf_run = @start=$$(date +%s); \
 
 # Layout and constraints shared by the sessions
 $(RF_BUILD)/stamps/layout: FORCE
-	$(call rf_stamp,$(RF_LAYOUT) $(RF_SCRIPTS) $(RF_SDC) $(RF_SDC_HELPER) $(RF_ROOT)/tools/flat_tools.mk,$(RF_TILE_DIR) $(RF_TOP_DIR) $(RF_MACROS))
+	$(call rf_stamp,$(RF_LAYOUT) $(RF_SCRIPTS) $(RF_SDC) $(RF_SDC_PROCS) $(RF_ROOT)/tools/flat_tools.mk,$(RF_TILE_DIR) $(RF_TOP_DIR) $(RF_MACROS))
 
 # One session for each corner
 define rf_session_rules

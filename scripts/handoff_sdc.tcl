@@ -88,7 +88,7 @@ proc words {command} {
 }
 
 # Write one design SDC again with its port delays counted from the clock edge, or with
-# pin set, counted from that reference pin as the helper would name it
+# pin set, counted from that reference pin as at_mean_arrival would name it
 proc resolve {design target clock label against header {pin ""}} {
   set source [open $design]
   set lines [split [read $source] "\n"]
@@ -102,7 +102,7 @@ proc resolve {design target clock label against header {pin ""}} {
     puts $out "# $line"
   }
   set variables {}
-  set helper ""
+  set procedure_var ""
   set resolved 0
   set command ""
   foreach line $lines {
@@ -119,7 +119,7 @@ proc resolve {design target clock label against header {pin ""}} {
     }
     set parts [words $text]
 
-    # Drop the helper and take in the other variables
+    # Drop the SDC procedures and take in the other variables
     if {[lindex $parts 0] eq "source" && [file tail [lindex $parts end]] eq "sdc.tcl"} {
       puts $out "# Propagate the clock, which the resolved delays assume"
       puts $out "set_propagated_clock \[all_clocks\]"
@@ -128,7 +128,7 @@ proc resolve {design target clock label against header {pin ""}} {
     if {[lindex $parts 0] eq "set" && [llength $parts] == 3} {
       lassign $parts - name value
       if {[string match {\[at_mean_arrival *\]} $value]} {
-        set helper $name
+        set procedure_var $name
       } else {
         dict set variables $name $value
       }
@@ -139,7 +139,7 @@ proc resolve {design target clock label against header {pin ""}} {
     set plain {}
     set referenced 0
     foreach part $parts {
-      if {$helper ne "" && $part eq "{*}\$$helper"} {
+      if {$procedure_var ne "" && $part eq "{*}\$$procedure_var"} {
         set referenced 1
         lappend plain -clock $clock
         if {$pin ne ""} {
@@ -163,7 +163,7 @@ proc resolve {design target clock label against header {pin ""}} {
     }
     if {$referenced} {
       if {$verb ni {set_input_delay set_output_delay}} {
-        error "line '$text': the helper's words in $verb"
+        error "line '$text': the procedure's words in $verb"
       }
       foreach option {-clock_fall -reference_pin -network_latency_included -source_latency_included -rise -fall} {
         if {$option in [lrange $plain 3 end]} {
@@ -194,14 +194,14 @@ proc resolve {design target clock label against header {pin ""}} {
   }
   close $out
   if {!$resolved} {
-    error "no port delay of $design counted from the helper"
+    error "no port delay of $design counted from at_mean_arrival"
   }
   file rename -force $target.new $target
   puts "hand-off constraints: $target, $resolved port delays against $label"
 }
 
 # Register clock pin nearest the mean arrival of the rising-edge registers, and that mean.
-# The helper leaves the macros out only where it can read their LEF class, which a plain
+# at_mean_arrival leaves the macros out only where it can read their LEF class, which a plain
 # session cannot, so the macros are named here.
 proc nearest_register {clock macros} {
   set pins [dict get [::clock_arrival::latencies $macros] $clock]
@@ -222,13 +222,13 @@ proc nearest_register {clock macros} {
 if {[info exists ::env(HANDOFF_RESOLVE)]} {
   set chosen [array names ::clock_arrival::chosen]
   if {[llength $chosen] != 1} {
-    error "expected one reference pin of the helper, found [llength $chosen]: $chosen"
+    error "expected one reference pin of at_mean_arrival, found [llength $chosen]: $chosen"
   }
-  regexp {^([^,]+),(.*)$} [lindex $chosen 0] -> clock helper_label
+  regexp {^([^,]+),(.*)$} [lindex $chosen 0] -> clock procedure_label
   set macros [expr {[info exists ::env(HANDOFF_MACROS)] ? $::env(HANDOFF_MACROS) : {}}]
   lassign [nearest_register $clock $macros] reference label mean registers
   lassign [clock_arrival $reference $clock] early late
-  puts "reference of the helper in this session: $helper_label"
+  puts "reference of at_mean_arrival in this session: $procedure_label"
   puts "registers without the macros ($macros): $registers"
   set shift [expr {[info exists ::env(HANDOFF_SHIFT)] ? $::env(HANDOFF_SHIFT) : 0.0}]
   puts "reference $label: early [format %.4f $early] ps, late [format %.4f $late] ps, register mean [format %.4f $mean] ps"
@@ -257,8 +257,8 @@ if {[info exists ::env(HANDOFF_RESOLVE)]} {
     resolve $design $target $clock $label $against $header
   }
 
-  # The functional constraints with the helper's reference pin written in: the same pin
-  # that sign-off's session takes, which a plain session cannot choose, since the helper
+  # The functional constraints with at_mean_arrival's reference pin written in: the same pin
+  # that sign-off's session takes, which a plain session cannot choose, since at_mean_arrival
   # leaves the macros out only where it reads their LEF class. The check times it against
   # the hand-off SDC.
   if {[info exists ::env(HANDOFF_PINNED)]} {
@@ -266,7 +266,7 @@ if {[info exists ::env(HANDOFF_RESOLVE)]} {
       "Generated by scripts/handoff_sdc.tcl from [project_path $::env(HANDOFF_SDC)], do not edit" \
       "Netlist [file tail $::env(HANDOFF_NETLIST)] sha256 $netlist_hash" \
       "Port delays count from the reference pin $label, nearest the register mean with the macros left out,\
-        as the helper takes it in sign-off's session. For the check only, never hand this file off."]
+        as at_mean_arrival takes it in sign-off's session. For the check only, never hand this file off."]
     resolve $::env(HANDOFF_SDC) $::env(HANDOFF_PINNED) $clock $label $against $header $label
   }
 }

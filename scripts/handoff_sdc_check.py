@@ -9,7 +9,7 @@ import sys
 
 SIGNOFF_CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
 CHECKS = ("setup", "hold")
-HELPER_WORDS = ("source", "$", "at_mean_arrival", "mean_clock_arrival", "-reference_pin", "clock_arrival")
+PROCEDURE_WORDS = ("source", "$", "at_mean_arrival", "mean_clock_arrival", "-reference_pin", "clock_arrival")
 
 
 class Unreadable(Exception):
@@ -81,7 +81,7 @@ def read_header(path):
             facts["arrival"] = tuple(float(value) for value in found.groups())
         if line.startswith("#") or not line.strip():
             continue
-        for word in HELPER_WORDS:
+        for word in PROCEDURE_WORDS:
             if word in line:
                 problems.append(f"{path}:{number}: '{word}' in '{line}'")
         if re.match(r"set_(input|output)_delay ", line):

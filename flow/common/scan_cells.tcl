@@ -1,4 +1,4 @@
-# Scan cells and chain helpers
+# Scan cells and chain procedures
 
 # Return the scan flop of the same drive and threshold that replaces a plain
 # flop, or NULL. Only the flops with QN have a twin, which keeps the polarity.

@@ -70,18 +70,18 @@ if {[llength $unannotated]} {
 #
 # Port budgets count from the mean clock arrival at the top's own registers, as in the
 # top's sign-off and its hand-off constraints, where each tile is a macro and the banks are
-# left out. Here the helper would count the tiles' registers too, and take another pin. So
-# the constraints are read first up to the helper, the register nearest the top's own mean
-# is taken as the helper takes it, and the constraints are then read whole with that pin
-# written in for the helper's. The parasitics are read again after, since a load set once
+# left out. Here at_mean_arrival would count the tiles' registers too, and take another pin.
+# So the constraints are read first up to the procedures' source line, the register nearest
+# the top's own mean is taken as at_mean_arrival takes it, and the constraints are then read
+# whole with that pin written in. The parasitics are read again after, since a load set once
 # the first arrival was asked for is otherwise timed on the reduced nets of the first read.
 set ::clock_tree_built 1
 set stream [open $::env(FLAT_SDC)]
 set lines [split [read $stream] "\n"]
 close $stream
-set helper_line [lsearch -all -regexp $lines {^\s*set\s+outside\s+\[at_mean_arrival\s+clk\]\s*$}]
+set budget_line [lsearch -all -regexp $lines {^\s*set\s+outside\s+\[at_mean_arrival\s+clk\]\s*$}]
 set source_line [lsearch -all -regexp $lines {^\s*source\s+\S+/sdc\.tcl\s*$}]
-if {[llength $helper_line] != 1 || [llength $source_line] != 1 || $source_line > $helper_line} {
+if {[llength $budget_line] != 1 || [llength $source_line] != 1 || $source_line > $budget_line} {
   error "$::env(FLAT_SDC): expected one 'source .../sdc.tcl' and after it one 'set outside \[at_mean_arrival clk\]'"
 }
 set clock_sdc [file join $::env(FLAT_WORK) [file tail $::env(FLAT_SDC)].clock]
@@ -92,7 +92,7 @@ read_sdc $clock_sdc
 set_propagated_clock [all_clocks]
 uplevel #0 [lindex $lines $source_line]
 if {[info commands ::clock_arrival::sinks] eq ""} {
-  error "the helper gives this timer no ::clock_arrival::sinks, which the reference pin is taken from"
+  error "the SDC procedures give this timer no ::clock_arrival::sinks, which the reference pin is taken from"
 }
 set arrivals [::clock_arrival::sinks clk]
 if {[dict size $arrivals] != 1} {
@@ -124,7 +124,7 @@ puts "reference pin: $reference_name, nearest the mean [format %.2f $mean] ps of
   [dict size $top_pins] registers, of [dict size [lindex $arrivals 1]] in the session"
 set pinned_sdc [file join $::env(FLAT_WORK) [file tail $::env(FLAT_SDC)].pinned]
 set stream [open $pinned_sdc w]
-puts $stream [join [lreplace $lines $helper_line $helper_line \
+puts $stream [join [lreplace $lines $budget_line $budget_line \
   "set outside \[list -clock clk -reference_pin \[get_pins {$pattern}\]\]"] "\n"]
 close $stream
 read_sdc $pinned_sdc
