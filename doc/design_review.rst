@@ -118,9 +118,9 @@ These findings were raised on the layouts, records and scripts of commit
      - The hold buffers came from the router padding ends that already met the 10 ps margin, not from the tile's views or a late clock. The top's hold repair now acts only at ends that miss the margin: 1,095 hold buffers instead of 2,966.
      - ``runs/hold_repair.rst``: sign-off setup of the tile-to-adder paths from +35.9 to +87.6 ps, flat timing from +40.5 to +88.0 ps, with hold at +26.5 and +26.2 ps
    * - DR-14
-     - The constraints source the sign-off command's SDC helper by its machine path, so an integrator's timer cannot read the hand-off SDC.
+     - The constraints source the sign-off command's SDC procedures by their machine path, so an integrator's timer cannot read the hand-off SDC.
      - medium
-     - ``make handoff`` writes a self-contained SDC for each level, mode and corner, with every port delay resolved to a plain number against ``clk`` from the arrival at the helper's reference register (late for ``-max``, early for ``-min``), on the sign-off command's own extraction, which is handed off with it. Shift mode takes the functional reference, as sign-off does. The design's own constraints stay as they are.
+     - ``make handoff`` writes a self-contained SDC for each level, mode and corner, with every port delay resolved to a plain number against ``clk`` from the arrival at the procedures' reference register (late for ``-max``, early for ``-min``), on the sign-off command's own extraction, which is handed off with it. Shift mode takes the functional reference, as sign-off does. The design's own constraints stay as they are.
      - ``make handoff-sdc-check`` (``runs/handoff_sdc.rst``): every output port and every timed input port of both levels, both modes and three corners within 1 ps of the sign-off run's slack, the largest difference 0.001 ps. ``make handoff-sdc-bad`` refuses an SDC whose arrival is 5 ps off
    * - DR-15
      - ``.ci/run`` said that it installed what the checks use, and installed nothing.
@@ -157,7 +157,7 @@ the same RTL beside release 1.0.
      - A flow change made for the derivative in a shared hook re-places release 1.0, whose released views then no longer match what make builds.
      - medium
      - Derivative-only settings live in ``flow/ice_tile_macs2/config.mk`` and ``flow/ice_top_macs2/config.mk``. Shared hooks take new settings whose defaults give release 1.0's commands unchanged (``make -n`` compared before and after each change).
-     - The SHA-256 of release 1.0's final DEF and GDS from a clean make against those of its reference build (README, section Full-rate derivative and release 1.1: identical for a clean build of ``188adac`` and the CI clone of ``5027cd8``)
+     - The SHA-256 of release 1.0's final DEF and GDS from a clean make against those of its reference build (README, section Release 1.1: identical for a clean build of ``188adac``, the CI clone of ``5027cd8`` and the release 1.1 run of ``34841dc``, which also gave release 1.0's configuration SIGNOFF PASS at both levels, ``runs/make_signoff.rst``)
    * - DV-4
      - The plan said MACS is never overridden from outside, but the derivative sets ICE_MACS = 2 in its design file.
      - low

@@ -39,7 +39,7 @@ File                            Content
 ``LEVEL_MODE_CORNER.sdc``       Self-contained constraints of each mode (``func``, ``shift``) and
                                 corner, six for each level
 ``LEVEL_func_design.sdc``,      The design's own constraints, which source the sign-off command's
-``LEVEL_shift_design.sdc``      SDC helper and serve only beside that command
+``LEVEL_shift_design.sdc``      SDC procedures and serve only beside that command
 =============================== ===============================================================
 
 The timing models are written from the routed layout with propagated clocks
@@ -57,9 +57,9 @@ Hand-off constraints
 ~~~~~~~~~~~~~~~~~~~~
 
 The design's constraints count every port delay from the mean clock arrival
-at the level's own registers. The sign-off command's helper
+at the level's own registers. The sign-off command's SDC procedures
 (``at_mean_arrival``) measures that arrival in the timing session and names
-a reference register near the mean, so a timer without the helper cannot read
+a reference register near the mean, so a timer without those procedures cannot read
 them. ``LEVEL_MODE_CORNER.sdc`` gives the same budgets as plain numbers
 against ``-clock clk``, resolved at the reference register's clock arrival
 at that corner:
@@ -74,7 +74,7 @@ Output ``-min``  budget - early arrival
 ================ ===============================================
 
 Every other line of the design's constraints is kept as written, and the
-helper gives way to ``set_propagated_clock [all_clocks]``. The header of each
+procedures give way to ``set_propagated_clock [all_clocks]``. The header of each
 file names the reference register, its early and late arrivals, the mean
 register arrival and the SHA-256 of the netlist and SPEF that the delays were
 resolved on. The scan shift files use the functional reference, as the
@@ -466,7 +466,7 @@ Hooks of both levels, in ``flow/common/``:
 =============================== ====================================================================
 File                            What it does
 =============================== ====================================================================
-``scan_cells.tcl``              Helpers: scan twin of a flop, chain wiring, port bits
+``scan_cells.tcl``              Procedures: scan twin of a flop, chain wiring, port bits
 ``scan_swap.tcl``               Replaces every flop by its scan twin after the floorplan
 ``scan_stitch.tcl``             Stitches the tile's chains by location after global placement
 ``post_place.tcl``              Setup repair with ideal clocks after placement, then legalizes
@@ -512,7 +512,7 @@ File                            What it does
 ``config.mk``                   Layout settings: libraries with the SRAMs and tile views, layers,
                                 hooks, repair margins
 ``plan.tcl``                    Plan margins: tile channel, column grid, bank room, end margins
-``bays.tcl``                    Helpers: tile numbers, bays from west to east, banks of a tile
+``bays.tcl``                    Procedures: tile numbers, bays from west to east, banks of a tile
 ``outline.tcl``                 Derives the die from the tile and bank sizes
 ``macros.tcl``                  Places the tiles in two rows about the spine and the banks in bays
 ``regions.tcl``                 Regions for the stream and report units and each bay's logic

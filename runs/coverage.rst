@@ -453,20 +453,16 @@ run A caught in the release's ``reset_slot``, also fail the new one.
 What is open
 ~~~~~~~~~~~~
 
-The new cases are not part of the derivative's sign-off yet. The bench picks
-its folder with ``+cases=``, which only a run's plusargs can give (Top-level
-testbench, section Running a case). The derivative's runs are the
-twelve of ``tb/runs.txt``, the most the bench may have, and that list is
-locked. The case files cannot take the release's place either, because the
-release runs the same cases at MACS = 1. Two ways remain for the lead, and
-neither was taken here.
-
-- An ``[[extra_bench]]`` in ``signoff/ice_top_macs2.toml`` as in run E. It
-  counts for coverage and mutants but not at a release, where the mutant
-  figures stay those of run A, still above both bars.
-- Derivative runs of ``reset_slot`` and ``empty_subbands`` with
-  ``+cases=tests/cases_macs2`` in ``designs/ice_top_macs2.json``, which departs
-  from the locked run list.
+The bench picks its folder with ``+cases=``, which only a run's plusargs can
+give (Top-level testbench, section Running a case). The derivative's runs are
+the twelve of ``tb/runs.txt``, the most the bench may have, and that list is
+locked; the case files cannot take the release's place either, because the
+release runs the same cases at MACS = 1. The two new cases therefore run as an
+``[[extra_bench]]`` in ``signoff/ice_top_macs2.toml``, as in run E. The
+sign-off command counts an extra bench for coverage and mutants but not at a
+release, where the mutant figures would be those of the locked runs alone, as
+in run A (28 of 30 and 18 of 20 in run E against 27 of 30 and 17 of 20 in run
+A, both above the bars).
 
 The latency of 819 cycles is measured on the RTL, as at MACS = 1, and a change
 of the RTL's timing makes ``empty_subbands`` of ``tests/cases_macs2`` fail on a
@@ -474,5 +470,7 @@ correct design. The cut window of ``reset_slot`` depends on the timing the same
 way.
 
 Not run here are the gate-level simulation, the tile's own mutant check, and a
-whole sign-off run of either configuration. Survivors 17, 29, 95 and 103 rest
+whole sign-off run of either configuration; the whole runs of the derivative
+came later (``runs/signoff_macs2.rst``, ``runs/make_signoff.rst``) and ran the
+extra bench beside the twelve runs. Survivors 17, 29, 95 and 103 rest
 on the reasoning above and the monitor, and no proof by the sign-off command.

@@ -27,17 +27,17 @@ others with ``FLAT_TILE_DIR`` and ``FLAT_TOP_DIR``. A session is redone only
 when the content of an input changes: the netlists and SPEFs of both levels,
 the top's DEF, the mode's constraints, the script or the list of libraries.
 
-Two parts of the session follow the top's sign-off rather than the helper's
+Two parts of the session follow the top's sign-off rather than the SDC procedures'
 own reading of a flat netlist (both since the derivative's second attempt,
 section Full-rate derivative):
 
 * Port budgets count from the mean clock arrival at the top's own registers,
   with the tiles' registers and the banks left out, as in the top's sign-off
   and its hand-off constraints, where each tile is a block. The session reads
-  the mode's constraints up to the helper, takes the register nearest that
-  mean as the helper does, and reads the constraints whole with that pin
-  written in. The log names the pin (``reference pin: ...``). Before, the
-  helper counted every register of the session (113,376 in the derivative,
+  the mode's constraints up to the SDC procedures, takes the register nearest
+  that mean as ``at_mean_arrival`` does, and reads the constraints whole with that pin
+  written in. The log names the pin (``reference pin: ...``). Before,
+  ``at_mean_arrival`` counted every register of the session (113,376 in the derivative,
   of which 8,820 are the top's own) and took another pin.
 * Functional mode holds each copy's ``scan_in`` at 0, as the top's sign-off
   does (its ``[[inserted]]`` entry). With ``scan_en`` at 0 every scan flop
@@ -260,7 +260,7 @@ Not checked
   wires over a tile and the tile's own wires is in neither SPEF.
 * The typical corner, slew, capacitance and pulse-width limits.
 * The top's mean clock arrival is taken over its rising-edge flops, as the
-  helper takes it in a router session; sign-off's own session counts its
+  procedures take it in a router session; sign-off's own session counts its
   lockup latches too (8,868 registers against 8,820 here), so the two may name
   different pins. In the derivative the flat mean lies 6.1 ps earlier at the
   slow corner than sign-off's register mean (606.2 against 612.3 ps).
@@ -338,7 +338,7 @@ session now does the same, with the tile's equivalence proof as its reason
 *Hold.* The same layout missed hold by 0.5 ps at three ends from ``rpt_ready``
 into ``report_packer.rpt_data``, while the routed top's own report read
 +6.4 ps there. Those ends' input delay counted from the register that the
-helper took nearest the mean of all 113,376 registers of the session, the
+procedures took nearest the mean of all 113,376 registers of the session, the
 tiles' too; the top's sign-off and its hand-off constraints count from the
 mean of the top's own. Counted from the top's own registers, as now, the
 worst hold end is ``rst_n`` at +4.5 ps in both modes and the ``rpt_ready``

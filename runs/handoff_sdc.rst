@@ -3,10 +3,10 @@ Hand-off constraints
 
 The design's constraints of ``ice_tile`` and ``ice_top`` count every port
 budget from the mean clock arrival at the level's registers. They source the
-sign-off command's helper, and once the tree is built its ``at_mean_arrival``
+sign-off command's SDC procedures, and once the tree is built its ``at_mean_arrival``
 adds ``-reference_pin`` and one register clock pin to every
 ``set_input_delay`` and ``set_output_delay``. An integrator's timer cannot
-source that helper. The hand-off SDC of a level, mode and corner gives those
+source those procedures. The hand-off SDC of a level, mode and corner gives those
 delays as plain numbers against ``clk`` and keeps every other line of the
 design's SDC. Each hand-off SDC fits one layout and one extraction, which its
 header names by SHA-256.
@@ -33,13 +33,13 @@ on its way to the reference pin, which is 16 ps on the tile at the slow
 corner.
 
 The reference pin is the rising-edge register clock pin whose arrival, midway
-between early and late, is nearest the mean of the registers. The helper
+between early and late, is nearest the mean of the registers. The procedure
 leaves the macros out where it can read their LEF class, which it can in
 sign-off's session and cannot in a plain ``sta`` session. On the top, the
 plain session counts the clock pins of the 12 tiles and 24 banks as well
 (8,904 pins against 8,868), and its pick moves to another register with a mean
 0.23 ps lower at the slow corner. The script therefore measures the reference
-itself with the helper's own procedures, leaving out the cells named in
+itself with the sign-off command's own procedures, leaving out the cells named in
 ``HANDOFF_SDC_MACROS`` (``fakeram_256x128``, ``fakeram_256x64``, ``ice_tile``).
 
 Sign-off times its own export of the layout (``layout/final.v``) with its own
@@ -89,7 +89,7 @@ File                         Content
 ============================ ==================================================
 ``LEVEL_MODE_CORNER.sdc``    hand-off SDC, six for each level
 ``LEVEL_CORNER.spef``        sign-off's extraction (slow, typical, fast)
-``LEVEL_MODE_design.sdc``    the design's own SDC, which needs the helper
+``LEVEL_MODE_design.sdc``    the design's own SDC, which needs the SDC procedures
 ============================ ==================================================
 
 The router's ``6_final.spef`` is no longer handed off. Sign-off's export
@@ -126,7 +126,7 @@ The check compares, for each level, mode and corner:
 
 It fails on a difference over 1 ps, a path on one side only, a missing run
 folder or file, an unparsed or truncated table, or a hand-off SDC that still
-holds the helper. It also fails where the run's ``parasitics/CORNER.spef``,
+holds the SDC procedures. It also fails where the run's ``parasitics/CORNER.spef``,
 the SPEF that the hand-off SDC was resolved on and the one that the check
 session read differ in SHA-256. Each extraction writes its date into the
 ``*DATE`` line, so that line is left out of the hash.
@@ -202,7 +202,7 @@ In functional mode the hand-off SDC was also compared with the design's SDC in
 a plain session on the same netlist and SPEF, over the setup and hold slack of
 every port. The tile differed by 0.0001 ps at most. The top differed by
 0.476 ps (slow), 0.296 ps (typical) and 0.462 ps (fast), because the plain
-session's helper counts the macros and picks another reference pin, as
+session's ``at_mean_arrival`` counts the macros and picks another reference pin, as
 described above. ``make -f flow/handoff_sdc.mk handoff-sdc-check`` ended with
 ``PASS: 12 sessions``. The 6 resolving sessions took 170 to 223 s and the 12
 checking sessions 124 to 184 s of their own time, three at a time on cores 12
@@ -245,7 +245,7 @@ whole sign-off runs of both levels:
 
 Against the sign-off runs the largest difference was 0.0010 ps, in shift
 mode. The closing line's 0.764 ps is the comparison with the design's SDC in
-a plain session at the top, whose helper picks another reference pin, as
+a plain session at the top, whose ``at_mean_arrival`` picks another reference pin, as
 above. It came nearer the tolerance than on the earlier layout (0.476 ps), so
 a change of the top's layout can take that comparison over 1 ps without any
 fault in the hand-off files.

@@ -57,7 +57,7 @@ design's SDC read the ``rpt_data`` outputs 1.115 ps later. Both levels' other
 eleven sessions agreed within 0.0002 ps.
 
 Cause, found later on the same layout: the check's session of the design's
-SDC is a plain timer session, where the helper cannot read the macros' LEF
+SDC is a plain timer session, where ``at_mean_arrival`` cannot read the macros' LEF
 class and counts the banks' and tiles' clock pins into the register mean. It
 took ``normalizer.store_re[25]$_DFF_P_/CLK`` as its reference pin, where
 sign-off's session and the hand-off SDC take
@@ -65,10 +65,10 @@ sign-off's session and the hand-off SDC take
 session's log). The two pins' clock paths share different lengths of the tree
 with the ``rpt_data`` registers, so only those outputs moved. The session that
 resolves the hand-off SDC now also writes the functional constraints with
-sign-off's reference pin written in for the helper's
+sign-off's reference pin written in
 (``MODE_CORNER.pinned.sdc``), and the check times that file in a session of
-its own and compares it with the hand-off SDC; the helper's own session stays
-as ``.helper.tsv``. On the same layout (``make -j 4
+its own and compares it with the hand-off SDC; the plain session's own slacks stay
+as ``.plain.tsv``. On the same layout (``make -j 4
 handoff-sdc-check-macs2``, 2026-12-22 from 21:55 UTC) the ``rpt_data``
 outputs then agree within 0.0002 ps.
 
