@@ -187,8 +187,23 @@ Commit      Beside it                     Time        Closing line
                                                       ``flat_timing_macs2`` listed misses
 ``b352347`` nothing                       16.7 min    ``ci: 44 passed, 0 failed``, with the
                                                       same two listed misses
+``56551c9`` the derivative's top sign-off 21.8 min    ``ci: 44 passed, 0 failed``, with
+            of the release 1.1 run on                 ``place_slack_top`` the one listed miss
+            cores 8 to 14
 =========== ============================= =========== ==========================================
 
 The aim of 30 minutes holds with four levels: 16.7 minutes on an otherwise
 idle machine (1,004 s), and 18.4 minutes with a sign-off run holding half of
 the cores, against 13.8 minutes for release 1.0 alone.
+
+The clone of ``56551c9`` ran ``bash .ci/run`` with an empty ``HOME`` after
+flat timing and the hand-off check had been given the top's own register
+mean and functional mode (``runs/flat_timing.rst``). Its closing lines:
+
+.. code-block:: text
+
+   place_slack: ok: worst setup slack 10.8 ps (total 0 ps) against at least -34 ps
+   own check flat_timing_macs2: passed
+   own checks: listed misses: place_slack_top
+   ci: 44 passed, 0 failed
+   exit 0 after 1308 s

@@ -7,8 +7,84 @@ views, runs the sign-off command on the tile and then on the top with
 started from a fresh clone of the repository, with ``build/`` a link to an
 empty folder outside it.
 
-Release run
------------
+Release 1.1 run
+---------------
+
+Commit ``34841dc`` ran from one clean clone, with ``build/`` a link to an
+empty folder, on 2026-12-22 and 2026-12-23 (UTC), in three make commands:
+
+================================================= ============= ==================================
+Command                                           Cores         Ran (UTC), result
+================================================= ============= ==================================
+``make signoff`` (release 1.0's configuration)    0 to 7        23:54 to 01:18 exit 0, 83.7 min
+``make handoff-macs2 check-vt-macs2``             8 to 14       23:54 to 00:20 exit 0, 25.5 min
+``make signoff-macs2``                            8 to 14       01:06 to 02:35 exit 0, 89.8 min
+================================================= ============= ==================================
+
+The second command built the derivative's levels, views and extraction beside
+the first; the third started once the first command's sign-off run of
+``ice_top`` had ended, so that one whole sign-off run ran at a time, and found
+every layout built. Each command pinned its flows, sessions and sign-off runs
+to its cores through the Makefile's ``*_CPUS`` variables; the thread counts
+are the Makefile's own (``-j 8`` for each sign-off run). The sign-off's lock
+check reads the locked limits' reference copy beside the checkout, which was
+in reach, and passed in all four runs.
+
+.. code-block:: text
+
+   SIGNOFF PASS ice_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS ice_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS ice_tile_macs2: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS ice_top_macs2: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every own check of both configurations passed, each bad case failed as it
+should, and both register-file notes were written (their only change is the
+commit that they name):
+
+================================= ============================ ============================
+Own check                         Release 1.0's configuration  Derivative
+================================= ============================ ============================
+Floorplan, both levels            0 failed items each          0 failed items each
+Routed layouts, both levels       0 of 12 items failed each    0 of 12 items failed each
+Read nets (routed)                passed                       passed
+IR-drop shares, worst copy        1.88% VDD, 2.10% VSS         1.71% VDD, 2.10% VSS
+Flat timing, setup / hold         +5.0 / +7.2 ps               +8.7 / +4.5 ps
+Four-state reset                  6 passed                     6 passed
+Scan shift                        3 passed                     3 passed
+Equivalence                       both levels equal            both levels equal
+Hand-off SDC, largest difference  0.0010 ps over 12 sessions   0.0010 ps over 12 sessions
+================================= ============================ ============================
+
+The sign-off figures are those of the earlier runs of the same layouts, to
+the digit: tile +23.3 / +6.8 ps and top +17.0 / +8.4 ps for release 1.0's
+configuration, tile +44.2 / +3.1 ps and top +4.4 / +5.6 ps for the
+derivative, so ``runs/signoff.csv`` did not change. The derivative's tile
+draw left four control mutants (16 of 20 caught), which the README lists.
+
+Release 1.0's layout came out as released: final DEF ``5a108bc2ae9d`` and
+``54be2cce9cd8``, GDS without its dates ``f1355eb5a31a`` and ``85005d718117``
+(tile and top, SHA-256, first 12 digits, ``scripts/gds_hash.py``). The
+derivative's came out as the layout that its flat-timing and hand-off fixes
+were judged on: final DEF ``fd63975b02d6`` and ``84b99c393957``.
+
+Stopped run, commit ``1728a28``
+-------------------------------
+
+The first attempt ran commit ``1728a28`` from a clean clone from 22:18 UTC on
+2026-12-22, in the same arrangement. Release 1.0's layout was identical to the
+release's (same hashes as above), both its sign-off runs passed (26 and 28
+checks, with the lock check not applicable: the locked limits' reference copy
+was out of reach of that checkout; ``signoff run --only lock`` then passed on
+both levels there), and every own check passed. ``make signoff`` then failed
+at the register-file note: its timing sessions source the layout reader that
+the flat-timing change of that commit had given new settings, and they did
+not pass them (``can't read "::env(FLAT_WORK)"``). The derivative's tile
+signed off (SIGNOFF PASS, 27 passed), and its top's run was stopped at 23:53
+UTC, once the fix (``34841dc``) was in, to run the release again from a clean
+clone of the fixed commit.
+
+Release 1.0 run
+---------------
 
 Commit ``188adac`` ran on 2026-12-22 from 02:48 to 04:39 UTC, 6,637 s
 (110.6 minutes), and ended with exit status 0. The flows, the hand-off views

@@ -72,5 +72,8 @@ as ``.plain.tsv``. On the same layout (``make -j 4
 handoff-sdc-check-macs2``, 2026-12-22 from 21:55 UTC) the ``rpt_data``
 outputs then agree within 0.0002 ps.
 
-Not checked: a clean-checkout run (release 1.1), and a hand-off view against
+The clean-checkout run of release 1.1 (``runs/make_signoff.rst``) gave both
+levels the same verdicts and figures, and every own check passed there.
+
+Not checked: a hand-off view against
 its layout beyond what the sign-off command's corners check reads.
