@@ -267,3 +267,8 @@ top's extraction stamp was written again once with its files in another
 order. In both cases the stamp was brought to the content that the extraction
 had run on and the extracted files were touched, so that make would not
 extract again.
+
+After the scripts' wording change of ``41e7869`` (names of the SDC procedures
+and the plain session's file stem only), ``make handoff-sdc-check-macs2`` on
+the derivative's layout passed again: 12 sessions, largest difference
+0.0010 ps.
