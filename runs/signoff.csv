@@ -17,18 +17,18 @@ ice_tile,wire_length_um,211820
 ice_tile_macs2,bench_cycles,19347
 ice_tile_macs2,bench_element_cycles,22
 ice_tile_macs2,bench_report_latency_cycles,4230
-ice_tile_macs2,cell_area_um2,6477.35
-ice_tile_macs2,core_area_um2,8378.13
-ice_tile_macs2,die_area_um2,8581.2
+ice_tile_macs2,cell_area_um2,6364.91
+ice_tile_macs2,core_area_um2,8245.51
+ice_tile_macs2,die_area_um2,8446.95
 ice_tile_macs2,excepted_endpoints,0
 ice_tile_macs2,exceptions,2
-ice_tile_macs2,hold_slack_ns,0.003121
+ice_tile_macs2,hold_slack_ns,0.007497
 ice_tile_macs2,period_ns,0.678168
-ice_tile_macs2,power_mw,21.4457
-ice_tile_macs2,setup_slack_ns,0.044213
-ice_tile_macs2,synth_cells,32551
-ice_tile_macs2,timed_endpoints,35216
-ice_tile_macs2,wire_length_um,284786
+ice_tile_macs2,power_mw,19.4443
+ice_tile_macs2,setup_slack_ns,0.023854
+ice_tile_macs2,synth_cells,31317
+ice_tile_macs2,timed_endpoints,35646
+ice_tile_macs2,wire_length_um,293630
 ice_top,bench_cycles,34318
 ice_top,bench_element_cycles,44
 ice_top,bench_report_latency_cycles,7011
@@ -47,15 +47,15 @@ ice_top,wire_length_um,1.11681e+06
 ice_top_macs2,bench_cycles,19347
 ice_top_macs2,bench_element_cycles,22
 ice_top_macs2,bench_report_latency_cycles,4230
-ice_top_macs2,cell_area_um2,6914.33
-ice_top_macs2,core_area_um2,189433
-ice_top_macs2,die_area_um2,189433
+ice_top_macs2,cell_area_um2,6917.7
+ice_top_macs2,core_area_um2,187277
+ice_top_macs2,die_area_um2,187277
 ice_top_macs2,excepted_endpoints,0
 ice_top_macs2,exceptions,2
-ice_top_macs2,hold_slack_ns,0.005559
+ice_top_macs2,hold_slack_ns,0.000885
 ice_top_macs2,period_ns,0.678168
-ice_top_macs2,power_mw,436.726
-ice_top_macs2,setup_slack_ns,0.004375
-ice_top_macs2,synth_cells,32197
+ice_top_macs2,power_mw,418.366
+ice_top_macs2,setup_slack_ns,0.019213
+ice_top_macs2,synth_cells,32058
 ice_top_macs2,timed_endpoints,49470
-ice_top_macs2,wire_length_um,1.18638e+06
+ice_top_macs2,wire_length_um,1.16717e+06
