@@ -157,7 +157,7 @@ the same RTL beside release 1.0.
      - A flow change made for the derivative in a shared hook re-places release 1.0, whose released views then no longer match what make builds.
      - medium
      - Derivative-only settings live in ``flow/ice_tile_macs2/config.mk`` and ``flow/ice_top_macs2/config.mk``. Shared hooks take new settings whose defaults give release 1.0's commands unchanged (``make -n`` compared before and after each change).
-     - The SHA-256 of release 1.0's final DEF and GDS from a clean make against those of its reference build (README, section Release 1.1: identical for a clean build of ``188adac``, the CI clone of ``5027cd8`` and the release 1.1 run of ``34841dc``, which also gave release 1.0's configuration SIGNOFF PASS at both levels, ``runs/make_signoff.rst``)
+     - The SHA-256 of release 1.0's final DEF and GDS from a clean make against those of its reference build (README, section Release 1.1: identical for a clean build of ``188adac``, the CI clone of ``5027cd8``, the release 1.1 run of ``34841dc`` and the release 1.2 run of ``088e022``, the last two of which also gave release 1.0's configuration SIGNOFF PASS at both levels, ``runs/make_signoff.rst``)
    * - DV-4
      - The plan said MACS is never overridden from outside, but the derivative sets ICE_MACS = 2 in its design file.
      - low
@@ -188,12 +188,12 @@ area recovery.
      - Timed flat, the same path inside a tile copy read +25.1 ps in one copy and -8.1 ps in another, and the derivative's tile kept 30 ps of setup margin for a gap that nobody had explained.
      - medium
      - The flat session's timer added its own delay for gate inputs that switch together, following each copy's tied ``tile_index``, which sign-off's timer does not add. The flat sessions time without it, and the derivative's tile gives back its 30 ps margin.
-     - The flat check's sessions with the tied index swept over the tile alone and the delay removed in turn (``runs/flat_timing.rst``, section Paths inside the tiles), and the flat check of the recovered derivative, whose tile has no setup margin (``make flat-timing-macs2-check``: +12.9 ps setup, +3.8 ps hold, ``runs/power.rst``)
+     - The flat check's sessions with the tied index swept over the tile alone and the delay removed in turn (``runs/flat_timing.rst``, section Paths inside the tiles), and the flat check of the recovered derivative, whose tile has no setup margin (``make flat-timing-macs2-check`` in the release 1.2 run: +12.9 ps setup, +3.8 ps hold, ``runs/make_signoff.rst``)
    * - RV-2
      - The derivative tile's mutant survivors 97, 103, 104 and 108 had no case, and the analysis of three of them was that of MACS = 1.
      - medium
      - Each was built into its own copy of the RTL and run on the twelve runs, the derivative's two cases and a reset sweep over the post-slot sequence, with a monitor of the mutated logic. All four are unreachable at MACS = 2, each for a stated reason, so no case was added.
-     - ``runs/coverage.rst``, section Survivors of the derivative tile, and the mutant check of the recovered tile's whole sign-off run (16 of 20 control mutants, the same four surviving)
+     - ``runs/coverage.rst``, section Survivors of the derivative tile, and the mutant check of the recovered tile's sign-off in the release 1.2 run (16 of 20 control mutants, the same four surviving)
    * - RV-3
      - The flat session's port reference left out the top's lockup latches and lay 6.1 ps before sign-off's mean.
      - low

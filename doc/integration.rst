@@ -551,10 +551,12 @@ takes one element every 22 cycles, every other subcarrier of the carrier.
 Its module names, ports, clock, modes and pin order are those of release
 1.0, and you integrate it in the same way. ``make handoff-macs2`` writes its
 views into ``build/handoff_macs2/LEVEL/`` with the file names of the section
-Hand-off views. The figures below come from ``make signoff-macs2`` on commit
-``a2f0bd9`` (sign-off runs ``build/signoff/ice_tile_macs2`` and
-``build/signoff/ice_top_macs2``, both SIGNOFF PASS), unless a row names
-another run.
+Hand-off views. The figures below come from the release 1.2 run of ``make
+signoff-macs2`` on commit ``088e022`` (``runs/make_signoff.rst``; sign-off runs
+``build/signoff/ice_tile_macs2`` and ``build/signoff/ice_top_macs2``, both
+SIGNOFF PASS), unless a row names another run. Release 1.2 recovered the
+derivative's power: its tile gates the clocks of its enabled registers, and
+its outline shrank with its cell area (``runs/power.rst``).
 
 =================================== ============================ ============================
 Figure                              Release 1.0 (MACS = 1)       Derivative (MACS = 2)
@@ -563,39 +565,55 @@ Element time                        44 cycles                    22 cycles
 Elements a 0.5 ms slot              16,756 (every third          22,932 (every other
                                     subcarrier)                  subcarrier), 68% busy
 Report latency (``workload``)       7,011 cycles                 4,230 cycles
-Tile outline                        100.44 x 67.5 um             113.508 x 75.6 um
-Block outline                       652.968 x 243.0 um, 2.69:1   730.836 x 259.2 um, 2.82:1
-West pins, span (y)                 114.88 to 127.20 um          123.02 to 135.31 um
-East pins, span (y)                 118.78 to 123.30 um          126.93 to 131.41 um
-Routed setup / hold, top sign-off   +17.0 / +8.4 ps              +4.4 / +5.6 ps
-Tile's clock latency (SS)           see section Clock            219.5 ps, skew 51.6 ps
-Top's clock latency (SS)            see section Clock            612.3 ps, skew 56.1 ps
-Power, ``workload`` at TT           370.0 mW                     436.7 mW
-One tile's power                    16.06 mW                     21.45 mW
+Tile outline                        100.44 x 67.5 um             112.536 x 75.06 um
+Block outline                       652.968 x 243.0 um, 2.69:1   725.544 x 258.12 um, 2.81:1
+West pins, span (y)                 114.88 to 127.20 um          122.45 to 134.74 um
+East pins, span (y)                 118.78 to 123.30 um          126.40 to 130.86 um
+Routed setup / hold, top sign-off   +17.0 / +8.4 ps              +19.2 / +0.9 ps
+Tile's clock latency (SS)           see section Clock            252.0 ps, skew 55.1 ps
+Top's clock latency (SS)            see section Clock            630.9 ps, skew 65.7 ps
+Power, ``workload`` at TT           370.0 mW                     418.4 mW
+One tile's power                    16.06 mW                     19.44 mW
 =================================== ============================ ============================
 
 The pins keep their order and layers and move with the spine centre, which is
-at y = 129.6 um. The clock is the same 1,474.56 MHz ``clk`` with its tree
-from the spine centre. Power counts the twelve tiles at the tile run's
-21.45 mW and the SRAMs at their Liberty power plus 2 mW each (147.2 mW for
-the 24). The static drop keeps the shares of release 1.0 at 0.7 V:
+at y = 129.06 um. The clock is the same 1,474.56 MHz ``clk`` with its tree
+from the spine centre. In the derivative's top, each leaf of the tree that
+clocks the top's registers drives them through two more BUFx4, so that they
+are clocked in step with the tiles' registers behind the tiles' gated trees.
+Power counts the twelve tiles at the tile run's 19.44 mW (233.3 mW), the SRAMs
+at their Liberty power plus 2 mW each (147.2 mW for the 24) and the top's own
+cells (37.9 mW, 15.3 mW of it in the clock tree). Release 1.1's derivative
+took 436.7 mW, with 21.45 mW a tile.
+
+The top's worst hold end, +0.9 ps at the fast corner, is the path from the
+``rst_n`` port into the unpacker's bank-free flags. It is timed with the
+input's minimum delay of 0 ps from the mean clock arrival at the top's
+registers (``doc/constraints.rst``, section Port budgets), so a reset driven
+by a register that your clock reaches earlier than that mean eats into it.
+
+The static drop keeps the shares of release 1.0 at 0.7 V:
 
 ================================ ============= ============== ======= ==================================
 Drop                             VDD           VSS            Limit   Run
 ================================ ============= ============== ======= ==================================
-Tile alone                       0.69%         0.65%          1%      ``ice_tile_macs2`` sign-off
-Top, estimate                    1.40%         1.45%          2%      ``ice_top_macs2`` sign-off
-Both together, estimate          1.71%         2.10%          3%      ``make ir-share-macs2``, worst of
+Tile alone                       0.58%         0.62%          1%      ``ice_tile_macs2`` sign-off
+Top, estimate                    1.31%         1.37%          2%      ``ice_top_macs2`` sign-off
+Both together, estimate          1.67%         1.72%          3%      ``make ir-share-macs2``, worst of
                                  (copy 6)      (copy 0)               12 copies
 ================================ ============= ============== ======= ==================================
 
-Timed flat, the derivative meets setup by 8.7 ps and hold by 4.5 ps
-(``runs/flat_timing.rst``), with two settings that the top's sign-off also
+Timed flat, the derivative meets setup by 12.9 ps and hold by 3.8 ps
+(``make flat-timing-macs2-check`` in the release 1.2 run,
+``runs/flat_timing.rst``), with two settings that the top's sign-off also
 uses. In functional mode the tiles' ``scan_in`` are held at 0: the paths from
 the top's lockup latches into them open on the falling edge and run through
-the tiles' hold buffers, and timed in functional mode they read -17.7 ps on
-half a period, though only scan shift uses them. Port budgets count from the
-mean clock arrival at the top's own registers: counted from the mean of every
+the tiles' hold buffers, and on the layout of commit ``a2f0bd9``, timed in functional
+mode, they read -17.7 ps on half a period, though only scan shift uses them.
+Port budgets count from sign-off's reference among the top's registers and
+lockup latches: on that layout, counted from the mean of every
 register, the tiles' too, three hold paths from ``rpt_ready`` read -0.5 ps.
-If your flat timing reads either way, expect these. The register-file note of
-the derivative is ``doc/register_files_macs2.rst``.
+If your flat timing reads either way, expect such paths. The flat sessions
+time without the timer's extra delay for gate inputs that switch together,
+which sign-off's timer does not add either (``runs/flat_timing.rst``). The
+register-file note of the derivative is ``doc/register_files_macs2.rst``.

@@ -7,6 +7,69 @@ views, runs the sign-off command on the tile and then on the top with
 started from a fresh clone of the repository, with ``build/`` a link to an
 empty folder outside it.
 
+Release 1.2 run
+---------------
+
+Commit ``088e022`` ran from one clean clone, with ``build/`` a link to an
+empty folder, on 2026-12-23 (UTC), in the arrangement of the release 1.1
+run:
+
+================================================= ============= ==================================
+Command                                           Cores         Ran (UTC), result
+================================================= ============= ==================================
+``make signoff`` (release 1.0's configuration)    0 to 7        08:37 to 10:04 exit 0, 86.6 min
+``make handoff-macs2 check-vt-macs2``             8 to 14       08:37 to 09:04 exit 0, 27.3 min
+``make signoff-macs2``                            8 to 14       09:52 to 11:10 exit 0, 77.9 min
+================================================= ============= ==================================
+
+The third command started once the first command's sign-off run of
+``ice_top`` had ended, so that one whole sign-off run ran at a time. Each
+command ran with an empty ``HOME`` and pinned its flows, sessions and sign-off
+runs to its cores through the Makefile's ``*_CPUS`` variables, with the
+Makefile's own thread counts. The lock check passed in all four runs.
+
+.. code-block:: text
+
+   SIGNOFF PASS ice_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS ice_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS ice_tile_macs2: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS ice_top_macs2: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every own check of both configurations passed, each bad case failed as it
+should (the four-state reset's two unreset cases, the broken scan chain and
+the changed gate in each configuration), and both register-file notes were
+written:
+
+================================= ============================ ============================
+Own check                         Release 1.0's configuration  Derivative
+================================= ============================ ============================
+Floorplan, both levels            0 failed items each          0 failed items each
+Routed layouts, both levels       0 of 12 items failed each    0 of 12 items failed each
+Read nets (routed)                passed                       passed
+SLVT share, tile / top (routed)   8.5% / 16.4%                 10.1% / 16.4%
+IR-drop shares, worst copy        1.88% VDD, 2.10% VSS         1.67% VDD, 1.72% VSS
+Flat timing, setup / hold         +15.5 / +7.2 ps              +12.9 / +3.8 ps
+Four-state reset                  6 passed                     6 passed
+Scan shift                        3 passed                     3 passed
+Equivalence                       both levels equal            both levels equal
+Hand-off SDC, largest difference  0.0010 ps over 12 sessions   0.0010 ps over 12 sessions
+================================= ============================ ============================
+
+Release 1.0's sign-off figures are those of the release 1.1 run to the digit
+(tile +23.3 / +6.8 ps, top +17.0 / +8.4 ps, 370.0 mW), so its rows of
+``runs/signoff.csv`` did not change. The derivative's runs recorded the
+recovered figures there: tile 19.444 mW, 6,364.9 um2 of cells, 8,447.0 um2 of
+die, +23.9 / +7.5 ps; top 418.4 mW, +19.2 / +0.9 ps. The derivative's tile
+draw left the four control mutants of release 1.1 (16 of 20 caught) and the
+top's draw four (93.3% of all, 90% of control), which the README lists.
+
+Release 1.0's layout came out as released: final DEF ``5a108bc2ae9d`` and
+``54be2cce9cd8``, GDS without its dates ``f1355eb5a31a`` and ``85005d718117``
+(tile and top, ``make release-hashes``). The derivative's came out as the
+layout that its recovery was judged on in the working build: final DEF
+``8927c36d46e6`` (tile) and ``51ce53fb8fb4`` (top), GDS without its dates
+``07261bcc02f2`` and ``66ada786410d``.
+
 Stopped run, commit ``af2a9a2``
 -------------------------------
 

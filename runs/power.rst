@@ -313,5 +313,61 @@ failed two:
 The tile's GDS had been written again after its own sign-off run (a trial of
 a tree option rebuilt the tile's stages to the same DEF, ``8927c36d46e6``), so
 no run of the tile had judged that file, and the top's power then counted no
-tile. The top's own power and the derivative's total at the workload are
-therefore not measured yet; they come with the release run.
+tile. The release 1.2 run measured the top's power (below).
+
+The top's power in the release 1.2 run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release 1.2 run (``runs/make_signoff.rst``, commit ``088e022``) signed off
+the same top (DEF ``51ce53fb8fb4``) at 418.4 mW, setup +19.2 ps and hold
++0.9 ps. ``make power-breakdown-macs2`` on that run's instance table gives:
+
+.. code-block:: text
+
+   ice_top_macs2: power at the sign-off workload, the top's own cells and banks (mW)
+   Group             Internal Switching   Leakage     Total   Share
+   registers           15.757     0.388    0.0139    16.159   11.8%
+   clock tree           8.280     6.970    0.0033    15.253   11.1%
+   hold buffers         0.276     0.214    0.0020     0.493    0.4%
+   repair buffers       0.775     3.519    0.0430     4.337    3.2%
+   logic                0.477     1.092    0.0415     1.611    1.2%
+   macros              95.289     0.801    3.0936    99.183   72.4%
+   all                120.853    12.984    3.1973   137.034  100.0%
+
+   ice_top_macs2: cells and area by kind
+   registers           8868     3261.6
+   clock tree          2427      273.7
+   hold buffers        3175      258.0
+   repair buffers     11809      874.0
+   logic              23250     2250.4
+   without taps       49565     6917.7 (and 36 macros)
+
+   ice_top_macs2: standard cells by Vt
+   LVT      11085   22.4%     1458.1
+   RVT      30299   61.2%     4691.2
+   SLVT      8145   16.4%      768.4
+
+=============================================== ============== ==============
+Top (sign-off, workload at TT)                  Release 1.1    Release 1.2
+=============================================== ============== ==============
+Power of the top                                436.7 mW       418.4 mW
+Twelve tiles at the tile run's power            257.4 mW       233.3 mW
+24 banks (Liberty power plus 2 mW each)         147.2 mW       147.2 mW
+Top's own cells                                 32.2 mW        37.9 mW
+of which the clock tree                         9.17 mW        15.25 mW
+Top's cells (taps left out) / their area        48,850 /       49,565 /
+                                                6,914.3 um2    6,917.7 um2
+SLVT share (routed)                             18.0%          16.4%
+Setup at SS / hold at FF                        +4.4 / +5.6 ps +19.2 / +0.9 ps
+Cells of every level (placed)                   422,719        407,772
+=============================================== ============== ==============
+
+The derivative's power at the workload falls by 18.4 mW (4.2%): the twelve
+tiles save 24.0 mW, and the top's own cells take 5.7 mW more, nearly all in
+the clock tree, whose 1,472 delay buffers (two behind each of 736 leaves) and
+their nets add 6.1 mW. That delay is the price of keeping the top's
+registers in step with the gated tile's longer tree (section The derivative's
+top); without it the top held 30.7% SLVT and failed the SLVT check. A tree
+that balanced the top's registers against the tiles' own insertion delay
+would need fewer stages; the tree builder does not do that, and the README
+lists it as open.
