@@ -193,6 +193,10 @@ Commit      Beside it                     Time        Closing line
 ``5a11c37`` the recovered derivative      22.2 min    ``ci: 44 passed, 0 failed``, with
             top's whole sign-off on                   ``place_slack_top`` the one listed miss;
             cores 8 to 14                             derivative top placed at +7.0 ps
+``04811a8`` nothing (release 1.2          15.0 min    ``ci: 44 passed, 0 failed``, with
+            declared)                                 ``place_slack_top`` the one listed miss;
+                                                      derivative top placed at +7.0 ps, flat
+                                                      +15.5 / +7.2 and +12.9 / +3.8 ps
 =========== ============================= =========== ==========================================
 
 The aim of 30 minutes holds with four levels: 16.7 minutes on an otherwise
