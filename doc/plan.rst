@@ -340,32 +340,35 @@ Outline of the full-rate derivative
 The derivative (MACS = 2) takes its outlines from the same scripts and its own
 synthesis, 31,317 cells in the tile with the clock gates that its synthesis
 adds. The tile's outline script counts every flop as the scan flop that
-replaces it and sizes the core at 70.8% with its tap cells, and placement,
-setup repair and the read-net buffers then bring the placed tile to 73.8%.
-The top keeps release 1.0's spine and end margins, and its columns widen
-with the tile.
+replaces it and sizes the core at 70.0% with its tap cells, which leaves room
+for the spare cells (section Spare cells). Placement, setup repair, the
+read-net buffers and the spares then bring the placed tile to 73.8%. The top
+keeps release 1.0's spine and end margins, and its columns widen with the
+tile.
 
 =============================== ============= ===========================================
 Figure                          Value         Derivation
 =============================== ============= ===========================================
 Tile cells with scan flops      5,781.6 um2   synthesized cells, flops as scan flops
-Tile rows                       274           even, core about 2:3 at 70.8% with taps
-Tile core                       111.456 x     8,245.5 um2, whole sites
-                                73.98 um
-Tile die                        112.536 x     core plus 0.54 um each side, 8,447.0 um2,
-                                75.06 um      1.50:1
-Placed tile utilization         73.8%         6,081.8 um2 of cells and taps in the core
-Column pitch                    120.528 um    tile 112.536 um plus at most 8 um, on the grid
-Die width                       725.544 um    2 x 5.184 + 5 x 120.528 + 112.536
-Die height                      258.12 um     2 x 75.06 + 108.0
-Aspect                          2.81:1        725.544 / 258.12
+Tile rows                       276           even, core about 2:3 at 70.0% with taps
+Tile core                       111.942 x     8,341.9 um2, whole sites
+                                74.52 um
+Tile die                        113.022 x     core plus 0.54 um each side, 8,544.5 um2,
+                                75.6 um       1.50:1
+Placed tile utilization         73.8%         6,154.0 um2 of cells, spares and taps in the
+                                              core
+Column pitch                    120.96 um     tile 113.022 um plus at most 8 um, on the grid
+Die width                       728.19 um     2 x 5.184 + 5 x 120.96 + 113.022
+Die height                      259.2 um      2 x 75.6 + 108.0
+Aspect                          2.81:1        728.19 / 259.2
 =============================== ============= ===========================================
 
-The tile lies 1.6% under the specification's ceiling of 8,582 um2, release
+The tile lies 0.4% under the specification's ceiling of 8,582 um2, release
 1.1's outline of 113.508 x 75.6 um, which the derivative may shrink but never
 grow. All 664 signal pins stand on the spine-facing long edge. The floorplan
 check measures every figure of the table on the placed layouts (make
-pnr-check-macs2).
+pnr-check-macs2). Release 1.2's tile, without spares, was 112.536 x 75.06 um
+at 70.8%.
 
 Four read ports need more wiring than two, so the derivative's register-file
 regions are less dense: 0.75 for the sample file and 0.80 for the accumulator
@@ -393,6 +396,74 @@ placement: four in each tile, and sixteen at the top, each through three tile
 chains and part of the top's flip-flops. Clock gates take ``scan_en`` on their
 test enable. In shift mode ``scan_en`` is 1 by case analysis and the clock runs
 at 5 ns.
+
+Spare cells
+-----------
+
+Both levels of the full-rate derivative hold spare cells, so that a fix after
+tape-out can be made in metal alone. They are placed in clusters on a regular
+grid, each cluster the mix that a typical control fix needs:
+
+==================== ===== ==========================================================
+Cell                 Count Use
+==================== ===== ==========================================================
+``INVx1``            2     inversion, and the select of the multiplexer
+``NAND2x1``          1     AND and OR terms
+``NOR2x1``           1     AND and OR terms
+``AOI21x1``          1     and-or terms with their inversion
+``OAI21x1``          1     or-and terms with their inversion
+``AO22x1``           1     2-to-1 multiplexer with one inverter, since the kit has no
+                           multiplexer cell
+``BUFx2``            1     delay for a hold fix, a short net
+``BUFx4``            1     a longer net, or a heavier load
+``SDFHx1`` (RVT)     2     a new register or pipeline stage
+``TIELOx1``          1     holds every spare input low
+==================== ===== ==========================================================
+
+The gates are LVT like the bulk of the logic, and the flops are the scan flop
+that every register of the design uses. A cluster is 12 cells and 1.575 um2.
+
+============================ ======================= =======================
+Figure                       Tile                    Top
+============================ ======================= =======================
+Grid                         8 x 5 over the core     14 x 3 over the spine
+Clusters, cells              40, 480                 42, 504
+Share of the level's cells   1.22% of 39,498         1.02% of 49,543
+Share of the cell area       0.98%                   0.93%
+Farthest point from a        18 um (15.0 um)         55 um (53.3 um)
+cluster, limit (routed)
+============================ ======================= =======================
+
+A grid point of the top that falls on a bank moves sideways past the bank's
+nearer edge. The distances are Manhattan, from every point of the tile's core
+or of the spine outside the banks to the centre of the nearest cluster, as
+``make spare-list-macs2`` measures them on the routed layouts.
+
+The clusters are dropped after global placement, once the scan chains are
+stitched, and detailed placement legalizes them with the rest. A cluster that
+falls in a register-file region joins that region's group, because legalizing
+moves every other cell out of it. After detailed placement the spares are held
+in place (FIRM), since the repairs after the clock tree place cells again and
+had moved whole clusters by up to 16 um. Each cluster's tie-low cell drives
+every spare input, and every spare output stays open. The gates and the tie
+cells are dont_touch, so no repair sizes, buffers or removes them.
+
+The spare flops are not dont_touch, because the tree builder stops on a
+dont_touch sink. Their clock pins are on the level's clock net before the tree
+is built, so the tree clocks them like every other register, ungated. D, SI
+and SE are tied low, so they hold 0 in every mode. They join no scan chain,
+because they are made after the chains are stitched, and the scan check
+(``tests/scan``) counts a flop named ``spare_*`` with its output open and D,
+SI and SE on a tie-low net as a spare and every other scan flop as a chain
+member. The equivalence proofs compare the outputs and the registers that the
+RTL has. A spare flop reaches no output, and a spare gate drives nothing, so
+neither enters a proof.
+
+Spares count as cells everywhere: in the cell counts and area, in power, and
+in the placed utilization. To keep the tile near 72%, its outline is sized at
+70.0% in place of 70.8%, which gives a die of 113.022 x 75.6 um (8,544.5 um2,
+1.49:1) under the specification's ceiling of 8,582 um2. The placed tile is at
+73.8%.
 
 Power
 -----

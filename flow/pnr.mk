@@ -84,7 +84,7 @@ pnr_import_inputs = $(PNR_NETLIST_$(1)) $(call pnr_sdc_files,$(1)) $(PNR_COMMON)
 pnr_floorplan_inputs = $(call pnr_results,$(1))/1_synth.odb $(call pnr_results,$(1))/1_synth.sdc $(call pnr_level_tcl,$(1)) \
 	$(PNR_COMMON) $(call pnr_configs,$(1)) $(if $(call is_top,$(1)),$(call pnr_tile_views,$(1)))
 pnr_place_inputs = $(call pnr_results,$(1))/2_floorplan.odb $(call pnr_level_tcl,$(1)) $(PNR_COMMON) \
-	$(call pnr_configs,$(1))
+	$(call pnr_configs,$(1)) $(if $(findstring macs2,$(1)),$(addprefix $(PNR_ROOT)/flow/common/,spare_cells.tcl spare_fix.tcl))
 
 # Stages of one level: netlist import, floorplan with grid and scan flops, placement with chains.
 # The import drops parameter values on instances, which the netlist reader refuses; the

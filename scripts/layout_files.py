@@ -345,7 +345,8 @@ def read_config(path):
     then overrides line by line."""
     settings = {}
     with open(path) as stream:
-        for line in stream:
+        text = stream.read().replace("\\\n", " ")
+        for line in text.splitlines():
             included = re.match(r"^\s*include\s+.*?(\w+)/config\.mk\s*$", line)
             if included:
                 sibling = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(path))),

@@ -34,6 +34,10 @@ proc centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+proc centre_of_box {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 proc pin_x {bterm} {
   set box [$bterm getBBox]
   return [expr {([$box xMin] + [$box xMax]) / 2}]

@@ -46,12 +46,38 @@ for {set slice 0} {$slice < $chains} {incr slice} {
     set path [group_by_gate $path]
   }
 
+  # Where the level asks for it, end the chain on the flop nearest its scan_out pin outside
+  # the named units. A register-file flop there puts the port on one of the file's read nets.
+  if {[info exists ::env(SCAN_END_OUTSIDE)]} {
+    set outside "^([join $::env(SCAN_END_OUTSIDE) |])\\."
+    lassign [centre_of_box [[lindex $scan_outs $chain] getBBox]] port_x port_y
+    set best -1
+    set best_distance 0
+    foreach flop $path index [lsearch -all $path *] {
+      if {[regexp $outside [$flop getName]]} {
+        continue
+      }
+      lassign [centre $flop] x y
+      set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+      if {$best < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+    }
+    if {$best >= 0} {
+      set path [concat [lreplace $path $best $best] [list [lindex $path $best]]]
+    }
+  }
+
   # Wire scan_in, then each QN to the next SI, then the last QN to scan_out
   set elements [lmap flop $path {list $flop SI QN}]
   connect_chain $block [port_net $block [lindex $scan_ins $chain]] $elements [lindex $scan_outs $chain]
   lappend lengths [llength $path]
 }
 utl::report "scan stitch: $chains chains of [join $lengths {, }] flops"
+if {[info exists ::env(SCAN_END_OUTSIDE)]} {
+  utl::report "scan stitch: each chain ends outside $::env(SCAN_END_OUTSIDE)"
+}
 if {[info exists ::env(SCAN_GROUP_BY_GATE)] && $::env(SCAN_GROUP_BY_GATE)} {
   utl::report "scan stitch: flops grouped by clock gate in each chain"
 }

@@ -39,9 +39,19 @@ proc buffer_loads {loads place} {
   set dbu [$block getDbUnitsPerMicron]
   set pins [lmap iterm $loads {sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
   lassign $place x y
+
+  # Lift dont_touch from a scan_out port buffer among the loads while the buffer goes in,
+  # since the insertion refuses it. A chain can end on a file flop.
+  set held [lsearch -all -inline [lmap iterm $loads {expr {[[$iterm getInst] isDoNotTouch] ? [$iterm getInst] : ""}}] ?*]
+  foreach inst $held {
+    $inst setDoNotTouch 0
+  }
   set buffer [insert_buffer -buffer_cell $::env(READ_NET_BUFFER) -load_pins $pins \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
     -buffer_name read_split -net_name read_split]
+  foreach inst $held {
+    $inst setDoNotTouch 1
+  }
   set inst [$block findInst [get_full_name $buffer]]
   return [[$inst findITerm Y] getNet]
 }

@@ -189,8 +189,17 @@ dict for {name driver_pin} $drivers {
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
+
+  # Lift dont_touch from a scan_out port buffer among the loads while the buffer goes in
+  set touched [lsearch -all -inline [lmap iterm $far {expr {[[$iterm getInst] isDoNotTouch] ? [$iterm getInst] : ""}}] ?*]
+  foreach inst $touched {
+    $inst setDoNotTouch 0
+  }
   set buffer [insert_buffer -buffer_cell $::env(READ_NET_BUFFER) -load_pins $pins -location [list $x $y] \
     -buffer_name read_eco -net_name read_eco]
+  foreach inst $touched {
+    $inst setDoNotTouch 1
+  }
   incr buffers
 
   # The buffer takes the free sites nearest its place

@@ -9,6 +9,7 @@ CHAIN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_[A-Z]+$")
 LOCKUP = re.compile(r"^DLLx\d+_ASAP7_75t_[A-Z]+$")
 BUFFER = re.compile(r"^(BUF|HB)[A-Za-z0-9]*_ASAP7_75t_[A-Z]+$")
 INVERTER = re.compile(r"^INV[A-Za-z0-9]*_ASAP7_75t_[A-Z]+$")
+TIE_LOW = re.compile(r"^TIELOx\d+_ASAP7_75t_[A-Z]+$")
 INSTANCE = re.compile(r"^(\S+)\s+(\\\S+|\S+)\s*\((.*)\)$", re.S)
 PIN = re.compile(r"\.(\w+)\s*\(")
 
@@ -69,6 +70,20 @@ class Netlist:
         self.instances.append((cell, name.strip(), pins))
         for pin, net in pins.items():
             self.loads.setdefault(net, []).append((number, pin))
+
+
+def spare_flops(netlist):
+    """Names of the spare flops: named spare_*, QN open, and D, SI and SE on a tie-low cell.
+    They hold 0 and belong to no chain; any other scan flop must lie on one."""
+    tied_low = {pins.get("L") for cell, _, pins in netlist.instances if TIE_LOW.match(cell)}
+    tied_low.discard(None)
+    spares = set()
+    for cell, name, pins in netlist.instances:
+        if not CHAIN_FLOP.match(cell) or not name.lstrip("\\").startswith("spare_"):
+            continue
+        if "QN" not in pins and all(pins.get(pin) in tied_low for pin in ("D", "SI", "SE")):
+            spares.add(name)
+    return spares
 
 
 def split_statements(text):
@@ -212,7 +227,10 @@ def main():
 
     # trace every chain
     results = [trace(netlist, chain, tile_chains) for chain in range(scan_in)]
-    flops = sum(1 for cell, _, _ in netlist.instances if CHAIN_FLOP.match(cell))
+    spares = spare_flops(netlist)
+    flops = sum(1 for cell, name, _ in netlist.instances if CHAIN_FLOP.match(cell) and name not in spares)
+    if spares:
+        print(f"{netlist.module}: {len(spares)} spare flops, inputs tied low and outputs open, on no chain")
     tiles = sum(1 for cell, _, _ in netlist.instances if cell == "ice_tile")
 
     # share the tiles' chains out evenly unless told how many each chain crosses
