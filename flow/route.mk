@@ -7,6 +7,9 @@ endif
 include $(ROUTE_ROOT)/tools/route_tools.mk
 
 ROUTE_HOOKS := $(ROUTE_ROOT)/flow/common
+pnr_tree_view = $(call pnr_views,$(1))/ice_tile_slow_tree.lib
+TILE_CLOCK_SLEW := 0
+TILE_TREE_DERATE := 1.0
 
 # Threads and cores of each level
 ROUTE_CORES ?= 8
@@ -60,13 +63,19 @@ ROUTE_SETTINGS_ice_tile_macs2 = $(subst {$(ROUTE_CTS_BUFFERS)},{$(ROUTE_CTS_BUFF
 ROUTE_SETTINGS_ice_top_macs2 = $(subst $(TILE_GDS),$(call tile_gds,ice_top_macs2),$(subst \
 	PRE_FINAL_REPORT_TCL=$(ROUTE_HOOKS)/upper_layer_rc.tcl,$(ROUTE_TOP2_SETTINGS),$(ROUTE_SETTINGS_ice_top)))
 
-# The derivative's top delays its own registers by two buffers behind the tree's leaves. Its
-# tree clocked the tiles' pins 220 ps before the registers, while the gated tile's own tree
-# takes 252 ps, so the registers ran 40 ps ahead of the tiles' registers, and the repair then
-# took the top to 30.7% SLVT. It also ends with a swap of hold buffers to LVT on the paths
-# that its hold repair left late: five scan inputs missed setup by up to 8.5 ps through seven
-# hold buffers each, with 36 ps of hold to spare.
-ROUTE_TOP2_SETTINGS = CLOCK_REGISTER_DELAY_CELL=BUFx4_ASAP7_75t_L CLOCK_REGISTER_DELAY_STAGES=2 \
+# The derivative's top builds its tree on the tiles' own insertion delay. The tree builder
+# takes a block's delay as the midpoint of the min and max clock-tree-path tables of its slow
+# view at an ideal edge, and those tables span the tile's earliest to its latest register.
+# The route stages therefore read a copy of the slow view whose tables start at the routed
+# tile's mean register arrival from an ideal edge (tile_latency.tcl, scripts/tree_view.py).
+# Nothing times through those tables, so the copy changes the tree alone. The tiles'
+# registers then arrive 27 ps after the top's at the slow corner. Timed at the 18 ps slew of
+# the tiles' pins and with the late derate of 1.05 (TILE_CLOCK_SLEW, TILE_TREE_DERATE), they
+# arrived within 9 ps, but the top came out with 2,865 more cells, most of them hold buffers,
+# and still missed hold by 5.0 ps (runs/top_clock.rst). The top also ends with a swap of hold buffers
+# to LVT on the paths that its hold repair left late: five scan inputs missed setup by up to
+# 8.5 ps through seven hold buffers each, with 36 ps of hold to spare.
+ROUTE_TOP2_SETTINGS = TILE_SLOW_VIEW=$(call pnr_tree_view,ice_top_macs2) \
 	PRE_FINAL_REPORT_TCL=$(ROUTE_HOOKS)/hold_swap.tcl HOLD_SWAP_MARGIN=10 HOLD_SWAP_SETUP=5
 
 # Run stock flow targets for one level with 8 threads, in order even under make -j:
@@ -97,7 +106,8 @@ route_detail_hooks_ice_top = $(ROUTE_HOOKS)/route_again.tcl
 route_detail_hooks_ice_tile = $(ROUTE_ECO_SCRIPT) $(ROUTE_ECO_MEASURE) $(ROUTE_ROOT)/scripts/layout_files.py
 route_final_hooks_ice_top = $(ROUTE_HOOKS)/upper_layer_rc.tcl
 route_cts_hooks_ice_tile_macs2 = $(route_cts_hooks_ice_tile)
-route_cts_hooks_ice_top_macs2 = $(subst $(PNR_TILE_VIEWS),$(call pnr_tile_views,ice_top_macs2),$(route_cts_hooks_ice_top))
+route_cts_hooks_ice_top_macs2 = $(subst $(PNR_TILE_VIEWS),$(call pnr_tile_views,ice_top_macs2),$(route_cts_hooks_ice_top)) \
+	$(call pnr_tree_view,ice_top_macs2)
 route_grt_hooks_ice_top_macs2 = $(route_grt_hooks_ice_top)
 route_detail_hooks_ice_top_macs2 = $(route_detail_hooks_ice_top)
 route_detail_hooks_ice_tile_macs2 = $(route_detail_hooks_ice_tile)
@@ -210,6 +220,7 @@ $(1)-final: $(call pnr_results,$(1))/6_final.def $(call pnr_results,$(1))/6_fina
 endef
 
 $(foreach level,$(PNR_LEVELS),$(eval $(call route_level,$(level))))
+$(call pnr_dir,ice_top_macs2)/stamps/cts: $(call pnr_tree_view,ice_top_macs2)
 
 # Tile views from the routed tile, in place of those from placement. One session a
 # corner, since with several loaded every view gets the slow clock-to-output. The
@@ -227,6 +238,19 @@ $(call pnr_tile_views,$(1)) &: $(call pnr_results,$(1))/6_final.def $(ROUTE_HOOK
 	  VIEWS_DIR=$(call pnr_views,$(1)) $(call route_flow,$(1),run CORNERS=$$$$corner \
 	    RUN_SCRIPT=$(ROUTE_HOOKS)/write_routed_views.tcl RUN_LOG_NAME_STEM=routed_views_$$$$corner) || exit 1; \
 	done
+
+# The tile's mean register arrival at the slow corner at its clk pin's slew in the top, and the
+# slow view with its clock-tree-path tables set to it, for the top's tree builder
+$(call pnr_dir,$(1))/stamps/latency: $(call pnr_tile_views,$(1)) FORCE
+	$$(call route_stamp,$(call pnr_tile_views,$(1)) $(ROUTE_HOOKS)/tile_latency.tcl,TILE_CLOCK_SLEW=$(TILE_CLOCK_SLEW) TILE_TREE_DERATE=$(TILE_TREE_DERATE))
+
+$(call pnr_views,$(1))/latency_slow.txt: $(call pnr_dir,$(1))/stamps/latency
+	LATENCY_FILE=$$@.new TILE_CLOCK_SLEW=$(TILE_CLOCK_SLEW) $(call route_flow,$(1),run CORNERS=slow RUN_SCRIPT=$(ROUTE_HOOKS)/tile_latency.tcl \
+	  RUN_LOG_NAME_STEM=tile_latency)
+	mv $$@.new $$@
+
+$(call pnr_views,$(1))/ice_tile_slow_tree.lib: $(call pnr_views,$(1))/latency_slow.txt $(ROUTE_ROOT)/scripts/tree_view.py
+	python3 $(ROUTE_ROOT)/scripts/tree_view.py --latency $$< --derate $(TILE_TREE_DERATE) $(call pnr_views,$(1))/ice_tile_slow.lib $$@
 
 $(1)-views: $(call pnr_tile_views,$(1))
 $(1)-routed: $(1)-final $(call pnr_tile_views,$(1))
@@ -258,7 +282,17 @@ $(PNR_ROOT)/doc/images/%_floorplan.png: $(PNR_BUILD)/%/pnr/final.def $(ROUTE_HOO
 	  QT_QPA_PLATFORM=offscreen taskset -c $(ROUTE_CPUS_$*) openroad -no_splash -exit $(ROUTE_HOOKS)/floorplan_image.tcl
 	mv $(@:.png=.new.png) $@
 
-route-images: $(ROUTE_IMAGES) $(FLOORPLAN_IMAGES)
+# Spare cells of the derivative's routed levels, marked over their cells
+SPARE_IMAGES := $(PNR_ROOT)/doc/images/ice_tile_macs2_spares.png $(PNR_ROOT)/doc/images/ice_top_macs2_spares.png
+
+$(PNR_ROOT)/doc/images/%_spares.png: $(PNR_BUILD)/%/pnr/final.def $(ROUTE_HOOKS)/spare_image.tcl
+	mkdir -p $(@D)
+	IMAGE_LEFS="$(PNR_LEFS) $(if $(call is_top,$*),$(call pnr_views,$*)/ice_tile.lef)" IMAGE_DEF=$< IMAGE_FILE=$(@:.png=.new.png) \
+	  IMAGE_WIDTH=$(if $(call is_top,$*),800,600) \
+	  QT_QPA_PLATFORM=offscreen taskset -c $(ROUTE_CPUS_$*) openroad -no_splash -exit $(ROUTE_HOOKS)/spare_image.tcl
+	mv $(@:.png=.new.png) $@
+
+route-images: $(ROUTE_IMAGES) $(FLOORPLAN_IMAGES) $(SPARE_IMAGES)
 
 route: ice_tile-routed ice_top-routed route-images
 

@@ -18,6 +18,8 @@ GROUPS = ("read setup", "read hold", "tile to top setup", "tile to top hold",
           "top to tile setup", "top to tile hold", "inside tile setup", "inside tile hold")
 FIGURES = ["clock period", "leaf cells", "tile copies"] \
     + [f"tile copies {placed}" for placed in ORIENTATIONS] \
+    + ["top registers", "tile registers"] \
+    + [f"{level} register arrival {side}" for level in ("top", "tile") for side in ("late", "early")] \
     + ["unannotated drivers", "unannotated nets with loads"] \
     + [f"{check} {figure}" for check in ("setup", "hold")
        for figure in ("worst slack", "total negative slack", "failing endpoints")] \

@@ -32,6 +32,7 @@ proc least {slacks} {
 # operand registers, the paths across its pins, and the paths inside it
 set columns {read_setup read_hold to_top_setup to_top_hold from_top_setup from_top_hold inside_setup inside_hold}
 set rows {}
+set tile_clocks {}
 set read_from {}
 set read_to {}
 foreach tile $tiles {
@@ -47,6 +48,7 @@ foreach tile $tiles {
   set outputs [get_pins -of_objects $tile -filter "direction == output"]
   set inputs [get_pins -of_objects $tile -filter "direction == input"]
   set registers [get_cells $name/* -filter "is_sequential"]
+  lappend tile_clocks {*}[get_pins -of_objects [get_cells $name/* -filter "ref_name =~ SDF*"] -filter "name == CLK"]
 
   set row [list $name [dict get $orientation $name]]
   foreach side {max min} {
@@ -73,6 +75,22 @@ foreach side {max min} {
   lappend inside_top [worst $side -from $own_from -to $own_to]
 }
 
+# Average the clock arrival at the top's flops and at the tiles' flops, late and early
+proc mean_arrival {pins side} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_${side}_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+set top_clocks [get_pins -of_objects [get_cells * -filter "ref_name =~ SDF*"] -filter "name == CLK"]
+set arrivals {}
+foreach {label pins} [list top $top_clocks tile $tile_clocks] {
+  foreach side {max min} {
+    lappend arrivals [list "$label register arrival [expr {$side eq "max" ? "late" : "early"}]" [mean_arrival $pins $side]]
+  }
+}
+
 # Write the summary, the table of copies and the worst paths
 set report $::env(FLAT_REPORT)
 set stream [open $report.new w]
@@ -96,6 +114,11 @@ foreach placed {R0 MX} {
 puts $stream "reference pin: $reference_name"
 puts $stream "reference registers: $reference_registers"
 puts $stream [format "reference register mean: %.4f ps" $register_mean]
+puts $stream "top registers: [llength $top_clocks]"
+puts $stream "tile registers: [llength $tile_clocks]"
+foreach arrival $arrivals {
+  puts $stream [format "%s: %.1f ps" {*}$arrival]
+}
 puts $stream "unannotated drivers: [llength $unannotated]"
 puts $stream "unannotated nets with loads: $missing"
 foreach {check side} {setup max hold min} {

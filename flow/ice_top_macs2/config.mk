@@ -8,8 +8,26 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../ice_top/config.mk
 export DESIGN_NICKNAME = ice_top_macs2
 TILE_VIEWS = $(ICE_BUILD)/ice_tile_macs2/pnr/views
 
+# The route stages read the tiles' slow view for the tree builder in place of this one
+TILE_SLOW_VIEW ?= $(TILE_VIEWS)/ice_tile_slow.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TILE_SLOW_VIEW)
+
 # Netlist from the derivative's synthesis
 export SYNTH_NETLIST_FILES = $(ICE_BUILD)/ice_top_macs2/synth/synth.v
+
+# Spare cells for metal-only changes (Eindhoven-ICE plan, section Spare cells): 14 x 3
+# clusters over the spine, of the tile's mix, dropped after the chains are stitched
+export SPARE_AFTER_TCL = $(ICE_FLOW)/ice_top/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(ICE_FLOW)/common/spare_cells.tcl
+export SPARE_GRID = 14 3
+export SPARE_BAND = spine
+export SPARE_MIX = INVx1_ASAP7_75t_L INVx1_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L AOI21x1_ASAP7_75t_L \
+	OAI21x1_ASAP7_75t_L AO22x1_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export SPARE_FLOP = SDFHx1_ASAP7_75t_R
+export SPARE_FLOPS = 2
+export SPARE_TIE = TIELOx1_ASAP7_75t_L
+export SPARE_PLACE_TCL = $(ICE_FLOW)/common/post_place.tcl
+export POST_DETAIL_PLACE_TCL = $(ICE_FLOW)/common/spare_fix.tcl
 
 # Placement repair
 # The repair times the logic that it rebuilds and the buffers that it takes out one way, and
@@ -18,3 +36,8 @@ export SYNTH_NETLIST_FILES = $(ICE_BUILD)/ice_top_macs2/synth/synth.v
 # rebuilt cone also dropped a scan connection once. Without rebuilding, the repair of release
 # 1.0's top is kept at +27.6 ps, and without either step that of this top at +10.8 ps.
 export PLACE_REPAIR_ARGS = -skip_remap -skip_buffer_removal
+
+# Repair
+# Without the registers' fixed delay the routed top lost 12 ps of hold against global route on
+# a scan link between two of its registers, which missed by 1.8 ps at the fast corner
+export HOLD_SLACK_MARGIN = 15
