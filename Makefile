@@ -106,6 +106,7 @@ synth: synth-tile synth-top
 -include flow/checks.mk
 -include flow/flat.mk
 -include flow/register_files.mk
+-include eco/eco.mk
 -include tests/verify.mk
 ifdef pnr_dir
 $(call pnr_dir,ice_tile)/stamps/import: build/ice_tile/synth/synth.v
@@ -216,6 +217,20 @@ power-breakdown-macs2:
 	$(POWER_BREAKDOWN) $(call pnr_views,ice_top_macs2)/ice_tile.lef --def build/ice_top_macs2/pnr/final.def \
 	  --power build/signoff/ice_top_macs2/power/instances.tsv --label "ice_top_macs2"
 
+# Spare cells of the derivative's routed levels by cluster, each cell area point within the
+# stated reach of a cluster (Eindhoven-ICE plan, section Spare cells), and the list refusing
+# release 1.0's tile, which has none
+SPARE_LIST = python3 scripts/spare_list.py --lef $(PNR_LEFS)
+spare-list-macs2: build/ice_tile_macs2/pnr/final.def build/ice_top_macs2/pnr/final.def
+	$(SPARE_LIST) --reach 18 --config flow/ice_tile_macs2/config.mk --rst runs/spares_tile_macs2.rst $<
+	$(SPARE_LIST) $(call pnr_views,ice_top_macs2)/ice_tile.lef --reach 55 --config flow/ice_top_macs2/config.mk \
+	  --rst runs/spares_top_macs2.rst build/ice_top_macs2/pnr/final.def
+
+spare-list-bad: build/ice_tile/pnr/final.def
+	@$(SPARE_LIST) --reach 18 --config flow/ice_tile_macs2/config.mk $< > build/spare_list_bad.log 2>&1; status=$$?; \
+	  cat build/spare_list_bad.log; test $$status -eq 1 && grep -q "FAIL: no spare clusters" build/spare_list_bad.log \
+	  || { echo "spare_list passed a tile without spares"; exit 1; }
+
 early-tile-macs2: $(call early_input,ice_tile_macs2)
 	taskset -c $(EARLY_CPUS) signoff run signoff/ice_tile_macs2.toml --early $< -j 4
 
@@ -232,11 +247,31 @@ signoff-macs2: handoff-macs2 check-vt-macs2
 	$(MAKE) --no-print-directory register-files-macs2 || status=1; \
 	exit $$status
 
+# The derivative's tile after its metal-only ECO (eco/eco.mk): its sign-off, the top's sign-off
+# and the flat timing on the same routed top with the ECO'd tile, and the top's DEF unchanged
+ECO_TILE_DIR := $(CURDIR)/build/ice_tile_macs2/pnr/results/asap7/ice_tile_macs2/eco
+ECO_TOP_DEF := build/ice_top_macs2/pnr/final.def
+signoff-eco-macs2: eco-macs2 handoff-macs2
+	status=0; before=$$(sha256sum < $(ECO_TOP_DEF)); \
+	taskset -c $(SIGNOFF_CPUS) signoff run signoff/ice_tile_macs2_eco.toml --out build/signoff/ice_tile_macs2_eco -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	taskset -c $(SIGNOFF_CPUS) signoff run signoff/ice_top_macs2_eco.toml --out build/signoff/ice_top_macs2_eco -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory flat-timing-eco-macs2 || status=1; \
+	after=$$(sha256sum < $(ECO_TOP_DEF)); echo "top DEF before the ECO's runs: $${before%% *}, after: $${after%% *}"; \
+	test "$$before" = "$$after" || { echo "the top's DEF changed"; status=1; }; \
+	exit $$status
+
+flat-timing-eco-macs2: eco-macs2
+	$(MAKE) --no-print-directory FLAT_TILE_DIR=$(ECO_TILE_DIR) FLAT_TOP_DIR=$(MACS2_TOP_DIR) \
+	  FLAT_BUILD=$(CURDIR)/build/flat_macs2_eco flat-sessions
+	python3 scripts/own_check.py flat_timing_eco_macs2 -- python3 $(FLAT_CHECKER) --dir $(CURDIR)/build/flat_macs2_eco
+
+.PHONY: signoff-eco-macs2 flat-timing-eco-macs2
+
 own-checks-macs2: pnr-check-macs2 route-check-tile-macs2 route-check-top-macs2 read-nets-routed-macs2 ir-share-macs2 \
-	flat-timing-macs2-check xprop-macs2 scan-macs2 equiv-macs2 handoff-sdc-check-macs2
+	flat-timing-macs2-check xprop-macs2 scan-macs2 equiv-macs2 handoff-sdc-check-macs2 spare-list-macs2 spare-list-bad
 
 .PHONY: handoff-macs2 flat-timing-macs2 flat-timing-macs2-check register-files-macs2 read-nets-routed-macs2 handoff-sdc-check-macs2 handoff-sdc-bad-macs2 check-vt-macs2 \
-	early-tile-macs2 early-top-macs2 signoff-macs2 own-checks-macs2 power-breakdown-macs2
+	early-tile-macs2 early-top-macs2 signoff-macs2 own-checks-macs2 power-breakdown-macs2 spare-list-macs2 spare-list-bad
 
 clean-synth:
 	rm -rf build/ice_tile/synth build/ice_top/synth build/ice_tile_macs2/synth build/ice_top_macs2/synth

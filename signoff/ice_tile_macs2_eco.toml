@@ -1,0 +1,102 @@
+# Eindhoven-ICE tile sign-off, the derivative after its metal-only ECO
+include = "signoff/ice_tile_macs2.limits.toml"
+design = "designs/ice_tile_macs2.json"
+
+[vars]
+pnr = "build/ice_tile_macs2/pnr"
+eco = "build/ice_tile_macs2/pnr/results/asap7/ice_tile_macs2/eco"
+
+[files]
+synth = "build/ice_tile_macs2/synth/synth.v"
+def = "$eco/6_final.def"
+gds = "$eco/6_final.gds"
+
+# The ECO starts from the released routed tile and may only rewire spare cells on the
+# metal layers (eco/ice_tile_macs2/change.txt)
+[frozen]
+start = "$pnr/final.def"
+keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree", "logic"]
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/ice_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/ice_tile_shift.sdc"]
+
+# The banks stand at the top, but the top's testbench runs the tile beside them
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+# Scan flops and chains come in the layout, so the RTL has scan_out tied low
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched after placement"
+
+# Port budgets, derived under Timing constraints, Tile budgets
+[[timing.port]]
+name = "slot_*"
+modes = ["func"]
+input_ns = [0.150, 0.360]
+output_ns = [-0.055, 0.200]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "avg_*"
+modes = ["func"]
+input_ns = [0.150, 0.360]
+output_ns = [-0.055, 0.200]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.350]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+# Coverage: code that the tie-offs of the bays leave unreachable. At MACS = 2 the second
+# lane's code is reachable, so release 1.0's exclusions of it stay out.
+[[coverage.exclude]]
+module = "ice_tile_schedule"
+text = ["default: diagonal = 44'h0;"]
+reason = "every bay ties tile_index to 0 to 11, so the codes 12 to 15 never reach the table"
+
+[[coverage.exclude]]
+module = "ice_fold"
+text = ["update_peak = peak[47:46] != '0 ? '1 : peak[45:0];"]
+reason = "the clamp needs E' = 31 with |R'| = 2^15; the top takes E' = bitlen(P) - 15 from the peaks, which bound every |R'| below 2^15 at E' = 31"
+
+# The second lane sends its rows through the hold registers alone, so its sum source stays
+# out. Its arm in ice_tile_control shares a line with the reachable hold source and stays counted.
+[[coverage.exclude]]
+module = "ice_tile"
+text = ["3'd3: chosen = sum_q[MACS - 1];"]
+reason = "PART_SUM1 needs a row of lane 1 to end at its own send, at position 5, 7 or 9 for slot 0, 1 or 2. At those positions the schedule table gives lane 1 no product or one of a later slot, for every tile index and window"
+
+# The two cases of MACS = 2 timing (model/gen_cases.py --macs 2) run beside the locked run
+# list, as at the top. The tile's mutants run in every copy of the top's testbench, so the
+# bench brings the top's own sources, as the design's bench does.
+[[extra_bench]]
+top = "ice_tb"
+files = ["rtl/ice_slot_sram.sv", "rtl/ice_avg_sram.sv", "rtl/ice_unpack.sv", "rtl/ice_broadcast.sv",
+         "rtl/ice_config.sv", "rtl/ice_sequencer.sv", "rtl/ice_reduce.sv", "rtl/ice_normalize.sv",
+         "rtl/ice_divide.sv", "rtl/ice_report.sv", "rtl/ice_top.sv", "tb/ice_bench.sv", "tb/ice_tb.sv"]
+plusargs = ["+test=reset_slot +cases=tests/cases_macs2", "+test=empty_subbands +cases=tests/cases_macs2"]
