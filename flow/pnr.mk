@@ -189,6 +189,11 @@ pnr-check-cases: $(call pnr_dir,ice_tile_macs2)/placed.def
 	$(call pnr_expect_fail,python3 $(PNR_ROOT)/scripts/check_floorplan.py --config $(PNR_ROOT)/flow/ice_tile_macs2/config.mk \
 	  --limits $(PNR_ROOT)/signoff/ice_tile.limits.toml --lef $(PNR_LEFS) -- $(call pnr_dir,ice_tile_macs2)/placed.def,$(PNR_BUILD)/pnr_checks/die_area)
 	grep -q "die area: FAIL" $(PNR_BUILD)/pnr_checks/die_area.log
+	@echo "floorplan check on the derivative's placed tile with one spare flop's SE off its tie net, expected to fail"
+	sed 's/( spare_00_10 SE ) //' $(call pnr_dir,ice_tile_macs2)/placed.def > $(PNR_BUILD)/pnr_checks/spare_untied.def
+	$(call pnr_expect_fail,python3 $(PNR_ROOT)/scripts/check_floorplan.py --config $(PNR_ROOT)/flow/ice_tile_macs2/config.mk \
+	  --limits $(PNR_ROOT)/signoff/ice_tile_macs2.limits.toml --lef $(PNR_LEFS) -- $(PNR_BUILD)/pnr_checks/spare_untied.def,$(PNR_BUILD)/pnr_checks/spare_untied)
+	grep -q "1 scan flops in no chain" $(PNR_BUILD)/pnr_checks/spare_untied.log
 
 pnr: ice_tile-place ice_top-place pnr-check pnr-images
 

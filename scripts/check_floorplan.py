@@ -170,10 +170,18 @@ def check_scan(report, design, library, settings):
     for net, connections in design.nets.items():
         for instance, pin in connections:
             pins[(instance, pin)] = net
+
+    # Spare flops hold 0 on no chain: named spare_*, QN open, D, SI and SE on a tie-low cell
+    tied_low = {net for net, connections in design.nets.items()
+                if any(pin == "L" and design.components.get(instance) is not None
+                       and design.components[instance].master.startswith("TIELO") for instance, pin in connections)}
+    spares = {name for name in scan if name.startswith("spare_") and (name, "QN") not in pins
+              and all(pins.get((name, pin)) in tied_low for pin in ("D", "SI", "SE"))}
+    scan -= spares
     stitched = any((name, "SI") in pins for name in scan)
     scan_ins = sorted((name for name in design.ports if re.match(r"^scan_in\[\d+\]$", name)),
                       key=lambda name: int(re.search(r"\d+", name).group()))
-    stitching = "scan_stitch" in settings.get("POST_GLOBAL_PLACE_TCL", "")
+    stitching = "scan_stitch" in settings.get("POST_GLOBAL_PLACE_TCL", "") + settings.get("SPARE_AFTER_TCL", "")
     if not stitched:
         report.item("scan chains", not stitching,
                     "no scan input is connected" + (", though the flow stitches" if stitching
@@ -220,7 +228,8 @@ def check_scan(report, design, library, settings):
         complete += ended
     report.item("scan chains", complete == len(scan_ins) and len(visited) == len(scan),
                 f"{complete} of {len(scan_ins)} chains reach a scan output, lengths {lengths}, "
-                f"{len(scan) - len(visited)} scan flops in no chain")
+                f"{len(scan) - len(visited)} scan flops in no chain"
+                + (f", {len(spares)} spare flops" if spares else ""))
 
 
 def main():
