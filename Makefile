@@ -256,6 +256,7 @@ signoff-eco-macs2: eco-macs2 handoff-macs2
 	taskset -c $(SIGNOFF_CPUS) signoff run signoff/ice_tile_macs2_eco.toml --out build/signoff/ice_tile_macs2_eco -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	taskset -c $(SIGNOFF_CPUS) signoff run signoff/ice_top_macs2_eco.toml --out build/signoff/ice_top_macs2_eco -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory flat-timing-eco-macs2 || status=1; \
+	$(MAKE) --no-print-directory eco-bad-macs2 || status=1; \
 	after=$$(sha256sum < $(ECO_TOP_DEF)); echo "top DEF before the ECO's runs: $${before%% *}, after: $${after%% *}"; \
 	test "$$before" = "$$after" || { echo "the top's DEF changed"; status=1; }; \
 	exit $$status

@@ -83,3 +83,17 @@ $(ECO_OUTPUTS) &: $(ECO_OUT)/inputs.sha256
 eco-macs2: $(ECO_OUTPUTS)
 
 .PHONY: eco-macs2
+
+# The stage must refuse a change list that names a spare gate as a buffer, in a variant of its own
+ECO_BAD_CHANGES := $(ECO_ROOT)/tests/eco/not_a_buffer.txt
+ECO_BAD_LOG := $(ECO_WORK)/eco_bad/eco.log
+eco-bad-macs2: $(ECO_BASE)/6_final.def
+	@mkdir -p $(dir $(ECO_BAD_LOG)) $(ECO_WORK)/results/asap7/$(ECO_LEVEL)/eco_bad
+	@$(call eco_flow,run RUN_SCRIPT=$(ECO_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=6_1_eco FLOW_VARIANT=eco_bad \
+	  ECO_CHANGES=$(ECO_BAD_CHANGES)) > $(ECO_BAD_LOG) 2>&1; status=$$?; \
+	  grep "ECO:" $(ECO_BAD_LOG); \
+	  test $$status -ne 0 && grep -q "not a buffer" $(ECO_BAD_LOG) \
+	  || { echo "the ECO stage took a spare gate for a buffer"; exit 1; }
+	@echo "the ECO stage refused the bad change list"
+
+.PHONY: eco-bad-macs2

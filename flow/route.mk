@@ -288,7 +288,7 @@ SPARE_IMAGES := $(PNR_ROOT)/doc/images/ice_tile_macs2_spares.png $(PNR_ROOT)/doc
 $(PNR_ROOT)/doc/images/%_spares.png: $(PNR_BUILD)/%/pnr/final.def $(ROUTE_HOOKS)/spare_image.tcl
 	mkdir -p $(@D)
 	IMAGE_LEFS="$(PNR_LEFS) $(if $(call is_top,$*),$(call pnr_views,$*)/ice_tile.lef)" IMAGE_DEF=$< IMAGE_FILE=$(@:.png=.new.png) \
-	  IMAGE_WIDTH=$(if $(call is_top,$*),800,600) \
+	  IMAGE_WIDTH=$(if $(call is_top,$*),800,440) \
 	  QT_QPA_PLATFORM=offscreen taskset -c $(ROUTE_CPUS_$*) openroad -no_splash -exit $(ROUTE_HOOKS)/spare_image.tcl
 	mv $(@:.png=.new.png) $@
 
