@@ -199,3 +199,34 @@ area recovery.
      - low
      - The reference is taken from sign-off's set of registers, the latches included, by sign-off's rule. The chosen pin still differs, since the flat session's clock arrivals lie 4 to 9 ps before sign-off's, but the reference enters only paths that start or end at a top port, which the top's sign-off times from its own pin.
      - ``runs/flat_timing.rst``, section Port reference, with sign-off's pin written into the flat session for comparison
+
+ECO readiness of the derivative
+-------------------------------
+
+These rows cover the review of release 1.2's derivative for a chip team that
+takes it over for production.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - EC-1
+     - Neither derivative level held a spare cell, so no fix after tape-out could be made in metal alone.
+     - high
+     - Clusters of twelve spare cells (inverters, NAND2, NOR2, AOI21, OAI21, AO22 as a multiplexer, BUFx2, BUFx4, two scan flops and a tie-low cell) on a grid over the tile's core and the top's spine, placed after global placement and held in place, inputs tied and outputs open (Eindhoven-ICE plan, section Spare cells).
+     - ``make spare-list-macs2`` on the routed layouts (40 clusters within 15.0 um of every point of the tile, 42 within 53.3 um of every point of the spine) and its bad case on release 1.0's tile; the scan check, which counts 80 and 84 spare flops on no chain; the sign-off runs of both derivative levels with ``--record`` in the working build (README, section Work towards release 1.3) (``runs/eco.rst``)
+   * - EC-2
+     - No ECO procedure of the project had been run, so nobody knew whether the spares could be wired in metal alone on the routed database.
+     - high
+     - ``make eco-macs2`` rewires the spares that a committed change list names on the routed tile, routes the touched nets again, checks that no cell moved, and writes the variant with its own views. Its first change puts a spare buffer in front of the tile's thinnest hold end.
+     - ``signoff/ice_tile_macs2_eco.toml`` with the base tile frozen in its base layers, placement, pins, pin order, outline, clock tree and logic (0 cells added, removed, resized or moved, 5 nets rerouted; that hold end from +8.6 to +22.7 ps), and ``make signoff-eco-macs2`` (``runs/eco.rst``)
+   * - EC-3
+     - The derivative top's tree placed the tiles' clock pins by the midpoint of the tile view's earliest and latest register, so its own registers were delayed by two buffers a leaf, which cost 6.1 mW and left +0.9 ps of hold.
+     - medium
+     - The top's route stages read a copy of the tile's slow view whose clock-tree-path tables start at the routed tile's mean register arrival, and the fixed delay is gone. Hold is repaired to 15 ps.
+     - Flat timing of each attempt and the top's sign-off timing (``runs/top_clock.rst``), and the top's sign-off run with ``--record`` in the working build (README, section Work towards release 1.3)

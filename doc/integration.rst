@@ -551,62 +551,92 @@ takes one element every 22 cycles, every other subcarrier of the carrier.
 Its module names, ports, clock, modes and pin order are those of release
 1.0, and you integrate it in the same way. ``make handoff-macs2`` writes its
 views into ``build/handoff_macs2/LEVEL/`` with the file names of the section
-Hand-off views. The figures below come from the release 1.2 run of ``make
-signoff-macs2`` on commit ``088e022`` (``runs/make_signoff.rst``; sign-off runs
-``build/signoff/ice_tile_macs2`` and ``build/signoff/ice_top_macs2``, both
-SIGNOFF PASS), unless a row names another run. Release 1.2 recovered the
-derivative's power: its tile gates the clocks of its enabled registers, and
-its outline shrank with its cell area (``runs/power.rst``).
+Hand-off views. The figures below come from the sign-off runs of ``make
+signoff-macs2`` with ``--record`` on the working build of the layouts of commit ``e0bba04``
+(``build/signoff/ice_tile_macs2`` and ``build/signoff/ice_top_macs2``, both
+SIGNOFF PASS), unless a row names another run. That layout holds spare cells
+in both levels (section Spare cells and metal-only changes), and its top
+builds its clock tree on the tiles' own insertion delay. Release 1.2's
+derivative is the before column.
 
-=================================== ============================ ============================
-Figure                              Release 1.0 (MACS = 1)       Derivative (MACS = 2)
-=================================== ============================ ============================
-Element time                        44 cycles                    22 cycles
-Elements a 0.5 ms slot              16,756 (every third          22,932 (every other
+=================================== ============================ ============================ ============================
+Figure                              Release 1.0 (MACS = 1)       Derivative, release 1.2      Derivative, with spares
+=================================== ============================ ============================ ============================
+Element time                        44 cycles                    22 cycles                    22 cycles
+Elements a 0.5 ms slot              16,756 (every third          22,932 (every other          22,932
                                     subcarrier)                  subcarrier), 68% busy
-Report latency (``workload``)       7,011 cycles                 4,230 cycles
-Tile outline                        100.44 x 67.5 um             112.536 x 75.06 um
-Block outline                       652.968 x 243.0 um, 2.69:1   725.544 x 258.12 um, 2.81:1
-West pins, span (y)                 114.88 to 127.20 um          122.45 to 134.74 um
-East pins, span (y)                 118.78 to 123.30 um          126.40 to 130.86 um
-Routed setup / hold, top sign-off   +17.0 / +8.4 ps              +19.2 / +0.9 ps
-Tile's clock latency (SS)           see section Clock            252.0 ps, skew 55.1 ps
-Top's clock latency (SS)            see section Clock            630.9 ps, skew 65.7 ps
-Power, ``workload`` at TT           370.0 mW                     418.4 mW
-One tile's power                    16.06 mW                     19.44 mW
-=================================== ============================ ============================
+Report latency (``workload``)       7,011 cycles                 4,230 cycles                 4,230 cycles
+Tile outline                        100.44 x 67.5 um             112.536 x 75.06 um           113.022 x 75.6 um
+Block outline                       652.968 x 243.0 um, 2.69:1   725.544 x 258.12 um, 2.81:1  728.19 x 259.2 um, 2.81:1
+West pins, span (y)                 114.88 to 127.20 um          122.45 to 134.74 um          123.02 to 135.31 um
+East pins, span (y)                 118.78 to 123.30 um          126.40 to 130.86 um          126.93 to 131.41 um
+Routed setup / hold, top sign-off   +17.0 / +8.4 ps              +19.2 / +0.9 ps              +36.5 / +8.3 ps
+Tile's clock latency (SS)           see section Clock            252.0 ps, skew 55.1 ps       243.7 ps, skew 42.2 ps
+Top's clock latency (SS)            see section Clock            630.9 ps, skew 65.7 ps       605.3 ps, skew 58.5 ps
+Power, ``workload`` at TT           370.0 mW                     418.4 mW                     413.2 mW
+One tile's power                    16.06 mW                     19.44 mW                     19.43 mW
+=================================== ============================ ============================ ============================
 
 The pins keep their order and layers and move with the spine centre, which is
-at y = 129.06 um. The clock is the same 1,474.56 MHz ``clk`` with its tree
-from the spine centre. In the derivative's top, each leaf of the tree that
-clocks the top's registers drives them through two more BUFx4, so that they
-are clocked in step with the tiles' registers behind the tiles' gated trees.
-Power counts the twelve tiles at the tile run's 19.44 mW (233.3 mW), the SRAMs
-at their Liberty power plus 2 mW each (147.2 mW for the 24) and the top's own
-cells (37.9 mW, 15.3 mW of it in the clock tree). Release 1.1's derivative
-took 436.7 mW, with 21.45 mW a tile.
+at y = 129.6 um. The clock is the same 1,474.56 MHz ``clk`` with its tree
+from the spine centre. The top's tree places each tile's clock pin by the
+routed tile's mean register arrival (``runs/top_clock.rst``), and no longer
+delays the top's own registers behind its leaves as release 1.2 did. Power
+counts the twelve tiles at the tile run's 19.43 mW (233.2 mW), the SRAMs at
+their Liberty power plus 2 mW each (147.1 mW for the 24) and the top's own
+cells (32.9 mW, 9.5 mW of it in the clock tree, against 37.9 and 15.3 mW in
+release 1.2).
 
-The top's worst hold end, +0.9 ps at the fast corner, is the path from the
-``rst_n`` port into the unpacker's bank-free flags. It is timed with the
-input's minimum delay of 0 ps from the mean clock arrival at the top's
-registers (``doc/constraints.rst``, section Port budgets), so a reset driven
-by a register that your clock reaches earlier than that mean eats into it.
+The arrivals below are the means over the flops of the top and over the flops
+of the twelve tiles, midway between late and early, in ps from the block's
+``clk`` pin. The flat rows come from the flat timing sessions
+(``make flat-timing-macs2``). The tile-pin row adds the tile's own clock
+latency from its sign-off run to the median arrival at the twelve tile pins in
+the routed top's own timing summary (slow corner, late):
+
+==================================================== ================= =================
+Figure (SS unless named)                             Release 1.2       With spares
+==================================================== ================= =================
+Top's registers, flat                                627.0             602.8
+Tiles' registers, flat                               613.0             630.0
+Tiles' registers less the top's, flat, SS / FF       -14.0 / -13.2     +27.2 / +14.7
+Top's registers, sign-off mean                       630.9             605.3
+Tile pins, median (late) plus the tile's latency     403.7 + 252.0     426.6 + 243.7
+==================================================== ================= =================
+
+The tiles' registers now come 27 ps after the top's at SS. The paths between
+them keep wide margins in flat timing, 221 ps of setup and 24 ps of hold from
+tile to top and 246 ps and 62 ps from top to tile at the corners that bind,
+and a tree that put them within 9 ps cost 2,865 more cells and missed hold on
+the top's own paths (``runs/top_clock.rst``).
+
+The top's worst hold end, +8.3 ps at the fast corner, is timed with the
+inputs' minimum delay of 0 ps from the mean clock arrival at the top's
+registers (``doc/constraints.rst``, section Port budgets), so a reset or
+stream driven by a register that your clock reaches earlier than that mean
+eats into the margin of its port paths.
 
 The static drop keeps the shares of release 1.0 at 0.7 V:
 
 ================================ ============= ============== ======= ==================================
 Drop                             VDD           VSS            Limit   Run
 ================================ ============= ============== ======= ==================================
-Tile alone                       0.58%         0.62%          1%      ``ice_tile_macs2`` sign-off
-Top, estimate                    1.31%         1.37%          2%      ``ice_top_macs2`` sign-off
-Both together, estimate          1.67%         1.72%          3%      ``make ir-share-macs2``, worst of
+Tile alone                       0.58%         0.61%          1%      ``ice_tile_macs2`` sign-off
+Top, estimate                    1.30%         1.39%          2%      ``ice_top_macs2`` sign-off
+Both together, estimate          1.63%         1.87%          3%      ``make ir-share-macs2``, worst of
                                  (copy 6)      (copy 0)               12 copies
 ================================ ============= ============== ======= ==================================
 
-Timed flat, the derivative meets setup by 12.9 ps and hold by 3.8 ps
-(``make flat-timing-macs2-check`` in the release 1.2 run,
-``runs/flat_timing.rst``), with two settings that the top's sign-off also
-uses. In functional mode the tiles' ``scan_in`` are held at 0: the paths from
+The drop comes from the same runs as the table above, and ``make
+ir-share-macs2`` from the own checks of ``make signoff-macs2`` on that build.
+Release 1.2 read 1.67% and 1.72% together.
+
+Timed flat, the derivative meets setup by 0.6 ps and hold by 8.7 ps
+(``make flat-timing-macs2-check`` on the same build; release 1.2 read
++12.9 and +3.8 ps, ``runs/flat_timing.rst``). Both worst ends lie inside the
+tiles, which the flat sessions time on the router's own extraction, where the
+tile's sign-off reads its setup at +16.3 ps. The flat sessions use two settings
+that the top's sign-off also uses. In functional mode the tiles' ``scan_in`` are held at 0: the paths from
 the top's lockup latches into them open on the falling edge and run through
 the tiles' hold buffers, and on the layout of commit ``a2f0bd9``, timed in functional
 mode, they read -17.7 ps on half a period, though only scan shift uses them.
@@ -617,3 +647,63 @@ If your flat timing reads either way, expect such paths. The flat sessions
 time without the timer's extra delay for gate inputs that switch together,
 which sign-off's timer does not add either (``runs/flat_timing.rst``). The
 register-file note of the derivative is ``doc/register_files_macs2.rst``.
+
+Spare cells and metal-only changes
+----------------------------------
+
+Both levels of the derivative hold spare cells in clusters on a grid: 40 in
+the tile, so that every point of its core lies within 18 um of one, and 42
+along the top's spine, within 55 um (Eindhoven-ICE plan, section Spare cells,
+and ``runs/eco.rst`` for their places). A cluster holds two ``INVx1``, a
+``NAND2x1``, a ``NOR2x1``, an ``AOI21x1``, an ``OAI21x1``, an ``AO22x1``, a
+``BUFx2``, a ``BUFx4`` and two scan flops, all inputs on the cluster's
+tie-low cell and all outputs open. Release 1.0's configuration has none.
+
+With these spares and a change of the metal and via layers alone, you can:
+
+* add delay to a path, with a spare buffer or an inverter pair, for a hold
+  fix (``make eco-macs2`` does exactly this on the tile);
+* split a net's loads behind a spare buffer, to speed a late path;
+* invert a signal, add a term to its logic with a NAND, NOR, AOI or OAI, or
+  choose between two signals with the ``AO22x1`` and an inverter;
+* add up to two registers in a cluster, clocked by the tree at the level's
+  own clock, for a pipeline stage or a state bit.
+
+You cannot, in metal alone:
+
+* change a cell's size or threshold, or add a cell where no cluster is
+  near, since every base layer stays as it is;
+* use more than a cluster's cells on one fix without long wires to the next
+  cluster, which cost delay at 1,474.56 MHz;
+* give a spare flop a reset or put it on a scan chain: its D, SI and SE are
+  tied, its clock is the ungated level clock, and a change that wires it into
+  a chain must also stitch the chain again;
+* change a bank, a tile pin or the outline.
+
+``make eco-macs2`` runs the project's metal-only stage on the derivative's
+routed tile. It reads ``eco/ice_tile_macs2/change.txt``, rewires the named
+spares on the routed database, routes the touched nets again and writes the
+result as the flow's variant ``eco`` with its own views in
+``build/ice_tile_macs2/pnr/views_eco``. It stops if a spare is in use, a net
+stays unrouted, a routing violation is left or any cell moves.
+``signoff/ice_tile_macs2_eco.toml`` signs it off with the base tile's routed
+layout frozen, and ``make signoff-eco-macs2`` also signs off the unchanged top
+with the ECO'd tile's views and times both flat.
+
+A functional patch follows these steps. Steps 1 to 3 have not been run on
+this design. Steps 4 and 5 have been run, for a change that keeps the
+function:
+
+1. Change the RTL and synthesize it again with the same script and
+   constraints.
+2. Compare the new netlist with the routed one register by register. Register
+   names carry over, gate and net names do not, so find the registers whose
+   next-state logic changed.
+3. Map each changed register's fan-in cone onto spare cells of the nearest
+   clusters, and sweep the gates of the old cone that then drive nothing.
+   No tool computes this mapping.
+4. Write the mapping as a change list, rewire and route it with the metal-only
+   stage, and prove the result against the new RTL with the equivalence check
+   and the sign-off command's ``equiv`` and ``rtl`` checks.
+5. Sign off the ECO'd level with its own configuration, keeping the base
+   layers, pins, pin order and outline frozen, and time the top flat with it.

@@ -63,6 +63,9 @@ Hold repair only where missed   top   ``1c3f0ca`` +7.5      +7.6      0      50,
 Read-net repair after routing   tile  ``188adac`` +17.6     +7.2      0      31,559   read_nets
 Release run, new top netlist    top   ``188adac`` +22.3     +8.4      0      45,901   make_signoff
 Second placement repair         top   ``4db882a`` +39.8     +1.5      0      50,006   top_placement
+Spares, MACS 2                  tile  ``7a034e1`` +0.6      +8.7      0      39,498   eco
+Tree on tile delay, hold 15 ps  top   ``e0bba04`` +37.4     +10.0     0      49,579   top_clock
+Tree at pin slew and derate     top   working     +16.0     -5.0      0      52,444   top_clock
 =============================== ===== =========== ========= ========= ====== ======== ===================
 
 Records
@@ -89,4 +92,6 @@ Record                  Subject
 ``hold_repair.rst``     Hold buffers on the top's setup-critical paths
 ``handoff_sdc.rst``     The self-contained hand-off constraints and their check
 ``make_signoff.rst``    ``make signoff`` from a clean checkout
+``top_clock.rst``       The derivative top's tree on the tiles' insertion delay
+``eco.rst``             Spare cells and the metal-only ECO of the derivative's tile
 ======================= ===========================================================

@@ -17,18 +17,33 @@ ice_tile,wire_length_um,211820
 ice_tile_macs2,bench_cycles,19347
 ice_tile_macs2,bench_element_cycles,22
 ice_tile_macs2,bench_report_latency_cycles,4230
-ice_tile_macs2,cell_area_um2,6364.91
-ice_tile_macs2,core_area_um2,8245.51
-ice_tile_macs2,die_area_um2,8446.95
+ice_tile_macs2,cell_area_um2,6446.77
+ice_tile_macs2,core_area_um2,8341.92
+ice_tile_macs2,die_area_um2,8544.46
 ice_tile_macs2,excepted_endpoints,0
 ice_tile_macs2,exceptions,2
-ice_tile_macs2,hold_slack_ns,0.007497
+ice_tile_macs2,hold_slack_ns,0.008567
 ice_tile_macs2,period_ns,0.678168
-ice_tile_macs2,power_mw,19.4443
-ice_tile_macs2,setup_slack_ns,0.023854
+ice_tile_macs2,power_mw,19.4324
+ice_tile_macs2,setup_slack_ns,0.016325
 ice_tile_macs2,synth_cells,31317
 ice_tile_macs2,timed_endpoints,35646
-ice_tile_macs2,wire_length_um,293630
+ice_tile_macs2,wire_length_um,300280
+ice_tile_macs2_eco,bench_cycles,19347
+ice_tile_macs2_eco,bench_element_cycles,22
+ice_tile_macs2_eco,bench_report_latency_cycles,4230
+ice_tile_macs2_eco,cell_area_um2,6446.77
+ice_tile_macs2_eco,core_area_um2,8341.92
+ice_tile_macs2_eco,die_area_um2,8544.46
+ice_tile_macs2_eco,excepted_endpoints,0
+ice_tile_macs2_eco,exceptions,2
+ice_tile_macs2_eco,hold_slack_ns,0.00869
+ice_tile_macs2_eco,period_ns,0.678168
+ice_tile_macs2_eco,power_mw,19.4325
+ice_tile_macs2_eco,setup_slack_ns,0.016326
+ice_tile_macs2_eco,synth_cells,31317
+ice_tile_macs2_eco,timed_endpoints,35646
+ice_tile_macs2_eco,wire_length_um,300292
 ice_top,bench_cycles,34318
 ice_top,bench_element_cycles,44
 ice_top,bench_report_latency_cycles,7011
@@ -47,15 +62,15 @@ ice_top,wire_length_um,1.11681e+06
 ice_top_macs2,bench_cycles,19347
 ice_top_macs2,bench_element_cycles,22
 ice_top_macs2,bench_report_latency_cycles,4230
-ice_top_macs2,cell_area_um2,6917.7
-ice_top_macs2,core_area_um2,187277
-ice_top_macs2,die_area_um2,187277
+ice_top_macs2,cell_area_um2,7081.19
+ice_top_macs2,core_area_um2,188747
+ice_top_macs2,die_area_um2,188747
 ice_top_macs2,excepted_endpoints,0
 ice_top_macs2,exceptions,2
-ice_top_macs2,hold_slack_ns,0.000885
+ice_top_macs2,hold_slack_ns,0.008322
 ice_top_macs2,period_ns,0.678168
-ice_top_macs2,power_mw,418.366
-ice_top_macs2,setup_slack_ns,0.019213
-ice_top_macs2,synth_cells,32058
+ice_top_macs2,power_mw,413.189
+ice_top_macs2,setup_slack_ns,0.036476
+ice_top_macs2,synth_cells,32000
 ice_top_macs2,timed_endpoints,49470
-ice_top_macs2,wire_length_um,1.16717e+06
+ice_top_macs2,wire_length_um,1.19454e+06
