@@ -251,7 +251,7 @@ signoff-macs2: handoff-macs2 check-vt-macs2
 # and the flat timing on the same routed top with the ECO'd tile, and the top's DEF unchanged
 ECO_TILE_DIR := $(CURDIR)/build/ice_tile_macs2/pnr/results/asap7/ice_tile_macs2/eco
 ECO_TOP_DEF := build/ice_top_macs2/pnr/final.def
-signoff-eco-macs2: eco-macs2 handoff-macs2
+signoff-eco-macs2: eco-macs2 eco-top-gds-macs2 handoff-macs2
 	status=0; before=$$(sha256sum < $(ECO_TOP_DEF)); \
 	taskset -c $(SIGNOFF_CPUS) signoff run signoff/ice_tile_macs2_eco.toml --out build/signoff/ice_tile_macs2_eco -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	taskset -c $(SIGNOFF_CPUS) signoff run signoff/ice_top_macs2_eco.toml --out build/signoff/ice_top_macs2_eco -j 8 $(SIGNOFF_FLAGS) || status=1; \

@@ -97,3 +97,20 @@ eco-bad-macs2: $(ECO_BASE)/6_final.def
 	@echo "the ECO stage refused the bad change list"
 
 .PHONY: eco-bad-macs2
+
+# The routed top's GDS with the ECO'd tile merged in place of the base tile, from the same
+# top DEF, beside the top's own GDS
+ECO_TOP_LEVEL := ice_top_macs2
+ECO_TOP_GDS := $(call pnr_results,$(ECO_TOP_LEVEL))/6_final_eco_tile.gds
+ECO_TOP_STAMP := $(call pnr_dir,$(ECO_TOP_LEVEL))/stamps/eco_tile_gds
+
+$(ECO_TOP_STAMP): $(ECO_RESULTS)/6_final.gds $(call pnr_results,$(ECO_TOP_LEVEL))/6_final.def FORCE
+	$(call route_stamp,$(ECO_RESULTS)/6_final.gds $(call pnr_results,$(ECO_TOP_LEVEL))/6_final.def,$(ECO_TOP_GDS))
+
+$(ECO_TOP_GDS): $(ECO_TOP_STAMP)
+	$(call route_flow,$(ECO_TOP_LEVEL),do-gds ADDITIONAL_GDS=$(ECO_RESULTS)/6_final.gds \
+	  GDS_MERGED_FILE=$(call pnr_results,$(ECO_TOP_LEVEL))/6_1_merged_eco_tile.gds GDS_FINAL_FILE=$@)
+
+eco-top-gds-macs2: $(ECO_TOP_GDS)
+
+.PHONY: eco-top-gds-macs2

@@ -197,6 +197,11 @@ Commit      Beside it                     Time        Closing line
             declared)                                 ``place_slack_top`` the one listed miss;
                                                       derivative top placed at +7.0 ps, flat
                                                       +15.5 / +7.2 and +12.9 / +3.8 ps
+``d58bfc9`` the ECO'd top's whole         26.9 min    ``ci: 44 passed, 0 failed``, with
+            sign-off on cores 0 to 7; CI              ``place_slack_top`` the one listed miss;
+            held to cores 8 to 14                     derivative with spares: tile placed at
+                                                      -10.2 ps, top at +25.0 ps, flat +0.6 /
+                                                      +8.7 ps
 =========== ============================= =========== ==========================================
 
 The aim of 30 minutes holds with four levels: 16.7 minutes on an otherwise

@@ -74,3 +74,18 @@ ice_top_macs2,setup_slack_ns,0.036476
 ice_top_macs2,synth_cells,32000
 ice_top_macs2,timed_endpoints,49470
 ice_top_macs2,wire_length_um,1.19454e+06
+ice_top_macs2_eco,bench_cycles,19347
+ice_top_macs2_eco,bench_element_cycles,22
+ice_top_macs2_eco,bench_report_latency_cycles,4230
+ice_top_macs2_eco,cell_area_um2,7081.19
+ice_top_macs2_eco,core_area_um2,188747
+ice_top_macs2_eco,die_area_um2,188747
+ice_top_macs2_eco,excepted_endpoints,0
+ice_top_macs2_eco,exceptions,2
+ice_top_macs2_eco,hold_slack_ns,0.008322
+ice_top_macs2_eco,period_ns,0.678168
+ice_top_macs2_eco,power_mw,413.191
+ice_top_macs2_eco,setup_slack_ns,0.036476
+ice_top_macs2_eco,synth_cells,32000
+ice_top_macs2_eco,timed_endpoints,49470
+ice_top_macs2_eco,wire_length_um,1.19454e+06
