@@ -53,6 +53,7 @@ module ice_unpack
   // port registers
   logic         port_valid;
   logic         port_ready;
+  logic         ready_q;
   logic [1:0]   port_kind;
   logic [143:0] port_data;
 
@@ -122,7 +123,7 @@ module ice_unpack
     if (!rst_n) begin
       port_ready <= 1'b0;
     end else begin
-      port_ready <= smp_ready;
+      port_ready <= ready_q;
     end
   end
 
@@ -299,9 +300,9 @@ module ice_unpack
 
   // decide the next cycle's ready
   always_comb begin
-    beats_seen = 6'(prb_count_next) + 6'(queue_count_next) + 6'(smp_ready);
+    beats_seen = 6'(prb_count_next) + 6'(queue_count_next) + 6'(ready_q);
     last_beat_near = prb_open_next && prb_last_next && beats_seen >= 6'd24;
-    room = 4'(queue_count_next) + 4'(smp_ready) + 4'd1 <= 4'(DEPTH);
+    room = 4'(queue_count_next) + 4'(ready_q) + 4'd1 <= 4'(DEPTH);
     no_bank = bank_free_next == 2'b00 && !(prb_open_next && prb_count_next[1:0] != 2'd0);
   end
 
@@ -321,11 +322,15 @@ module ice_unpack
   // register cannot tell in time whether that beat was taken.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      smp_ready <= 1'b0;
+      ready_q <= 1'b0;
     end else begin
-      smp_ready <= awake && !hold_next && !pad_next && room && !last_beat_near && !no_bank;
+      ready_q <= awake && !hold_next && !pad_next && room && !last_beat_near && !no_bank;
     end
   end
+
+  // The port's ready falls in the cycle in which rst_n falls, so that no beat is
+  // transferred while the unpacker is in reset, the first reset edge included.
+  assign smp_ready = ready_q && rst_n;
 
   // stage the beat
   always_ff @(posedge clk) begin

@@ -464,10 +464,11 @@ module ice_bench (
   always @(posedge clk) begin
     if (rst_n !== 1'b1) begin
 
-      // judge outputs once the reset has acted; it reaches the report port two edges later
+      // No beat may be taken while rst_n is low, the first edge included. The reset reaches the
+      // report port two edges later.
+      if (smp_ready !== 1'b0)
+        record_error($sformatf("smp_ready is %b during reset, at reset edge %0d", smp_ready, reset_edges + 1));
       if (reset_edges > 0) begin
-        if (smp_ready !== 1'b0)
-          record_error($sformatf("smp_ready is %b during reset", smp_ready));
         if (reset_edges >= REPORT_RESET_EDGES && rpt_valid !== 1'b0)
           record_error($sformatf("rpt_valid is %b during reset", rpt_valid));
       end else begin
