@@ -219,9 +219,15 @@ Ports                                       Input max Input min Output    Output
 ``smp_ready``                                                   300       0
 ``rpt_ready``                               270       0
 ``rpt_valid``, ``rpt_data``, ``rpt_last``                       270       0
-``rst_n``, ``scan_en``, ``scan_in``         300       0
+``rst_n``, ``scan_in``                      300       0
 ``scan_out``                                                    270       0
 =========================================== ========= ========= ========= =========
+
+``scan_en`` is held at 0 in functional mode, so no path starts from it there.
+``smp_ready`` is the registered ready gated by ``rst_n``, so one path runs from
+the ``rst_n`` pin through the block to the ``smp_ready`` pin. It has the
+cycle less both budgets, 58 ps after the setup uncertainty, and it never
+depends on ``smp_valid``.
 
 Scan shift mode:
 
@@ -242,14 +248,17 @@ Setting                        Value
 ============================== ================================================================
 Period                         678.168 ps functional, 5,000 ps scan shift (40% of it is 2,000)
 Clock uncertainty              20 ps setup, 8 ps hold
-Case analysis                  ``scan_en`` 0 functional, 1 scan shift
+Case analysis                  ``scan_en`` 0 functional. In scan mode it is free, so its paths
+                               to the SE and test-enable pins are timed at 5,000 ps
 Input driver                   ``BUFx4_ASAP7_75t_L``, pin Y, on every input
 Output load                    5 fF on every output
 Derates                        0.95 early and 1.05 late on cells and nets. The SRAM cells get
                                0.90 and 1.10, since their views are typical only
 ============================== ================================================================
 
-There are no false paths, multicycle paths or delay limits.
+Sign-off's constraints have no false paths, multicycle paths or delay
+limits. The layout's constraints give the paths from ``scan_en`` seven
+functional periods (Timing constraints, section Exceptions).
 
 Reset
 -----
@@ -265,15 +274,17 @@ at different times. The table counts rising edges of ``clk`` from the first
 one at which ``rst_n`` is low, and cycles after reset from the first cycle in
 which ``rst_n`` is high again (Eindhoven-ICE interface, section Reset):
 
-============= ========== ===============================
-Port          Low from   Low at least to the end of
-============= ========== ===============================
-``smp_ready`` edge 1     cycle 5 after reset
-``rpt_valid`` edge 3     cycle 3 after reset
-============= ========== ===============================
+============= ======================= ===============================
+Port          Low from                Low at least to the end of
+============= ======================= ===============================
+``smp_ready`` the cycle before edge 1 cycle 5 after reset
+``rpt_valid`` edge 3                  cycle 3 after reset
+============= ======================= ===============================
 
-A beat handed over in the cycle that ends at edge 1 is dropped, and a PRB that
-was open is lost. A report that was being sent is cut off at edge 3.
+``smp_ready`` falls in the cycle in which ``rst_n`` falls, so no beat is
+transferred during reset. A beat that you keep offering is taken once
+``smp_ready`` rises. A PRB that was open is lost, and a report that was being
+sent is cut off at edge 3.
 
 Throughput and latency
 ----------------------
@@ -281,17 +292,22 @@ Throughput and latency
 The block takes one element every 528 / (12 x MACS) cycles, which is 44 cycles
 at the delivered MACS = 1. The sample stream therefore accepts a PRB of 25
 beats every 264 cycles while the sample files stay full, and ``smp_ready``
-holds your stream to that rate. In a slot of 0.5 ms this carries every third
-subcarrier's worth of the full 273-PRB carrier, or, at six elements a PRB as
-the stream carries them, 199 of the 273 PRBs of each symbol (Eindhoven-ICE
+holds your stream to that rate. The post-slot sequence holds the stream for
+up to 7,372 cycles a slot, so a continuous stream carries
+(737,280 - 7,372) / 44 = 16,588 elements in a slot of 0.5 ms. That is every third subcarrier of
+the full 273-PRB carrier (15,288 elements), or, at six elements a PRB as the
+stream carries them, 197 of the 273 PRBs of each symbol (Eindhoven-ICE
 interface, section Throughput and latency).
 
 The last report of a slot must leave at most 7,372 cycles (5 us) after the
 slot's last data beat was accepted, with ``rpt_ready`` held high. The
 testbench's ``workload`` case measured 7,011 cycles (Eindhoven-ICE, section
-Targets and results). Holding ``rpt_ready`` low delays the reports, and once
-the report buffer is full it holds ``smp_ready`` low until the post-slot
-sequence has ended.
+Targets and results). Each cycle of ``rpt_ready`` low after the slot's last
+data beat delays the last report by at most one cycle. Once the report buffer
+is full, the post-slot sequence waits for it. ``smp_ready`` rises once the
+sequence has handed on the last subband's results. The slot's last two
+reports, and up to two beats of the one before, can then still wait for
+``rpt_ready``.
 
 Test
 ----
@@ -448,15 +464,17 @@ Constraints:
 File                            What it does
 =============================== ====================================================================
 ``ice_top_func.sdc``            The top in functional mode, as given under Port timing
-``ice_top_shift.sdc``           The top in scan shift, every port at 2,000 ps
+``ice_top_shift.sdc``           The top in scan mode, every port at 2,000 ps, ``scan_en`` free
 ``ice_top_flow.sdc``            The top's placement constraints: functional, with ``scan_en``
-                                freed so that shift paths are timed and repaired
+                                freed so that shift paths are timed and repaired, and its own
+                                paths given seven periods
 ``ice_tile_func.sdc``           The tile in functional mode, budgets by interface
-``ice_tile_shift.sdc``          The tile in scan shift, with the bank requests' -55 ps minimum
+``ice_tile_shift.sdc``          The tile in scan mode, with the bank requests' -55 ps minimum
 ``ice_tile_flow.sdc``           The tile's placement constraints, with tighter port budgets than
                                 sign-off's
 ``flow/common/routed.sdc``      Constraints of both levels from the clock tree on: functional, with
-                                ``scan_en`` freed and the bank read data repaired to a 0 minimum
+                                ``scan_en`` freed as in placement and the bank read data repaired
+                                to a 0 minimum
 =============================== ====================================================================
 
 The first six are in ``flow/constraints/``.
@@ -563,8 +581,9 @@ derivative is the before column.
 Figure                              Release 1.0 (MACS = 1)       Derivative, release 1.2      Derivative, with spares
 =================================== ============================ ============================ ============================
 Element time                        44 cycles                    22 cycles                    22 cycles
-Elements a 0.5 ms slot              16,756 (every third          22,932 (every other          22,932
-                                    subcarrier)                  subcarrier), 68% busy
+Elements a 0.5 ms slot              (737,280 - 7,372) / 44 =     22,932 (every other          22,932
+                                    16,588 (every third          subcarrier), 68% busy
+                                    subcarrier)
 Report latency (``workload``)       7,011 cycles                 4,230 cycles                 4,230 cycles
 Tile outline                        100.44 x 67.5 um             112.536 x 75.06 um           113.022 x 75.6 um
 Block outline                       652.968 x 243.0 um, 2.69:1   725.544 x 258.12 um, 2.81:1  728.19 x 259.2 um, 2.81:1

@@ -34,9 +34,12 @@ scan_out   out   16    Scan chain outputs (low in the RTL, stitched in the layou
 ========== ===== ===== ==========================================================
 
 A transfer takes place in every cycle in which both valid and ready are high.
-While ``rpt_valid`` is high and ``rpt_ready`` is low, ``rpt_data`` and
-``rpt_last`` hold their values. ``smp_ready`` does not depend on ``smp_valid``
-in the same cycle.
+Once ``rpt_valid`` is high, it stays high and ``rpt_data`` and ``rpt_last``
+hold their values until the beat is taken, except where reset cuts a report
+off (section Reset). ``smp_valid`` may fall, and the offered beat change,
+without a transfer. The block takes only transfers. ``smp_ready`` does not
+depend on ``smp_valid`` in the same cycle, and it falls with ``rst_n`` in the
+same cycle (section Reset).
 
 Sample stream
 -------------
@@ -116,17 +119,21 @@ sample files, which is before or while the last reports are sent.
 Malformed input
 ~~~~~~~~~~~~~~~
 
-Every case below adds one to the error count, which saturates at 65,535 and is
-cleared only by reset. It appears in every report header.
+Each malformed beat adds one to the error count, even where it meets more than
+one row of the table below. The count saturates at 65,535 and is cleared only by
+reset. A report header carries the count as it stands when the subband's
+results are taken for the report. It can therefore include errors counted after
+the slot has ended, and two reports of one slot can differ.
 
 ============================================ ==========================================================
 Case                                         Outcome
 ============================================ ==========================================================
 Data beat while no PRB is open               Dropped. This covers a 25th or later data beat of a PRB
-Header while a PRB is open (short PRB)       The open PRB is completed with zero-valued data beats,
-                                             then the header is accepted. ``smp_ready`` is low while
-                                             the zero beats are inserted. If the open PRB had the
-                                             last-PRB flag, its slot ends first
+Header while a PRB is open (short PRB)       The header, and at most one beat after it, are taken;
+                                             the open PRB is then completed with zero-valued data
+                                             beats before the header takes effect. ``smp_ready`` is
+                                             low while the zero beats are inserted. If the open PRB
+                                             had the last-PRB flag, its slot ends first
 Configuration beat while a PRB is open       Dropped. The PRB continues
 Configuration beat with iteration count 0,
 or above 8                                   Dropped
@@ -274,7 +281,7 @@ eigenvalue     ``rne(num / den)``, with ``num = sum(I_v I_y + Q_v Q_y)`` and
 trace          Sum of the real parts of the 32 diagonal entries of R, signed
 noise floor    ``rne((trace - eigenvalue) / 31)``, 0 when ``trace <= eigenvalue``
 eigenvector    ``y`` normalized to 10 bits with ``sh10 = bitlen(peak) - 9``, as above
-               with ``sat10``. Zero when ``y`` is zero
+               with ``sat10``. Zero, and sh10 is -9, when ``y`` is zero
 ============== ============================================================================
 
 ``rne(num / den)`` rounds the exact quotient half to even. The eigenvalue,
@@ -301,7 +308,7 @@ Beat    Bits         Field
 0       [5]          Fallback: some iteration had y = 0 and used a fallback vector
 0       [10:6]       Exponent E after this slot's update, the scale of the results
 0       [14:11]      Iterations run
-0       [31:16]      Error count
+0       [31:16]      Error count, taken with the subband's results
 0       [47:32]      Slot number, 0 for the first slot after reset, wrapping
 1       [31:0]       Eigenvalue, unsigned
 1       [63:32]      Trace, signed
@@ -320,16 +327,20 @@ cycles at the default MACS = 1, and 22 at MACS = 2. The sample stream
 therefore accepts a PRB (25 beats) every 264 cycles (132 at MACS = 2) while
 the sample files stay full. The last report of a slot leaves at most 7,372
 cycles (5 us) after the slot's last data beat was accepted, with ``rpt_ready``
-high. The cycle tables of the post-slot sequence are in the plan (Eindhoven-ICE
-plan, section Post-slot sequence).
+high. A slot that a header ends counts its deadline from the insertion of its
+last zero beat, which waits until every earlier slot's post-slot sequence has
+released the sample files. The cycle tables of the post-slot sequence are in
+the plan (Eindhoven-ICE plan, section Post-slot sequence).
 
-At MACS = 1 a slot of 737,280 cycles (0.5 ms) takes 16,756 elements, which is
-enough for every third subcarrier of the full carrier (4 elements a PRB, 15,288
-in a slot of 273 PRBs and 14 symbols), but not every other subcarrier (22,932
-elements). With six elements a PRB, as a PRB of the stream carries them, the
-block takes 199 of the 273 PRBs of each symbol, and ``smp_ready`` holds the
-stream to that rate. At MACS = 2 every other subcarrier of the full carrier
-fits, and the multipliers are busy for 68% of the slot.
+At MACS = 1 the post-slot sequence holds the stream for up to 7,372 cycles a
+slot. A continuous stream therefore carries (737,280 - 7,372) / 44 = 16,588
+elements in a slot of 737,280 cycles (0.5 ms). That is enough for every third
+subcarrier of the full carrier (4 elements a PRB, 15,288 in a slot of 273 PRBs
+and 14 symbols), but not every other subcarrier (22,932 elements). With six
+elements a PRB, as a PRB of the stream carries them, the block takes 197 of
+the 273 PRBs of each symbol, and ``smp_ready`` holds the stream to that rate.
+At MACS = 2 every other subcarrier of the full carrier fits, and the
+multipliers are busy for 68% of the slot.
 
 Reset
 -----
@@ -345,16 +356,18 @@ turn and the two streams leave it at different times. The table counts rising
 edges of ``clk`` from the first one at which ``rst_n`` is low, and cycles
 after reset from the first cycle in which ``rst_n`` is high again.
 
-============= ========== ===============================
-Port          Low from   Low at least to the end of
-============= ========== ===============================
-``smp_ready`` edge 1     cycle 5 after reset
-``rpt_valid`` edge 3     cycle 3 after reset
-============= ========== ===============================
+============= ======================= ===============================
+Port          Low from                Low at least to the end of
+============= ======================= ===============================
+``smp_ready`` the cycle before edge 1 cycle 5 after reset
+``rpt_valid`` edge 3                  cycle 3 after reset
+============= ======================= ===============================
 
-``smp_ready`` can rise in cycle 6 after reset, when every unit has left reset.
-It may still be high in the cycle that ends at edge 1, but a beat handed over
-in that cycle is dropped. A PRB that was open is lost.
+``smp_ready`` falls in the cycle in which ``rst_n`` falls, through a gate from
+the ``rst_n`` pin, so no beat is transferred while ``rst_n`` is low. A beat
+that you keep offering is taken once ``smp_ready`` rises, in cycle 6 after
+reset at the earliest, when every unit has left reset. A PRB that was open is
+lost.
 
 A report that was being sent when reset came is cut off at edge 3. Up to that
 edge ``rpt_valid`` can still offer its beats, also after ``rst_n`` has risen
@@ -372,8 +385,12 @@ Configuration beat during the post-slot      Not possible: ``smp_ready`` is low
 sequence
 ``rpt_ready`` held low                       The report buffer holds one report. Once it is full, the
                                              post-slot sequence waits before handing on the next
-                                             subband's results, and ``smp_ready`` stays low until
-                                             the sequence has ended
+                                             subband's results. ``smp_ready`` rises once the
+                                             sequence has handed on the last subband's results.
+                                             The slot's last two reports, and up to two beats of
+                                             the one before, can then still wait for ``rpt_ready``.
+                                             Each cycle of ``rpt_ready`` low after the slot's last
+                                             data beat delays the last report by at most one cycle
 Reset in a slot or in the post-slot sequence All state but the SRAM contents is lost, see Reset
 Malformed PRB or reserved kind               See Malformed input
 ============================================ ==========================================================

@@ -22,7 +22,7 @@ Slot                            737,280 cycles 0.5 ms at 30 kHz subcarrier spaci
 Elements per slot               22,932         273 PRBs x 6 elements (every other subcarrier) x 14 symbols
 Element time                    44 cycles      528 entries / (12 tiles x MACS), MACS = 1
 Busy share of a full slot       137%           22,932 x 44 = 1,009,008 of 737,280 cycles
-Elements a slot can take        16,756         737,280 / 44, 73% of a full slot
+Elements a slot can take        16,588         (737,280 - 7,372 post-slot) / 44, 72% of a full slot
 Stream rate in steady state     1 PRB / 264    6 elements of 44 cycles, 25 beats a PRB
 Report deadline                 7,372 cycles   5 us after the slot's last data beat
 =============================== ============== ===========================================================
@@ -33,9 +33,12 @@ is not defined. MACS was set to 1 by the sizing rule of the first synthesis,
 which takes the value that comes nearest the planned cell counts (First
 synthesis at MACS = 2, section Choice of MACS).
 
-MACS = 1 cannot carry all 22,932 elements of a full slot. At 44 cycles an
-element a slot takes at most 16,756 of them, and ``smp_ready`` holds the
-stream to that rate. At MACS = 2 the element time is 22 cycles, a full slot keeps the
+MACS = 1 cannot carry all 22,932 elements of a full slot. The post-slot
+sequence holds the stream for up to 7,372 cycles a slot, so at 44 cycles an
+element a continuous stream carries (737,280 - 7,372) / 44 = 16,588 of them,
+197 of the 273 PRBs of each symbol. ``smp_ready`` holds the stream to that
+rate. Every third subcarrier (15,288 elements) fits.
+At MACS = 2 the element time is 22 cycles, a full slot keeps the
 multipliers busy for 504,504 cycles (68%), and the stream takes a PRB every
 132 cycles.
 
