@@ -339,8 +339,9 @@ ci-floorplan-top: $(TOP_DEF)
 
 ci-read-nets: $(TILE_FINAL)
 	$(ci_check) read_nets --input $< -- python3 scripts/read_nets.py --lef $(PNR_LEFS) -- $<
+	$(ci_check) --strict read_nets_bad -- $(MAKE) --no-print-directory read-nets-bad
 
-# The routed read nets from driver to farthest load, and the measure refusing a cut wire
+# The routed read nets' wire by the note's measure, and the measure refusing a cut wire
 ci-read-nets-routed: $(TILE_FINAL)
 	$(ci_check) read_nets_routed --input $< -- $(RF_NETS) $< --check
 	$(ci_check) --strict read_nets_routed_bad -- $(MAKE) --no-print-directory register-files-bad-wire

@@ -1,35 +1,39 @@
 Timing constraints
 ==================
 
-Eindhoven-ICE runs on one clock, ``clk``, in two modes. The same constraints
-serve synthesis, the layout and sign-off, which read them from
-``flow/constraints/``. There is one file for each level and mode, and each file
-is laid out by clock, then by interface. Times are in ps and loads in fF, the
+Eindhoven-ICE runs on one clock, ``clk``, in two modes. Synthesis and
+sign-off read the constraints of each level and mode from
+``flow/constraints/``, and the layout reads the functional ones with the
+changes that its own files make (section Layout). Each file is laid out by
+clock, then by interface. Times are in ps and loads in fF, the
 units of the ASAP7 libraries.
 
 ============================ ============ ================ ==========
 File                         Level        Mode             ``scan_en``
 ============================ ============ ================ ==========
 ``ice_top_func.sdc``         ``ice_top``  functional       0
-``ice_top_shift.sdc``        ``ice_top``  scan shift       1
+``ice_top_shift.sdc``        ``ice_top``  scan             free
 ``ice_tile_func.sdc``        ``ice_tile`` functional       0
-``ice_tile_shift.sdc``       ``ice_tile`` scan shift       1
+``ice_tile_shift.sdc``       ``ice_tile`` scan             free
 ============================ ============ ================ ==========
 
 Clock and modes
 ---------------
 
 In functional mode ``clk`` runs at 1,474.56 MHz (period 678.168 ps), twelve
-times the 122.88 MHz sample rate. In scan shift it runs at 200 MHz (5,000 ps).
+times the 122.88 MHz sample rate. In scan mode it runs at 200 MHz (5,000 ps),
+for shift and capture alike.
 Both modes use a setup uncertainty of 20 ps and a hold uncertainty of 8 ps.
 Every cell and net is derated by 5% early and late. The SRAMs
 (``fakeram_256x128`` and ``fakeram_256x64``) have a typical view only, so
 their cells get 10% instead, and every figure that rests on them is an
 estimate.
 
-``scan_en`` is the only case analysis. It is held at 0 in functional mode and
-at 1 in shift, which also holds every clock gate's test enable. The reset
-``rst_n`` is synchronous to ``clk`` and is timed like any other input.
+``scan_en`` is the only case analysis. It is held at 0 in functional mode,
+which also holds every clock gate's test enable low. In scan mode it is left
+free, so its paths to every SE pin and every clock gate's test enable are
+timed against the 5,000 ps period, with the shift and capture paths. The
+reset ``rst_n`` is synchronous to ``clk`` and is timed like any other input.
 
 Every input is driven by a ``BUFx4_ASAP7_75t_L``. The top's outputs carry 5 fF
 and the tile's 10 fF, which is about 50 um of wire and one pin in the bay.
@@ -53,7 +57,10 @@ Ports                           Input max Input min Output max Output min
 every port, shift mode          2,000     0         2,000      0
 =============================== ========= ========= ========== ==========
 
-The shift budgets are 40% of the 5,000 ps period.
+The shift budgets are 40% of the 5,000 ps period. ``scan_en`` holds nothing
+in functional mode. ``smp_ready`` is gated by ``rst_n``, so the path from the
+``rst_n`` pin to the ``smp_ready`` pin gets the cycle less both budgets and
+the setup uncertainty, which is 58 ps.
 
 Tile budgets
 ------------
@@ -113,10 +120,35 @@ so a change there and in ``ice_tile_func.sdc`` must go together.
 Exceptions
 ----------
 
-There are no false paths, multicycle paths or delay limits. The only
-exceptions are the two case analyses on ``scan_en``. If you must add one, put
-its reason in a comment right above it, and give a proof or a testbench
-assertion for any exception inside the one clock.
+Sign-off's files have no false paths, multicycle paths or delay limits, and
+their only exception is the case analysis on ``scan_en`` in functional mode.
+If you must add one, put its reason in a comment right above it, and give a
+proof or a testbench assertion for any exception inside the one clock.
 
-Synthesis reads the functional file of its level and leaves the shift mode
-to the layout and to sign-off.
+Synthesis reads the functional file of its level and leaves the scan mode to
+the layout and to sign-off.
+
+Layout
+------
+
+The layout times one mode, so its files (``ice_top_flow.sdc``,
+``ice_tile_flow.sdc`` and, from the clock tree on, ``flow/common/routed.sdc``)
+start from the functional file of the level and change it in two ways:
+
+* ``scan_en`` is freed, so that the shift paths are timed at the functional
+  period and their hold is repaired.
+* The paths from ``scan_en`` get a multicycle of seven periods for setup
+  (4,747 ps) from the scan mode's 2,000 ps budget, with their hold kept at
+  the launch edge.
+
+The multicycle holds because ``scan_en`` never changes in functional mode,
+where sign-off and the integration hold it at 0, and changes in scan mode
+only with ``clk`` at 5,000 ps, which is more than seven functional periods.
+Sign-off times the same paths in scan mode at the 5,000 ps period itself. The
+tile's timing views are written without the multicycle, so the top times
+the tile's ``scan_en`` pin by its true arcs.
+
+The tile's placement file also gives the tile's pins less of the cycle than
+the budgets above, so that its port registers stand at the pins. From the
+clock tree on, both levels use the sign-off budgets, with the bank read
+data's hold repaired to the scan mode's 0 ps minimum.

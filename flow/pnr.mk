@@ -153,13 +153,13 @@ $(PNR_ROOT)/doc/images/%_placed.png: $(PNR_BUILD)/%/pnr/placed.def $(PNR_ROOT)/f
 pnr-images: $(PNR_IMAGES)
 
 # Floorplan and scan checks on the placed layouts
-# The tile levels' checks also measure the placed utilization and the read nets
+# The tile levels' checks also measure the placed utilization. The read nets are measured
+# on the routed tile.
 define pnr_check_level
 $(2): $(call pnr_dir,$(1))/placed.def
 	python3 $(PNR_ROOT)/scripts/check_floorplan.py --config $(PNR_ROOT)/flow/$(1)/config.mk \
 	  --limits $(PNR_ROOT)/signoff/$(1).limits.toml --lef $(PNR_LEFS)$(if $(call is_top,$(1)), $(call pnr_views,$(1))/ice_tile.lef) -- $$<
 $(if $(call is_top,$(1)),,	python3 $(PNR_ROOT)/scripts/tile_utilization.py --lef $(PNR_LEFS) -- $$<
-	python3 $(PNR_ROOT)/scripts/read_nets.py --lef $(PNR_LEFS) -- $$<
 )
 .PHONY: $(2)
 endef

@@ -128,13 +128,38 @@ register-files-bad-wire:
 	  || { echo "register_files measured a read net whose wire was cut"; exit 1; }
 	@echo "register_files refused the read net whose wire was cut"
 
+# The read-net check must fail on a net with too much wire. The copy of the tile's DEF gives
+# the read net with the most wire one more segment of 41 um.
+RF_BAD_LENGTH := $(RF_BUILD)/bad_length
+RF_READ_NETS = python3 $(RF_ROOT)/scripts/read_nets.py --lef $(RF_LEFS) --
+RF_ADD_WIRE = /^UNITS DISTANCE MICRONS/ { units = $$4 } \
+	/^NETS / { nets = 1 } /^END NETS/ { nets = 0 } \
+	nets && $$1 == "-" { name = $$2; gsub(/\\/, "", name); inside = name == net } \
+	{ print } \
+	inside && $$1 == "+" && $$2 == "ROUTED" && !/;/ && !added { printf "      NEW M2 ( 0 0 ) ( %d 0 )\n", 41 * units; added = 1 } \
+	END { if (!added) { print "no wire of " net > "/dev/stderr"; exit 1 } }
+
+read-nets-bad:
+	@mkdir -p $(RF_BAD_LENGTH)
+	taskset -c $(RF_CPUS) $(RF_READ_NETS) $(RF_TILE_DIR)/6_final.def > $(RF_BAD_LENGTH)/good.log 2>&1 \
+	  || { cat $(RF_BAD_LENGTH)/good.log; exit 1; }
+	net=$$(awk '$$2 == "um" { print $$3; exit }' $(RF_BAD_LENGTH)/good.log); \
+	  test -n "$$net" || { echo "no read net listed in $(RF_BAD_LENGTH)/good.log"; exit 1; }; \
+	  echo "$$net" > $(RF_BAD_LENGTH)/net; \
+	  awk -v net="$$net" '$(RF_ADD_WIRE)' $(RF_TILE_DIR)/6_final.def > $(RF_BAD_LENGTH)/6_final.def
+	@taskset -c $(RF_CPUS) $(RF_READ_NETS) $(RF_BAD_LENGTH)/6_final.def > $(RF_BAD_LENGTH)/check.log 2>&1; \
+	  status=$$?; cat $(RF_BAD_LENGTH)/check.log; \
+	  test $$status -eq 1 && grep -q "FAIL: .* 1 over 40.0 um" $(RF_BAD_LENGTH)/check.log \
+	  || { echo "read_nets passed a read net with 41 um more wire"; exit 1; }
+	@echo "read_nets refused $$(cat $(RF_BAD_LENGTH)/net) with 41 um more wire"
+
 # The sessions share two cores, so they run one at a time
-.NOTPARALLEL: register-files register-files-bad register-files-bad-wire
-.PHONY: register-files register-files-bad register-files-bad-wire FORCE
+.NOTPARALLEL: register-files register-files-bad register-files-bad-wire read-nets-bad
+.PHONY: register-files register-files-bad register-files-bad-wire read-nets-bad FORCE
 FORCE:
 
-# The read nets' routed length from driver to farthest load, against the specification's
-# 40 um, as an own check that a row of the pending list can excuse
+# The read nets' routed wire against the specification's 40 um, as an own check that a row
+# of the pending list can excuse
 read-nets-routed:
 	python3 $(RF_ROOT)/scripts/own_check.py read_nets_routed -- $(RF_NETS) $(RF_TILE_DIR)/6_final.def --check
 

@@ -122,9 +122,10 @@ route_final_inputs = $(addprefix $(call pnr_results,$(1))/,5_route.odb 5_route.s
 route_gds_inputs = $(call pnr_results,$(1))/6_final.def $(if $(call is_top,$(1)),$(call tile_gds,$(1)))
 
 # The tile's read-net repair on the routed database, ahead of the fill cells. Each round
-# writes the routed DEF, measures every register-file read net from its driver to each load
-# along the wires, and, where one is longer than the specification's 40 um, gives its far
-# loads a buffer (flow/ice_tile/read_eco.tcl) and routes the changed nets again. Rounds stop
+# writes the routed DEF, measures every register-file read net's routed wire and the
+# distance from its driver to each load along the wires, and, where a net has more than the
+# specification's 40 um of wire, gives its far loads a buffer (flow/ice_tile/read_eco.tcl)
+# and routes the changed nets again. Rounds stop
 # when no net is over; a net still over after the last round is left to the read-net check
 # (make read-nets-routed), which then fails.
 ROUTE_ECO_SCRIPT := $(ROUTE_ROOT)/flow/ice_tile/read_eco.tcl

@@ -20,13 +20,18 @@ FIGURES = ["clock period", "leaf cells", "tile copies"] \
     + [f"tile copies {placed}" for placed in ORIENTATIONS] \
     + ["top registers", "tile registers"] \
     + [f"{level} register arrival {side}" for level in ("top", "tile") for side in ("late", "early")] \
+    + ["scan enable pins", "scan enable settle late", "scan enable settle early"] \
     + ["unannotated drivers", "unannotated nets with loads"] \
     + [f"{check} {figure}" for check in ("setup", "hold")
        for figure in ("worst slack", "total negative slack", "failing endpoints")] \
     + [f"{group} {placed}" for group in GROUPS for placed in ORIENTATIONS] \
     + ["inside top setup", "inside top hold", "session time"]
 OPTIONAL = {f"{group} {placed}" for group in GROUPS for placed in ORIENTATIONS} \
-    | {"inside top setup", "inside top hold"}
+    | {"inside top setup", "inside top hold", "scan enable settle late", "scan enable settle early"}
+
+# scan_en's budget in scan mode, as a share of the period, and the setup uncertainty
+ENABLE_BUDGET = 0.40
+UNCERTAINTY = 20.0
 
 LINE = re.compile(r"^([a-z][A-Za-z0-9 ]*): (\S+)(?: (ps|s))?$")
 NUMBER = re.compile(r"^-?\d+(\.\d+)?$")
@@ -80,6 +85,13 @@ def judge(mode, corner, figures):
     missing = int(figures["unannotated nets with loads"][0])
     annotation = f"{missing} nets with loads have no parasitics" if missing else "every net with loads has parasitics"
     verdicts.append((missing == 0, False, f"{mode} {corner}: {annotation}"))
+    if mode == "shift":
+        pins = int(figures["scan enable pins"][0])
+        late = figures["scan enable settle late"][0]
+        room = figures["clock period"][0] * (1 - ENABLE_BUDGET) - UNCERTAINTY
+        met = pins > 0 and late is not None and late <= room
+        verdicts.append((met, False, f"{mode} {corner}: scan_en settles at {pins} SE pins within "
+                         f"{shown(*figures['scan enable settle late'])}, against {room:.0f} ps that its budget leaves"))
     for check, judged in JUDGED:
         if corner != judged:
             continue

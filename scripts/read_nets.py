@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
-"""Register-file read-net lengths of a placed tile, as half-perimeter wire length."""
+"""Register-file read-net lengths of a routed tile, as routed wire summed over every segment."""
 
 import argparse
 import re
 import sys
 
-from layout_files import Design, Library, half_perimeter
+from layout_files import Library, half_perimeter
+from register_files import RoutedTile
 
 # The specification's longest read net, in um
 READ_NET_LIMIT = 40.0
@@ -18,12 +19,12 @@ def main():
                         help="pattern of the register-file flops' instance names")
     parser.add_argument("--depth", type=int, default=8, help="most cells between a file flop and an operand register")
     parser.add_argument("--show", type=int, default=10, help="longest nets to list")
-    parser.add_argument("def_file", help="placed DEF of the tile")
+    parser.add_argument("def_file", help="routed DEF of the tile")
     args = parser.parse_args()
 
     print(f"read_nets: reading {args.def_file}", flush=True)
     library = Library(args.lef)
-    design = Design(args.def_file)
+    design = RoutedTile(args.def_file)
     files = re.compile(args.files)
 
     # Index the pins of each instance and each net's connections
@@ -43,7 +44,7 @@ def main():
         return [net for pin, net in pins.get(instance, {}).items() if direction(instance, pin) == "OUTPUT"]
 
     def length(net):
-        return half_perimeter(design, library, net)
+        return design.wire_length.get(net, 0.0)
 
     # Start at the file flops' outputs and walk the read trees to the next registers
     sources = [name for name, component in design.components.items()
@@ -69,6 +70,12 @@ def main():
         seen.update(following)
         frontier = following
 
+    # A net of pins apart with no wire is unrouted, which the check cannot judge
+    unrouted = sorted(net for net in seen if length(net) == 0 and half_perimeter(design, library, net) > 1.0)
+    if unrouted:
+        print(f"read_nets: FAIL: {len(unrouted)} read nets have no routed wire, such as {unrouted[0]}")
+        return 1
+
     lengths = sorted(((length(net), net) for net in seen), reverse=True)
     over = [(value, net) for value, net in lengths if value > READ_NET_LIMIT]
     print(f"read_nets: {len(sources)} file flops, {len(seen)} read nets to {len(operands)} registers "
@@ -76,7 +83,7 @@ def main():
     for value, net in lengths[:args.show]:
         print(f"  {value:8.2f} um  {net}")
     passed = not over
-    print(f"read_nets: {'ok' if passed else 'FAIL'}: longest read net {lengths[0][0]:.2f} um, "
+    print(f"read_nets: {'ok' if passed else 'FAIL'}: most routed wire on a read net {lengths[0][0]:.2f} um, "
           f"{len(over)} over {READ_NET_LIMIT} um", flush=True)
     return 0 if passed else 1
 

@@ -724,8 +724,8 @@ def measure_file(netlist, shapes, vias, hierarchy):
 def summary(netlist, measured):
     longest = max(measured.values(), key=lambda entry: entry["wire"])
     farthest = max(measured.values(), key=lambda entry: entry["reach"])
-    over = sorted((entry for entry in measured.values() if entry["reach"] > READ_NET_LIMIT),
-                  key=lambda entry: -entry["reach"])
+    over = sorted((entry for entry in measured.values() if entry["wire"] > READ_NET_LIMIT),
+                  key=lambda entry: -entry["wire"])
     for entry in [longest, farthest] + over:
         entry["source"] = source_register(netlist, entry["net"])
     return {"count": len(measured), "longest": longest, "farthest": farthest,
@@ -906,15 +906,14 @@ def write_note(path, reports, hashes, tile_area, parts, nets, commit, macs=1):
         f"registers, at most {READ_DEPTH} cells on, as ``scripts/read_nets.py`` walks them (scan inputs "
         "excluded). For the sample file they include the stored-vector word read into ``avg_wdata``. "
         "Each read net is measured in three ways on the tile's routed DEF:\n")
-    add("* The half perimeter of the box around the net's pins, which ``scripts/read_nets.py`` holds "
-        f"to {READ_NET_LIMIT:g} um.\n"
-        "* The routed wire, summed over every segment of the net.\n"
+    add("* The routed wire, summed over every segment of the net.\n"
+        "* The half perimeter of the box around the net's pins.\n"
         "* The routed distance from the driver pin to the farthest load pin, along the wires. This is "
         "the length that the signal travels to its last load.\n")
-    add(f"The specification's limit of {READ_NET_LIMIT:g} um on the read nets is read against the "
-        "routed distance from the driver to the farthest load. The half perimeter is no bound on "
-        "it, because the route to a load can wander through the other loads, and the summed wire "
-        "overstates it on a net with many loads, because it counts every branch.\n")
+    add(f"The specification's limit of {READ_NET_LIMIT:g} um on the read nets is held against the "
+        "routed wire, summed over every segment, which ``scripts/read_nets.py`` also checks. The other "
+        "two measures are given for reference, and both can be far below the wire of a net with many "
+        "loads.\n")
     add("The routed distance is found on a graph of each net's wires. Segment ends, vias, patches and "
         "crossings are points on their layer, a via joins its layers at one point, and a wire point "
         f"within {PIN_TOLERANCE / 1000:.3f} um of a pin shape of the LEF, placed with the cell's "
@@ -939,7 +938,7 @@ def write_note(path, reports, hashes, tile_area, parts, nets, commit, macs=1):
         rows.append([f"``{module}``", f"``{plain(farthest['net'])}``", f"``{farthest['source']}``",
                      f"``{plain(load[0])}/{load[1]}``", f"{farthest['box']:.2f}", f"{farthest['wire']:.2f}",
                      f"{farthest['reach']:.2f}", f"{nets[index]['widest']:.2f}", len(nets[index]["over"])])
-    add(table("Longest read net of each file by the routed distance from driver to farthest load",
+    add(table("Read net of each file with the farthest load, by the routed distance from the driver",
               ["File", "Net", "Driven from", "Farthest load", "Half perimeter um", "Routed um",
                "Routed, driver to farthest load um", "Largest half perimeter um",
                f"Over {READ_NET_LIMIT:g} um"], rows))
@@ -949,33 +948,31 @@ def write_note(path, reports, hashes, tile_area, parts, nets, commit, macs=1):
     abutting = sum(nets[index]["abutting"] for index in range(len(FILES)))
     missing_files = [module for index, (_, _, module) in enumerate(FILES) if nets[index]["over"]]
     if misses:
-        within = all(entry["box"] <= READ_NET_LIMIT for _, entry in misses)
-        add(f"{len(misses)} read nets are longer than {READ_NET_LIMIT:g} um from driver to farthest load, "
+        add(f"{len(misses)} read nets have more than {READ_NET_LIMIT:g} um of routed wire, "
             f"so {' and '.join('``' + module + '``' for module in missing_files)} "
             f"{'misses' if len(missing_files) == 1 else 'miss'} the specification's limit. "
-            + (f"Each of them is within {READ_NET_LIMIT:g} um by its half perimeter. " if within else "")
             + "They are listed below.\n")
         rows = [[f"``{module}``", f"``{plain(entry['net'])}``", f"``{entry['source']}``",
                  f"``{plain(entry['load'][0])}/{entry['load'][1]}``", f"{entry['box']:.2f}", f"{entry['wire']:.2f}",
                  f"{entry['reach']:.2f}"] for module, entry in misses]
-        add(table(f"Read nets longer than {READ_NET_LIMIT:g} um from driver to farthest load",
+        add(table(f"Read nets with more than {READ_NET_LIMIT:g} um of routed wire",
                   ["File", "Net", "Driven from", "Farthest load", "Half perimeter um", "Routed um",
                    "Routed, driver to farthest load um"], rows))
     else:
-        add(f"Every read net of both files is within {READ_NET_LIMIT:g} um from driver to farthest load.\n")
+        add(f"Every read net of both files has at most {READ_NET_LIMIT:g} um of routed wire.\n")
     reached = ("No load is" if not abutting else f"{abutting} loads are" if abutting > 1 else "One load is")
     add(f"{reached} reached only through an overlapping pin. The tile is one layout, so every read net "
         "has the same length in every copy. In the MX copies it runs mirrored about the tile's x axis.\n")
 
     # Per copy
     add("Each copy\n---------\n")
-    add("The read-net columns give each file's longest routed distance from driver to farthest load.\n")
+    add("The read-net columns give each file's most routed wire on one read net.\n")
     rows = []
     for copy in copies:
         row = [bay[copy], f"``{copy}``", orientation[copy]]
         for index in range(len(FILES)):
             row += [f"{unit_area[index]:.1f}", f"{100 * unit_area[index] / tile_area:.2f}%",
-                    f"{nets[index]['farthest']['reach']:.2f}"]
+                    f"{nets[index]['longest']['wire']:.2f}"]
         rows.append(row)
     add(table("Area and longest read net of each tile copy",
               ["Bay", "Copy", "Orient.", "Sample um2", "Share", "Sample net um",
@@ -1024,10 +1021,10 @@ def main():
     parser.add_argument("--nets-only", action="store_true",
                         help="measure the read nets of the DEF and print them, without reports or note")
     parser.add_argument("--check", action="store_true",
-                        help="with --nets-only, fail where a read net is longer than the limit from driver to load")
+                        help="with --nets-only, fail where a read net has more routed wire than the limit")
     parser.add_argument("--loads",
-                        help="with --nets-only, write every load of each read net over the limit, with its "
-                             "routed distance from the driver, as a table for the routed tile's read-net repair")
+                        help="with --nets-only, write every load of each read net with more routed wire than the "
+                             "limit, with its routed distance from the driver, as a table for the read-net repair")
     parser.add_argument("--route", nargs="*",
                         help="read nets whose route to the farthest load is printed, or none for each file's farthest")
     args = parser.parse_args()
@@ -1086,7 +1083,7 @@ def main():
                      f"{longest['wire']:.2f} um, farthest load {plain(farthest['net'])} {farthest['reach']:.2f} um "
                      f"from {plain(farthest['driver'][0])}/{farthest['driver'][1]} "
                      f"to {plain(farthest['load'][0])}/{farthest['load'][1]}")
-            progress(f"{hierarchy}: {len(nets[-1]['over'])} read nets over {READ_NET_LIMIT:g} um driver to load, "
+            progress(f"{hierarchy}: {len(nets[-1]['over'])} read nets over {READ_NET_LIMIT:g} um of routed wire, "
                      f"{nets[-1]['abutting']} loads reached through an abutting pin")
 
         # Print the routes asked for
@@ -1100,23 +1097,24 @@ def main():
         if args.loads:
             over = [entry for file in nets for entry in file["over"]]
             with open(args.loads + ".new", "w") as stream:
-                stream.write("# net driver driver_pin load load_pin distance_um: every load of each read net over "
-                             f"{READ_NET_LIMIT:g} um, written by {GENERATOR}\n")
+                stream.write("# net driver driver_pin load load_pin distance_um: every load of each read net with "
+                             f"more than {READ_NET_LIMIT:g} um of routed wire, written by {GENERATOR}\n")
                 for entry in over:
                     for (instance, pin), length in sorted(entry["loads"].items(), key=lambda item: item[1]):
                         stream.write(f"{plain(entry['net'])} {plain(entry['driver'][0])} {entry['driver'][1]} "
                                      f"{plain(instance)} {pin} {length:.3f}\n")
             os.replace(args.loads + ".new", args.loads)
-            progress(f"wrote the loads of {len(over)} read nets over {READ_NET_LIMIT:g} um to {args.loads}")
+            progress(f"wrote the loads of {len(over)} read nets over {READ_NET_LIMIT:g} um of wire to {args.loads}")
 
         if not args.nets_only:
             write_note(args.out, reports, hashes, tile_area, parts, nets, commit, args.macs)
         elif args.check:
             over = [entry for file in nets for entry in file["over"]]
             if over:
-                raise Failure(f"{len(over)} read nets longer than {READ_NET_LIMIT:g} um from driver to farthest load, "
-                              f"the longest {max(entry['reach'] for entry in over):.2f} um")
-            progress(f"ok: every read net within {READ_NET_LIMIT:g} um from driver to farthest load")
+                raise Failure(f"{len(over)} read nets with more than {READ_NET_LIMIT:g} um of routed wire, "
+                              f"the longest {plain(max(over, key=lambda entry: entry['wire'])['net'])} "
+                              f"{max(entry['wire'] for entry in over):.2f} um")
+            progress(f"ok: every read net within {READ_NET_LIMIT:g} um of routed wire")
     except Failure as failure:
         print(f"register_files: FAIL: {failure}", flush=True)
         return 1

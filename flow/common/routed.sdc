@@ -6,11 +6,13 @@
 source [file join [file dirname [info script]] .. constraints $::env(DESIGN_NAME)_func.sdc]
 
 # Free scan_en, so that the shift paths get their hold repaired at the functional clock.
-# Sign-off holds it by case analysis in each of its modes.
 unset_case_analysis [get_ports scan_en]
 
-# The enable changes only between shift and capture, and sign-off never times it.
-set_false_path -from [get_ports scan_en]
+# scan_en changes only under test, with clk at the 5,000 ps shift period. Its paths get
+# seven functional periods from the shift budget, and their hold stays at the launch edge.
+set_input_delay {*}$outside -max 2000 [get_ports scan_en]
+set_multicycle_path -setup 7 -from [get_ports scan_en]
+set_multicycle_path -hold 6 -from [get_ports scan_en]
 
 # Scan shift gives the tile's bank read data a minimum input delay of 0, against 150 ps
 # in functional mode, so repair their hold to the lower one.

@@ -5,8 +5,8 @@ create_clock -name clk -period 5000 [get_ports clk]
 set_clock_uncertainty -setup 20 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# Scan shift is on, which also holds every clock gate open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that its paths to the SE and test-enable pins are timed at the
+# shift period, as are the shift and the capture that follows it.
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

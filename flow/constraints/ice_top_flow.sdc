@@ -4,10 +4,13 @@
 source [file join [file dirname [info script]] ice_top_func.sdc]
 
 # Free scan_en, so that the layout times the shift paths at the functional clock and
-# repairs their hold. Sign-off holds scan_en by case analysis in each of its modes.
+# repairs their hold.
 unset_case_analysis [get_ports scan_en]
 
-# The enable itself changes only between shift and capture, and sign-off never times it.
-# Leave its paths to the SE and test-enable pins out, so that its buffer tree is sized
-# for slew and fanout rather than for the functional clock.
-set_false_path -from [get_ports scan_en]
+# scan_en changes only under test, with clk at the 5,000 ps shift period, which is more
+# than seven functional periods. Give its paths to the SE and test-enable pins seven
+# periods from the shift mode's 2,000 ps budget, and keep their hold at the launch edge.
+# Sign-off times them in its shift mode at the shift period itself.
+set_input_delay {*}$outside -max 2000 [get_ports scan_en]
+set_multicycle_path -setup 7 -from [get_ports scan_en]
+set_multicycle_path -hold 6 -from [get_ports scan_en]

@@ -91,6 +91,32 @@ foreach {label pins} [list top $top_clocks tile $tile_clocks] {
   }
 }
 
+# Measure how long scan_en takes from its pin to every SE pin of the scan flops and clock
+# gates, late and early. It is constant in functional mode.
+set enable_cells [concat [get_cells * -filter "ref_name =~ SDF*"] [get_cells * -filter "ref_name =~ ICG*"]]
+foreach tile $tiles {
+  set name [get_full_name $tile]
+  lappend enable_cells {*}[get_cells $name/* -filter "ref_name =~ SDF*"] {*}[get_cells $name/* -filter "ref_name =~ ICG*"]
+}
+set enable_pins [get_pins -of_objects $enable_cells -filter "name == SE"]
+set settle {none none}
+if {$::env(FLAT_MODE) eq "shift"} {
+  set enable_source [get_pins -of_objects [get_nets -of_objects [get_ports scan_en]] -filter "direction == input"]
+  if {[llength $enable_source] != 1} {
+    error "scan_en drives [llength $enable_source] pins, not one port buffer"
+  }
+  set late {}
+  set early {}
+  foreach pin $enable_pins {
+    lappend late [get_property $pin arrival_max_rise] [get_property $pin arrival_max_fall]
+    lappend early [get_property $pin arrival_min_rise] [get_property $pin arrival_min_fall]
+  }
+  set source_late [tcl::mathfunc::max [get_property $enable_source arrival_max_rise] [get_property $enable_source arrival_max_fall]]
+  set source_early [tcl::mathfunc::min [get_property $enable_source arrival_min_rise] [get_property $enable_source arrival_min_fall]]
+  set settle [list [format %.1f [expr {[tcl::mathfunc::max {*}$late] - $source_late}]] \
+    [format %.1f [expr {[tcl::mathfunc::min {*}$early] - $source_early}]]]
+}
+
 # Write the summary, the table of copies and the worst paths
 set report $::env(FLAT_REPORT)
 set stream [open $report.new w]
@@ -119,6 +145,9 @@ puts $stream "tile registers: [llength $tile_clocks]"
 foreach arrival $arrivals {
   puts $stream [format "%s: %.1f ps" {*}$arrival]
 }
+puts $stream "scan enable pins: [llength $enable_pins]"
+puts $stream [slack_line "scan enable settle late" [lindex $settle 0]]
+puts $stream [slack_line "scan enable settle early" [lindex $settle 1]]
 puts $stream "unannotated drivers: [llength $unannotated]"
 puts $stream "unannotated nets with loads: $missing"
 foreach {check side} {setup max hold min} {
@@ -168,6 +197,10 @@ report_checks -path_delay max -group_path_count 5 -fields {fanout} -digits 1 >> 
 report_checks -path_delay min -group_path_count 5 -digits 1 >> $report.new
 report_checks -path_delay max -from $read_from -to $read_to -digits 1 >> $report.new
 report_checks -path_delay min -from $read_from -to $read_to -digits 1 >> $report.new
+if {$::env(FLAT_MODE) eq "shift"} {
+  report_checks -path_delay max -from [get_ports scan_en] -to $enable_pins -digits 1 >> $report.new
+  report_checks -path_delay min -from [get_ports scan_en] -to $enable_pins -digits 1 >> $report.new
+}
 
 # Mark the report complete
 set stream [open $report.new a]

@@ -16,11 +16,34 @@ proc iterm_place {iterm} {
   return [list $x $y]
 }
 
-proc span {points} {
-  set xs [lmap point $points {lindex $point 0}]
-  set ys [lmap point $points {lindex $point 1}]
-  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-                + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+# Rectilinear spanning tree of the points, which the routed wire of a read net follows
+# within a few percent, where the half perimeter understates a net of many loads
+proc tree_length {points} {
+  set count [llength $points]
+  if {$count < 2} {
+    return 0
+  }
+  set distance [lrepeat $count inf]
+  set outside [lrange [lsearch -all $points *] 1 end]
+  lassign [lindex $points 0] x y
+  set total 0
+  while {[llength $outside]} {
+    set nearest -1
+    set nearest_distance inf
+    foreach index $outside {
+      lassign [lindex $points $index] other_x other_y
+      set gap [expr {min([lindex $distance $index], abs($other_x - $x) + abs($other_y - $y))}]
+      lset distance $index $gap
+      if {$gap < $nearest_distance} {
+        set nearest $index
+        set nearest_distance $gap
+      }
+    }
+    set total [expr {$total + $nearest_distance}]
+    lassign [lindex $points $nearest] x y
+    set outside [lsearch -all -inline -not -exact $outside $nearest]
+  }
+  return $total
 }
 
 proc centroid {points} {
@@ -56,9 +79,9 @@ proc buffer_loads {loads place} {
   return [[$inst findITerm Y] getNet]
 }
 
-# Split a net until its driver and loads lie within the limit: halve the loads along the
-# longer side of their box and give each half a buffer at its centre, or, where the loads
-# stand close together, put a buffer half way to them
+# Split a net until the spanning tree of its driver and loads lies within the limit: halve
+# the loads along the longer side of their box and give each half a buffer at its centre,
+# or, where the loads stand close together, put a buffer half way to them
 proc split_net {net depth} {
   set driver NULL
   set loads {}
@@ -74,12 +97,12 @@ proc split_net {net depth} {
   }
   set driver_place [iterm_place $driver]
   set places [lmap iterm $loads {iterm_place $iterm}]
-  if {[span [concat [list $driver_place] $places]] <= $::read_limit} {
+  if {[tree_length [concat [list $driver_place] $places]] <= $::read_limit} {
     return 0
   }
 
   set new_nets {}
-  if {[llength $loads] == 1 || [span $places] <= $::read_limit * 3 / 4} {
+  if {[llength $loads] == 1 || [tree_length $places] <= $::read_limit * 3 / 4} {
     lassign $driver_place driver_x driver_y
     lassign [centroid $places] load_x load_y
     lappend new_nets [buffer_loads $loads [list [expr {($driver_x + $load_x) / 2}] [expr {($driver_y + $load_y) / 2}]]]
@@ -178,7 +201,7 @@ proc split_read_nets {read_nets} {
       incr buffers $added
     }
   }
-  utl::report [format "read nets: %d of %d over %.0f um split with %d buffers" \
+  utl::report [format "read nets: %d of %d with a tree over %.0f um split with %d buffers" \
     $split [dict size $read_nets] $::env(READ_NET_SPLIT) $buffers]
 }
 

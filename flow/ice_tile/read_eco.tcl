@@ -1,14 +1,13 @@
 # ice_tile read-net repair on the routed database
 #
-# The placement stages split the register-file read nets by the half perimeter of their
-# pins, but the router can chain a net's loads so that the wire from the driver to the
-# last load is longer than the box. READ_ECO_LOADS lists every load of each read net whose
-# routed distance from the driver exceeds the specification's limit, with that distance,
-# as scripts/register_files.py measured it on the routed DEF. Each such net gives the loads
-# beyond READ_ECO_SPLIT (a share of its farthest load's distance) to a new buffer aimed
-# half way between the driver and those loads, on the free sites nearest that point within
-# READ_ECO_ROOM um. Every other cell stays where it is. The changed nets are routed again
-# and the database written back.
+# The placement stages split the register-file read nets by the spanning tree of their
+# pins, but the router can still lay more wire than the tree. READ_ECO_LOADS lists every
+# load of each read net whose routed wire exceeds the specification's limit, with its
+# routed distance from the driver, as scripts/register_files.py measured them on the
+# routed DEF. Each such net gives the loads beyond READ_ECO_SPLIT (a share of its farthest
+# load's distance) to a new buffer aimed half way between the driver and those loads, on
+# the free sites nearest that point within READ_ECO_ROOM um. Every other cell stays where
+# it is. The changed nets are routed again and the database written back.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
