@@ -60,7 +60,12 @@ every port, shift mode          2,000     0         2,000      0
 The shift budgets are 40% of the 5,000 ps period. ``scan_en`` holds nothing
 in functional mode. ``smp_ready`` is gated by ``rst_n``, so the path from the
 ``rst_n`` pin to the ``smp_ready`` pin gets the cycle less both budgets and
-the setup uncertainty, which is 58 ps.
+the setup uncertainty, which is 58 ps. Both of its budgets count from the same
+reference register, but the timer takes that register's clock late at the
+path's launch and early at its capture, with no common-path credit, and so
+charges the path the register's own clock variation: about 70 ps at the slow
+corner and 45 ps at the fast one. The flat timing gives that difference back
+and judges the path against 58 ps for setup and the 8 ps hold uncertainty.
 
 Tile budgets
 ------------
@@ -140,6 +145,13 @@ start from the functional file of the level and change it in two ways:
 * The paths from ``scan_en`` get a multicycle of seven periods for setup
   (4,747 ps) from the scan mode's 2,000 ps budget, with their hold kept at
   the launch edge.
+* At the top, the path from ``rst_n`` to ``smp_ready`` is a false path.
+  Timed as above, its setup looks out of reach, and the repair, which goes by
+  its worst end, then left other ends unmended. Its hold would ask some 45 ps
+  of delay at the fast corner, which the repair would pad onto a path that
+  must stay short. A layout hook (``flow/ice_top/reset_ready.tcl``) sizes its
+  gate and output buffer and fixes them beside the two pins, and the flat
+  timing judges the path against 58 ps and the 8 ps hold uncertainty.
 
 The multicycle holds because ``scan_en`` never changes in functional mode,
 where sign-off and the integration hold it at 0, and changes in scan mode

@@ -397,8 +397,8 @@ Both levels are full scan. After the floorplan every flip-flop is replaced by
 the kit's scan flip-flop, and the chains are stitched by location after global
 placement: four in each tile, and sixteen at the top, each through three tile
 chains and part of the top's flip-flops. Clock gates take ``scan_en`` on their
-test enable. In shift mode ``scan_en`` is 1 by case analysis and the clock runs
-at 5 ns.
+test enable. In scan mode the clock runs at 5 ns and ``scan_en`` is left free,
+so its paths to every SE and test-enable pin are timed against that period.
 
 Spare cells
 -----------

@@ -81,7 +81,8 @@ flat-timing: $(FLAT_REPORTS)
 	python3 $(FLAT_CHECKER) --dir $(FLAT_BUILD)
 
 # The checker must refuse a run whose tile copies lack most of their parasitics. The
-# tile's SPEF is cut after its first 1,000 nets for that.
+# tile's SPEF is cut after its first 1,000 nets for that. It must also refuse a report whose
+# rst_n to smp_ready path misses by 1 ps.
 FLAT_BAD := $(FLAT_BUILD)/bad
 
 flat-timing-bad:
@@ -93,6 +94,13 @@ flat-timing-bad:
 	  test $$status -eq 1 && grep -q "FAIL.*parasitics" $(FLAT_BAD)/check.log \
 	  || { echo "flat_timing passed a run without the tiles' parasitics"; exit 1; }
 	@echo "flat_timing refused the cut parasitics"
+	@mkdir -p $(FLAT_BAD)/ready
+	sed 's/^reset to ready setup: .*/reset to ready setup: -1.0 ps/' $(FLAT_BUILD)/func_slow.rpt > $(FLAT_BAD)/ready/func_slow.rpt
+	@python3 $(FLAT_CHECKER) --dir $(FLAT_BAD)/ready --sessions func_slow > $(FLAT_BAD)/ready/check.log 2>&1; status=$$?; \
+	  cat $(FLAT_BAD)/ready/check.log; \
+	  test $$status -eq 1 && grep -q "FAIL: func setup at slow, rst_n to smp_ready" $(FLAT_BAD)/ready/check.log \
+	  || { echo "flat_timing passed a reset-to-ready path 1 ps short"; exit 1; }
+	@echo "flat_timing refused the reset-to-ready path 1 ps short"
 
 # The sessions share two cores, so they run one at a time
 .NOTPARALLEL: flat-sessions flat-timing flat-timing-bad

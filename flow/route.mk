@@ -45,6 +45,9 @@ ROUTE_SETTINGS_ice_top = \
 	CLOCK_BANK_CELL=BUFx8_ASAP7_75t_L \
 	CLOCK_BANK_CLEARANCE=2.5 \
 	PORT_BUFFER_CELL=$(ROUTE_PORT_BUFFER) \
+	RESET_READY_GATE=AND2x4_ASAP7_75t_SL \
+	RESET_READY_BUFFER=BUFx12f_ASAP7_75t_SL \
+	RESET_READY_SPLIT=BUFx2_ASAP7_75t_SL \
 	POST_CTS_TCL=$(ROUTE_HOOKS)/top_clock_banks.tcl \
 	CTS_ARGS='$(call route_cts_args,-clk_nets {clk clk_spine})' \
 	ROUTE_TOOL_SETUP=$(ROUTE_TOOL_SETUP) \
@@ -100,7 +103,8 @@ route_report = REPORT_STAGE=$(2) $(call route_flow,$(1),run RUN_SCRIPT=$(ROUTE_H
 route_cts_hooks_ice_tile = $(addprefix $(ROUTE_HOOKS)/,clock_wires.tcl tree_repair.tcl port_buffers.tcl post_cts.tcl) \
 	$(addprefix $(PNR_ROOT)/flow/ice_tile/,tree_repair.tcl read_buffers.tcl)
 route_cts_hooks_ice_top = $(addprefix $(ROUTE_HOOKS)/,clock_wires.tcl top_clock_root.tcl top_clock_banks.tcl \
-	tree_repair.tcl port_buffers.tcl post_cts.tcl) $(ROUTE_TOOL_SETUP) $(PNR_TILE_VIEWS)
+	tree_repair.tcl port_buffers.tcl post_cts.tcl) $(PNR_ROOT)/flow/ice_top/reset_ready.tcl $(ROUTE_TOOL_SETUP) \
+	$(PNR_TILE_VIEWS)
 route_grt_hooks_ice_top = $(ROUTE_TOOL_SETUP)
 route_detail_hooks_ice_top = $(ROUTE_HOOKS)/route_again.tcl
 route_detail_hooks_ice_tile = $(ROUTE_ECO_SCRIPT) $(ROUTE_ECO_MEASURE) $(ROUTE_ROOT)/scripts/layout_files.py

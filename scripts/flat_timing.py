@@ -20,6 +20,7 @@ FIGURES = ["clock period", "leaf cells", "tile copies"] \
     + [f"tile copies {placed}" for placed in ORIENTATIONS] \
     + ["top registers", "tile registers"] \
     + [f"{level} register arrival {side}" for level in ("top", "tile") for side in ("late", "early")] \
+    + ["reset to ready credit", "reset to ready setup", "reset to ready hold"] \
     + ["scan enable pins", "scan enable settle late", "scan enable settle early"] \
     + ["unannotated drivers", "unannotated nets with loads"] \
     + [f"{check} {figure}" for check in ("setup", "hold")
@@ -27,7 +28,8 @@ FIGURES = ["clock period", "leaf cells", "tile copies"] \
     + [f"{group} {placed}" for group in GROUPS for placed in ORIENTATIONS] \
     + ["inside top setup", "inside top hold", "session time"]
 OPTIONAL = {f"{group} {placed}" for group in GROUPS for placed in ORIENTATIONS} \
-    | {"inside top setup", "inside top hold", "scan enable settle late", "scan enable settle early"}
+    | {"inside top setup", "inside top hold", "scan enable settle late", "scan enable settle early"} \
+    | {"reset to ready credit", "reset to ready setup", "reset to ready hold"}
 
 # scan_en's budget in scan mode, as a share of the period, and the setup uncertainty
 ENABLE_BUDGET = 0.40
@@ -95,6 +97,11 @@ def judge(mode, corner, figures):
     for check, judged in JUDGED:
         if corner != judged:
             continue
+        feed = figures[f"reset to ready {check}"][0]
+        credit = figures["reset to ready credit"][1]
+        verdicts.append((feed is not None and feed >= 0, True, f"{mode} {check} at {corner}, rst_n to smp_ready: "
+                         f"slack {shown(*figures[f'reset to ready {check}'])} with the reference register's "
+                         f"{credit} ps given back"))
         slack = figures[f"{check} worst slack"][0]
         total = figures[f"{check} total negative slack"][1]
         count = int(figures[f"{check} failing endpoints"][0])

@@ -20,3 +20,9 @@ set bank_data [get_ports -quiet {slot_rdata* avg_rdata*}]
 if {[llength $bank_data]} {
   set_input_delay {*}$outside -min 0 $bank_data
 }
+
+# The top's rst_n to smp_ready path is left to its layout hook and the flat timing, as in
+# placement (ice_top_flow.sdc)
+if {[llength [get_ports -quiet smp_ready]]} {
+  set_false_path -from [get_ports rst_n] -to [get_ports smp_ready]
+}

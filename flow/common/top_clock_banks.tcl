@@ -124,7 +124,9 @@ foreach name $::bank_clock_pins {
 }
 global_connect
 
-# Buffer the output ports and repair timing with the constraints read again
+# Shorten the reset-to-ready path, then buffer the output ports and repair timing with the
+# constraints read again
+source [file join [file dirname [info script]] .. ice_top reset_ready.tcl]
 source [file join [file dirname [info script]] tree_repair.tcl]
 
 # Tell how far legalizing took each bank's clock buffer from its pin

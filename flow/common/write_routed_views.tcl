@@ -7,7 +7,7 @@ set_propagated_clock [all_clocks]
 
 # Give scan_en its true arcs, without the layout's multicycle, since the top times them
 # against its own shift clock
-reset_path -from [get_ports scan_en]
+unset_path_exceptions -from [get_ports scan_en]
 
 # Leave the source latency out, which the model would otherwise count into every arc
 set_clock_latency -source 0 [all_clocks]

@@ -28,6 +28,22 @@ proc least {slacks} {
   return [tcl::mathfunc::min {*}$numbers]
 }
 
+# Time the rst_n to smp_ready path. Both its budgets count from the reference register,
+# whose clock the timer takes late at one end of the path and early at the other, so give
+# back that difference as the common path of one register's clock. Then leave the path out
+# of the slacks below.
+set feed {none none none}
+if {[llength [get_ports -quiet smp_ready]]} {
+  set reference [get_pins $pattern]
+  set credit [expr {[get_property $reference arrival_max_rise] - [get_property $reference arrival_min_rise]}]
+  set feed [list [format %.1f $credit]]
+  foreach side {max min} {
+    set slack [worst $side -from [get_ports rst_n] -to [get_ports smp_ready]]
+    lappend feed [expr {$slack eq "none" ? "none" : [format %.1f [expr {$slack + $credit}]]}]
+  }
+  set_false_path -from [get_ports rst_n] -to [get_ports smp_ready]
+}
+
 # Time each copy: the sample file's read selects and entries into the multipliers'
 # operand registers, the paths across its pins, and the paths inside it
 set columns {read_setup read_hold to_top_setup to_top_hold from_top_setup from_top_hold inside_setup inside_hold}
@@ -145,6 +161,9 @@ puts $stream "tile registers: [llength $tile_clocks]"
 foreach arrival $arrivals {
   puts $stream [format "%s: %.1f ps" {*}$arrival]
 }
+puts $stream [slack_line "reset to ready credit" [lindex $feed 0]]
+puts $stream [slack_line "reset to ready setup" [lindex $feed 1]]
+puts $stream [slack_line "reset to ready hold" [lindex $feed 2]]
 puts $stream "scan enable pins: [llength $enable_pins]"
 puts $stream [slack_line "scan enable settle late" [lindex $settle 0]]
 puts $stream [slack_line "scan enable settle early" [lindex $settle 1]]

@@ -79,9 +79,27 @@ proc buffer_loads {loads place} {
   return [[$inst findITerm Y] getNet]
 }
 
-# Split a net until the spanning tree of its driver and loads lies within the limit: halve
-# the loads along the longer side of their box and give each half a buffer at its centre,
-# or, where the loads stand close together, put a buffer half way to them
+# Part loads, each {iterm x y}, into groups whose spanning tree is within three quarters of
+# the limit, halving them along the longer side of their box
+proc partition {entries} {
+  set places [lmap entry $entries {lrange $entry 1 2}]
+  if {[llength $entries] == 1 || [tree_length $places] <= $::read_limit * 3 / 4} {
+    return [list $entries]
+  }
+  set xs [lmap entry $entries {lindex $entry 1}]
+  set ys [lmap entry $entries {lindex $entry 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                  >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $entries]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [partition [lrange $sorted 0 [expr {$half - 1}]]] [partition [lrange $sorted $half end]]]
+}
+
+# Split a net until the spanning tree of its driver and loads lies within the limit. Where
+# the loads stand close together, a buffer half way to them takes them all. Otherwise the
+# loads are parted into groups that each fit, every group of more than one load gets a
+# buffer at its centre on the driver's net, and the driver's net is split again if the
+# buffers still spread too far, so that the trees stay shallow.
 proc split_net {net depth} {
   set driver NULL
   set loads {}
@@ -107,15 +125,9 @@ proc split_net {net depth} {
     lassign [centroid $places] load_x load_y
     lappend new_nets [buffer_loads $loads [list [expr {($driver_x + $load_x) / 2}] [expr {($driver_y + $load_y) / 2}]]]
   } else {
-    set xs [lmap place $places {lindex $place 0}]
-    set ys [lmap place $places {lindex $place 1}]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-                    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-    set keyed [lsort -integer -index 0 [lmap iterm $loads place $places {list [lindex $place $axis] $iterm $place}]]
-    set half [expr {[llength $keyed] / 2}]
-    foreach part [list [lrange $keyed 0 [expr {$half - 1}]] [lrange $keyed $half end]] {
-      if {[llength $part] > 1} {
-        lappend new_nets [buffer_loads [lmap entry $part {lindex $entry 1}] [centroid [lmap entry $part {lindex $entry 2}]]]
+    foreach group [partition [lmap iterm $loads place $places {concat [list $iterm] $place}]] {
+      if {[llength $group] > 1} {
+        lappend new_nets [buffer_loads [lmap entry $group {lindex $entry 0}] [centroid [lmap entry $group {lrange $entry 1 2}]]]
       }
     }
     if {![llength $new_nets]} {

@@ -1,8 +1,7 @@
 # ice_tile layout settings of the full-rate derivative (MACS = 2)
 #
 # The derivative is release 1.0's tile built from the same RTL with ICE_MACS = 2, so it
-# takes the tile's settings and changes only what the derivative needs. Release 1.0's
-# configuration stays untouched, so that it rebuilds byte-identical.
+# takes the tile's settings and changes only what the derivative needs.
 
 include $(dir $(lastword $(MAKEFILE_LIST)))../ice_tile/config.mk
 
@@ -50,8 +49,7 @@ export SCAN_GROUP_BY_GATE = 1
 export SCAN_END_OUTSIDE = u_sample_rf u_acc_rf
 
 # Repair
-# Timed flat, paths inside some tile copies read up to 27 ps later than in the tile alone,
-# only because the flat session's timer added a delay for gate inputs that switch together,
-# following each copy's tied tile_index, which sign-off's timer does not add
-# (runs/flat_timing.rst). So the tile needs no setup margin for them.
-export SETUP_SLACK_MARGIN = 0
+# Detailed routing and the read-net buffers that the routed repair adds took 12.7 ps from
+# the global routes' setup slack (+5.0 to -7.7 ps on the accumulator file's reads), so the
+# repairs keep a margin of 15 ps.
+export SETUP_SLACK_MARGIN = 15

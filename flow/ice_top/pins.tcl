@@ -6,10 +6,13 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set spine_centre [expr {double([[$block getDieArea] dy]) / $dbu / 2}]
 
-# Stream, clock, reset and scan on the west edge, reports on the east edge
+# Stream, clock, reset and scan on the west edge, reports on the east edge. smp_ready and
+# rst_n stand side by side, since a path joins them.
 set west_pins [concat \
-  [pins_matching $block {smp_*}] \
-  [pins_matching $block {clk rst_n}] \
+  [pins_matching $block {smp_data* smp_kind* smp_valid}] \
+  [pins_matching $block {smp_ready}] \
+  [pins_matching $block {rst_n}] \
+  [pins_matching $block {clk}] \
   [pins_matching $block {scan_*}]]
 set east_pins [pins_matching $block {rpt_*}]
 set left_out [pins_left_out $block [list $west_pins $east_pins]]
