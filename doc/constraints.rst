@@ -149,9 +149,10 @@ start from the functional file of the level and change it in two ways:
   Timed as above, its setup looks out of reach, and the repair, which goes by
   its worst end, then left other ends unmended. Its hold would ask some 45 ps
   of delay at the fast corner, which the repair would pad onto a path that
-  must stay short. A layout hook (``flow/ice_top/reset_ready.tcl``) sizes its
-  gate and output buffer and fixes them beside the two pins, and the flat
-  timing judges the path against 58 ps and the 8 ps hold uncertainty.
+  must stay short. A layout hook (``flow/ice_top/reset_ready.tcl``) builds
+  the path's gate and port buffer from the ready register and the pin and
+  fixes them beside the two pins, and the flat timing judges the path against
+  58 ps and the 8 ps hold uncertainty.
 
 The multicycle holds because ``scan_en`` never changes in functional mode,
 where sign-off and the integration hold it at 0, and changes in scan mode

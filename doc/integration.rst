@@ -82,12 +82,12 @@ sign-off command does, since the clock tree is the same in both modes.
 
 Read a corner's file only in a session of that corner, with that corner's
 SPEF, propagated clocks, on-chip variation, and recovery, removal and
-clock-gating checks on. In scan shift mode the tile's clock gates have their
-test enable held at 1. With the kit's stock register libraries OpenSTA then
-passes no clock through them, and the registers behind them go untimed. The
-sign-off command reads a copy of those libraries without the ``when``
-condition on the gates' ``CLK`` to ``GCLK`` arcs, and you need the same to
-see its shift-mode slacks on the tile (record Hand-off constraints).
+clock-gating checks on. The sign-off command reads a copy of the kit's
+register libraries without the ``when`` condition on the clock gates'
+``CLK`` to ``GCLK`` arcs. A gate whose enable or test enable is held at 1
+passes no clock in OpenSTA with the stock libraries, so read the same copy if
+you hold ``scan_en`` at 1 in your own scan-mode sessions (record Hand-off
+constraints).
 
 ``make handoff-sdc-check`` times each level, mode and corner with the
 hand-off file alone and holds every output port and every timed input port
@@ -516,10 +516,12 @@ File                            What it does
 ``pins.tcl``                    Places every pin on the south edge, which faces the spine
 ``pdn.tcl``                     Rails on M1 and M2, straps on M5 and M6, the M6 straps as pins
 ``read_region.tcl``             Places each register file with its read logic in a region of its own
-``read_buffers.tcl``            Splits register-file read nets longer than 34 um with buffers
+``read_buffers.tcl``            Splits register-file read nets whose pins' spanning tree exceeds
+                                30 um with buffers
 ``tree_repair.tcl``             Repair behind the tree, then splits the read nets again
 ``read_eco.tcl``                After detailed routing, gives the far loads of each read net that
-                                the router left over 40 um a buffer, and routes those nets again
+                                the router left with over 40 um of wire a buffer, and routes those
+                                nets again
 =============================== ====================================================================
 
 Hooks of the top, in ``flow/ice_top/``:
@@ -534,7 +536,10 @@ File                            What it does
 ``outline.tcl``                 Derives the die from the tile and bank sizes
 ``macros.tcl``                  Places the tiles in two rows about the spine and the banks in bays
 ``regions.tcl``                 Regions for the stream and report units and each bay's logic
-``pins.tcl``                    Places the stream, clock, reset and scan pins west, reports east
+``pins.tcl``                    Places the stream, clock, reset and scan pins west, reports east,
+                                ``smp_ready`` beside ``rst_n``
+``reset_ready.tcl``             After the tree, builds the gate and port buffer of the ``rst_n``
+                                to ``smp_ready`` path and fixes them beside the two pins
 ``pdn.tcl``                     Grid from M1 to M9 with the M9 straps as pins, and the bank and tile
                                 grids
 ``scan_stitch.tcl``             Stitches the 16 chains through the top's flops and the tile chains

@@ -375,7 +375,7 @@ at 70.8%.
 
 Four read ports need more wiring than two, so the derivative's register-file
 regions are less dense: 0.75 for the sample file and 0.80 for the accumulator
-file, against 0.90 in release 1.0. At 0.90 the sample region overflowed in
+file, against 0.86 in release 1.0. At 0.90 the sample region overflowed in
 global routing and 194 read nets came out longer than 40 um after detailed
 routing (the run record Register-file read nets of the tile, section Full-rate
 derivative).

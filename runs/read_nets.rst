@@ -253,3 +253,54 @@ The derivative tile's own build (commit ``eebb3df``, eight threads) repaired
 
 The routed tile closed at +18.9 ps of setup and +7.4 ps of hold at the flow's
 extraction.
+
+Routed wire
+-----------
+
+The specification's 40 um is now held against each read net's routed wire,
+summed over every segment, which is the length of a net in the usual sense
+and in the router's own reports. ``scripts/read_nets.py`` and ``make
+read-nets-routed`` (``scripts/register_files.py --check``) both measure it on
+the routed DEF, and ``make read-nets-bad`` shows ``read_nets.py`` failing on a
+copy of the DEF whose longest read net gets 41 um more wire. The earlier
+measures, the half perimeter and the routed distance from the driver to the
+farthest load, both lie well under the wire of a net with many loads. On the
+layouts built from commit ``97cccae`` the new check failed at both tiles:
+
+.. code-block:: text
+
+   register_files: FAIL: 90 read nets with more than 40 um of routed wire, the longest net1591 83.48 um
+   register_files: FAIL: 127 read nets with more than 40 um of routed wire, the longest net2237 69.78 um
+
+On the derivative's layout the routed wire of a read net follows the
+rectilinear spanning tree of its pins within a few percent (median ratio 1.01,
+90th percentile 1.10, for nets of a tree over 10 um), where the half
+perimeter understates nets of many loads. The placement's split now buffers a
+net whose spanning tree exceeds 30 um (``READ_NET_SPLIT``), and the routed
+repair buffers the loads of any net over 40 um of wire, as it did by the
+distance before. The attempts (flow's extraction, release 1.0 and the
+derivative):
+
+===================================== ============ ============ ================== =====================
+Split                                 Tile         Setup at     Read nets over     Most wire after the
+                                                   SS           40 um, routed      routed repair
+                                                                repair's 1st round
+===================================== ============ ============ ================== =====================
+Tree over 30 um, halved (regions at   release 1.0  +18.2 ps     0                  33.48 um
+0.86)
+Same                                  derivative   -7.7 ps      15                 under 40 um
+Same, 15 ps setup margin              derivative   -19.1 ps at  not routed
+                                                   global route
+Tree over 30 um, parted into groups   release 1.0  +14.2 ps     0                  34.02 um
+that each fit
+Same, 15 ps setup margin              derivative   +13.4 ps     19                 39.95 um
+===================================== ============ ============ ================== =====================
+
+Halving a net's loads again and again built chains of up to nine buffers on
+the accumulator file's select nets, and the later splits behind the repairs
+added more, so the derivative's reads missed setup. Parting the loads into
+groups that each fit, with one buffer a group on the driver's net, keeps the
+trees shallower. Release 1.0's regions are packed at 0.86 in place of
+0.90, since at 0.90 the tree stage's legalizing fell 418 sites short with the
+new buffers. The tiles of the final layouts hold 32,355 cells (release 1.0)
+and 41,177 (the derivative).

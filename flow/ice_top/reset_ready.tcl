@@ -3,114 +3,128 @@
 # smp_ready is the registered ready gated by rst_n, so one path runs from pin to pin in
 # the cycle less both port budgets, 58 ps. The repair cannot see that budget, since the
 # timer counts both budgets from one reference register whose clock it takes late at one
-# end and early at the other, so it leaves the path as out of reach. Size the gate and the
-# output buffer for the pins' loads, stand them beside the two pins and keep them from the
-# repair.
+# end and early at the other, and synthesis and the repair shape the path differently in
+# each build. Build the port's gate and buffer anew from the ready register and the pin,
+# size them for the pins' loads, stand them beside the two pins and keep them from the
+# repair. The logic that drove the port before keeps its other loads.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
+proc master {name} {
+  set found [[ord::get_db] findMaster $name]
+  if {$found eq "NULL"} {
+    utl::error FLW 950 "reset to ready: no cell $name"
   }
-  return NULL
+  return $found
 }
 
-# Find the output buffer and the gate behind it
+proc loads {net} {
+  return [lsearch -all -inline -not [lmap iterm [$net getITerms] {
+    expr {[$iterm isInputSignal] ? $iterm : ""}}] {}]
+}
+
+# Find the ready register and its output
+set ready_flops [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] {unpacker.ready_q*}]
+if {[llength $ready_flops] != 1} {
+  utl::error FLW 951 "reset to ready: [llength $ready_flops] instances named unpacker.ready_q*"
+}
+set ready_flop [$block findInst [lindex $ready_flops 0]]
+set ready_output [lsearch -all -inline -not [lmap iterm [$ready_flop getITerms] {
+  expr {[$iterm isOutputSignal] ? $iterm : ""}}] {}]
+if {[llength $ready_output] != 1} {
+  utl::error FLW 952 "reset to ready: [$ready_flop getName] has [llength $ready_output] outputs"
+}
+set ready_net [$ready_output getNet]
+set inverted [expr {[[$ready_output getMTerm] getName] eq "QN"}]
+
+# Build the gate, the port buffer and, behind a QN, an inverter off the rst_n side
 set reset_net [[$block findBTerm rst_n] getNet]
-set output_buffer [net_driver [[$block findBTerm smp_ready] getNet]]
-if {$output_buffer eq "NULL" || ![string match BUF* [[[$output_buffer getInst] getMaster] getName]]} {
-  utl::error FLW 951 "reset to ready: smp_ready has no buffer at its pin"
+set port [$block findBTerm smp_ready]
+set old_net [$port getNet]
+set gate [odb::dbInst_create $block [master $::env(RESET_READY_GATE)] reset_ready_gate]
+set buffer [odb::dbInst_create $block [master $::env(RESET_READY_BUFFER)] reset_ready_buffer]
+set gate_net [odb::dbNet_create $block reset_ready]
+set port_net [odb::dbNet_create $block port_smp_ready]
+set built [list $gate $buffer]
+if {$inverted} {
+  set inverter [odb::dbInst_create $block [master $::env(RESET_READY_INVERTER)] reset_ready_inverter]
+  set true_net [odb::dbNet_create $block reset_ready_q]
+  [$inverter findITerm A] connect $ready_net
+  [$inverter findITerm Y] connect $true_net
+  [$gate findITerm A] connect $true_net
+  lappend built $inverter
+} else {
+  [$gate findITerm A] connect $ready_net
 }
-set output_buffer [$output_buffer getInst]
-set gate [net_driver [[$output_buffer findITerm A] getNet]]
-if {$gate eq "NULL"} {
-  utl::error FLW 952 "reset to ready: the buffer at smp_ready has no driver"
-}
-set gate [$gate getInst]
+[$gate findITerm B] connect $reset_net
+[$gate findITerm Y] connect $gate_net
+[$buffer findITerm A] connect $gate_net
+[$buffer findITerm Y] connect $port_net
+$port disconnect
+$port connect $port_net
 
-# Find the gate's input that buffers alone join to the rst_n pin
-set reset_input NULL
-foreach iterm [$gate getITerms] {
-  if {![$iterm isInputSignal]} {
+# Remove the cells that drove the port before and now drive nothing. Nets go by name, since
+# a net can be reached twice.
+set removed 0
+set names [list [$old_net getName]]
+while {[llength $names]} {
+  set net [$block findNet [lindex $names 0]]
+  set names [lrange $names 1 end]
+  if {$net eq "NULL" || [llength [loads $net]] || [llength [$net getBTerms]]} {
     continue
   }
-  set net [$iterm getNet]
-  while {$net ne "NULL" && $net ne $reset_net} {
-    set driver [net_driver $net]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      set net NULL
-      break
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && ![regexp {^(DFF|SDF|DHL|DLL|ICG)} [[$inst getMaster] getName]]} {
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend names [[$input getNet] getName]
+        }
+      }
+      odb::dbInst_destroy $inst
+      incr removed
     }
-    set net [[[$driver getInst] findITerm A] getNet]
   }
-  if {$net eq $reset_net} {
-    set reset_input $iterm
-  }
-}
-if {$reset_input eq "NULL"} {
-  utl::error FLW 953 "reset to ready: no input of [$gate getName] comes from rst_n through buffers"
+  odb::dbNet_destroy $net
 }
 
-# Take the gate's input straight from the pin's net, past the reset tree's buffers
-$reset_input disconnect
-$reset_input connect $reset_net
-
-# Hand the gate's other loads, such as the port register's reset-gated input that synthesis
-# takes from the same gate, to a small buffer beside it, so that their wire leaves the path
-set ready_net [[$output_buffer findITerm A] getNet]
-set others [lsearch -all -inline -not [lmap iterm [$ready_net getITerms] {
-  expr {[$iterm isInputSignal] && [$iterm getInst] ne $output_buffer ? $iterm : ""}}] {}]
-if {[llength $others]} {
-  set split [odb::dbInst_create $block [[ord::get_db] findMaster $::env(RESET_READY_SPLIT)] reset_ready_split]
-  set split_net [odb::dbNet_create $block reset_ready_loads]
-  [$split findITerm A] connect $ready_net
-  [$split findITerm Y] connect $split_net
-  foreach iterm $others {
-    $iterm disconnect
-    $iterm connect $split_net
-  }
-  $split setLocation [[$block getCoreArea] xMin] [lindex [$gate getLocation] 1]
-  $split setPlacementStatus PLACED
-  if {[$gate getGroup] ne "NULL"} {
-    [$gate getGroup] addInst $split
-  }
+# The pin's net also feeds the reset tree through a buffer, whose wire would load the gate
+set reset_buffers [lsearch -all -inline -not [lmap iterm [loads $reset_net] {
+  expr {[$iterm getInst] ne $gate ? [$iterm getInst] : ""}}] {}]
+if {[llength $reset_buffers] > 2} {
+  utl::error FLW 955 "reset to ready: the rst_n pin's net has [llength $reset_buffers] loads beside the gate"
 }
 
-# Size the two cells and hold them
-set gate_master [[$gate getMaster] getName]
-if {![string match AND2x* $gate_master]} {
-  utl::error FLW 954 "reset to ready: the gate [$gate getName] is a $gate_master, not an AND2"
-}
-$gate swapMaster [[ord::get_db] findMaster $::env(RESET_READY_GATE)]
-$output_buffer swapMaster [[ord::get_db] findMaster $::env(RESET_READY_BUFFER)]
-
-# Stand the two cells at the core's edge beside the pins, legalize them there and fix them.
-# The buffer joins the gate's placement region, which kept it 32 um from its pin.
-set group [$gate getGroup]
-if {$group ne "NULL" && [$output_buffer getGroup] ne $group} {
-  if {[$output_buffer getGroup] ne "NULL"} {
-    [$output_buffer getGroup] removeInst $output_buffer
+# Stand the cells at the core's edge beside the pins in the ready register's placement region,
+# legalize them there and fix them
+set group [$ready_flop getGroup]
+foreach inst [concat $built $reset_buffers] {
+  if {$group ne "NULL" && [$inst getGroup] ne $group} {
+    if {[$inst getGroup] ne "NULL"} {
+      [$inst getGroup] removeInst $inst
+    }
+    $group addInst $inst
   }
-  $group addInst $output_buffer
 }
 proc pin_y {name} {
   set box [[[ord::get_db_block] findBTerm $name] getBBox]
   return [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 set edge [[$block getCoreArea] xMin]
-foreach inst [list $gate $output_buffer] name {rst_n smp_ready} {
-  $inst setLocation $edge [pin_y $name]
+foreach inst [concat $built $reset_buffers] {
+  $inst setLocation $edge [pin_y [expr {$inst eq $buffer ? "smp_ready" : "rst_n"}]]
   $inst setPlacementStatus PLACED
+}
+foreach inst $built {
   $inst setDoNotTouch 1
 }
 detailed_placement
-foreach inst [list $gate $output_buffer] {
+foreach inst [concat $built $reset_buffers] {
   $inst setPlacementStatus FIRM
 }
-utl::report "reset to ready: [llength $others] other loads of the gate moved behind a buffer"
-utl::report [format "reset to ready: %s (%s) at x = %.2f um and %s (%s) at x = %.2f um, beside rst_n and smp_ready" \
-  [$gate getName] $::env(RESET_READY_GATE) [expr {[lindex [$gate getLocation] 0] / double($dbu)}] \
-  [$output_buffer getName] $::env(RESET_READY_BUFFER) [expr {[lindex [$output_buffer getLocation] 0] / double($dbu)}]]
+utl::report "reset to ready: gate and buffer built from [$ready_flop getName]/[[$ready_output getMTerm] getName],\
+ $removed cells that drove the port before removed"
+foreach inst [concat $built $reset_buffers] {
+  utl::report [format "reset to ready: %s (%s) at (%.2f, %.2f) um" [$inst getName] [[$inst getMaster] getName] \
+    {*}[lmap coordinate [$inst getLocation] {expr {$coordinate / double($dbu)}}]]
+}
