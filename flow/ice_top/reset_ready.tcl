@@ -118,6 +118,12 @@ foreach inst [concat $built $reset_buffers] {
 foreach inst $built {
   $inst setDoNotTouch 1
 }
+
+# Keep the repair's buffers off the path's nets: in the derivative it put one on the pin's
+# net in front of the gate, to part the gate from the reset tree
+foreach net [list $reset_net $gate_net $port_net] {
+  $net setDoNotTouch 1
+}
 detailed_placement
 foreach inst [concat $built $reset_buffers] {
   $inst setPlacementStatus FIRM

@@ -38,6 +38,7 @@ export POST_DETAIL_PLACE_TCL = $(ICE_FLOW)/common/spare_fix.tcl
 export PLACE_REPAIR_ARGS = -skip_remap -skip_buffer_removal
 
 # Repair
-# Without the registers' fixed delay the routed top lost 12 ps of hold against global route on
-# a scan link between two of its registers, which missed by 1.8 ps at the fast corner
-export HOLD_SLACK_MARGIN = 15
+# The routed top loses up to 12 ps of hold against global route on scan links between its
+# registers across the spine's skew. At a margin of 15 ps one link, from spine.bay_data[9] into
+# the unpacker, still missed by 3.7 ps at the fast corner.
+export HOLD_SLACK_MARGIN = 22
