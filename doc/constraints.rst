@@ -61,11 +61,12 @@ The shift budgets are 40% of the 5,000 ps period. ``scan_en`` holds nothing
 in functional mode. ``smp_ready`` is gated by ``rst_n``, so the path from the
 ``rst_n`` pin to the ``smp_ready`` pin gets the cycle less both budgets and
 the setup uncertainty, which is 58 ps. Both of its budgets count from the same
-reference register, but the timer takes that register's clock late at the
-path's launch and early at its capture, with no common-path credit, and so
-charges the path the register's own clock variation: about 70 ps at the slow
-corner and 45 ps at the fast one. The flat timing gives that difference back
-and judges the path against 58 ps for setup and the 8 ps hold uncertainty.
+reference register. Sign-off takes that register's clock arrival alike at
+both ends of the path, but the layout's timer takes it late at the launch and
+early at the capture, with no common-path credit, and so charges the path the
+register's own clock variation: about 70 ps at the slow corner and 45 ps at
+the fast one. The flat timing gives that difference back and judges the path
+against 58 ps for setup and the 8 ps hold uncertainty.
 
 Tile budgets
 ------------
@@ -146,13 +147,14 @@ start from the functional file of the level and change it in two ways:
   (4,747 ps) from the scan mode's 2,000 ps budget, with their hold kept at
   the launch edge.
 * At the top, the path from ``rst_n`` to ``smp_ready`` is a false path.
-  Timed as above, its setup looks out of reach, and the repair, which goes by
-  its worst end, then left other ends unmended. Its hold would ask some 45 ps
-  of delay at the fast corner, which the repair would pad onto a path that
-  must stay short. A layout hook (``flow/ice_top/reset_ready.tcl``) builds
-  the path's gate and port buffer from the ready register and the pin and
-  fixes them beside the two pins, and the flat timing judges the path against
-  58 ps and the 8 ps hold uncertainty.
+  Timed by the layout's timer, its setup looks out of reach, and the repair,
+  which goes by its worst end, then left other ends unmended. Its hold would
+  ask some 45 ps of delay at the fast corner, which the repair would pad onto
+  a path that must stay short. A layout hook (``flow/ice_top/reset_ready.tcl``)
+  builds the path's gate and its buffers at both pins from the ready register
+  and the ``rst_n`` pin and fixes them beside the two pins. Sign-off times the
+  path in full, and the flat timing judges it against 58 ps and the 8 ps hold
+  uncertainty.
 
 The multicycle holds because ``scan_en`` never changes in functional mode,
 where sign-off and the integration hold it at 0, and changes in scan mode

@@ -48,6 +48,7 @@ ROUTE_SETTINGS_ice_top = \
 	RESET_READY_GATE=AND2x4_ASAP7_75t_SL \
 	RESET_READY_BUFFER=BUFx12f_ASAP7_75t_SL \
 	RESET_READY_INVERTER=INVx2_ASAP7_75t_SL \
+	RESET_READY_INPUT=BUFx2_ASAP7_75t_SL \
 	POST_CTS_TCL=$(ROUTE_HOOKS)/top_clock_banks.tcl \
 	CTS_ARGS='$(call route_cts_args,-clk_nets {clk clk_spine})' \
 	ROUTE_TOOL_SETUP=$(ROUTE_TOOL_SETUP) \
@@ -79,7 +80,8 @@ ROUTE_SETTINGS_ice_top_macs2 = $(subst $(TILE_GDS),$(call tile_gds,ice_top_macs2
 # to LVT on the paths that its hold repair left late: five scan inputs missed setup by up to
 # 8.5 ps through seven hold buffers each, with 36 ps of hold to spare.
 ROUTE_TOP2_SETTINGS = TILE_SLOW_VIEW=$(call pnr_tree_view,ice_top_macs2) \
-	PRE_FINAL_REPORT_TCL=$(ROUTE_HOOKS)/hold_swap.tcl HOLD_SWAP_MARGIN=10 HOLD_SWAP_SETUP=5
+	PRE_FINAL_REPORT_TCL=$(ROUTE_HOOKS)/hold_swap.tcl HOLD_SWAP_MARGIN=10 HOLD_SWAP_SETUP=5 \
+	$(ROUTE_TOP2_TOOL_SETTINGS)
 
 # Run stock flow targets for one level with 8 threads, in order even under make -j:
 # $(call route_flow,LEVEL,TARGETS)

@@ -36,20 +36,20 @@ ports have 300 ps budgets in functional mode, so the path has 678.168 - 20 -
 300 - 300 = 58.2 ps, the driver's delay into the ``rst_n`` pin included.
 Both budgets count from the mean clock arrival at the top's registers, which
 the constraints take from one reference register (``at_mean_arrival``). The
-timer takes that register's clock late at the path's launch and early at its
-capture, with no common-path credit, so it charges the path the register's
-own clock variation, 67 to 80 ps at the slow corner. No layout can meet that:
-even a path of no delay misses setup. At the fast corner the same difference
-asks some 45 ps of delay for hold, where the hold uncertainty of 8 ps is the
-path's true need.
+layout's timer takes that register's clock late at the path's launch and
+early at its capture, with no common-path credit, so it charges the path the
+register's own clock variation, 67 to 80 ps at the slow corner, and at the
+fast corner asks some 45 ps of delay for hold where the hold uncertainty of
+8 ps is the path's true need. In the layout no path could meet that, and the
+repair, going by its worst end, treated the path as out of reach.
 
 The layout therefore sizes and places the path itself
 (``flow/ice_top/reset_ready.tcl``, after the clock tree) and leaves it out of
 the repair, and the flat timing judges it with the difference given back. The
 attempts, each a full top layout of release 1.0's configuration unless
-named, read at the flow's own extraction (path: from the clock edge plus the
-300 ps budget to the ``smp_ready`` pin; credit: the reference register's late
-less early arrival at SS):
+named, read at the flow's own extraction by the layout's timer (path: from
+the clock edge plus the 300 ps budget to the ``smp_ready`` pin; credit: the
+reference register's late less early arrival at SS):
 
 ============================================== ========================== ======== ======== ========= =========
 Layout                                         Cells                      Path ps  Credit   Slack as  Slack,
@@ -89,3 +89,20 @@ In the derivative's top the repair, going by its worst end, left a
 normalizer path at -6.6 ps beside the hopeless one. The layout's constraints
 now make the path false (``ice_top_flow.sdc``, ``flow/common/routed.sdc``),
 with its reason.
+
+Sign-off times the path as the flat timing does, with the reference
+register's arrival alike at both ends. Its first run on release 1.0's top with
+the built path (``build/signoff/ice_top``, stopped after its timing checks)
+read the path at +16.0 ps of setup at SS, with every slack item passed, but
+failed ``electrical``, since the ``rst_n`` pin then met the gate with no
+buffer between:
+
+.. code-block:: text
+
+   FAIL  electrical   12 of 13 items passed, 208 s
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: rst_n
+   PASS  slack        36 of 36 items passed, 218 s
+
+The hook now puts a BUFx2 on the pin's side too, beside the reset tree's own
+port buffer, and holds the path's nets from the repair's buffers, which in
+the derivative had put one in front of the gate.

@@ -37,7 +37,8 @@ if {[llength $ready_output] != 1} {
 set ready_net [$ready_output getNet]
 set inverted [expr {[[$ready_output getMTerm] getName] eq "QN"}]
 
-# Build the gate, the port buffer and, behind a QN, an inverter off the rst_n side
+# Build the gate, a buffer on each pin's side, since sign-off wants one at every port, and,
+# behind a QN, an inverter off the rst_n side
 set reset_net [[$block findBTerm rst_n] getNet]
 set port [$block findBTerm smp_ready]
 set old_net [$port getNet]
@@ -56,7 +57,12 @@ if {$inverted} {
 } else {
   [$gate findITerm A] connect $ready_net
 }
-[$gate findITerm B] connect $reset_net
+set input_buffer [odb::dbInst_create $block [master $::env(RESET_READY_INPUT)] reset_ready_input]
+set input_net [odb::dbNet_create $block reset_ready_n_pin]
+[$input_buffer findITerm A] connect $reset_net
+[$input_buffer findITerm Y] connect $input_net
+[$gate findITerm B] connect $input_net
+lappend built $input_buffer
 [$gate findITerm Y] connect $gate_net
 [$buffer findITerm A] connect $gate_net
 [$buffer findITerm Y] connect $port_net
@@ -90,7 +96,7 @@ while {[llength $names]} {
 
 # The pin's net also feeds the reset tree through a buffer, whose wire would load the gate
 set reset_buffers [lsearch -all -inline -not [lmap iterm [loads $reset_net] {
-  expr {[$iterm getInst] ne $gate ? [$iterm getInst] : ""}}] {}]
+  expr {[$iterm getInst] ne $input_buffer ? [$iterm getInst] : ""}}] {}]
 if {[llength $reset_buffers] > 2} {
   utl::error FLW 955 "reset to ready: the rst_n pin's net has [llength $reset_buffers] loads beside the gate"
 }
@@ -121,7 +127,7 @@ foreach inst $built {
 
 # Keep the repair's buffers off the path's nets: in the derivative it put one on the pin's
 # net in front of the gate, to part the gate from the reset tree
-foreach net [list $reset_net $gate_net $port_net] {
+foreach net [list $reset_net $input_net $gate_net $port_net] {
   $net setDoNotTouch 1
 }
 detailed_placement
