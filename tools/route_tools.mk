@@ -11,8 +11,6 @@ route_cts_args = -sink_clustering_enable -repair_clock_nets -balance_levels \
 # Tcl that the top's hooks source ahead of the tree and of global routing
 ROUTE_TOOL_SETUP := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/route_setup.tcl
 
-# The derivative's top has room to spare (five times its cells' area free), so its repairs
-# may spend more area for slack than the router's default price allows. At that price a
-# normalizer path ended at -19.6 ps, with the router reporting that further steps gained
-# less than they cost.
-ROUTE_TOP2_TOOL_SETTINGS := PNR_AREA_PER_PERIOD=20 PNR_CLOSE_REACHABLE=1
+# The derivative's top has its own copy of the settings, which also lets its repairs spend
+# more area for slack (route_setup_macs2.tcl)
+ROUTE_TOOL_SETUP_TOP2 := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/route_setup_macs2.tcl
