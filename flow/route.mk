@@ -46,9 +46,9 @@ ROUTE_SETTINGS_ice_top = \
 	CLOCK_BANK_CLEARANCE=2.5 \
 	PORT_BUFFER_CELL=$(ROUTE_PORT_BUFFER) \
 	RESET_READY_GATE=AND2x4_ASAP7_75t_SL \
-	RESET_READY_BUFFER=BUFx12f_ASAP7_75t_SL \
+	RESET_READY_BUFFER=BUFx6f_ASAP7_75t_SL \
 	RESET_READY_INVERTER=INVx2_ASAP7_75t_SL \
-	RESET_READY_INPUT=BUFx2_ASAP7_75t_SL \
+	RESET_READY_INPUT=BUFx3_ASAP7_75t_SL \
 	POST_CTS_TCL=$(ROUTE_HOOKS)/top_clock_banks.tcl \
 	CTS_ARGS='$(call route_cts_args,-clk_nets {clk clk_spine})' \
 	ROUTE_TOOL_SETUP=$(ROUTE_TOOL_SETUP) \
@@ -64,8 +64,8 @@ ROUTE_SETTINGS_ice_top = \
 # place of 3.93 (runs/power.rst).
 ROUTE_CTS_BUFFERS_ice_tile_macs2 := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
 ROUTE_SETTINGS_ice_tile_macs2 = $(subst {$(ROUTE_CTS_BUFFERS)},{$(ROUTE_CTS_BUFFERS_ice_tile_macs2)},$(ROUTE_SETTINGS_ice_tile))
-ROUTE_SETTINGS_ice_top_macs2 = $(subst $(TILE_GDS),$(call tile_gds,ice_top_macs2),$(subst \
-	PRE_FINAL_REPORT_TCL=$(ROUTE_HOOKS)/upper_layer_rc.tcl,$(ROUTE_TOP2_SETTINGS),$(ROUTE_SETTINGS_ice_top)))
+ROUTE_SETTINGS_ice_top_macs2 = $(subst $(ROUTE_TOOL_SETUP),$(ROUTE_TOOL_SETUP_TOP2),$(subst $(TILE_GDS),$(call tile_gds,ice_top_macs2),$(subst \
+	PRE_FINAL_REPORT_TCL=$(ROUTE_HOOKS)/upper_layer_rc.tcl,$(ROUTE_TOP2_SETTINGS),$(ROUTE_SETTINGS_ice_top))))
 
 # The derivative's top builds its tree on the tiles' own insertion delay. The tree builder
 # takes a block's delay as the midpoint of the min and max clock-tree-path tables of its slow
@@ -80,8 +80,7 @@ ROUTE_SETTINGS_ice_top_macs2 = $(subst $(TILE_GDS),$(call tile_gds,ice_top_macs2
 # to LVT on the paths that its hold repair left late: five scan inputs missed setup by up to
 # 8.5 ps through seven hold buffers each, with 36 ps of hold to spare.
 ROUTE_TOP2_SETTINGS = TILE_SLOW_VIEW=$(call pnr_tree_view,ice_top_macs2) \
-	PRE_FINAL_REPORT_TCL=$(ROUTE_HOOKS)/hold_swap.tcl HOLD_SWAP_MARGIN=10 HOLD_SWAP_SETUP=5 \
-	$(ROUTE_TOP2_TOOL_SETTINGS)
+	PRE_FINAL_REPORT_TCL=$(ROUTE_HOOKS)/hold_swap.tcl HOLD_SWAP_MARGIN=10 HOLD_SWAP_SETUP=5
 
 # Run stock flow targets for one level with 8 threads, in order even under make -j:
 # $(call route_flow,LEVEL,TARGETS)
@@ -112,9 +111,10 @@ route_detail_hooks_ice_top = $(ROUTE_HOOKS)/route_again.tcl
 route_detail_hooks_ice_tile = $(ROUTE_ECO_SCRIPT) $(ROUTE_ECO_MEASURE) $(ROUTE_ROOT)/scripts/layout_files.py
 route_final_hooks_ice_top = $(ROUTE_HOOKS)/upper_layer_rc.tcl
 route_cts_hooks_ice_tile_macs2 = $(route_cts_hooks_ice_tile)
-route_cts_hooks_ice_top_macs2 = $(subst $(PNR_TILE_VIEWS),$(call pnr_tile_views,ice_top_macs2),$(route_cts_hooks_ice_top)) \
+route_cts_hooks_ice_top_macs2 = $(subst $(ROUTE_TOOL_SETUP),$(ROUTE_TOOL_SETUP) $(ROUTE_TOOL_SETUP_TOP2),$(subst \
+	$(PNR_TILE_VIEWS),$(call pnr_tile_views,ice_top_macs2),$(route_cts_hooks_ice_top))) \
 	$(call pnr_tree_view,ice_top_macs2)
-route_grt_hooks_ice_top_macs2 = $(route_grt_hooks_ice_top)
+route_grt_hooks_ice_top_macs2 = $(route_grt_hooks_ice_top) $(ROUTE_TOOL_SETUP_TOP2)
 route_detail_hooks_ice_top_macs2 = $(route_detail_hooks_ice_top)
 route_detail_hooks_ice_tile_macs2 = $(route_detail_hooks_ice_tile)
 route_final_hooks_ice_top_macs2 = $(route_final_hooks_ice_top) $(ROUTE_HOOKS)/hold_swap.tcl
