@@ -66,6 +66,16 @@ Second placement repair         top   ``4db882a`` +39.8     +1.5      0      50,
 Spares, MACS 2                  tile  ``7a034e1`` +0.6      +8.7      0      39,498   eco
 Tree on tile delay, hold 15 ps  top   ``e0bba04`` +37.4     +10.0     0      49,579   top_clock
 Tree at pin slew and derate     top   working     +16.0     -5.0      0      52,444   top_clock
+Read nets by tree, halved       tile  ``e496ebc`` +18.2     +5.9      0      32,145   read_nets
+Same, MACS 2                    tile  ``e496ebc`` -7.7      +9.5      0      40,828   read_nets
+Read nets parted in groups      tile  ``6f60d22`` +14.2     +4.7      0      32,355   read_nets
+Same, MACS 2, 15 ps margin      tile  ``6f60d22`` +13.4     +7.2      0      41,177   read_nets
+Ready gate by the repair        top   ``e496ebc`` -94.8     -1.1      0      50,778   port_reset
+Ready gate built at the pins    top   ``4b44408`` +14.2     +1.6      0      47,670   port_reset
+Same, MACS 2, hold margin 22    top   ``4b44408`` +19.8     +12.7     0      51,431   port_reset
+Buffer at the rst_n pin, MACS 2 top   ``6b74617`` -19.6     +12.0     0      51,252   port_reset
+Larger pin buffers              top   ``ae38bc1`` +15.3     +5.5      0      51,165   port_reset
+Same, MACS 2, area price 20     top   ``ae38bc1`` +15.5     +7.7      0      51,423   port_reset
 =============================== ===== =========== ========= ========= ====== ======== ===================
 
 Records
@@ -77,6 +87,8 @@ Record                  Subject
 ``synthesis.rst``       First synthesis at MACS = 2 and the choice of MACS
 ``tile_placement.rst``  The tile's outline and placement at MACS = 1
 ``read_nets.rst``       The tile's register-file read nets
+``port_reset.rst``      The sample port in reset and the rst_n to smp_ready path
+``scan_enable.rst``     Timing of scan_en in scan mode
 ``scan_ports.rst``      The top's scan ports in functional mode
 ``top_placement.rst``   Placed timing of the top at MACS = 1
 ``rtl_requests.rst``    Changes asked of the RTL for timing

@@ -2,18 +2,18 @@ name,figure,value
 ice_tile,bench_cycles,34318
 ice_tile,bench_element_cycles,44
 ice_tile,bench_report_latency_cycles,7011
-ice_tile,cell_area_um2,5142.07
+ice_tile,cell_area_um2,5218.97
 ice_tile,core_area_um2,6599.49
 ice_tile,die_area_um2,6779.7
 ice_tile,excepted_endpoints,0
-ice_tile,exceptions,2
-ice_tile,hold_slack_ns,0.006764
+ice_tile,exceptions,1
+ice_tile,hold_slack_ns,0.004351
 ice_tile,period_ns,0.678168
-ice_tile,power_mw,16.0632
-ice_tile,setup_slack_ns,0.023323
+ice_tile,power_mw,16.2528
+ice_tile,setup_slack_ns,0.02357
 ice_tile,synth_cells,25038
-ice_tile,timed_endpoints,29928
-ice_tile,wire_length_um,211820
+ice_tile,timed_endpoints,37334
+ice_tile,wire_length_um,203541
 ice_tile_macs2,bench_cycles,19347
 ice_tile_macs2,bench_element_cycles,22
 ice_tile_macs2,bench_report_latency_cycles,4230
