@@ -17,18 +17,18 @@ ice_tile,wire_length_um,203541
 ice_tile_macs2,bench_cycles,19347
 ice_tile_macs2,bench_element_cycles,22
 ice_tile_macs2,bench_report_latency_cycles,4230
-ice_tile_macs2,cell_area_um2,6446.77
+ice_tile_macs2,cell_area_um2,6576.09
 ice_tile_macs2,core_area_um2,8341.92
 ice_tile_macs2,die_area_um2,8544.46
 ice_tile_macs2,excepted_endpoints,0
-ice_tile_macs2,exceptions,2
-ice_tile_macs2,hold_slack_ns,0.008567
+ice_tile_macs2,exceptions,1
+ice_tile_macs2,hold_slack_ns,0.008286
 ice_tile_macs2,period_ns,0.678168
-ice_tile_macs2,power_mw,19.4324
-ice_tile_macs2,setup_slack_ns,0.016325
+ice_tile_macs2,power_mw,20.3463
+ice_tile_macs2,setup_slack_ns,0.024108
 ice_tile_macs2,synth_cells,31317
-ice_tile_macs2,timed_endpoints,35646
-ice_tile_macs2,wire_length_um,300280
+ice_tile_macs2,timed_endpoints,44633
+ice_tile_macs2,wire_length_um,308871
 ice_tile_macs2_eco,bench_cycles,19347
 ice_tile_macs2_eco,bench_element_cycles,22
 ice_tile_macs2_eco,bench_report_latency_cycles,4230
@@ -47,18 +47,18 @@ ice_tile_macs2_eco,wire_length_um,300292
 ice_top,bench_cycles,34318
 ice_top,bench_element_cycles,44
 ice_top,bench_report_latency_cycles,7011
-ice_top,cell_area_um2,6835
+ice_top,cell_area_um2,7248.32
 ice_top,core_area_um2,158671
 ice_top,die_area_um2,158671
 ice_top,excepted_endpoints,0
-ice_top,exceptions,2
-ice_top,hold_slack_ns,0.008426
+ice_top,exceptions,1
+ice_top,hold_slack_ns,0.005399
 ice_top,period_ns,0.678168
-ice_top,power_mw,369.963
-ice_top,setup_slack_ns,0.016982
-ice_top,synth_cells,31730
-ice_top,timed_endpoints,49470
-ice_top,wire_length_um,1.11681e+06
+ice_top,power_mw,373.677
+ice_top,setup_slack_ns,0.000218
+ice_top,synth_cells,31789
+ice_top,timed_endpoints,58302
+ice_top,wire_length_um,1.14624e+06
 ice_top_macs2,bench_cycles,19347
 ice_top_macs2,bench_element_cycles,22
 ice_top_macs2,bench_report_latency_cycles,4230
