@@ -21,10 +21,11 @@ Early checks, tile                ``signoff run signoff/ice_tile.toml --early`` 
                                   on the placed DEF
 Early checks, top                 the same for ``ice_top``                       4 to 11
 Floorplan and scan checks         ``scripts/check_floorplan.py``, each level     0 to 3
-Read nets (routed), utilization   ``scripts/read_nets.py``,                      0 to 3
+Read nets (routed wire),          ``scripts/read_nets.py``,                      0 to 3
+utilization                       ``make read-nets-bad``,
                                   ``scripts/tile_utilization.py``
-Read nets, driver to farthest     ``scripts/register_files.py``                  0 to 3
-load along the routed wires       ``--nets-only --check``, and
+Read nets (routed wire), by the   ``scripts/register_files.py``                  0 to 3
+note's walk of the wires          ``--nets-only --check``, and
                                   ``make register-files-bad-wire``
 SLVT share                        ``scripts/slvt_share.py`` on both netlists and 0 to 3
                                   both placed DEFs
@@ -202,6 +203,13 @@ Commit      Beside it                     Time        Closing line
             held to cores 8 to 14                     derivative with spares: tile placed at
                                                       -10.2 ps, top at +25.0 ps, flat +0.6 /
                                                       +8.7 ps
+``ae38bc1`` sign-off runs on cores 0 to   42.9 min    failed: ``place_slack_tile`` missed
+            7 and own checks beside it                (-73.2 ps) and was not listed, and the
+                                                      later checks did not run
+``9e5c7dc`` the same clone at the next    47.5 min    ``ci: 45 passed, 0 failed``, with
+            commit, its build folder                  ``place_slack_tile`` and the four
+            kept, so not clean; beside a              utilization rows listed misses;
+            top's sign-off                            release 1.0's top placed at +25.2 ps
 =========== ============================= =========== ==========================================
 
 The aim of 30 minutes holds with four levels: 16.7 minutes on an otherwise
