@@ -101,14 +101,14 @@ The block is 652.968 x 243.0 um, an aspect of 2.69:1, as derived in the
 Eindhoven-ICE plan, section Outline. Every signal pin is on the west or the
 east edge, centred on the spine centre at y = 121.5 um, on every third M4
 track and every second M6 track merged by position. The table lists the pins
-from south to north, as placed in the top's DEF (``6_final.def`` of the
-release run) and in the hand-off LEF:
+from south to north, as placed in the top's DEF (``6_final.def`` of commit
+``ae38bc1``) and in the hand-off LEF:
 
 ====== =========================================================== ======= =========================
 Edge   Pins, south to north                                        Layers  Span (y)
 ====== =========================================================== ======= =========================
-West   ``smp_data[143:0]``, ``smp_kind[1:0]``, ``smp_ready``,       M4, M6  114.88 to 127.20 um
-       ``smp_valid``, ``clk``, ``rst_n``, ``scan_en``,
+West   ``smp_data[143:0]``, ``smp_kind[1:0]``, ``smp_valid``,       M4, M6  114.88 to 127.20 um
+       ``smp_ready``, ``rst_n``, ``clk``, ``scan_en``,
        ``scan_in[15:0]``, ``scan_out[15:0]`` (183 pins)
 East   ``rpt_data[63:0]``, ``rpt_last``, ``rpt_ready``,             M4, M6  118.78 to 123.30 um
        ``rpt_valid`` (67 pins)
@@ -121,9 +121,9 @@ layer of each bit. The single pins are placed as follows:
 ========================================================= =======
 Pins                                                      Layer
 ========================================================= =======
-``clk``, ``scan_en``, ``smp_ready``, ``rpt_valid``,       M6
+``scan_en``, ``rst_n``, ``smp_valid``, ``rpt_valid``,     M6
 ``rpt_last``
-``rst_n``, ``smp_valid``, ``rpt_ready``                   M4
+``clk``, ``smp_ready``, ``rpt_ready``                     M4
 ========================================================= =======
 
 The block's signals route on M2 to M7 at the top and M2 to M6 inside the
@@ -161,8 +161,11 @@ a tree of its own from its ``clk`` pin, and the top's tree balances each tile
 pin against the tile's own insertion delay, so that the tiles' registers
 arrive with the top's (Eindhoven-ICE plan, section Clock).
 
-The figures come from the release run's sign-off runs of the two levels.
-Arrivals are in ps from the level's own ``clk`` pin, each register
+The table comes from release 1.0's release run (commit ``188adac``). On the
+layouts of commit ``ae38bc1`` the sign-off runs give the tile's registers a
+mean arrival of 209.0 ps at SS with 43.4 ps of skew, and the top's a mean of 527.0 ps with 50.9 ps of skew;
+the rest of the table was not read again. Arrivals are in ps from the
+level's own ``clk`` pin, each register
 taken midway between its early and late arrival as the sign-off command
 counts it, and are the same in both modes:
 
@@ -313,7 +316,7 @@ Test
 ----
 
 Both levels are full scan. ``scan_en`` high selects shift and opens every
-clock gate, and the clock then runs at 5,000 ps. The top has 16 chains from
+clock gate. In scan mode the clock runs at 5,000 ps, for shift and capture. The top has 16 chains from
 ``scan_in[c]`` to ``scan_out[c]``, all on the west edge. Each runs through a
 share of the top's own flops and three tile chains, each tile chain behind a
 lockup latch (``DLLx1``) that is open while the clock is low. The chains are
@@ -321,20 +324,20 @@ stitched by placement (``flow/ice_top/scan_stitch.tcl``), so their order
 follows the layout, and ``tests/scan/trace_chains.py`` traces them from a
 routed netlist.
 
-The figures below were traced from the routed netlists of the release run
-(``make scan``):
+The figures below were traced from release 1.0's routed netlists of commit
+``ae38bc1`` (``make scan``):
 
 ========================== ====================================================
 Figure                     Value
 ========================== ====================================================
 Chains at the top          16, holding all 8,820 of the top's scan flops
-Length of a top chain      6,033 to 6,094 flops, of which 521 to 581 are the
+Length of a top chain      6,042 to 6,092 flops, of which 529 to 580 are the
                            top's own
 Chains in a tile           4, of 1,837 or 1,838 flops (7,350 in all)
 Tile chains per top chain  3. Chains 0 to 7 take the south tiles' chains
                            (``tile_bay[6]`` to ``[11]``), chains 8 to 15 the
                            north tiles' (``tile_bay[0]`` to ``[5]``)
-Inverting chains           0, 1, 4, 6, 7, 10, 11 and 13
+Inverting chains           2, 4, 5, 6, 7, 8, 12 and 14
 ========================== ====================================================
 
 The kit's scan flops have only an inverted output, so a chain inverts when
@@ -343,13 +346,29 @@ chain from a trace of the netlist you receive. The port budgets of
 ``scan_in`` and ``scan_out`` are the same in both modes (record Scan ports of
 the top in functional mode).
 
+``scan_en`` has a budget of 2,000 ps after the clock edge in scan mode, and
+sign-off times its paths to every SE pin and clock gate's test enable at the
+5,000 ps period. From its pin it settles at all of them (97,692 pins in
+release 1.0's configuration, 117,708 in the derivative) within the times
+below, from the flat timing of the layouts of commit ``ae38bc1``. Change it
+no later than its budget after a clock edge, and the next edge finds it
+settled.
+
+=============================== ============== ==============
+Settling of ``scan_en``         SS             FF
+=============================== ============== ==============
+Release 1.0's configuration     1,302 ps       692 ps
+Derivative                      1,519 ps       885 ps
+=============================== ============== ==============
+
 Power and IR drop
 -----------------
 
-The top's sign-off run estimated 370.0 mW at the typical corner, on the
-testbench's ``workload`` case in functional mode. It counts each of the twelve
-tiles at the 16.06 mW of the tile's own run, and the 24 SRAMs at their Liberty
-power plus 2 mW each, 146.8 mW in all (``make ir-share``). The activity comes from a simulation without cell delays, so
+The top's sign-off run of commit ``ae38bc1``'s layouts estimated 373.7 mW at
+the typical corner, on the testbench's ``workload`` case in functional mode.
+It counts each of the twelve tiles at the 16.25 mW of the tile's own run, and
+the 24 SRAMs at their Liberty power plus 2 mW each, 146.7 mW in all (``make
+ir-share``). The activity comes from a simulation without cell delays, so
 glitch power is left out.
 
 The static drop is shared as 1% inside the tile and 2% at the top, at most 3%
@@ -359,10 +378,10 @@ a rail in all, and is counted with the top fed over all of its M9 straps at
 ================================ ============= ============== ======= ==================================
 Drop                             VDD           VSS            Limit   Run
 ================================ ============= ============== ======= ==================================
-Tile alone                       0.42%         0.57%          1%      tile sign-off, ``ice_tile``
-Top, at the tile pins, estimate  1.46%         1.53%          2%      top sign-off, ``ice_top``
+Tile alone                       0.47%         0.47%          1%      tile sign-off, ``ice_tile``
+Top, at the tile pins, estimate  1.48%         1.55%          2%      top sign-off, ``ice_top``
                                  (copy 4)      (copy 10)
-Both together, estimate          1.88%         2.10%          3%      ``make ir-share`` on both runs
+Both together, estimate          1.95%         2.02%          3%      ``make ir-share`` on both runs
                                  (copy 4)      (copy 10)
 ================================ ============= ============== ======= ==================================
 
@@ -385,27 +404,31 @@ How the views were checked
 --------------------------
 
 ============================== ======================================== ==================================
-Check                          Run                                      Result
+Check                          Run                                      Result, release 1.0's configuration
 ============================== ======================================== ==================================
-Tile sign-off, every check     ``build/signoff/ice_tile``               SIGNOFF PASS, 27 checks. Setup
-                                                                        +23.3 ps at SS, hold +6.8 ps at FF
-Top sign-off, every check      ``build/signoff/ice_top``, the tile as   SIGNOFF PASS, 29 checks. Setup
-                               a hardened block                         +17.0 ps at SS, hold +8.4 ps at FF
-Flat timing across the         ``make flat-timing`` (record Flat        Setup +5.0 ps at SS, hold +7.2 ps
+Tile sign-off, every check     ``build/signoff/ice_tile``               PASS, 27 checks. Setup +23.6 ps at SS, hold
+                                                                        +4.4 ps at FF
+Top sign-off, every check      ``build/signoff/ice_top``, the tile as   PASS, 29 checks. Setup +0.2 ps at SS, hold
+                               a hardened block                         +5.4 ps at FF
+Flat timing across the         ``make flat-timing`` (record Flat        Setup +15.7 ps at SS, hold +4.7 ps
 hierarchy                      timing)                                  at FF, every target met
-Hand-off constraints           ``make handoff-sdc-check`` (record       Every port slack of both levels,
-                               Hand-off constraints)                    modes and corners within 0.001 ps
-                                                                        of the sign-off runs
-Shared IR drop                 ``make ir-share``                        2.10% worst, on VSS, against 3%
+Hand-off constraints           ``make handoff-sdc-check`` (record       Every port slack of both levels, modes
+                                                                        and corners within 0.0009 ps of the
+                                                                        sign-off runs
+                               Hand-off constraints)
+Shared IR drop                 ``make ir-share``                        2.02% worst, on VSS, against 3%
 Scan shift through every       ``make scan``                            Passes at both levels
 chain, routed netlists
 Routed netlists against the    ``make equiv`` (record Equivalence of    Equal at both levels
 RTL                            the routed netlists)
 No control output unknown      ``make xprop``                           Passes
 after reset
-Register-file read nets        ``make read-nets-routed``                Every net within 40 um, the
-                                                                        longest 39.99 um
+Register-file read nets,       ``make read-nets-routed``,               Every net within 40 um, the most
+routed wire summed over its    ``scripts/read_nets.py``                 34.02 um
+segments
 ============================== ======================================== ==================================
+
+The figures come from the runs on the layouts of commit ``ae38bc1``.
 
 Not checked
 ~~~~~~~~~~~
@@ -574,16 +597,16 @@ takes one element every 22 cycles, every other subcarrier of the carrier.
 Its module names, ports, clock, modes and pin order are those of release
 1.0, and you integrate it in the same way. ``make handoff-macs2`` writes its
 views into ``build/handoff_macs2/LEVEL/`` with the file names of the section
-Hand-off views. The figures below come from the sign-off runs of ``make
-signoff-macs2`` with ``--record`` on the working build of the layouts of commit ``e0bba04``
-(``build/signoff/ice_tile_macs2`` and ``build/signoff/ice_top_macs2``, both
-SIGNOFF PASS), unless a row names another run. That layout holds spare cells
-in both levels (section Spare cells and metal-only changes), and its top
-builds its clock tree on the tiles' own insertion delay. Release 1.2's
-derivative is the before column.
+Hand-off views. The figures below come from the sign-off runs with
+``--record`` on the working build of the layouts of commit ``ae38bc1``
+(``build/signoff/ice_tile_macs2``, SIGNOFF PASS with 27 checks, and
+``build/signoff/ice_top_macs2``, SIGNOFF PASS with 29), unless a row names another run.
+That layout holds spare cells in both levels (section Spare cells and
+metal-only changes), and its top builds its clock tree on the tiles' own
+insertion delay. Release 1.2's derivative is the before column.
 
 =================================== ============================ ============================ ============================
-Figure                              Release 1.0 (MACS = 1)       Derivative, release 1.2      Derivative, with spares
+Figure                              Release 1.0 (MACS = 1)       Derivative, release 1.2      Derivative, now
 =================================== ============================ ============================ ============================
 Element time                        44 cycles                    22 cycles                    22 cycles
 Elements a 0.5 ms slot              (737,280 - 7,372) / 44 =     22,932 (every other          22,932
@@ -594,22 +617,21 @@ Tile outline                        100.44 x 67.5 um             112.536 x 75.06
 Block outline                       652.968 x 243.0 um, 2.69:1   725.544 x 258.12 um, 2.81:1  728.19 x 259.2 um, 2.81:1
 West pins, span (y)                 114.88 to 127.20 um          122.45 to 134.74 um          123.02 to 135.31 um
 East pins, span (y)                 118.78 to 123.30 um          126.40 to 130.86 um          126.93 to 131.41 um
-Routed setup / hold, top sign-off   +17.0 / +8.4 ps              +19.2 / +0.9 ps              +36.5 / +8.3 ps
-Tile's clock latency (SS)           see section Clock            252.0 ps, skew 55.1 ps       243.7 ps, skew 42.2 ps
-Top's clock latency (SS)            see section Clock            630.9 ps, skew 65.7 ps       605.3 ps, skew 58.5 ps
-Power, ``workload`` at TT           370.0 mW                     418.4 mW                     413.2 mW
-One tile's power                    16.06 mW                     19.44 mW                     19.43 mW
+Routed setup / hold, top sign-off   +0.2 / +5.4 ps               +19.2 / +0.9 ps              +0.9 / +6.3 ps
+Tile's clock latency (SS)           see section Clock            252.0 ps, skew 55.1 ps       275.6 ps, skew 79.1 ps
+Top's clock latency (SS)            see section Clock            630.9 ps, skew 65.7 ps       610.7 ps, skew 54.2 ps
+Power, ``workload`` at TT           373.7 mW                     418.4 mW                     424.3 mW
+One tile's power                    16.25 mW                     19.44 mW                     20.35 mW
 =================================== ============================ ============================ ============================
 
-The pins keep their order and layers and move with the spine centre, which is
-at y = 129.6 um. The clock is the same 1,474.56 MHz ``clk`` with its tree
-from the spine centre. The top's tree places each tile's clock pin by the
+The pins keep the order and layers of release 1.0's configuration (section
+Pins) and move with the spine centre, which is at y = 129.6 um. The clock is
+the same 1,474.56 MHz ``clk`` with its tree from the spine centre. The top's
+tree places each tile's clock pin by the
 routed tile's mean register arrival (``runs/top_clock.rst``), and no longer
 delays the top's own registers behind its leaves as release 1.2 did. Power
-counts the twelve tiles at the tile run's 19.43 mW (233.2 mW), the SRAMs at
-their Liberty power plus 2 mW each (147.1 mW for the 24) and the top's own
-cells (32.9 mW, 9.5 mW of it in the clock tree, against 37.9 and 15.3 mW in
-release 1.2).
+counts the twelve tiles at the tile run's 20.35 mW, the SRAMs at their
+Liberty power plus 2 mW each and the top's own cells.
 
 The arrivals below are the means over the flops of the top and over the flops
 of the twelve tiles, midway between late and early, in ps from the block's
@@ -619,22 +641,21 @@ latency from its sign-off run to the median arrival at the twelve tile pins in
 the routed top's own timing summary (slow corner, late):
 
 ==================================================== ================= =================
-Figure (SS unless named)                             Release 1.2       With spares
+Figure (SS unless named)                             Release 1.2       Now
 ==================================================== ================= =================
-Top's registers, flat                                627.0             602.8
-Tiles' registers, flat                               613.0             630.0
-Tiles' registers less the top's, flat, SS / FF       -14.0 / -13.2     +27.2 / +14.7
-Top's registers, sign-off mean                       630.9             605.3
-Tile pins, median (late) plus the tile's latency     403.7 + 252.0     426.6 + 243.7
+Top's registers, flat                                627.0             609.9
+Tiles' registers, flat                               613.0             645.5
+Tiles' registers less the top's, flat, SS / FF       -14.0 / -13.2     +35.6 / +15.5
+Top's registers, sign-off mean                       630.9             610.7
 ==================================================== ================= =================
 
-The tiles' registers now come 27 ps after the top's at SS. The paths between
-them keep wide margins in flat timing, 221 ps of setup and 24 ps of hold from
-tile to top and 246 ps and 62 ps from top to tile at the corners that bind,
-and a tree that put them within 9 ps cost 2,865 more cells and missed hold on
-the top's own paths (``runs/top_clock.rst``).
+The tiles' registers come 36 ps after the top's at SS. The paths between them
+keep wide margins in flat timing, 40.9 ps of setup and 28.8 ps of hold from
+tile to top and 114.8 ps and 52.7 ps from top to tile at the corners that
+bind. A tree that put them within 9 ps, tried on an earlier layout, cost 2,865
+more cells and missed hold on the top's own paths (``runs/top_clock.rst``).
 
-The top's worst hold end, +8.3 ps at the fast corner, is timed with the
+The top's worst hold end, +6.3 ps at the fast corner, is timed with the
 inputs' minimum delay of 0 ps from the mean clock arrival at the top's
 registers (``doc/constraints.rst``, section Port budgets), so a reset or
 stream driven by a register that your clock reaches earlier than that mean
@@ -655,11 +676,11 @@ The drop comes from the same runs as the table above, and ``make
 ir-share-macs2`` from the own checks of ``make signoff-macs2`` on that build.
 Release 1.2 read 1.67% and 1.72% together.
 
-Timed flat, the derivative meets setup by 0.6 ps and hold by 8.7 ps
+Timed flat, the derivative meets setup by 13.7 ps and hold by 8.6 ps
 (``make flat-timing-macs2-check`` on the same build; release 1.2 read
-+12.9 and +3.8 ps, ``runs/flat_timing.rst``). Both worst ends lie inside the
-tiles, which the flat sessions time on the router's own extraction, where the
-tile's sign-off reads its setup at +16.3 ps. The flat sessions use two settings
++12.9 and +3.8 ps, ``runs/flat_timing.rst``). Both worst ends lie inside
+the tiles, which the flat sessions time on the router's own extraction. The
+flat sessions use two settings
 that the top's sign-off also uses. In functional mode the tiles' ``scan_in`` are held at 0: the paths from
 the top's lockup latches into them open on the falling edge and run through
 the tiles' hold buffers, and on the layout of commit ``a2f0bd9``, timed in functional

@@ -431,8 +431,8 @@ Figure                       Tile                    Top
 ============================ ======================= =======================
 Grid                         8 x 5 over the core     14 x 3 over the spine
 Clusters, cells              40, 480                 42, 504
-Share of the level's cells   1.22% of 39,498         1.02% of 49,543
-Share of the cell area       0.98%                   0.93%
+Share of the level's cells   1.17% of 41,177         0.98% of 51,387
+Share of the cell area       0.96%                   0.90%
 Farthest point from a        18 um (15.0 um)         55 um (53.3 um)
 cluster, limit (routed)
 ============================ ======================= =======================

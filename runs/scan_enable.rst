@@ -52,12 +52,12 @@ Figure                                       Release 1.0's        Derivative
                                              configuration
 ============================================ ==================== ====================
 Tile sign-off, scan mode setup at SS         +2,201.4 ps          +2,119.6 ps
-Top sign-off, scan mode setup at SS          @P1SHIFT@            @P2SHIFT@
+Top sign-off, scan mode setup at SS          +1,539.2 ps            +1,336.6 ps
 Flat, SE pins reached from the top's pin     97,692               117,708
 Flat, settling at SS / FF                    1,302.4 / 691.9 ps   1,518.7 / 885.4 ps
 ============================================ ==================== ====================
 
 The flat figures come from the flat sessions of the layouts of commit
-``@COMMIT@`` (``make flat-timing`` and ``make flat-timing-macs2-check``). The
+``ae38bc1`` (``make flat-timing`` and ``make flat-timing-macs2-check``). The
 layout's multicycle leaves the tree's delay to the repair's buffering for
 slew and fanout, as before, and its hold repair now covers the paths.
