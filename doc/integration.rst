@@ -666,14 +666,14 @@ The static drop keeps the shares of release 1.0 at 0.7 V:
 ================================ ============= ============== ======= ==================================
 Drop                             VDD           VSS            Limit   Run
 ================================ ============= ============== ======= ==================================
-Tile alone                       0.58%         0.61%          1%      ``ice_tile_macs2`` sign-off
-Top, estimate                    1.30%         1.39%          2%      ``ice_top_macs2`` sign-off
-Both together, estimate          1.63%         1.87%          3%      ``make ir-share-macs2``, worst of
+Tile alone                       0.56%         0.58%          1%      ``ice_tile_macs2`` sign-off
+Top, estimate                    1.29%         1.39%          2%      ``ice_top_macs2`` sign-off
+Both together, estimate          1.67%         1.89%          3%      ``make ir-share-macs2``, worst of
                                  (copy 6)      (copy 0)               12 copies
 ================================ ============= ============== ======= ==================================
 
 The drop comes from the same runs as the table above, and ``make
-ir-share-macs2`` from the own checks of ``make signoff-macs2`` on that build.
+ir-share-macs2`` from the own checks on that build.
 Release 1.2 read 1.67% and 1.72% together.
 
 Timed flat, the derivative meets setup by 13.7 ps and hold by 8.6 ps

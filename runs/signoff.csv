@@ -62,18 +62,18 @@ ice_top,wire_length_um,1.14624e+06
 ice_top_macs2,bench_cycles,19347
 ice_top_macs2,bench_element_cycles,22
 ice_top_macs2,bench_report_latency_cycles,4230
-ice_top_macs2,cell_area_um2,7081.19
+ice_top_macs2,cell_area_um2,7316.4
 ice_top_macs2,core_area_um2,188747
 ice_top_macs2,die_area_um2,188747
 ice_top_macs2,excepted_endpoints,0
-ice_top_macs2,exceptions,2
-ice_top_macs2,hold_slack_ns,0.008322
+ice_top_macs2,exceptions,1
+ice_top_macs2,hold_slack_ns,0.006286
 ice_top_macs2,period_ns,0.678168
-ice_top_macs2,power_mw,413.189
-ice_top_macs2,setup_slack_ns,0.036476
-ice_top_macs2,synth_cells,32000
-ice_top_macs2,timed_endpoints,49470
-ice_top_macs2,wire_length_um,1.19454e+06
+ice_top_macs2,power_mw,424.276
+ice_top_macs2,setup_slack_ns,0.000896
+ice_top_macs2,synth_cells,32125
+ice_top_macs2,timed_endpoints,58302
+ice_top_macs2,wire_length_um,1.18694e+06
 ice_top_macs2_eco,bench_cycles,19347
 ice_top_macs2_eco,bench_element_cycles,22
 ice_top_macs2_eco,bench_report_latency_cycles,4230
