@@ -82,8 +82,21 @@ flat-timing: $(FLAT_REPORTS)
 
 # The checker must refuse a run whose tile copies lack most of their parasitics. The
 # tile's SPEF is cut after its first 1,000 nets for that. It must also refuse a report whose
-# rst_n to smp_ready path misses by 1 ps.
+# rst_n to smp_ready path misses by 1 ps or by 0.01 ps, or whose worst setup slack is
+# -0.0001 ps. The last two are misses that one decimal writes as -0.0.
 FLAT_BAD := $(FLAT_BUILD)/bad
+
+# Refuse a copy of the slow functional report with one line changed:
+# $(call flat_refuse,FOLDER,LINE,VALUE,FAIL TEXT)
+define flat_refuse
+@mkdir -p $(FLAT_BAD)/$(1)
+sed 's/^$(2): .*/$(2): $(3) ps/' $(FLAT_BUILD)/func_slow.rpt > $(FLAT_BAD)/$(1)/func_slow.rpt
+@python3 $(FLAT_CHECKER) --dir $(FLAT_BAD)/$(1) --sessions func_slow > $(FLAT_BAD)/$(1)/check.log 2>&1; status=$$?; \
+  cat $(FLAT_BAD)/$(1)/check.log; \
+  test $$status -eq 1 && grep -q "FAIL: .*$(4)" $(FLAT_BAD)/$(1)/check.log \
+  || { echo "flat_timing passed $(2) at $(3) ps"; exit 1; }
+@echo "flat_timing refused $(2) at $(3) ps"
+endef
 
 flat-timing-bad:
 	@mkdir -p $(FLAT_BAD)
@@ -94,13 +107,9 @@ flat-timing-bad:
 	  test $$status -eq 1 && grep -q "FAIL.*parasitics" $(FLAT_BAD)/check.log \
 	  || { echo "flat_timing passed a run without the tiles' parasitics"; exit 1; }
 	@echo "flat_timing refused the cut parasitics"
-	@mkdir -p $(FLAT_BAD)/ready
-	sed 's/^reset to ready setup: .*/reset to ready setup: -1.0 ps/' $(FLAT_BUILD)/func_slow.rpt > $(FLAT_BAD)/ready/func_slow.rpt
-	@python3 $(FLAT_CHECKER) --dir $(FLAT_BAD)/ready --sessions func_slow > $(FLAT_BAD)/ready/check.log 2>&1; status=$$?; \
-	  cat $(FLAT_BAD)/ready/check.log; \
-	  test $$status -eq 1 && grep -q "FAIL: func setup at slow, rst_n to smp_ready" $(FLAT_BAD)/ready/check.log \
-	  || { echo "flat_timing passed a reset-to-ready path 1 ps short"; exit 1; }
-	@echo "flat_timing refused the reset-to-ready path 1 ps short"
+	$(call flat_refuse,ready,reset to ready setup,-1.0,rst_n to smp_ready: slack -1.0 ps)
+	$(call flat_refuse,ready_near,reset to ready setup,-0.01,rst_n to smp_ready: slack -0.01 ps)
+	$(call flat_refuse,worst,setup worst slack,-0.0001,worst slack -0.0001 ps)
 
 # The sessions share two cores, so they run one at a time
 .NOTPARALLEL: flat-sessions flat-timing flat-timing-bad

@@ -77,6 +77,12 @@ def shown(value, text, unit):
     return f"{text} {unit}".strip()
 
 
+def not_negative(value, text, unit):
+    """Whether a figure is at least zero. A text with a minus sign is negative even if it
+    reads as zero, since the session rounds a slack down and -0.0 is a slack that misses."""
+    return value is not None and not text.startswith("-") and value >= 0
+
+
 def judge(mode, corner, figures):
     """Return the verdicts of one session as (met, timing target or not, text)."""
     verdicts = []
@@ -97,15 +103,16 @@ def judge(mode, corner, figures):
     for check, judged in JUDGED:
         if corner != judged:
             continue
-        feed = figures[f"reset to ready {check}"][0]
         credit = figures["reset to ready credit"][1]
-        verdicts.append((feed is not None and feed >= 0, True, f"{mode} {check} at {corner}, rst_n to smp_ready: "
+        verdicts.append((not_negative(*figures[f"reset to ready {check}"]), True,
+                         f"{mode} {check} at {corner}, rst_n to smp_ready: "
                          f"slack {shown(*figures[f'reset to ready {check}'])} with the reference register's "
                          f"{credit} ps given back"))
-        slack = figures[f"{check} worst slack"][0]
+        slack = figures[f"{check} worst slack"][1]
         total = figures[f"{check} total negative slack"][1]
         count = int(figures[f"{check} failing endpoints"][0])
-        verdicts.append((slack >= 0, True, f"{mode} {check} at {corner}: worst slack {slack:.1f} ps, "
+        verdicts.append((not_negative(*figures[f"{check} worst slack"]), True,
+                         f"{mode} {check} at {corner}: worst slack {slack} ps, "
                          f"total {total} ps, {count} failing endpoint{'' if count == 1 else 's'}"))
     return verdicts
 

@@ -11,12 +11,22 @@ proc worst {side args} {
   if {![llength $ends]} {
     return none
   }
-  return [format %.1f [get_property [lindex $ends 0] slack]]
+  return [get_property [lindex $ends 0] slack]
 }
 
-# Summary line of a slack that may be none
-proc slack_line {label slack} {
-  return "$label: $slack[expr {$slack eq "none" ? "" : " ps"}]"
+# Figure at 0.0001 ps, rounded by floor or ceil. Slacks are rounded down and upper bounds
+# up, so that no miss reads as a pass: a slack of -0.04 ps written to one decimal is -0.0,
+# which compares as zero.
+proc rounded {direction value} {
+  return [format %.4f [expr {[tcl::mathfunc::$direction [expr {$value * 10000}]] / 10000.0}]]
+}
+
+# Summary line of a figure that may be none, rounded down unless told otherwise
+proc slack_line {label value {direction floor}} {
+  if {$value eq "none"} {
+    return "$label: none"
+  }
+  return "$label: [rounded $direction $value] ps"
 }
 
 # Worst of a list of slacks, or none
@@ -36,10 +46,10 @@ set feed {none none none}
 if {[llength [get_ports -quiet smp_ready]]} {
   set reference [get_pins $pattern]
   set credit [expr {[get_property $reference arrival_max_rise] - [get_property $reference arrival_min_rise]}]
-  set feed [list [format %.1f $credit]]
+  set feed [list $credit]
   foreach side {max min} {
     set slack [worst $side -from [get_ports rst_n] -to [get_ports smp_ready]]
-    lappend feed [expr {$slack eq "none" ? "none" : [format %.1f [expr {$slack + $credit}]]}]
+    lappend feed [expr {$slack eq "none" ? "none" : $slack + $credit}]
   }
   set_false_path -from [get_ports rst_n] -to [get_ports smp_ready]
 }
@@ -129,8 +139,8 @@ if {$::env(FLAT_MODE) eq "shift"} {
   }
   set source_late [tcl::mathfunc::max [get_property $enable_source arrival_max_rise] [get_property $enable_source arrival_max_fall]]
   set source_early [tcl::mathfunc::min [get_property $enable_source arrival_min_rise] [get_property $enable_source arrival_min_fall]]
-  set settle [list [format %.1f [expr {[tcl::mathfunc::max {*}$late] - $source_late}]] \
-    [format %.1f [expr {[tcl::mathfunc::min {*}$early] - $source_early}]]]
+  set settle [list [expr {[tcl::mathfunc::max {*}$late] - $source_late}] \
+    [expr {[tcl::mathfunc::min {*}$early] - $source_early}]]
 }
 
 # Write the summary, the table of copies and the worst paths
@@ -143,7 +153,7 @@ foreach {label variable} {{tile netlist} FLAT_TILE_NETLIST {tile parasitics} FLA
   constraints FLAT_SDC} {
   puts $stream "$label: $::env($variable)"
 }
-puts $stream [format "clock period: %.3f ps" [get_property [get_clocks clk] period]]
+puts $stream "clock period: [rounded floor [get_property [get_clocks clk] period]] ps"
 puts $stream "leaf cells: [sta::network_leaf_instance_count]"
 set counts {}
 foreach row $rows {
@@ -165,13 +175,13 @@ puts $stream [slack_line "reset to ready credit" [lindex $feed 0]]
 puts $stream [slack_line "reset to ready setup" [lindex $feed 1]]
 puts $stream [slack_line "reset to ready hold" [lindex $feed 2]]
 puts $stream "scan enable pins: [llength $enable_pins]"
-puts $stream [slack_line "scan enable settle late" [lindex $settle 0]]
+puts $stream [slack_line "scan enable settle late" [lindex $settle 0] ceil]
 puts $stream [slack_line "scan enable settle early" [lindex $settle 1]]
 puts $stream "unannotated drivers: [llength $unannotated]"
 puts $stream "unannotated nets with loads: $missing"
 foreach {check side} {setup max hold min} {
-  puts $stream [format "%s worst slack: %.1f ps" $check [worst_slack -$side]]
-  puts $stream [format "%s total negative slack: %.1f ps" $check [total_negative_slack -$side]]
+  puts $stream "$check worst slack: [rounded floor [worst_slack -$side]] ps"
+  puts $stream "$check total negative slack: [rounded floor [total_negative_slack -$side]] ps"
   puts $stream "$check failing endpoints: [sta::endpoint_violation_count $side]"
 }
 set labels {read_setup {read setup} read_hold {read hold} to_top_setup {tile to top setup}
@@ -205,6 +215,9 @@ puts $stream $header
 foreach row [lsort -dictionary -index 0 $rows] {
   set line [format "%-18s %-6s" {*}[lrange $row 0 1]]
   foreach slack [lrange $row 2 end] {
+    if {$slack ne "none"} {
+      set slack [rounded floor $slack]
+    }
     append line [format " %14s" $slack]
   }
   puts $stream $line
