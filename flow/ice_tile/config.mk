@@ -48,23 +48,27 @@ export READ_REGIONS = u_sample_rf u_acc_rf
 export READ_REGION_CENTRE = 0.5 0.5
 export READ_REGION_DEPTH = 8
 
-# The regions leave room for the read-net buffers, about 130 um2 at release 1.0, which
-# left the tree stage's legalizing 418 sites short at 0.90
+# The regions leave room for the read-net buffers. At 0.90 the tree stage's legalizing
+# was 418 sites short.
 export READ_REGION_DENSITY = 0.86
 export READ_SHARED_WIDTH = 8
 
 # After setup repair, read nets whose spanning tree is longer than the split length get
-# buffers by place. The routed wire follows the tree within about 10%.
+# buffers by place. The routed wire follows the tree within about 10%. Each part of a split
+# net fills at most READ_NET_FILL of the length, since legalizing moves its buffer.
 export POST_REPAIR_TCL = $(ICE_FLOW)/ice_tile/read_buffers.tcl
 export READ_NET_SPLIT = 30
-export READ_NET_BUFFER = BUFx4f_ASAP7_75t_L
+export READ_NET_FILL = 0.8
+export READ_NET_BUFFER = BUFx2_ASAP7_75t_L
 
 # After detailed routing, a read net with more than 40 um of routed wire gives the loads
 # beyond half its farthest load's routed distance to a new buffer on the free sites nearest
 # the point half way to them, within 12 um (flow/route.mk, read_eco.tcl). The crowded file
 # regions have their nearest free sites 8 to 10 um away.
+# No timing repair follows it, so its buffers are the stronger BUFx4f.
 export READ_ECO_SPLIT = 0.5
 export READ_ECO_ROOM = 12
+export READ_ECO_BUFFER = BUFx4f_ASAP7_75t_L
 export PLACE_DENSITY_LB_ADDON = 0.20
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

@@ -46,16 +46,6 @@ proc tree_length {points} {
   return $total
 }
 
-proc centroid {points} {
-  set x 0
-  set y 0
-  foreach point $points {
-    incr x [lindex $point 0]
-    incr y [lindex $point 1]
-  }
-  return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
-}
-
 # Put a buffer at a place in database units, driving the given load pins
 proc buffer_loads {loads place} {
   set block [ord::get_db_block]
@@ -79,27 +69,10 @@ proc buffer_loads {loads place} {
   return [[$inst findITerm Y] getNet]
 }
 
-# Part loads, each {iterm x y}, into groups whose spanning tree is within three quarters of
-# the limit, halving them along the longer side of their box
-proc partition {entries} {
-  set places [lmap entry $entries {lrange $entry 1 2}]
-  if {[llength $entries] == 1 || [tree_length $places] <= $::read_limit * 3 / 4} {
-    return [list $entries]
-  }
-  set xs [lmap entry $entries {lindex $entry 1}]
-  set ys [lmap entry $entries {lindex $entry 2}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-                  >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-  set sorted [lsort -integer -index $axis $entries]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [partition [lrange $sorted 0 [expr {$half - 1}]]] [partition [lrange $sorted $half end]]]
-}
-
-# Split a net until the spanning tree of its driver and loads lies within the limit. Where
-# the loads stand close together, a buffer half way to them takes them all. Otherwise the
-# loads are parted into groups that each fit, every group of more than one load gets a
-# buffer at its centre on the driver's net, and the driver's net is split again if the
-# buffers still spread too far, so that the trees stay shallow.
+# Split a net whose spanning tree of driver and loads exceeds the limit. The tree is grown
+# from the driver and cut from its leaves up into parts that each fill at most
+# READ_NET_FILL of the limit, which leaves room for legalizing to move the buffers. Each
+# part below the driver gets a buffer on the edge into it, so the buffers stand on the tree.
 proc split_net {net depth} {
   set driver NULL
   set loads {}
@@ -113,81 +86,169 @@ proc split_net {net depth} {
   if {$driver eq "NULL" || ![llength $loads] || [llength [$net getBTerms]] || $depth > 10} {
     return 0
   }
-  set driver_place [iterm_place $driver]
-  set places [lmap iterm $loads {iterm_place $iterm}]
-  if {[tree_length [concat [list $driver_place] $places]] <= $::read_limit} {
+  set points [concat [list [iterm_place $driver]] [lmap iterm $loads {iterm_place $iterm}]]
+  if {[tree_length $points] <= $::read_limit} {
     return 0
   }
 
+  # Grow the spanning tree from the driver, keeping each point's parent and edge
+  set count [llength $points]
+  set distance [lrepeat $count inf]
+  set parent [lrepeat $count 0]
+  set order {0}
+  set outside [lrange [lsearch -all $points *] 1 end]
+  set last 0
+  while {[llength $outside]} {
+    lassign [lindex $points $last] x y
+    set nearest -1
+    set nearest_distance inf
+    foreach index $outside {
+      lassign [lindex $points $index] other_x other_y
+      set gap [expr {abs($other_x - $x) + abs($other_y - $y)}]
+      if {$gap < [lindex $distance $index]} {
+        lset distance $index $gap
+        lset parent $index $last
+      }
+      if {[lindex $distance $index] < $nearest_distance} {
+        set nearest $index
+        set nearest_distance [lindex $distance $index]
+      }
+    }
+    lappend order $nearest
+    set last $nearest
+    set outside [lsearch -all -inline -not -exact $outside $nearest]
+  }
+  lset distance 0 0
+
+  # Cut the tree from its leaves up. Where a point's subtree exceeds the fill, the children
+  # that save the most wire get buffers of their own, each on its edge as near the point as
+  # lets the child's net fit the fill, and only the stub to the buffer stays on the point's net.
+  set budget [expr {$::read_limit * $::env(READ_NET_FILL)}]
+  set weight [lrepeat $count 0]
+  set children [lrepeat $count {}]
+  foreach index [lrange $order 1 end] {
+    set up [lindex $parent $index]
+    lset children $up [concat [lindex $children $up] $index]
+  }
+  set stub [lrepeat $count 0]
+  set cut {}
+  foreach index [lreverse $order] {
+    set total 0
+    set savings {}
+    foreach child [lindex $children $index] {
+      set whole [expr {[lindex $weight $child] + [lindex $distance $child]}]
+      set total [expr {$total + $whole}]
+      set kept [expr {min([lindex $distance $child], max(0, $whole - $budget))}]
+      lappend savings [list $child [expr {$whole - $kept}] $kept]
+    }
+    foreach entry [lsort -real -decreasing -index 1 $savings] {
+      if {$total <= $budget} {
+        break
+      }
+      lassign $entry child saving kept
+      set total [expr {$total - $saving}]
+      lset stub $child $kept
+      lappend cut $child
+    }
+    lset weight $index $total
+  }
+  if {![llength $cut]} {
+    return 0
+  }
+
+  # Buffer each cut subtree from the top down, with every load below it
   set new_nets {}
-  if {[llength $loads] == 1 || [tree_length $places] <= $::read_limit * 3 / 4} {
-    lassign $driver_place driver_x driver_y
-    lassign [centroid $places] load_x load_y
-    lappend new_nets [buffer_loads $loads [list [expr {($driver_x + $load_x) / 2}] [expr {($driver_y + $load_y) / 2}]]]
-  } else {
-    foreach group [partition [lmap iterm $loads place $places {concat [list $iterm] $place}]] {
-      if {[llength $group] > 1} {
-        lappend new_nets [buffer_loads [lmap entry $group {lindex $entry 0}] [centroid [lmap entry $group {lrange $entry 1 2}]]]
-      }
+  foreach index $order {
+    if {[lsearch -exact $cut $index] < 0} {
+      continue
     }
-    if {![llength $new_nets]} {
-      lassign $driver_place driver_x driver_y
-      set far {}
-      set far_distance -1
-      foreach iterm $loads place $places {
-        set distance [expr {abs([lindex $place 0] - $driver_x) + abs([lindex $place 1] - $driver_y)}]
-        if {$distance > $far_distance} {
-          set far [list $iterm $place]
-          set far_distance $distance
-        }
-      }
-      lassign [lindex $far 1] load_x load_y
-      lappend new_nets [buffer_loads [list [lindex $far 0]] [list [expr {($driver_x + $load_x) / 2}] [expr {($driver_y + $load_y) / 2}]]]
+    set below [list $index]
+    set subtree {}
+    while {[llength $below]} {
+      set point [lindex $below 0]
+      set below [concat [lrange $below 1 end] [lindex $children $point]]
+      lappend subtree [lindex $loads [expr {$point - 1}]]
     }
+    lassign [lindex $points [lindex $parent $index]] from_x from_y
+    lassign [lindex $points $index] to_x to_y
+    set share [expr {[lindex $distance $index] > 0 ? double([lindex $stub $index]) / [lindex $distance $index] : 0.0}]
+    set place [list [expr {int($from_x + ($to_x - $from_x) * $share)}] [expr {int($from_y + ($to_y - $from_y) * $share)}]]
+    lappend new_nets [buffer_loads $subtree $place]
   }
-  set count [llength $new_nets]
+  set added [llength $new_nets]
   foreach new_net $new_nets {
-    incr count [split_net $new_net [expr {$depth + 1}]]
+    incr added [split_net $new_net [expr {$depth + 1}]]
   }
-  return [expr {$count + [split_net $net [expr {$depth + 1}]]}]
+  return [expr {$added + [split_net $net [expr {$depth + 1}]]}]
 }
 
 # Collect the read nets: from the file flops through up to READ_REGION_DEPTH cells to the
 # first registers, as the read-net check counts them
-set file_pattern {^(u_sample_rf|u_acc_rf)\.}
-set frontier {}
-foreach inst [$block getInsts] {
-  if {[regexp $file_pattern [$inst getName]] && [is_storage [$inst getMaster]]
-      && ![string match ICG* [[$inst getMaster] getName]]} {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-        lappend frontier [$iterm getNet]
-      }
-    }
-  }
-}
-set read_nets [dict create]
-for {set depth 0} {$depth <= $::env(READ_REGION_DEPTH) && [llength $frontier]} {incr depth} {
-  set next {}
-  foreach net $frontier {
-    if {[dict exists $read_nets [$net getName]]} {
-      continue
-    }
-    dict set read_nets [$net getName] 1
-    foreach iterm [$net getITerms] {
-      set load [$iterm getInst]
-      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SI" || [is_storage [$load getMaster]]
-          || [[$load getMaster] isBlock]} {
-        continue
-      }
-      foreach output [$load getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend next [$output getNet]
+proc collect_read_nets {} {
+  set block [ord::get_db_block]
+  set file_pattern {^(u_sample_rf|u_acc_rf)\.}
+  set frontier {}
+  foreach inst [$block getInsts] {
+    if {[regexp $file_pattern [$inst getName]] && [is_storage [$inst getMaster]]
+        && ![string match ICG* [[$inst getMaster] getName]]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend frontier [$iterm getNet]
         }
       }
     }
   }
-  set frontier $next
+  set read_nets [dict create]
+  for {set depth 0} {$depth <= $::env(READ_REGION_DEPTH) && [llength $frontier]} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      if {[dict exists $read_nets [$net getName]]} {
+        continue
+      }
+      dict set read_nets [$net getName] 1
+      foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SI" || [is_storage [$load getMaster]]
+            || [[$load getMaster] isBlock]} {
+          continue
+        }
+        foreach output [$load getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $read_nets
+}
+
+# Take out placement's repair buffers on the read nets, since the split builds each net's
+# tree anew by place. Left in, they cut a select net into parts that were each split again,
+# with up to 20 buffers on a net of 49 loads. Behind the clock tree the repair's buffers stay.
+proc remove_read_repair_buffers {read_nets} {
+  set buffers {}
+  dict for {name value} $read_nets {
+    set net [[ord::get_db_block] findNet $name]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(rebuffer|split)} [$inst getName]]
+          && [regexp {^(BUF|HB)} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+        lappend buffers [get_cells [$inst getName]]
+      }
+    }
+  }
+  if {[llength $buffers]} {
+    remove_buffers {*}$buffers
+  }
+  utl::report "read nets: [llength $buffers] repair buffers taken out"
+}
+
+set read_nets [collect_read_nets]
+if {![info exists ::clock_tree_built]} {
+  remove_read_repair_buffers $read_nets
+  set read_nets [collect_read_nets]
 }
 
 # Split the long ones and keep setup repair off them. Repair can still join loads again

@@ -194,7 +194,7 @@ dict for {name driver_pin} $drivers {
   foreach inst $touched {
     $inst setDoNotTouch 0
   }
-  set buffer [insert_buffer -buffer_cell $::env(READ_NET_BUFFER) -load_pins $pins -location [list $x $y] \
+  set buffer [insert_buffer -buffer_cell $::env(READ_ECO_BUFFER) -load_pins $pins -location [list $x $y] \
     -buffer_name read_eco -net_name read_eco]
   foreach inst $touched {
     $inst setDoNotTouch 1
