@@ -595,8 +595,60 @@ Reference register's difference, SS / FF        70.0 / 41.6 ps     78.2 / 46.4 p
 scan_en settling at SS / FF                     1,302.4 / 691.9 ps 1,518.7 / 885.4 ps
 =============================================== ================== ==================
 
-Every target of both configurations was met. The release 1.0 path's -0.0 ps
-is a slack between -0.05 and 0 ps, which the report rounds to one decimal and
-the checker takes as met; a rounding that hides a miss of under 0.05 ps is a
-weakness of the check. Sign-off's own figure for the path is in
-``runs/port_reset.rst``.
+The checker took every target of both configurations as met, but the
+release 1.0 path's -0.0 ps was a slack between -0.05 and 0 ps that the report
+had rounded to one decimal. The next section mends that.
+
+Slacks judged unrounded
+-----------------------
+
+The session wrote every figure with one decimal, after adding the reference
+register's credit to a slack already rounded, and the checker compared that
+text with 0. A slack of -0.04 ps was written as -0.0, which Python reads as a
+zero that meets ``>= 0``. The session now rounds every slack and the total
+negative slack down to 0.0001 ps, from unrounded values, rounds the late
+settling of ``scan_en`` up and the period down, and the checker takes any
+figure written with a minus sign as negative. The changed checker refused the
+release 1.0 report of commit ``ae38bc1`` as it stood, and the new session read
+the path on that layout at -0.0378 ps:
+
+.. code-block:: text
+
+   flat_timing: FAIL: func setup at slow, rst_n to smp_ready: slack -0.0 ps with the reference register's 70.0 ps given back
+   flat_timing: FAIL: func setup at slow, rst_n to smp_ready: slack -0.0378 ps with the reference register's 69.9687 ps given back
+
+``make flat-timing-bad`` also refuses copies of the report with the
+reset-to-ready setup slack at -0.01 ps and the worst setup slack at -0.0001
+ps:
+
+.. code-block:: text
+
+   flat_timing: FAIL: func setup at slow, rst_n to smp_ready: slack -0.01 ps with the reference register's 69.9687 ps given back
+   flat_timing refused reset to ready setup at -0.01 ps
+   flat_timing: FAIL: func setup at slow: worst slack -0.0001 ps, total 0.0000 ps, 0 failing endpoints
+   flat_timing refused setup worst slack at -0.0001 ps
+
+On the layouts of commit ``bb4f495`` (the tiles' new read-net split,
+``runs/read_nets.rst``), the sessions of both configurations (``make
+flat-sessions``, with the derivative's layout folders for its own) and the
+checker met every target:
+
+=============================================== ==================== ====================
+Figure                                          Release 1.0's        Derivative
+                                                configuration
+=============================================== ==================== ====================
+Setup at SS / hold at FF, every other path      +16.2124 / +5.3899   +16.2889 / +4.4748
+                                                ps                   ps
+File reads, setup at SS / hold at FF, R0        +68.6557 / +62.4842  +36.0714 / +51.5545
+                                                ps                   ps
+File reads, setup at SS / hold at FF, MX        +68.6557 / +62.4843  +36.1828 / +51.6212
+                                                ps                   ps
+Reset to ready, setup at SS / hold at FF        +1.0540 / +19.8063   +0.7855 / +19.9445
+                                                ps                   ps
+Reference register's difference, SS / FF        74.9237 / 44.4087 ps 79.8822 / 46.8588 ps
+scan_en settling at SS / FF                     1,301.3738 /         1,474.7322 /
+                                                751.2698 ps          871.1099 ps
+=============================================== ==================== ====================
+
+The reset-to-ready margin stays about 1 ps, and sign-off's own figure for the
+path is in ``runs/port_reset.rst``.

@@ -302,5 +302,75 @@ added more, so the derivative's reads missed setup. Parting the loads into
 groups that each fit, with one buffer a group on the driver's net, keeps the
 trees shallower. Release 1.0's regions are packed at 0.86 in place of
 0.90, since at 0.90 the tree stage's legalizing fell 418 sites short with the
-new buffers. The tiles of the final layouts hold 32,355 cells (release 1.0)
-and 41,177 (the derivative).
+new buffers. The tiles of those layouts (commit ``ae38bc1``) hold 32,355
+cells (release 1.0) and 41,177 (the derivative).
+
+Placed utilization
+------------------
+
+The groups above held every read net to 40 um, but took the placed tiles out
+of the specification's 72% +- 2: 74.11% at release 1.0 and 74.59% in the
+derivative, in outlines that the die-area goals fix (6,780 and 8,582 um2).
+The split's buffers were the cause. Release 1.0's placement carried 974 of
+them, all BUFx4f, and the derivative's 2,799. Tracing each buffer back to the
+register that drives its tree showed where they went: on the accumulator
+file's select nets of release 1.0, each of 49 loads, the global placer's
+repair had already put two buffers, which cut the net into arbitrary parts,
+and the split then gave those parts 16 to 20 buffers a net. Of the
+derivative's split buffers, 2,273 stood behind such repair buffers.
+
+The split now takes placement's repair buffers off the read nets first
+(``remove_read_repair_buffers`` in ``flow/ice_tile/read_buffers.tcl``; 236 at
+release 1.0, 500 in the derivative), grows each long net's spanning tree from
+its driver, and cuts it from the leaves up into parts that fill at most 80% of
+the 30 um split length (``READ_NET_FILL``), the part that saves the most wire
+first. Each part gets one buffer on the edge into it. A first version that put
+the buffer on the part's first load left nets whose single edge was longer
+than the fill, and split them again and again into chains of up to 22 buffers
+(-140.3 ps placed at MACS = 2), so the buffer now stands on the edge as near
+the parent as lets the part fit. The routed repair is unchanged and keeps
+BUFx4f, since no timing repair follows it. Behind the clock tree the split
+leaves the repair's buffers in place.
+
+Placement of both tiles from the same netlists (placed figures, ideal
+clocks, slow corner; the first two rows are the layouts of commit
+``ae38bc1``, the BUFx4f row was placed in a scratch copy of commit
+``da53bbb`` with the new split):
+
+===================================== ============ ============== ========== ========= =========
+Split                                 Tile         Split buffers  Placed     Placed    Most wire,
+                                                                  WNS        util.     routed
+===================================== ============ ============== ========== ========= =========
+Groups that each fit, BUFx4f          release 1.0  974            -73.2 ps   74.11%    34.02 um
+Same                                  derivative   2,799          not kept   74.59%    39.95 um
+Tree cut at 80% of 30 um, BUFx4f      release 1.0  540            -17.2 ps   73.03%    not routed
+Same                                  derivative   1,308          -6.8 ps    73.78%    not routed
+Tree cut at 80% of 30 um, BUFx2       release 1.0  540            +5.5 ps    72.46%    33.81 um
+Same                                  derivative   1,306          -13.6 ps   73.06%    39.43 um
+===================================== ============ ============== ========== ========= =========
+
+The BUFx2 of the last rows is what the repair after the clock tree chose for
+910 of the 1,000 split buffers of release 1.0's routed tile before. Both tiles
+are back in the band with the split's own figures. The routed layouts of
+commit ``bb4f495`` closed at +16.2 ps (release 1.0) and +24.9 ps (the
+derivative) of setup on the flow's extraction. Release 1.0's tile needed no
+routed repair, and the derivative's repaired 12 nets in its first round and
+none in its second:
+
+.. code-block:: text
+
+   register_files: u_acc_rf: 4720 read nets, most wire read_split7630 33.81 um, farthest load read_split7630 33.81 um from read_split7941/Y to _34221_/A
+   ice_tile: read-net repair: round 1, every read net within 40 um
+   ice_tile_macs2: read-net repair: round 1, 12 read nets over 40 um
+   register_files: u_acc_rf: 4979 read nets, most wire read_split11682 39.43 um, farthest load read_split11682 39.43 um from read_split12484/Y to remap8151/A
+   ice_tile_macs2: read-net repair: round 2, every read net within 40 um
+
+The floorplan check of the placed tiles:
+
+.. code-block:: text
+
+   check_floorplan: die area: ok: 6779.7 um2 against at most 6780 um2
+   check_floorplan: utilization: ok: 72.46% (4782.1 um2 of cells, taps and macros in 6599.5 um2 of core) against 72.0% +- 2.0
+   check_floorplan: die area: ok: 8544.5 um2 against at most 8582 um2
+   check_floorplan: utilization: ok: 73.06% (6094.4 um2 of cells, taps and macros in 8341.9 um2 of core) against 72.0% +- 2.0
+

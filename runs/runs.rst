@@ -42,6 +42,8 @@ Next working copy   top   ``0c5db0adf14a``    -125.4   -35,044    -11.3   0.088 
 Carry-save products top   ``053870b00060``    +23.6    0          -15.9   0.095    0        6,736     77.7%    top placement
 CI, clean clone     tile  ``3db58e401742``    +1.8     0          -19.9   0.098    0        4,763     72.6%    CI target
 CI, clean clone     top   ``ce0fd6141503``    +30.3    0          -15.9   0.093    0        6,671     77.6%    CI target
+Read nets cut       tile  ``3db58e401742``    +5.5     0          -19.7   0.098    0        4,757     72.5%    read_nets
+Same, MACS 2        tile  ``838023048c55``    -13.6    -13.6      -19.7   0.098    0        6,062     73.1%    read_nets
 =================== ===== =================== ======== ========== ======= ======== ======== ========= ======== ==============
 
 Routed runs
@@ -76,6 +78,10 @@ Same, MACS 2, hold margin 22    top   ``4b44408`` +19.8     +12.7     0      51,
 Buffer at the rst_n pin, MACS 2 top   ``6b74617`` -19.6     +12.0     0      51,252   port_reset
 Larger pin buffers              top   ``ae38bc1`` +15.3     +5.5      0      51,165   port_reset
 Same, MACS 2, area price 20     top   ``ae38bc1`` +15.5     +7.7      0      51,423   port_reset
+Read nets cut by tree           tile  ``bb4f495`` +16.2     +5.4      0      31,479   read_nets
+Same, MACS 2                    tile  ``bb4f495`` +24.9     +4.2      0      39,056   read_nets
+On the cut tiles                top   ``bb4f495`` +21.5     +6.7      0      51,155   read_nets
+Same, MACS 2                    top   ``bb4f495`` +19.3     +10.7     0      55,667   read_nets
 =============================== ===== =========== ========= ========= ====== ======== ===================
 
 Records
