@@ -35,7 +35,9 @@ ROUTE_SETTINGS_ice_tile = \
 # The top's tree starts at the spine centre. The banks' clock pins leave the tree while
 # it is built and join its register branches after. The router's own settings come
 # ahead of the tree and of global routing. Detailed routing may take further calls over
-# the crowded spine, and M8 and M9 get their resistance for the final report.
+# the crowded spine, and M8 and M9 get their resistance for the final report. Ahead of
+# that report, every SLVT cell whose paths keep 20 ps of setup slack becomes RVT, since the
+# repairs had left 31.8% of the top's cells SLVT, against the specification's 25%.
 tile_gds = $(call pnr_results,$(call ice_tile_of,$(1)))/6_final.gds
 TILE_GDS := $(call tile_gds,ice_top)
 ROUTE_SETTINGS_ice_top = \
@@ -55,7 +57,8 @@ ROUTE_SETTINGS_ice_top = \
 	PRE_GLOBAL_ROUTE_TCL=$(ROUTE_TOOL_SETUP) \
 	POST_DETAIL_ROUTE_TCL=$(ROUTE_HOOKS)/route_again.tcl \
 	ROUTE_AGAIN_ROUNDS=4 \
-	PRE_FINAL_REPORT_TCL=$(ROUTE_HOOKS)/upper_layer_rc.tcl \
+	PRE_FINAL_REPORT_TCL=$(ROUTE_HOOKS)/vt_swap.tcl \
+	VT_SWAP_MARGIN=20 \
 	ADDITIONAL_GDS=$(TILE_GDS)
 
 # The derivative's levels take release 1.0's settings, with the derivative's tile in the top.
@@ -65,7 +68,7 @@ ROUTE_SETTINGS_ice_top = \
 ROUTE_CTS_BUFFERS_ice_tile_macs2 := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
 ROUTE_SETTINGS_ice_tile_macs2 = $(subst {$(ROUTE_CTS_BUFFERS)},{$(ROUTE_CTS_BUFFERS_ice_tile_macs2)},$(ROUTE_SETTINGS_ice_tile))
 ROUTE_SETTINGS_ice_top_macs2 = $(subst $(ROUTE_TOOL_SETUP),$(ROUTE_TOOL_SETUP_TOP2),$(subst $(TILE_GDS),$(call tile_gds,ice_top_macs2),$(subst \
-	PRE_FINAL_REPORT_TCL=$(ROUTE_HOOKS)/upper_layer_rc.tcl,$(ROUTE_TOP2_SETTINGS),$(ROUTE_SETTINGS_ice_top))))
+	PRE_FINAL_REPORT_TCL=$(ROUTE_HOOKS)/vt_swap.tcl,$(ROUTE_TOP2_SETTINGS),$(ROUTE_SETTINGS_ice_top))))
 
 # The derivative's top builds its tree on the tiles' own insertion delay. The tree builder
 # takes a block's delay as the midpoint of the min and max clock-tree-path tables of its slow
@@ -80,7 +83,7 @@ ROUTE_SETTINGS_ice_top_macs2 = $(subst $(ROUTE_TOOL_SETUP),$(ROUTE_TOOL_SETUP_TO
 # to LVT on the paths that its hold repair left late: five scan inputs missed setup by up to
 # 8.5 ps through seven hold buffers each, with 36 ps of hold to spare.
 ROUTE_TOP2_SETTINGS = TILE_SLOW_VIEW=$(call pnr_tree_view,ice_top_macs2) \
-	PRE_FINAL_REPORT_TCL=$(ROUTE_HOOKS)/hold_swap.tcl HOLD_SWAP_MARGIN=10 HOLD_SWAP_SETUP=5
+	PRE_FINAL_REPORT_TCL=$(ROUTE_HOOKS)/vt_swap.tcl HOLD_SWAP_MARGIN=10 HOLD_SWAP_SETUP=5
 
 # Run stock flow targets for one level with 8 threads, in order even under make -j:
 # $(call route_flow,LEVEL,TARGETS)
@@ -109,7 +112,7 @@ route_cts_hooks_ice_top = $(addprefix $(ROUTE_HOOKS)/,clock_wires.tcl top_clock_
 route_grt_hooks_ice_top = $(ROUTE_TOOL_SETUP)
 route_detail_hooks_ice_top = $(ROUTE_HOOKS)/route_again.tcl
 route_detail_hooks_ice_tile = $(ROUTE_ECO_SCRIPT) $(ROUTE_ECO_MEASURE) $(ROUTE_ROOT)/scripts/layout_files.py
-route_final_hooks_ice_top = $(ROUTE_HOOKS)/upper_layer_rc.tcl
+route_final_hooks_ice_top = $(ROUTE_HOOKS)/upper_layer_rc.tcl $(ROUTE_HOOKS)/vt_swap.tcl
 route_cts_hooks_ice_tile_macs2 = $(route_cts_hooks_ice_tile)
 route_cts_hooks_ice_top_macs2 = $(subst $(ROUTE_TOOL_SETUP),$(ROUTE_TOOL_SETUP) $(ROUTE_TOOL_SETUP_TOP2),$(subst \
 	$(PNR_TILE_VIEWS),$(call pnr_tile_views,ice_top_macs2),$(route_cts_hooks_ice_top))) \
