@@ -68,7 +68,7 @@ ROUTE_SETTINGS_ice_top = \
 ROUTE_CTS_BUFFERS_ice_tile_macs2 := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
 ROUTE_SETTINGS_ice_tile_macs2 = $(subst {$(ROUTE_CTS_BUFFERS)},{$(ROUTE_CTS_BUFFERS_ice_tile_macs2)},$(ROUTE_SETTINGS_ice_tile))
 ROUTE_SETTINGS_ice_top_macs2 = $(subst $(ROUTE_TOOL_SETUP),$(ROUTE_TOOL_SETUP_TOP2),$(subst $(TILE_GDS),$(call tile_gds,ice_top_macs2),$(subst \
-	PRE_FINAL_REPORT_TCL=$(ROUTE_HOOKS)/vt_swap.tcl,$(ROUTE_TOP2_SETTINGS),$(ROUTE_SETTINGS_ice_top))))
+	PRE_FINAL_REPORT_TCL=$(ROUTE_HOOKS)/vt_swap.tcl VT_SWAP_MARGIN=20,$(ROUTE_TOP2_SETTINGS),$(ROUTE_SETTINGS_ice_top))))
 
 # The derivative's top builds its tree on the tiles' own insertion delay. The tree builder
 # takes a block's delay as the midpoint of the min and max clock-tree-path tables of its slow
@@ -83,7 +83,7 @@ ROUTE_SETTINGS_ice_top_macs2 = $(subst $(ROUTE_TOOL_SETUP),$(ROUTE_TOOL_SETUP_TO
 # to LVT on the paths that its hold repair left late: five scan inputs missed setup by up to
 # 8.5 ps through seven hold buffers each, with 36 ps of hold to spare.
 ROUTE_TOP2_SETTINGS = TILE_SLOW_VIEW=$(call pnr_tree_view,ice_top_macs2) \
-	PRE_FINAL_REPORT_TCL=$(ROUTE_HOOKS)/vt_swap.tcl HOLD_SWAP_MARGIN=10 HOLD_SWAP_SETUP=5
+	PRE_FINAL_REPORT_TCL=$(ROUTE_HOOKS)/vt_swap.tcl HOLD_SWAP_MARGIN=10 HOLD_SWAP_SETUP=5 VT_SWAP_MARGIN=45
 
 # Run stock flow targets for one level with 8 threads, in order even under make -j:
 # $(call route_flow,LEVEL,TARGETS)
