@@ -102,7 +102,7 @@ Eindhoven-ICE plan, section Outline. Every signal pin is on the west or the
 east edge, centred on the spine centre at y = 121.5 um, on every third M4
 track and every second M6 track merged by position. The table lists the pins
 from south to north, as placed in the top's DEF (``6_final.def`` of commit
-``ae38bc1``) and in the hand-off LEF:
+``12c8c31``) and in the hand-off LEF:
 
 ====== =========================================================== ======= =========================
 Edge   Pins, south to north                                        Layers  Span (y)
@@ -162,8 +162,8 @@ pin against the tile's own insertion delay, so that the tiles' registers
 arrive with the top's (Eindhoven-ICE plan, section Clock).
 
 The table comes from release 1.0's release run (commit ``188adac``). On the
-layouts of commit ``ae38bc1`` the sign-off runs give the tile's registers a
-mean arrival of 209.0 ps at SS with 43.4 ps of skew, and the top's a mean of 527.0 ps with 50.9 ps of skew;
+layouts of commit ``12c8c31`` the sign-off runs give the tile's registers a
+mean arrival of 215.9 ps at SS with 37.0 ps of skew, and the top's a mean of 563.6 ps with 46.3 ps of skew;
 the rest of the table was not read again. Arrivals are in ps from the
 level's own ``clk`` pin, each register
 taken midway between its early and late arrival as the sign-off command
@@ -325,19 +325,19 @@ follows the layout, and ``tests/scan/trace_chains.py`` traces them from a
 routed netlist.
 
 The figures below were traced from release 1.0's routed netlists of commit
-``ae38bc1`` (``make scan``):
+``12c8c31`` (``make scan``):
 
 ========================== ====================================================
 Figure                     Value
 ========================== ====================================================
 Chains at the top          16, holding all 8,820 of the top's scan flops
-Length of a top chain      6,042 to 6,092 flops, of which 529 to 580 are the
-                           top's own
+Length of a top chain      6,035 to 6,091 flops, of which about 521 to 580
+                           are the top's own
 Chains in a tile           4, of 1,837 or 1,838 flops (7,350 in all)
 Tile chains per top chain  3. Chains 0 to 7 take the south tiles' chains
                            (``tile_bay[6]`` to ``[11]``), chains 8 to 15 the
                            north tiles' (``tile_bay[0]`` to ``[5]``)
-Inverting chains           2, 4, 5, 6, 7, 8, 12 and 14
+Inverting chains           all but 2, 4, 12 and 13
 ========================== ====================================================
 
 The kit's scan flops have only an inverted output, so a chain inverts when
@@ -350,23 +350,23 @@ the top in functional mode).
 sign-off times its paths to every SE pin and clock gate's test enable at the
 5,000 ps period. From its pin it settles at all of them (97,692 pins in
 release 1.0's configuration, 117,708 in the derivative) within the times
-below, from the flat timing of the layouts of commit ``ae38bc1``. Change it
+below, from the flat timing of the layouts of commit ``12c8c31``. Change it
 no later than its budget after a clock edge, and the next edge finds it
 settled.
 
 =============================== ============== ==============
 Settling of ``scan_en``         SS             FF
 =============================== ============== ==============
-Release 1.0's configuration     1,302 ps       692 ps
-Derivative                      1,519 ps       885 ps
+Release 1.0's configuration     1,565 ps       842 ps
+Derivative                      1,828 ps       991 ps
 =============================== ============== ==============
 
 Power and IR drop
 -----------------
 
-The top's sign-off run of commit ``ae38bc1``'s layouts estimated 373.7 mW at
+The top's sign-off run of commit ``12c8c31``'s layouts estimated 369.2 mW at
 the typical corner, on the testbench's ``workload`` case in functional mode.
-It counts each of the twelve tiles at the 16.25 mW of the tile's own run, and
+It counts each of the twelve tiles at the 15.94 mW of the tile's own run, and
 the 24 SRAMs at their Liberty power plus 2 mW each, 146.7 mW in all (``make
 ir-share``). The activity comes from a simulation without cell delays, so
 glitch power is left out.
@@ -378,10 +378,10 @@ a rail in all, and is counted with the top fed over all of its M9 straps at
 ================================ ============= ============== ======= ==================================
 Drop                             VDD           VSS            Limit   Run
 ================================ ============= ============== ======= ==================================
-Tile alone                       0.47%         0.47%          1%      tile sign-off, ``ice_tile``
-Top, at the tile pins, estimate  1.48%         1.55%          2%      top sign-off, ``ice_top``
+Tile alone                       0.53%         0.71%          1%      tile sign-off, ``ice_tile``
+Top, at the tile pins, estimate  1.45%         1.52%          2%      top sign-off, ``ice_top``
                                  (copy 4)      (copy 10)
-Both together, estimate          1.95%         2.02%          3%      ``make ir-share`` on both runs
+Both together, estimate          1.98%         2.23%          3%      ``make ir-share`` on both runs
                                  (copy 4)      (copy 10)
 ================================ ============= ============== ======= ==================================
 
@@ -406,17 +406,17 @@ How the views were checked
 ============================== ======================================== ==================================
 Check                          Run                                      Result, release 1.0's configuration
 ============================== ======================================== ==================================
-Tile sign-off, every check     ``build/signoff/ice_tile``               PASS, 27 checks. Setup +23.6 ps at SS, hold
-                                                                        +4.4 ps at FF
-Top sign-off, every check      ``build/signoff/ice_top``, the tile as   PASS, 29 checks. Setup +0.2 ps at SS, hold
-                               a hardened block                         +5.4 ps at FF
-Flat timing across the         ``make flat-timing`` (record Flat        Setup +15.7 ps at SS, hold +4.7 ps
+Tile sign-off, every check     ``build/signoff/ice_tile``               PASS, 27 checks. Setup +20.3 ps at SS, hold
+                                                                        +6.3 ps at FF
+Top sign-off, every check      ``build/signoff/ice_top``, the tile as   PASS, 29 checks. Setup +1.4 ps at SS, hold
+                               a hardened block                         +7.4 ps at FF
+Flat timing across the         ``make flat-timing`` (record Flat        Setup +16.2124 ps at SS, hold +5.3899 ps
 hierarchy                      timing)                                  at FF, every target met
 Hand-off constraints           ``make handoff-sdc-check`` (record       Every port slack of both levels, modes
-                                                                        and corners within 0.0009 ps of the
+                                                                        and corners within 0.0010 ps of the
                                                                         sign-off runs
                                Hand-off constraints)
-Shared IR drop                 ``make ir-share``                        2.02% worst, on VSS, against 3%
+Shared IR drop                 ``make ir-share``                        2.23% worst, on VSS, against 3%
 Scan shift through every       ``make scan``                            Passes at both levels
 chain, routed netlists
 Routed netlists against the    ``make equiv`` (record Equivalence of    Equal at both levels
@@ -424,11 +424,11 @@ RTL                            the routed netlists)
 No control output unknown      ``make xprop``                           Passes
 after reset
 Register-file read nets,       ``make read-nets-routed``,               Every net within 40 um, the most
-routed wire summed over its    ``scripts/read_nets.py``                 34.02 um
+routed wire summed over its    ``scripts/read_nets.py``                 33.81 um
 segments
 ============================== ======================================== ==================================
 
-The figures come from the runs on the layouts of commit ``ae38bc1``.
+The figures come from the runs on the layouts of commit ``12c8c31``.
 
 Not checked
 ~~~~~~~~~~~

@@ -345,7 +345,7 @@ synthesis, 31,317 cells in the tile with the clock gates that its synthesis
 adds. The tile's outline script counts every flop as the scan flop that
 replaces it and sizes the core at 70.0% with its tap cells, which leaves room
 for the spare cells (section Spare cells). Placement, setup repair, the
-read-net buffers and the spares then bring the placed tile to 73.8%. The top
+read-net buffers and the spares then bring the placed tile to 73.1%. The top
 keeps release 1.0's spine and end margins, and its columns widen with the
 tile.
 
@@ -358,7 +358,7 @@ Tile core                       111.942 x     8,341.9 um2, whole sites
                                 74.52 um
 Tile die                        113.022 x     core plus 0.54 um each side, 8,544.5 um2,
                                 75.6 um       1.50:1
-Placed tile utilization         73.8%         6,154.0 um2 of cells, spares and taps in the
+Placed tile utilization         73.1%         6,094.4 um2 of cells, spares and taps in the
                                               core
 Column pitch                    120.96 um     tile 113.022 um plus at most 8 um, on the grid
 Die width                       728.19 um     2 x 5.184 + 5 x 120.96 + 113.022
@@ -466,7 +466,7 @@ Spares count as cells everywhere: in the cell counts and area, in power, and
 in the placed utilization. To keep the tile near 72%, its outline is sized at
 70.0% in place of 70.8%, which gives a die of 113.022 x 75.6 um (8,544.5 um2,
 1.49:1) under the specification's ceiling of 8,582 um2. The placed tile is at
-73.8%.
+73.1%.
 
 Power
 -----

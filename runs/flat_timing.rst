@@ -628,27 +628,40 @@ ps:
    flat_timing: FAIL: func setup at slow: worst slack -0.0001 ps, total 0.0000 ps, 0 failing endpoints
    flat_timing refused setup worst slack at -0.0001 ps
 
-On the layouts of commit ``bb4f495`` (the tiles' new read-net split,
-``runs/read_nets.rst``), the sessions of both configurations (``make
-flat-sessions``, with the derivative's layout folders for its own) and the
-checker met every target:
+On the layouts of commit ``12c8c31`` (the tiles' new read-net split,
+``runs/read_nets.rst``, and the tops' threshold swap; the derivative's top
+from commit ``6e9c7cc``), ``make signoff`` ran ``make flat-timing``, the
+derivative's sessions ran with its layout folders, and the checker met every
+target of both:
 
 =============================================== ==================== ====================
 Figure                                          Release 1.0's        Derivative
                                                 configuration
 =============================================== ==================== ====================
-Setup at SS / hold at FF, every other path      +16.2124 / +5.3899   +16.2889 / +4.4748
+Setup at SS / hold at FF, every other path      +16.2124 / +5.3899   +16.9667 / +4.4748
                                                 ps                   ps
 File reads, setup at SS / hold at FF, R0        +68.6557 / +62.4842  +36.0714 / +51.5545
                                                 ps                   ps
 File reads, setup at SS / hold at FF, MX        +68.6557 / +62.4843  +36.1828 / +51.6212
                                                 ps                   ps
-Reset to ready, setup at SS / hold at FF        +1.0540 / +19.8063   +0.7855 / +19.9445
+Reset to ready, setup at SS / hold at FF        +1.0540 / +19.8063   +0.7856 / +19.9445
                                                 ps                   ps
-Reference register's difference, SS / FF        74.9237 / 44.4087 ps 79.8822 / 46.8588 ps
-scan_en settling at SS / FF                     1,301.3738 /         1,474.7322 /
-                                                751.2698 ps          871.1099 ps
+Reference register's difference, SS / FF        74.0049 / 43.8247 ps 78.5277 / 46.8579 ps
+scan_en settling at SS / FF                     1,564.0455 /         1,827.5960 /
+                                                841.7042 ps          990.6109 ps
 =============================================== ==================== ====================
+
+With the derivative top's swap at 20 ps of margin, as release 1.0's, four
+paths from the SRAMs into the tiles missed setup in flat timing:
+
+.. code-block:: text
+
+   flat_timing: FAIL: func setup at slow: worst slack -1.9706 ps, total -3.9496 ps, 4 failing endpoints
+
+Those paths run through three slew buffers of the top into the tile's port,
+and the tile's timing view reads them over 20 ps better than the flat session
+does, as it reads other paths into the tile copies. The derivative's swap
+keeps 45 ps, and the sessions above are of that layout.
 
 The reset-to-ready margin stays about 1 ps, and sign-off's own figure for the
 path is in ``runs/port_reset.rst``.

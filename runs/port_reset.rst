@@ -106,3 +106,25 @@ buffer between:
 The hook now puts a BUFx2 on the pin's side too, beside the reset tree's own
 port buffer, and holds the path's nets from the repair's buffers, which in
 the derivative had put one in front of the gate.
+
+On the layouts of commit ``12c8c31``
+------------------------------------
+
+The hook and its cells are unchanged. On the tiles with the new read-net
+split and the tops with the threshold swap (whose ``dont_touch`` keeps the
+path's cells as built), sign-off reads the path at +1.4 ps of setup at SS in
+release 1.0's configuration, its worst path:
+
+.. code-block:: text
+
+   Startpoint: rst_n (input port clocked by clk)
+   Endpoint: smp_ready (output port clocked by clk)
+                                           0.0014   slack (MET)
+
+Flat timing, which now writes the slack rounded down to 0.0001 ps, reads
++1.0540 ps (release 1.0) and +0.7856 ps (the derivative) at SS, with the
+reference register's late-minus-early difference given back. On the layouts
+of commit ``ae38bc1`` the same session had read -0.0378 ps for release 1.0,
+which the one-decimal report had shown as -0.0 and the check had passed
+(``runs/flat_timing.rst``, section Slacks judged unrounded). The margin
+stays about 1 ps, within what another layout can move.

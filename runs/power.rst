@@ -371,3 +371,42 @@ top); without it the top held 30.7% SLVT and failed the SLVT check. A tree
 that balanced the top's registers against the tiles' own insertion delay
 would need fewer stages; the tree builder does not do that, and the README
 lists it as open.
+
+Threshold swap at the tops
+--------------------------
+
+The tops laid out on the tiles of commit ``bb4f495`` (``runs/read_nets.rst``,
+section Placed utilization) came out of routing with 31.8% (release 1.0's
+configuration) and 34.6% (the derivative) of their cells SLVT, against the
+specification's 25%, and failed the SLVT check. The repair after the tree
+sizes every cell together, and at release 1.0's top it changed the threshold
+of 11,225 cells while it won back 10.7 ps on 13 endpoints:
+
+.. code-block:: text
+
+   [INFO RSZ-0051] Resized 24150 instances: 11806 up, 0 up match, 1119 down, 11225 VT
+   FAIL build/ice_top/pnr/final.def: 51119 cells (LVT 5607, RVT 29237, SLVT 16275), SLVT 31.8% against at most 25%
+
+The router's own power recovery on the routed top changed no cell and took
+the detailed wires off 29 nets, so it was not used. The tops' final report
+now starts with a swap of their own (``flow/common/vt_swap.tcl``): each SLVT
+cell, the cells with the most setup slack first, becomes its RVT twin of the
+same footprint, and the swap stays only while the cell's pins and the drivers
+of its inputs keep ``VT_SWAP_MARGIN`` of setup slack at the slow corner on the
+flow's extraction. No wire changes, and slower cells only add hold slack.
+
+=================================== ============== ==============
+Top, flow's extraction              Release 1.0    Derivative
+=================================== ============== ==============
+Margin                              20 ps          45 ps
+SLVT cells before / after           16,275 /       19,228 /
+                                    2,730          4,565
+SLVT share after                    5.3%           8.2%
+Setup at SS before / after          +21.5 /        +19.3 /
+                                    +18.9 ps       +19.1 ps
+Hold at FF                          +6.7 ps,       +10.7 ps,
+                                    unchanged      unchanged
+=================================== ============== ==============
+
+The derivative keeps 45 ps, since at 20 ps its flat timing missed by 1.97 ps
+on four paths from the SRAMs into the tiles (``runs/flat_timing.rst``).

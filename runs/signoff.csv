@@ -2,18 +2,18 @@ name,figure,value
 ice_tile,bench_cycles,34318
 ice_tile,bench_element_cycles,44
 ice_tile,bench_report_latency_cycles,7011
-ice_tile,cell_area_um2,5218.97
+ice_tile,cell_area_um2,5142.7
 ice_tile,core_area_um2,6599.49
 ice_tile,die_area_um2,6779.7
 ice_tile,excepted_endpoints,0
 ice_tile,exceptions,1
-ice_tile,hold_slack_ns,0.004351
+ice_tile,hold_slack_ns,0.006309
 ice_tile,period_ns,0.678168
-ice_tile,power_mw,16.2528
-ice_tile,setup_slack_ns,0.02357
+ice_tile,power_mw,15.9383
+ice_tile,setup_slack_ns,0.020337
 ice_tile,synth_cells,25038
 ice_tile,timed_endpoints,37334
-ice_tile,wire_length_um,203541
+ice_tile,wire_length_um,200406
 ice_tile_macs2,bench_cycles,19347
 ice_tile_macs2,bench_element_cycles,22
 ice_tile_macs2,bench_report_latency_cycles,4230
@@ -47,18 +47,18 @@ ice_tile_macs2_eco,wire_length_um,300292
 ice_top,bench_cycles,34318
 ice_top,bench_element_cycles,44
 ice_top,bench_report_latency_cycles,7011
-ice_top,cell_area_um2,7248.32
+ice_top,cell_area_um2,7448.88
 ice_top,core_area_um2,158671
 ice_top,die_area_um2,158671
 ice_top,excepted_endpoints,0
 ice_top,exceptions,1
-ice_top,hold_slack_ns,0.005399
+ice_top,hold_slack_ns,0.007362
 ice_top,period_ns,0.678168
-ice_top,power_mw,373.677
-ice_top,setup_slack_ns,0.000218
-ice_top,synth_cells,31789
+ice_top,power_mw,369.186
+ice_top,setup_slack_ns,0.001367
+ice_top,synth_cells,31484
 ice_top,timed_endpoints,58302
-ice_top,wire_length_um,1.14624e+06
+ice_top,wire_length_um,1.12262e+06
 ice_top_macs2,bench_cycles,19347
 ice_top_macs2,bench_element_cycles,22
 ice_top_macs2,bench_report_latency_cycles,4230
