@@ -210,6 +210,16 @@ Commit      Beside it                     Time        Closing line
             commit, its build folder                  ``place_slack_tile`` and the four
             kept, so not clean; beside a              utilization rows listed misses;
             top's sign-off                            release 1.0's top placed at +25.2 ps
+``12c8c31`` a clean clone, beside         about 21    failed: ``place_slack_top`` missed
+            release 1.0's sign-off on     min         (-154.5 ps) and was not listed
+            cores 0 to 7
+``83817f8`` the same clone, its build     about 18    failed: ``flat_timing_macs2``, the
+            folder kept                   min         derivative's flat setup at -1.9706 ps
+                                                      with the top's swap at 20 ps
+``6e9c7cc`` the same clone, its build     19.3 min    ``ci: 45 passed, 0 failed``, with
+            folder kept; beside the                   ``place_slack_top`` the one listed
+            derivative's hand-off and                 miss; tiles placed at +5.5 and -13.6
+            sign-off                                  ps, derivative top at +24.1 ps
 =========== ============================= =========== ==========================================
 
 The aim of 30 minutes holds with four levels: 16.7 minutes on an otherwise

@@ -82,6 +82,8 @@ Read nets cut by tree           tile  ``bb4f495`` +16.2     +5.4      0      31,
 Same, MACS 2                    tile  ``bb4f495`` +24.9     +4.2      0      39,056   read_nets
 On the cut tiles                top   ``bb4f495`` +21.5     +6.7      0      51,155   read_nets
 Same, MACS 2                    top   ``bb4f495`` +19.3     +10.7     0      55,667   read_nets
+Threshold swap, 20 ps           top   ``12c8c31`` +18.9     +6.7      0      51,155   power
+Same, MACS 2, 45 ps             top   ``6e9c7cc`` +19.1     +10.7     0      55,667   power
 =============================== ===== =========== ========= ========= ====== ======== ===================
 
 Records
