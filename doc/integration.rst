@@ -598,7 +598,7 @@ Its module names, ports, clock, modes and pin order are those of release
 1.0, and you integrate it in the same way. ``make handoff-macs2`` writes its
 views into ``build/handoff_macs2/LEVEL/`` with the file names of the section
 Hand-off views. The figures below come from the sign-off runs with
-``--record`` on the working build of the layouts of commit ``ae38bc1``
+``--record`` on the working build of the layouts of commit ``12c8c31`` (the top's from ``6e9c7cc``)
 (``build/signoff/ice_tile_macs2``, SIGNOFF PASS with 27 checks, and
 ``build/signoff/ice_top_macs2``, SIGNOFF PASS with 29), unless a row names another run.
 That layout holds spare cells in both levels (section Spare cells and
@@ -617,11 +617,11 @@ Tile outline                        100.44 x 67.5 um             112.536 x 75.06
 Block outline                       652.968 x 243.0 um, 2.69:1   725.544 x 258.12 um, 2.81:1  728.19 x 259.2 um, 2.81:1
 West pins, span (y)                 114.88 to 127.20 um          122.45 to 134.74 um          123.02 to 135.31 um
 East pins, span (y)                 118.78 to 123.30 um          126.40 to 130.86 um          126.93 to 131.41 um
-Routed setup / hold, top sign-off   +0.2 / +5.4 ps               +19.2 / +0.9 ps              +0.9 / +6.3 ps
-Tile's clock latency (SS)           see section Clock            252.0 ps, skew 55.1 ps       275.6 ps, skew 79.1 ps
-Top's clock latency (SS)            see section Clock            630.9 ps, skew 65.7 ps       610.7 ps, skew 54.2 ps
-Power, ``workload`` at TT           373.7 mW                     418.4 mW                     424.3 mW
-One tile's power                    16.25 mW                     19.44 mW                     20.35 mW
+Routed setup / hold, top sign-off   +1.4 / +7.4 ps               +19.2 / +0.9 ps              +1.1 / +13.2 ps
+Tile's clock latency (SS)           see section Clock            252.0 ps, skew 55.1 ps       284.2 ps, skew 76.9 ps
+Top's clock latency (SS)            see section Clock            630.9 ps, skew 65.7 ps       613.6 ps, skew 53.6 ps
+Power, ``workload`` at TT           369.2 mW                     418.4 mW                     418.0 mW
+One tile's power                    15.94 mW                     19.44 mW                     19.72 mW
 =================================== ============================ ============================ ============================
 
 The pins keep the order and layers of release 1.0's configuration (section
@@ -630,7 +630,7 @@ the same 1,474.56 MHz ``clk`` with its tree from the spine centre. The top's
 tree places each tile's clock pin by the
 routed tile's mean register arrival (``runs/top_clock.rst``), and no longer
 delays the top's own registers behind its leaves as release 1.2 did. Power
-counts the twelve tiles at the tile run's 20.35 mW, the SRAMs at their
+counts the twelve tiles at the tile run's 19.72 mW, the SRAMs at their
 Liberty power plus 2 mW each and the top's own cells.
 
 The arrivals below are the means over the flops of the top and over the flops

@@ -17,18 +17,18 @@ ice_tile,wire_length_um,200406
 ice_tile_macs2,bench_cycles,19347
 ice_tile_macs2,bench_element_cycles,22
 ice_tile_macs2,bench_report_latency_cycles,4230
-ice_tile_macs2,cell_area_um2,6576.09
+ice_tile_macs2,cell_area_um2,6417.56
 ice_tile_macs2,core_area_um2,8341.92
 ice_tile_macs2,die_area_um2,8544.46
 ice_tile_macs2,excepted_endpoints,0
 ice_tile_macs2,exceptions,1
-ice_tile_macs2,hold_slack_ns,0.008286
+ice_tile_macs2,hold_slack_ns,0.00438
 ice_tile_macs2,period_ns,0.678168
-ice_tile_macs2,power_mw,20.3463
-ice_tile_macs2,setup_slack_ns,0.024108
+ice_tile_macs2,power_mw,19.7184
+ice_tile_macs2,setup_slack_ns,0.029957
 ice_tile_macs2,synth_cells,31317
 ice_tile_macs2,timed_endpoints,44633
-ice_tile_macs2,wire_length_um,308871
+ice_tile_macs2,wire_length_um,293087
 ice_tile_macs2_eco,bench_cycles,19347
 ice_tile_macs2_eco,bench_element_cycles,22
 ice_tile_macs2_eco,bench_report_latency_cycles,4230
@@ -62,18 +62,18 @@ ice_top,wire_length_um,1.12262e+06
 ice_top_macs2,bench_cycles,19347
 ice_top_macs2,bench_element_cycles,22
 ice_top_macs2,bench_report_latency_cycles,4230
-ice_top_macs2,cell_area_um2,7316.4
+ice_top_macs2,cell_area_um2,8066.27
 ice_top_macs2,core_area_um2,188747
 ice_top_macs2,die_area_um2,188747
 ice_top_macs2,excepted_endpoints,0
 ice_top_macs2,exceptions,1
-ice_top_macs2,hold_slack_ns,0.006286
+ice_top_macs2,hold_slack_ns,0.013167
 ice_top_macs2,period_ns,0.678168
-ice_top_macs2,power_mw,424.276
-ice_top_macs2,setup_slack_ns,0.000896
-ice_top_macs2,synth_cells,32125
+ice_top_macs2,power_mw,418.011
+ice_top_macs2,setup_slack_ns,0.001128
+ice_top_macs2,synth_cells,31825
 ice_top_macs2,timed_endpoints,58302
-ice_top_macs2,wire_length_um,1.18694e+06
+ice_top_macs2,wire_length_um,1.2411e+06
 ice_top_macs2_eco,bench_cycles,19347
 ice_top_macs2_eco,bench_element_cycles,22
 ice_top_macs2_eco,bench_report_latency_cycles,4230
