@@ -81,6 +81,8 @@ module ice_bench (
   int latency_worst = -1;
   int reset_edges = 0;
   bit reset_acted = 1'b0;
+  int cut_cycle = -1;
+  int quiet_end = -1;
   bit holding = 1'b0;
   logic [63:0] held_data;
   logic held_last;
@@ -465,28 +467,23 @@ module ice_bench (
     if (rst_n !== 1'b1) begin
 
       // No beat may be taken while rst_n is low, the first edge included. The reset reaches the
-      // report port two edges later.
+      // report port at edge 3, counted from the first edge with rst_n low. Up to that edge the
+      // report being sent can still offer beats, and a beat taken then belongs to it.
       if (smp_ready !== 1'b0)
         record_error($sformatf("smp_ready is %b during reset, at reset edge %0d", smp_ready, reset_edges + 1));
-      if (reset_edges > 0) begin
-        if (reset_edges >= REPORT_RESET_EDGES && rpt_valid !== 1'b0)
-          record_error($sformatf("rpt_valid is %b during reset", rpt_valid));
-      end else begin
-        settle_at_reset();
-      end
+      if (reset_edges == 0 && cut_cycle < 0)
+        cut_cycle = cycle + REPORT_RESET_EDGES - 1;
+      quiet_end = cycle + REPORT_RESET_EDGES;
       reset_edges++;
       reset_acted = 1'b1;
       holding = 1'b0;
-      beat_in_report = 0;
+      if (rpt_valid === 1'b1 && rpt_ready && cut_cycle >= 0 && consumed < report_due)
+        take_beat();
     end else if (reset_acted) begin
 
       // first cycle after reset
-      if (reset_edges > 0) begin
-        if (smp_ready !== 1'b0)
-          record_error($sformatf("smp_ready is %b in the cycle after reset", smp_ready));
-        if (rpt_valid !== 1'b0)
-          record_error($sformatf("rpt_valid is %b in the cycle after reset", rpt_valid));
-      end
+      if (reset_edges > 0 && smp_ready !== 1'b0)
+        record_error($sformatf("smp_ready is %b in the cycle after reset", smp_ready));
       reset_edges = 0;
 
       // handshake signals
@@ -504,6 +501,17 @@ module ice_bench (
       holding = rpt_valid === 1'b1 && !rpt_ready;
       held_data = rpt_data;
       held_last = rpt_last;
+    end
+
+    // Cut the report at edge 3, also when a reset of one or two cycles has already ended.
+    // rpt_valid is then low to the end of cycle 3 after reset.
+    if (cut_cycle >= 0 && cycle == cut_cycle) begin
+      settle_at_reset();
+      cut_cycle = -1;
+      holding = 1'b0;
+      beat_in_report = 0;
+    end else if (cut_cycle < 0 && cycle <= quiet_end && rpt_valid !== 1'b0) begin
+      record_error($sformatf("rpt_valid is %b after reset edge 3, before the end of cycle 3 after reset", rpt_valid));
     end
   end
 
