@@ -4,6 +4,9 @@
 four_state_sim = SIMULATOR="poppy sim --threads 4 --timescale 1ns/1ps -nospecify --seed 1" \
 	SIMULATOR_LIST=-f SIMULATOR_TOP=--top
 
+# Register starts of the netlist runs, as NAME=OPTIONS;...: unknown, all ones, and random
+four_state_starts = SIMULATOR_STARTS="unknown=;ones=-initreg 1;random=-initreg random:1"
+
 # Simulator option for the design file's defines
 four_state_sim_define = SIMULATOR_DEFINE=-D
 
