@@ -19,6 +19,14 @@ DEFAULT_STARTS = model.DEFAULT_CONFIGURATION.starts
 # cycles from the last beat of a PRB to a reset near the end of its last element
 CUT_ELEMENT_DELAYS = {1: range(86, 95), 2: range(37, 46)}
 
+# Cycles from the last beat of a slot with PRBs in subbands 1 and 3 only to a delayed
+# reset. Subband 0's first report beat is offered about 105 cycles after that beat at
+# MACS = 1 and about 83 at MACS = 2, so one range crosses the start of the slot's first
+# report at both rates, and the resets of one and two cycles leave report beats to be
+# taken after rst_n has risen, up to reset edge 3.
+REPORT_START_DELAYS = range(78, 113)
+REPORT_RESET_CYCLES = (1, 2)
+
 # Latency of a slot with one PRB in subband 0 and no history elsewhere, as the bench
 # measures it. The cycle table covers only slots in which every subband iterates, so
 # this figure is taken from the run of empty_subbands on the RTL at each MACS.
@@ -351,6 +359,37 @@ def case_reset_post(rng):
     return stimulus, check
 
 
+def case_reset_report(rng):
+    stimulus = Stimulus(rng)
+    channel = random_channel(rng)
+
+    def short_slot():
+        stimulus.prb(prb_in(1, 2), random_exponents(rng), signal_elements(rng, channel))
+        stimulus.prb(prb_in(3, 2), random_exponents(rng), signal_elements(rng, channel),
+                     last=True)
+
+    # A reset of one or two cycles at every cycle across the start of the slot's first
+    # report. The design may offer a beat of that report up to reset edge 3, also after
+    # rst_n has risen; a beat taken then belongs to the report, which is then cut.
+    resets = 0
+    for cycles in REPORT_RESET_CYCLES:
+        for delay in REPORT_START_DELAYS:
+            short_slot()
+            stimulus.reset(cycles, model.RESET_AFTER_DELAY, delay=delay)
+            resets += 1
+
+    # a last slot, whose reports must all arrive
+    short_slot()
+
+    def check(slots, averages):
+        assert len(slots) == resets + 1, "slots"
+        for reports in slots:
+            assert reports[0].slot_number == 0, "slot number after reset"
+            assert [s for s in range(model.SUBBANDS) if not reports[s].no_prb] == [1, 3], "map"
+            assert all(reports[s].no_history for s in (0, 2, 4, 5, 6, 7)), "history kept over reset"
+    return stimulus, check
+
+
 def case_config(rng):
     stimulus = Stimulus(rng)
     channel = random_channel(rng)
@@ -566,6 +605,7 @@ CASES = (
     ("zero_subband", 8, case_zero_subband),
     ("all_entries", 9, case_all_entries),
     ("empty_subbands", 10, case_empty_subbands),
+    ("reset_report", 11, case_reset_report),
 )
 
 
