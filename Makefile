@@ -162,7 +162,7 @@ release-hashes: $(call pnr_results,ice_tile)/6_final.gds $(call pnr_results,ice_
 	  $(call pnr_results,$(level))/6_final.gds)
 
 own-checks: pnr-check route-check-tile route-check-top read-nets-routed ir-share flat-timing xprop scan equiv \
-	handoff-sdc-check
+	handoff-sdc-check bench-runs bench-runs-bad
 
 # Full-rate derivative (MACS = 2): the same flow, checks and sign-off on its own levels. The
 # timing, register-file and hand-off targets run again with the derivative's layouts, build
@@ -269,7 +269,8 @@ flat-timing-eco-macs2: eco-macs2
 .PHONY: signoff-eco-macs2 flat-timing-eco-macs2
 
 own-checks-macs2: pnr-check-macs2 route-check-tile-macs2 route-check-top-macs2 read-nets-routed-macs2 ir-share-macs2 \
-	flat-timing-macs2-check xprop-macs2 scan-macs2 equiv-macs2 handoff-sdc-check-macs2 spare-list-macs2 spare-list-bad
+	flat-timing-macs2-check xprop-macs2 scan-macs2 equiv-macs2 handoff-sdc-check-macs2 spare-list-macs2 spare-list-bad \
+	bench-runs-macs2
 
 .PHONY: handoff-macs2 flat-timing-macs2 flat-timing-macs2-check register-files-macs2 read-nets-routed-macs2 handoff-sdc-check-macs2 handoff-sdc-bad-macs2 check-vt-macs2 \
 	early-tile-macs2 early-top-macs2 signoff-macs2 own-checks-macs2 power-breakdown-macs2 spare-list-macs2 spare-list-bad
@@ -320,7 +321,7 @@ ci-cases: ci-route-cases
 
 ci-tile: ci-early-tile ci-floorplan-tile ci-read-nets ci-read-nets-routed ci-utilization ci-slack-tile ci-route-tile
 ci-top: ci-early-top ci-floorplan-top ci-vt ci-slack-top ci-route-top
-ci-verify: ci-xprop ci-scan ci-equiv-tile ci-equiv-top ci-equiv-changed ci-flat
+ci-verify: ci-xprop ci-scan ci-equiv-tile ci-equiv-top ci-equiv-changed ci-flat ci-bench-runs
 
 ci-early-tile: $(TILE_DEF)
 	$(ci_check) --strict early_tile -- $(ci_pinned) signoff run signoff/ice_tile.toml --early $< -j 2
@@ -395,6 +396,12 @@ ci-equiv-top: $(TOP_FINAL)
 ci-equiv-changed: $(TILE_FINAL)
 	$(ci_check) --strict equiv_changed -- $(ci_verify) equiv-changed
 
+# The run list's lines that the sign-off's bench leaves out, on the RTL and both netlists, and
+# the same runs on changed cases, which must fail
+ci-bench-runs: $(TILE_FINAL) $(TOP_FINAL)
+	$(ci_check) bench_runs -- $(ci_verify) bench-runs
+	$(ci_check) --strict bench_runs_bad -- $(ci_verify) bench-runs-bad
+
 # The derivative's levels, checks and proofs, beside release 1.0's. Its bench runs first on the
 # cores that the proofs take later.
 TILE2_DEF := $(call pnr_dir,ice_tile_macs2)/placed.def
@@ -409,7 +416,8 @@ ci-bench-macs2:
 ci-tile-macs2: ci-early-tile-macs2 ci-floorplan-tile-macs2 ci-read-nets-macs2 ci-read-nets-routed-macs2 \
 	ci-utilization-macs2 ci-slack-tile-macs2 ci-route-tile-macs2
 ci-top-macs2: ci-early-top-macs2 ci-floorplan-top-macs2 ci-vt-macs2 ci-slack-top-macs2 ci-route-top-macs2
-ci-verify-macs2: ci-xprop-macs2 ci-scan-macs2 ci-equiv-tile-macs2 ci-equiv-top-macs2 ci-flat-macs2
+ci-verify-macs2: ci-xprop-macs2 ci-scan-macs2 ci-equiv-tile-macs2 ci-equiv-top-macs2 ci-flat-macs2 \
+	ci-bench-runs-macs2
 
 ci-early-tile-macs2: $(TILE2_DEF)
 	$(ci_check) --strict early_tile_macs2 -- $(ci_pinned) signoff run signoff/ice_tile_macs2.toml --early $< -j 2
@@ -468,11 +476,14 @@ ci-equiv-tile-macs2: $(TILE2_FINAL)
 ci-equiv-top-macs2: $(TOP2_FINAL)
 	$(ci_check) --strict equiv_top_macs2 -- $(ci_verify) equiv-top-macs2
 
+ci-bench-runs-macs2: $(TILE2_FINAL) $(TOP2_FINAL)
+	$(ci_check) bench_runs_macs2 -- $(ci_verify) bench-runs-macs2
+
 .PHONY: ci-bench-macs2 ci-tile-macs2 ci-top-macs2 ci-verify-macs2 ci-early-tile-macs2 ci-early-top-macs2 \
 	ci-floorplan-tile-macs2 ci-floorplan-top-macs2 ci-read-nets-macs2 ci-read-nets-routed-macs2 ci-utilization-macs2 \
 	ci-slack-tile-macs2 ci-slack-top-macs2 ci-vt-macs2 ci-route-tile-macs2 ci-route-top-macs2 ci-flat-macs2 \
-	ci-xprop-macs2 ci-scan-macs2 ci-equiv-tile-macs2 ci-equiv-top-macs2
+	ci-xprop-macs2 ci-scan-macs2 ci-equiv-tile-macs2 ci-equiv-top-macs2 ci-bench-runs-macs2
 
 .PHONY: ci ci-model ci-bench ci-cases ci-tile ci-top ci-verify ci-early-tile ci-early-top ci-floorplan-tile \
 	ci-floorplan-top ci-read-nets ci-read-nets-routed ci-utilization ci-slack-tile ci-slack-top ci-vt ci-xprop ci-scan \
-	ci-equiv-tile ci-equiv-top ci-equiv-changed ci-route-tile ci-route-top ci-route-cases ci-flat
+	ci-equiv-tile ci-equiv-top ci-equiv-changed ci-route-tile ci-route-top ci-route-cases ci-flat ci-bench-runs

@@ -85,3 +85,15 @@ reason = "every bay ties tile_index to 0 to 11, so the codes 12 to 15 never reac
 module = "ice_fold"
 text = ["update_peak = peak[47:46] != '0 ? '1 : peak[45:0];"]
 reason = "the clamp needs E' = 31 with |R'| = 2^15; the top takes E' = bitlen(P) - 15 from the peaks, which bound every |R'| below 2^15 at E' = 31"
+
+# tb/runs.txt holds thirteen runs and the sign-off's bench takes twelve at most, so the design
+# file lists the first twelve and reset_report runs here, in the coverage and mutants checks.
+# make bench-runs runs it on the RTL and both netlists (the bench and gatesim checks do not).
+# The tile's mutants run in every copy of the top's testbench, so the bench brings the top's
+# own sources, as the design's bench does.
+[[extra_bench]]
+top = "ice_tb"
+files = ["rtl/ice_slot_sram.sv", "rtl/ice_avg_sram.sv", "rtl/ice_unpack.sv", "rtl/ice_broadcast.sv",
+         "rtl/ice_config.sv", "rtl/ice_sequencer.sv", "rtl/ice_reduce.sv", "rtl/ice_normalize.sv",
+         "rtl/ice_divide.sv", "rtl/ice_report.sv", "rtl/ice_top.sv", "tb/ice_bench.sv", "tb/ice_tb.sv"]
+plusargs = ["+test=reset_report"]

@@ -84,12 +84,16 @@ module = "ice_tile"
 text = ["3'd3: chosen = sum_q[MACS - 1];"]
 reason = "PART_SUM1 needs a row of lane 1 to end at its own send, at position 5, 7 or 9 for slot 0, 1 or 2. At those positions the schedule table gives lane 1 no product or one of a later slot, for every tile index and window"
 
-# The two cases of MACS = 2 timing (model/gen_cases.py --macs 2) run beside the locked run
-# list, as at the top. The tile's mutants run in every copy of the top's testbench, so the
-# bench brings the top's own sources, as the design's bench does.
+# The extra bench runs two cases of MACS = 2 timing (model/gen_cases.py --macs 2) beside the
+# run list, as at the top, and reset_report: tb/runs.txt holds thirteen runs and the sign-off's
+# bench takes twelve at most, so the design file lists the first twelve and the thirteenth runs
+# here, in the coverage and mutants checks (make bench-runs-macs2 runs it on the RTL and both
+# netlists). The tile's mutants run in every copy of the top's testbench, so the bench brings
+# the top's own sources, as the design's bench does.
 [[extra_bench]]
 top = "ice_tb"
 files = ["rtl/ice_slot_sram.sv", "rtl/ice_avg_sram.sv", "rtl/ice_unpack.sv", "rtl/ice_broadcast.sv",
          "rtl/ice_config.sv", "rtl/ice_sequencer.sv", "rtl/ice_reduce.sv", "rtl/ice_normalize.sv",
          "rtl/ice_divide.sv", "rtl/ice_report.sv", "rtl/ice_top.sv", "tb/ice_bench.sv", "tb/ice_tb.sv"]
-plusargs = ["+test=reset_slot +cases=tests/cases_macs2", "+test=empty_subbands +cases=tests/cases_macs2"]
+plusargs = ["+test=reset_slot +cases=tests/cases_macs2", "+test=empty_subbands +cases=tests/cases_macs2",
+            "+test=reset_report"]

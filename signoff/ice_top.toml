@@ -72,3 +72,11 @@ reason = "the clamp needs E' = 31 with |R'| = 2^15; the sequencer takes E' = bit
 module = "ice_sequencer"
 text = ["default: begin"]
 reason = "the six states leave two codes of the 3-bit state unused, and reset and every transition lead to named states"
+
+# tb/runs.txt holds thirteen runs and the sign-off's bench takes twelve at most, so the design
+# file lists the first twelve and reset_report runs here, in the coverage and mutants checks.
+# make bench-runs runs it on the RTL and both netlists (the bench and gatesim checks do not).
+[[extra_bench]]
+top = "ice_tb"
+files = ["tb/ice_bench.sv", "tb/ice_tb.sv"]
+plusargs = ["+test=reset_report"]

@@ -8,6 +8,8 @@ VERIFY_TILE_DEF ?= build/ice_tile/pnr/final.def
 VERIFY_TOP_DEF ?= build/ice_top/pnr/final.def
 VERIFY_TILE_LEF ?= build/ice_tile/pnr/views/ice_tile.lef
 VERIFY_TILE_STAGES ?= build/ice_tile/synth/stages
+VERIFY_TILE_SYNTH ?= build/ice_tile/synth/synth.v
+VERIFY_TOP_SYNTH ?= build/ice_top/synth/synth.v
 VERIFY_TOP_STAGES ?= build/ice_top/synth/stages
 
 # The full-rate derivative: the same modules from the same RTL with its design files' defines
@@ -17,6 +19,8 @@ VERIFY_MACS2_TILE_DEF ?= build/ice_tile_macs2/pnr/final.def
 VERIFY_MACS2_TOP_DEF ?= build/ice_top_macs2/pnr/final.def
 VERIFY_MACS2_TILE_LEF ?= build/ice_tile_macs2/pnr/views/ice_tile.lef
 VERIFY_MACS2_TILE_STAGES ?= build/ice_tile_macs2/synth/stages
+VERIFY_MACS2_TILE_SYNTH ?= build/ice_tile_macs2/synth/synth.v
+VERIFY_MACS2_TOP_SYNTH ?= build/ice_top_macs2/synth/synth.v
 VERIFY_MACS2_TOP_STAGES ?= build/ice_top_macs2/synth/stages
 VERIFY_MACS2_BUILD ?= build/verif_macs2
 
@@ -47,6 +51,30 @@ xprop-macs2:
 scan-macs2:
 	$(four_state_sim) VERIFY_BUILD=$(VERIFY_MACS2_BUILD) TILE_DEF=$(VERIFY_MACS2_TILE_DEF) \
 	  TOP_DEF=$(VERIFY_MACS2_TOP_DEF) TILE_LEF=$(VERIFY_MACS2_TILE_LEF) tests/scan/run.sh
+
+# The run list's lines that the design file's bench leaves out, on the RTL and on the
+# synthesized and routed netlists; and the same runs on cases with their last report word
+# changed, which must all fail
+bench-runs:
+	$(four_state_sim) $(four_state_starts) TILE_DEF=$(VERIFY_TILE_DEF) TOP_DEF=$(VERIFY_TOP_DEF) \
+	  TILE_LEF=$(VERIFY_TILE_LEF) TILE_SYNTH=$(VERIFY_TILE_SYNTH) TOP_SYNTH=$(VERIFY_TOP_SYNTH) tests/bench_runs/run.sh
+
+bench-runs-macs2:
+	$(four_state_sim) $(four_state_starts) DESIGN=$(VERIFY_MACS2_TOP_DESIGN) VERIFY_BUILD=$(VERIFY_MACS2_BUILD) \
+	  TILE_DEF=$(VERIFY_MACS2_TILE_DEF) TOP_DEF=$(VERIFY_MACS2_TOP_DEF) TILE_LEF=$(VERIFY_MACS2_TILE_LEF) \
+	  TILE_SYNTH=$(VERIFY_MACS2_TILE_SYNTH) TOP_SYNTH=$(VERIFY_MACS2_TOP_SYNTH) tests/bench_runs/run.sh
+
+BENCH_RUNS_BAD = build/verif_bad
+bench-runs-bad:
+	python3 tests/bench_runs/changed_cases.py tests/cases $(BENCH_RUNS_BAD)/cases
+	@$(four_state_sim) $(four_state_starts) VERIFY_BUILD=$(BENCH_RUNS_BAD) CASES=$(BENCH_RUNS_BAD)/cases NETLISTS=final \
+	  TILE_DEF=$(VERIFY_TILE_DEF) TOP_DEF=$(VERIFY_TOP_DEF) TILE_LEF=$(VERIFY_TILE_LEF) \
+	  tests/bench_runs/run.sh > $(BENCH_RUNS_BAD)/run.log 2>&1; status=$$?; cat $(BENCH_RUNS_BAD)/run.log; \
+	  if [ $$status -eq 1 ] && grep -q "^bench runs: FAIL, 0 passed" $(BENCH_RUNS_BAD)/run.log; then \
+	    echo "bench runs: every run of the changed cases failed, as it must"; \
+	  else \
+	    echo "bench runs: the changed cases were not refused by every run (exit $$status)"; exit 1; \
+	  fi
 
 # Inputs of one level's proof, in FOLDER/in. The synthesis stages name the boxes without
 # defining them, so each stage gets the boxes' definitions too, or no stage can guide the search.
@@ -103,9 +131,9 @@ equiv-changed-macs2:
 
 equiv-macs2: equiv-tile-macs2 equiv-top-macs2 equiv-changed-macs2
 
-verify: xprop scan equiv
+verify: xprop scan equiv bench-runs
 
-verify-macs2: xprop-macs2 scan-macs2 equiv-macs2
+verify-macs2: xprop-macs2 scan-macs2 equiv-macs2 bench-runs-macs2
 
-.PHONY: xprop scan equiv equiv-tile equiv-top equiv-changed verify
+.PHONY: xprop scan equiv equiv-tile equiv-top equiv-changed verify bench-runs bench-runs-macs2 bench-runs-bad
 .PHONY: xprop-macs2 scan-macs2 equiv-macs2 equiv-tile-macs2 equiv-top-macs2 equiv-changed-macs2 verify-macs2

@@ -24,36 +24,8 @@ design = json.load(open(sys.argv[1]))
 print(" ".join("-I" + os.path.expandvars(path) for path in design.get("inc") or []))
 ' "$design")
 
-# Take the SRAM models from the kit, with each write storing its word. The kit's
-# models OR a write into the old word, which breaks every read-modify-write.
-models=""
-for ram in fakeram_256x128 fakeram_256x64; do
-    if ! grep -qs "^[[:space:]]*module[[:space:]]\+$ram\b" $sources; then
-        sed 's/<= *(wd_in) *| *(mem\[addr_in\]) *;/<= wd_in;/' \
-            "$FLOW_HOME/platforms/asap7/verilog/$ram.v" > "$build/models/$ram.v"
-        if grep -q "| *(mem\[addr_in\])" "$build/models/$ram.v"; then
-            echo "macs$macs: could not correct the write of $ram" >&2
-            exit 1
-        fi
-        models="$models $build/models/$ram.v"
-    fi
-done
-
-# Model the clock-gate cell as a latch and an AND. The kit's own model needs
-# timing checks that the simulator does not run.
-if grep -qs "ICGx1_ASAP7_75t_R" $sources \
-        && ! grep -qs "^[[:space:]]*module[[:space:]]\+ICGx1_ASAP7_75t_R\b" $sources; then
-    cat > "$build/models/icg.sv" <<'EOF_MODEL'
-module ICGx1_ASAP7_75t_R (input logic CLK, input logic ENA, input logic SE, output logic GCLK);
-  logic enable_latch;
-  always_latch
-    if (!CLK)
-      enable_latch = ENA | SE;
-  assign GCLK = CLK & enable_latch;
-endmodule
-EOF_MODEL
-    models="$models $build/models/icg.sv"
-fi
+# models of the kit cells that the RTL instantiates
+models=$(tests/macs/rtl_models.sh "$build/models" $sources) || exit 1
 
 # build the testbench with the other MACS
 echo "macs$macs: building in $build"

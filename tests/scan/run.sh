@@ -8,10 +8,6 @@ levels=${SCAN_LEVELS:-tile top}
 tile_def=${TILE_DEF:-build/ice_tile/pnr/final.def}
 top_def=${TOP_DEF:-build/ice_top/pnr/final.def}
 tile_lef=${TILE_LEF:-build/ice_tile/pnr/views/ice_tile.lef}
-platform=$FLOW_HOME/platforms/asap7
-lefs="$platform/lef/asap7_tech_1x_201209.lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
-      $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-      $platform/lef/fakeram_256x128.lef $platform/lef/fakeram_256x64.lef"
 
 if [ -z "${SIMULATOR:-}" ] || [ -z "${SIMULATOR_LIST:-}" ] || [ -z "${SIMULATOR_TOP:-}" ]; then
     echo "scan: the simulator is not set; run it as make scan" >&2
@@ -39,13 +35,10 @@ if $with_top; then
 else
     echo "scan: netlist from $tile_def"
 fi
-NETLIST_LEFS="$lefs" NETLIST_DEF=$tile_def NETLIST_OUT=$build/ice_tile.v \
-    openroad -no_splash -exit tests/scan/placed_netlist.tcl > "$build/tile_netlist.log" 2>&1 \
-    || { tail -5 "$build/tile_netlist.log"; exit 1; }
 if $with_top; then
-    NETLIST_LEFS="$lefs $tile_lef" NETLIST_DEF=$top_def NETLIST_OUT=$build/ice_top.v \
-        openroad -no_splash -exit tests/scan/placed_netlist.tcl > "$build/top_netlist.log" 2>&1 \
-        || { tail -5 "$build/top_netlist.log"; exit 1; }
+    tests/scan/placed_netlists.sh "$build" "$tile_def" "$top_def" "$tile_lef" || exit 1
+else
+    tests/scan/placed_netlists.sh "$build" "$tile_def" || exit 1
 fi
 
 # Trace the chains. Each top chain crosses an even share of the tiles' chains.
