@@ -220,7 +220,25 @@ Commit      Beside it                     Time        Closing line
             folder kept; beside the                   ``place_slack_top`` the one listed
             derivative's hand-off and                 miss; tiles placed at +5.5 and -13.6
             sign-off                                  ps, derivative top at +24.1 ps
+``f1cc5cf`` nothing; a clean clone with   21.5 min    ``ci: 48 passed, 0 failed``, with
+            an empty build folder                     ``place_slack_top`` the one listed
+                                                      miss; the three new run-list checks
+                                                      pass (``bench_runs``, ``bench_runs_bad``,
+                                                      ``bench_runs_macs2``)
 =========== ============================= =========== ==========================================
+
+The clean clone of ``f1cc5cf`` (2026-12-24, 16:59 to 17:21) built all four
+levels from an empty build folder, and their final DEFs hash the same as the
+working build's layouts of the README's section Current layouts (first 12 hex
+digits: tile ``37495da565fe``, top ``a82259db3092``, derivative tile
+``9689823f8ffc``, derivative top ``a37a8ab70dae``). Its closing lines:
+
+.. code-block:: text
+
+   own check bench_runs_bad: passed
+   own checks: listed misses: place_slack_top
+   ci: 48 passed, 0 failed
+   exit 0
 
 The aim of 30 minutes holds with four levels: 16.7 minutes on an otherwise
 idle machine (1,004 s), and 18.4 minutes with a sign-off run holding half of
